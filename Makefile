@@ -1,0 +1,129 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := partition
+
+PROJECT_ROOT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 4
+PLATFORM_DIR := $(PROJECT_ROOT)/build/platform/asap7
+export PROJECT_ROOT FLOW_HOME NUM_CORES PLATFORM_DIR
+
+# RTL
+# Macro models under rtl/macros are for simulation only.
+RTL := rtl/egr_pkg.sv $(filter-out rtl/egr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PARTITION_RTL ?= $(RTL)
+TOP_RTL ?= $(RTL)
+export PARTITION_RTL TOP_RTL
+
+# PLATFORM
+PLATFORM_CONFIG := $(PLATFORM_DIR)/config.mk
+
+$(PLATFORM_CONFIG): flow/platform/make_platform.sh
+	flow/platform/make_platform.sh $(PLATFORM_DIR)
+
+.PHONY: platform
+platform: $(PLATFORM_CONFIG)
+
+# SYNTHESIS
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no
+# scan twin and is kept out so that every flop can be swapped for SDFH.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_WORK := $(PROJECT_ROOT)/build/synth
+ORFS := $(MAKE) -C $(FLOW_HOME) --no-print-directory WORK_HOME=$(SYNTH_WORK) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(NUM_CORES)
+
+PARTITION_NETLIST := $(SYNTH_WORK)/results/asap7/egress_partition/base/1_2_yosys.v
+TOP_NETLIST := $(SYNTH_WORK)/results/asap7/egress_repacker/base/1_2_yosys.v
+export PARTITION_NETLIST TOP_NETLIST
+
+$(PARTITION_NETLIST): $(PARTITION_RTL) flow/synth/egress_partition.mk constraints/egress_partition.func.sdc $(PLATFORM_CONFIG)
+	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/synth/egress_partition.mk $@
+
+$(TOP_NETLIST): $(TOP_RTL) flow/synth/egress_repacker.mk constraints/egress_repacker.func.sdc $(PLATFORM_CONFIG)
+	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/synth/egress_repacker.mk $@
+
+.PHONY: synth-partition synth-top
+synth-partition: $(PARTITION_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# PARTITION STAGES
+# Each stage is one OpenROAD session that reads the last database and writes its own.
+PARTITION_DIR := $(PROJECT_ROOT)/build/partition
+export PARTITION_DIR
+PARTITION_COMMON := flow/partition/libraries.tcl constraints/egress_partition.func.sdc
+
+define openroad_stage
+	mkdir -p $(PARTITION_DIR)/logs
+	/usr/bin/time -f '$(1) %e s' -o $(PARTITION_DIR)/logs/$(1).time \
+		openroad -no_init -threads $(NUM_CORES) -exit flow/partition/$(1).tcl 2>&1 | tee $(PARTITION_DIR)/logs/$(1).log
+	cat $(PARTITION_DIR)/logs/$(1).time
+endef
+
+$(PARTITION_DIR)/floorplan.odb: $(PARTITION_NETLIST) flow/partition/floorplan.tcl $(PARTITION_COMMON)
+	$(call openroad_stage,floorplan)
+
+$(PARTITION_DIR)/pdn.odb: $(PARTITION_DIR)/floorplan.odb flow/partition/pdn.tcl
+	$(call openroad_stage,pdn)
+
+$(PARTITION_DIR)/placed.odb: $(PARTITION_DIR)/pdn.odb flow/partition/place.tcl flow/partition/scan_swap.tcl $(PARTITION_COMMON)
+	$(call openroad_stage,place)
+
+.PHONY: floorplan pdn place partition
+floorplan: $(PARTITION_DIR)/floorplan.odb
+pdn: $(PARTITION_DIR)/pdn.odb
+place: $(PARTITION_DIR)/placed.odb
+partition: place
+
+# PARTITION VIEWS FOR THE TOP
+# One session a corner, and the slow corner's session also writes the LEF abstract.
+PARTITION_VIEWS := $(PARTITION_DIR)/views
+PARTITION_CORNERS := SS TT FF
+PARTITION_ABSTRACT_SOURCE ?= $(PARTITION_DIR)/placed.odb
+export PARTITION_ABSTRACT_SOURCE
+
+$(PARTITION_VIEWS)/egress_partition_%.lib: $(PARTITION_ABSTRACT_SOURCE) flow/partition/abstract.tcl $(PARTITION_COMMON)
+	mkdir -p $(PARTITION_DIR)/logs
+	ABSTRACT_CORNER=$* openroad -no_init -threads $(NUM_CORES) -exit flow/partition/abstract.tcl 2>&1 \
+		| tee $(PARTITION_DIR)/logs/abstract_$*.log
+
+$(PARTITION_VIEWS)/egress_partition.lef: $(PARTITION_VIEWS)/egress_partition_SS.lib
+
+.PHONY: abstract
+abstract: $(PARTITION_VIEWS)/egress_partition.lef $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_VIEWS)/egress_partition_$(corner).lib)
+
+# CHECKS
+NETLISTS_TO_CHECK = $(wildcard $(PARTITION_NETLIST) $(TOP_NETLIST))
+
+.PHONY: check-128x64 check-partition check-partition-floorplan
+check-128x64: $(PARTITION_NETLIST)
+	tclsh scripts/check_no_128x64.tcl $(NETLISTS_TO_CHECK)
+
+check-partition-floorplan: $(PARTITION_DIR)/placed.odb
+	CHECK_ODB=$(PARTITION_DIR)/placed.odb openroad -no_init -threads $(NUM_CORES) -exit scripts/check_partition_floorplan.tcl 2>&1 \
+		| tee $(PARTITION_DIR)/logs/check_floorplan.log
+
+check-partition: check-128x64 check-partition-floorplan
+
+# SIGN-OFF
+.PHONY: early-partition
+early-partition: $(PARTITION_DIR)/placed.odb
+	signoff run signoff/egress_partition.toml -j $(NUM_CORES) --early $(PARTITION_DIR)/placed.odb \
+		--out build/signoff-early-partition
+
+# MODEL
+.PHONY: model
+model:
+	if [ -f model/murphi/Makefile ]; then $(MAKE) -C model/murphi; else echo "no Murphi models"; exit 1; fi
+
+# CONTINUOUS INTEGRATION
+CI_TARGETS := ci-bench ci-partition
+
+include flow/top/top.mk
+
+.PHONY: ci ci-bench ci-partition
+ci-bench:
+	signoff run signoff/egress_partition.toml -j $(NUM_CORES) --only lock,design,bench
+
+ci-partition: place check-partition early-partition
+
+ci: $(CI_TARGETS)

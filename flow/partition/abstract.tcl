@@ -1,0 +1,26 @@
+source $::env(PROJECT_ROOT)/flow/partition/libraries.tcl
+
+# One corner a session, because with several corners loaded every view takes the slow corner's
+# clock-to-output, which hides hold misses at the top.
+set corner $::env(ABSTRACT_CORNER)
+set views $::env(PARTITION_DIR)/views
+file mkdir $views
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+read_libraries $corner
+read_db $::env(PARTITION_ABSTRACT_SOURCE)
+
+# LEF ABSTRACT
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/egress_partition.lef
+}
+
+# TIMING VIEW
+# The constraints are read without their driving cell, which write_timing_model would otherwise add
+# into every arc from the clock port.
+set ::timing_view_session 1
+read_sdc $::env(PROJECT_ROOT)/constraints/egress_partition.func.sdc
+set_parasitic_estimates
+estimate_parasitics -placement
+write_timing_model -library_name egress_partition_$corner -cell_name egress_partition \
+  $views/egress_partition_$corner.lib

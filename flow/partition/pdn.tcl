@@ -1,0 +1,32 @@
+source $::env(PROJECT_ROOT)/flow/partition/libraries.tcl
+
+read_db $::env(PARTITION_DIR)/floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# Rails on M1 and M2 under every row, M5 straps across them and M6 straps on top. The M6 straps
+# are the partition's supply pins, where the top's M7 grid lands.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# MACRO GRIDS
+# The macros' supply pins are M4 bars across their full width. The core grid's M5 straps cross them
+# every 2.7 um, which puts three pairs over each register file, and vias join the two.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram_256x64} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+write_db $::env(PARTITION_DIR)/pdn.odb

@@ -1,0 +1,51 @@
+source $::env(PROJECT_ROOT)/flow/partition/libraries.tcl
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+read_libraries SS
+read_db $::env(PARTITION_DIR)/pdn.odb
+
+# SCAN FLOPS
+source $::env(PROJECT_ROOT)/flow/partition/scan_swap.tcl
+global_connect
+
+read_sdc $::env(PROJECT_ROOT)/constraints/egress_partition.func.sdc
+set_parasitic_estimates
+
+# TIE CELLS
+# Synthesis leaves one tie cell a module, so each constant load gets its own before placement.
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+# PORT BUFFERS
+# The verdict feedthrough keeps the one buffer that synthesis put between its pins, which serves
+# both ports and leaves the hop within its 75 ps.
+# The scan enable is a constant under the functional case analysis, which buffer_ports and
+# repair_design pass over, so the case is lifted until its buffer tree is built.
+unset_case_analysis [get_ports scan_en]
+set verdict_nets [get_nets {verdict_in_* verdict_out_*}]
+set_dont_touch $verdict_nets
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+unset_dont_touch $verdict_nets
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.62
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(PARTITION_DIR)/placed.odb
+
+# TIMING AT SS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1

@@ -1,0 +1,70 @@
+read_db $::env(TOP_RESULTS)/2_pdn.odb
+
+# TIMING
+# Slow and fast corners, each with the partition's view of that corner.
+source $::env(TOP_PLATFORM)/liberty_suppressions.tcl
+set libraries $::env(TOP_PLATFORM)/lib/NLDM
+define_corners slow fast
+foreach corner {slow fast} corner_tag {SS FF} {
+  foreach flavour {LVT RVT SLVT} {
+    foreach file [list AO_${flavour}_${corner_tag}_nldm_211120.lib.gz INVBUF_${flavour}_${corner_tag}_nldm_220122.lib.gz \
+                    OA_${flavour}_${corner_tag}_nldm_211120.lib.gz SIMPLE_${flavour}_${corner_tag}_nldm_211120.lib.gz \
+                    SEQ_${flavour}_${corner_tag}_nldm_220123.lib] {
+      read_liberty -corner $corner $libraries/asap7sc7p5t_$file
+    }
+  }
+}
+read_liberty -corner slow $::env(TOP_PARTITION_LIB_SLOW)
+read_liberty -corner fast $::env(TOP_PARTITION_LIB_FAST)
+read_sdc $::env(TOP_SDC)
+source $::env(TOP_PLATFORM)/setRC.tcl
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# TIE CELLS
+# Synthesis leaves one tie cell a module, so each constant load gets its own before placement.
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+# PORT BUFFERS
+# Every port gets its own buffer, and those of the egress and link ports stand in the south strip.
+# buffer_ports leaves out inputs under case analysis, so the scan enable and scan mode get theirs
+# by name.
+buffer_ports -inputs -outputs -buffer_cell $::env(TOP_PORT_BUFFER)
+insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -net scan_en -buffer_name scan_en_input
+insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -net scan_mode -buffer_name scan_mode_input
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.60
+
+# REPAIR
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# LEGALIZATION
+# The spine's soft blockage keeps logic out of global placement only. While the band is legalized
+# it is made hard, so that no band cell spills into the spine, whose rows stay for the clock tree.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    set spine_hold [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+detailed_placement
+odb::dbBlockage_destroy $spine_hold
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(TOP_RESULTS)/3_place.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout}
+report_checks -path_delay min -scenes fast -group_path_count 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators

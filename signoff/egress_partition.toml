@@ -1,0 +1,99 @@
+include = "signoff/egress_partition.limits.toml"
+design = "designs/egress_partition.json"
+
+[files]
+synth = "build/synth/results/asap7/egress_partition/base/1_2_yosys.v"
+odb = "build/partition/final.odb"
+gds = "build/partition/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/egress_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/egress_partition.shift.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "xbar_*"
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "verdict_in_*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "verdict_out_*"
+modes = ["func"]
+output_pct = [0.0, 28.4]
+
+[[timing.port]]
+name = "release_*"
+modes = ["func"]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "egress_*"
+modes = ["func"]
+output_pct = [0.0, 35.0]
+
+[[timing.port]]
+name = "link_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "verdict_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.895]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "build/platform/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/platform/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "build/platform/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "build/platform/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["rtl/macros/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low"
+
+# POWER
+[power]
+mode = "func"

@@ -1,0 +1,1039 @@
+  // ADDRESSES
+  function automatic logic [15:0] partition_address(int port, logic [11:0] offset);
+    return {4'(port), offset};
+  endfunction
+
+  function automatic logic [15:0] top_address(logic [11:0] offset);
+    return {4'd8, offset};
+  endfunction
+
+  // COMMON TRAFFIC
+  function automatic void traffic_on(int port, int rate);
+    gen_on[port] = 1;
+    gen_rate[port] = rate;
+  endfunction
+
+  function automatic void all_traffic(int rate);
+    for (int p = 0; p < PARTITIONS; p++)
+      traffic_on(p, rate);
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int p = 0; p < PARTITIONS; p++)
+      gen_on[p] = 0;
+  endfunction
+
+  // A TLP that the crossbar offers from cycle `at`, with its verdict before or after the handshake.
+  function automatic egr_tlp directed_tlp(int port, int lane, int cls, int len, bit known, bit fail, longint at, int verdict_delay);
+    egr_ingress_flit flit;
+    egr_tlp tlp;
+    flit = open_directed(lane);
+    if (known)
+      verdict_at(flit, fail, at - 2);
+    else
+      verdict_at(flit, fail, at + verdict_delay);
+    tlp = send_tlp(port, cls, len, flit);
+    tlp.not_before = at;
+    return tlp;
+  endfunction
+
+  function automatic void grant_at(int port, int cls, int hdr, int data, longint at);
+    grant_plan_t plan;
+    plan.cycle = at;
+    plan.port = port;
+    plan.cls = cls;
+    plan.hdr = hdr;
+    plan.data = data;
+    grant_plan.push_back(plan);
+  endfunction
+
+  function automatic void ack_at(int port, bit nak, int seq, longint at);
+    ack_plan_t plan;
+    plan.cycle = at;
+    plan.port = port;
+    plan.nak = nak;
+    plan.seq = seq;
+    ack_plan.push_back(plan);
+    if (nak)
+      nak_outstanding[port] = 1;
+  endfunction
+
+  function automatic void expect_true(bit condition, string text);
+    if (!condition)
+      egr_log::error(text);
+  endfunction
+
+  // CONFIGURATION BEFORE THE POWER-ON RESET
+  function automatic void configure_test();
+    case (test_name)
+      "workload": begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          capacity_hdr[p] = '{200, 32, 200};
+          capacity_data[p] = '{3200, 256, 3200};
+        end
+      end
+      "markers": begin
+        for (int p = 4; p < 6; p++) begin
+          capacity_hdr[p] = '{1, 32, 64};
+          capacity_data[p] = '{16, 256, 1024};
+        end
+      end
+      "ordering": begin
+        capacity_hdr[0][CLASS_NP] = 0;
+        capacity_data[0][CLASS_NP] = 0;
+        capacity_hdr[1][CLASS_P] = 0;
+        capacity_data[1][CLASS_P] = 0;
+        capacity_hdr[2][CLASS_CPL] = 0;
+        capacity_data[2][CLASS_CPL] = 0;
+        capacity_hdr[3][CLASS_NP] = 0;
+        capacity_data[3][CLASS_NP] = 0;
+        for (int p = 4; p < 6; p++) begin
+          capacity_hdr[p] = '{3, 2, 3};
+          capacity_data[p] = '{40, 8, 40};
+        end
+      end
+      "tracker": begin
+        for (int p = 1; p < PARTITIONS; p++) begin
+          capacity_hdr[p][CLASS_CPL] = 0;
+          capacity_data[p][CLASS_CPL] = 0;
+        end
+      end
+      "staging": begin
+        capacity_hdr[0][CLASS_NP] = 0;
+        capacity_data[0][CLASS_NP] = 0;
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // WORKLOAD
+  // Every port at full rate with long TLPs, full credits, an open link and prompt Acks.
+  task automatic test_workload();
+    max_cycles = 6000;
+    verdict_delay_min = 1;
+    verdict_delay_max = 60;
+    flit_tlps_max = 6;
+    gen_full_beats = 1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      gen_weight[p] = '{70, 0, 30};
+      gen_len_min[p] = '{56, 1, 56};
+      gen_len_max[p] = '{MAX_TLP_DW, 1, MAX_TLP_DW};
+      gen_depth[p] = 4;
+    end
+    all_traffic(100);
+    window_start = cycle + 300;
+    window_end = window_start + 2000;
+    wait_until(window_end + 8);
+    drain(3000);
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(partition_address(p, REG_FLIT_COUNT), "FLIT_COUNT");
+    reg_check(partition_address(7, REG_CREDIT_P), "CREDIT_P");
+    reg_check(partition_address(7, REG_CREDIT_CPL), "CREDIT_CPL");
+  endtask
+
+  // LATENCY
+  // One TLP at a time on every port, of every class and many lengths, with the partition idle.
+  task automatic test_latency();
+    int lengths[$];
+    int np_lengths[$];
+    int sent[PARTITIONS];
+    int steps;
+    max_cycles = 5000;
+    lengths = '{1, 2, 7, 8, 9, 15, 16, 17, 31, 32, 33, 58, 59, 60, 63, 64, 65, 71, 72};
+    np_lengths = '{1, 3, 4, 8, 9, 12, 16};
+    steps = 27;
+    sent = '{default: 0};
+    for (int step = 0; step < steps; step++) begin
+      longint at;
+      at = cycle + 3;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        int cls;
+        int len;
+        egr_tlp tlp;
+        cls = (step + p) % 3;
+        len = (cls == CLASS_NP) ? np_lengths[(step + p) % np_lengths.size()] : lengths[(step * 3 + p) % lengths.size()];
+        tlp = directed_tlp(p, 24 + p, cls, len, ((step + p) % 2) == 0, 0, at + (step % 4), 6 + step % 9);
+        sent[p]++;
+      end
+      for (int p = 0; p < PARTITIONS; p++)
+        wait_port_idle(p, 300);
+      wait_cycles(6 + step % 5);
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      expect_true(models[p].latency_samples == sent[p],
+                  $sformatf("port %0d: %0d of %0d isolated TLPs counted as uncontended", p, models[p].latency_samples, sent[p]));
+  endtask
+
+  // MARKERS
+  // Failing verdicts after admission at many offsets over background traffic.
+  task automatic marker_offsets(int port);
+    for (int step = 0; step < 12; step++) begin
+      egr_tlp tlp;
+      longint at;
+      int offset;
+      at = cycle + 2;
+      offset = port + 3 * step;
+      tlp = directed_tlp(port, 24 + port, (step % 3 == 1) ? CLASS_CPL : CLASS_P, 1 + (step * 13 + port * 7) % MAX_TLP_DW, 0, 1, at, offset);
+      wait_cycles(24 + offset);
+      expect_true(tlp.handshake >= 0, $sformatf("port %0d: directed %s not accepted", port, tlp.name()));
+    end
+  endtask
+
+  // A TLP that waits only for the credits of a cancelled one reaches the pins 8 cycles after the marker flit starts.
+  task automatic marker_rollback(int port);
+    for (int step = 0; step < 8; step++) begin
+      egr_tlp first;
+      egr_tlp second;
+      longint at;
+      at = cycle + 2;
+      first = directed_tlp(port, 24 + port, CLASS_P, 4 + (step * 17) % 69, 0, 1, at, 3 + step * 5);
+      second = directed_tlp(port, 26 + port, CLASS_P, 1 + (step * 29) % MAX_TLP_DW, 1, 0, at + 1, 0);
+      wait_seen(second, 400);
+      expect_true(first.marked && second.seen, $sformatf("port %0d: rollback case %0d did not complete", port, step));
+      if (first.marked && second.seen)
+        expect_true(second.first_pins == first.marker_start + 8,
+                    $sformatf("port %0d: %s at %0d, marker flit of %s at %0d, so %0d expected", port, second.name(),
+                              second.first_pins, first.name(), first.marker_start, first.marker_start + 8));
+      wait_port_idle(port, 400);
+    end
+  endtask
+
+  // Many markers in one flit, and markers held back by link_ready.
+  task automatic marker_groups(int port);
+    for (int group = 0; group < 3; group++) begin
+      egr_ingress_flit flit;
+      egr_tlp tlps[$];
+      int count;
+      longint at;
+      count = (group == 0) ? 6 : ((group == 1) ? 12 : TRACKER_DEPTH);
+      flit = open_directed(20);
+      at = cycle + 2;
+      for (int i = 0; i < count; i++) begin
+        egr_tlp tlp;
+        tlp = send_tlp(port, (i % 2) ? CLASS_P : CLASS_NP, 1 + (i * 3) % 4, flit);
+        tlp.not_before = at;
+        tlps.push_back(tlp);
+      end
+      verdict_at(flit, 1, at + count + 20);
+      if (group == 2) begin
+        wait_until(at + count + 16);
+        ready_force[port] = 0;
+        wait_cycles(60);
+        ready_force[port] = -1;
+      end
+      wait_port_idle(port, 500);
+      foreach (tlps[i])
+        expect_true(tlps[i].marked, $sformatf("port %0d: %s of group %0d has no marker", port, tlps[i].name(), group));
+    end
+  endtask
+
+  task automatic test_markers();
+    max_cycles = 7000;
+    fail_permille = 120;
+    verdict_delay_min = 2;
+    verdict_delay_max = 50;
+    for (int p = 0; p < 4; p++) begin
+      gen_weight[p] = '{60, 10, 30};
+      gen_depth[p] = 3;
+      traffic_on(p, 15);
+    end
+    gen_depth[7] = 4;
+    traffic_on(7, 60);
+    ready_pct[7] = 80;
+    fork
+      marker_offsets(0);
+      marker_offsets(1);
+      marker_offsets(2);
+      marker_offsets(3);
+      marker_rollback(4);
+      marker_rollback(5);
+      marker_groups(6);
+    join
+    stop_traffic();
+    drain(3000);
+    for (int p = 4; p < 7; p++)
+      reg_check(partition_address(p, REG_MARKER_COUNT), "MARKER_COUNT");
+  endtask
+
+  // ORDERING
+  task automatic ordering_np_blocked(int port);
+    egr_tlp head;
+    egr_tlp later[$];
+    longint seen_before;
+    longint grant;
+    head = directed_tlp(port, 24 + port, CLASS_NP, 4, 1, 0, cycle + 2, 0);
+    for (int i = 0; i < 6; i++)
+      later.push_back(directed_tlp(port, 24 + port, CLASS_NP, 1 + i * 2, 1, 0, cycle + 4 + i, 0));
+    gen_weight[port] = '{60, 0, 40};
+    gen_len_min[port] = '{1, 1, 1};
+    traffic_on(port, 40);
+    wait_cycles(40);
+    seen_before = models[port].tlps_seen;
+    wait_cycles(2000);
+    expect_true(!head.seen, $sformatf("port %0d: MRd sent with no NP credits", port));
+    expect_true(models[port].tlps_seen - seen_before > 100,
+                $sformatf("port %0d: only %0d P and Cpl TLPs passed the blocked MRd in 2000 cycles", port, models[port].tlps_seen - seen_before));
+    expect_true(accepted_count[port][CLASS_NP] <= DESCRIPTOR_DEPTH && accepted_beats[port][CLASS_NP] <= NP_REGION_BEATS,
+                $sformatf("port %0d: %0d NP TLPs, %0d beats staged with no NP credits", port, accepted_count[port][CLASS_NP], accepted_beats[port][CLASS_NP]));
+    grant = cycle + 1;
+    grant_at(port, CLASS_NP, 16, 64, grant);
+    wait_seen(head, 200);
+    expect_true(head.seen, $sformatf("port %0d: MRd not sent after the NP grant", port));
+    gen_on[port] = 0;
+  endtask
+
+  // The older TLP of class `blocked` waits for credits; `behind` TLPs of other classes follow it.
+  task automatic ordering_pair(int port, int blocked, int hold);
+    egr_tlp head;
+    egr_tlp followers[$];
+    head = directed_tlp(port, 24 + port, blocked, 8, 1, 0, cycle + 2, 0);
+    for (int i = 0; i < 6; i++) begin
+      int cls;
+      cls = (blocked + 1 + i % 2) % 3;
+      followers.push_back(directed_tlp(port, 24 + port, cls, (cls == CLASS_NP) ? 4 : 20 + i, 1, 0, cycle + 4 + i, 0));
+    end
+    wait_cycles(hold);
+    expect_true(!head.seen, $sformatf("port %0d: %s sent with no credits", port, head.name()));
+    foreach (followers[i]) begin
+      bit allowed;
+      allowed = may_pass(followers[i].cls, blocked);
+      expect_true(followers[i].seen == allowed,
+                  $sformatf("port %0d: %s %s while %s waits for credits", port, followers[i].name(), followers[i].seen ? "sent" : "held", head.name()));
+    end
+    grant_at(port, blocked, 16, 256, cycle + 1);
+    wait_port_idle(port, 400);
+  endtask
+
+  task automatic test_ordering();
+    max_cycles = 5000;
+    for (int p = 4; p < PARTITIONS; p++) begin
+      gen_depth[p] = 6;
+      gen_weight[p] = '{40, 30, 30};
+      traffic_on(p, 50);
+    end
+    models[4].return_delay = 60;
+    models[5].return_delay = 25;
+    fork
+      ordering_np_blocked(0);
+      ordering_pair(1, CLASS_P, 300);
+      ordering_pair(2, CLASS_CPL, 300);
+      ordering_pair(3, CLASS_NP, 300);
+    join
+    stop_traffic();
+    drain(3000);
+  endtask
+
+  // TRACKER
+  // More TLPs of one ingress flit than tracker entries; the verdict does not wait for them.
+  task automatic tracker_overflow(int port, bit fail);
+    egr_ingress_flit flit;
+    egr_tlp tlps[$];
+    longint at;
+    int unknown;
+    flit = open_directed(24);
+    at = cycle + 2;
+    for (int i = 0; i < TRACKER_DEPTH + 4; i++) begin
+      egr_tlp tlp;
+      tlp = send_tlp(port, CLASS_P, 1 + i % 4, flit);
+      tlp.not_before = at;
+      tlps.push_back(tlp);
+    end
+    verdict_at(flit, fail, at + 150);
+    wait_until(at + 60);
+    if (!fail)
+      reg_check(partition_address(port, REG_TRACKER_USED), "TRACKER_USED");
+    wait_until(at + 145);
+    unknown = 0;
+    foreach (tlps[i])
+      if (tlps[i].handshake >= 0)
+        unknown++;
+    expect_true(unknown == TRACKER_DEPTH, $sformatf("port %0d: %0d TLPs of one flit accepted before its verdict, %0d expected", port, unknown, TRACKER_DEPTH));
+    wait_port_idle(port, 600);
+    foreach (tlps[i])
+      if (fail)
+        expect_true(tlps[i].known_fail || tlps[i].marked, $sformatf("port %0d: failing %s neither discarded nor marked", port, tlps[i].name()));
+      else
+        expect_true(tlps[i].seen, $sformatf("port %0d: %s not delivered", port, tlps[i].name()));
+  endtask
+
+  // Two ingress flits whose TLPs cross in two partitions.
+  task automatic tracker_crossed();
+    egr_ingress_flit first;
+    egr_ingress_flit second;
+    egr_tlp tlps[$];
+    longint at;
+    first = open_directed(25);
+    second = open_directed(26);
+    at = cycle + 2;
+    for (int i = 0; i < TRACKER_DEPTH + 1; i++)
+      tlps.push_back(send_tlp(1, CLASS_P, 2 + i % 5, first));
+    for (int i = 0; i < TRACKER_DEPTH + 1; i++)
+      tlps.push_back(send_tlp(1, CLASS_P, 2 + i % 5, second));
+    for (int i = 0; i < TRACKER_DEPTH + 1; i++)
+      tlps.push_back(send_tlp(2, CLASS_P, 3 + i % 4, second));
+    for (int i = 0; i < TRACKER_DEPTH + 1; i++)
+      tlps.push_back(send_tlp(2, CLASS_P, 3 + i % 4, first));
+    foreach (tlps[i])
+      tlps[i].not_before = at;
+    verdict_at(first, 0, at + 120);
+    verdict_at(second, 0, at + 125);
+    wait_port_idle(1, 800);
+    wait_port_idle(2, 800);
+    foreach (tlps[i])
+      expect_true(tlps[i].seen, $sformatf("crossed %s not delivered", tlps[i].name()));
+  endtask
+
+  // A failing verdict before, in and after the admission cycle; admission follows the Cpl grant by 2 cycles.
+  task automatic tracker_sweep(int port, int offset);
+    egr_ingress_flit flit;
+    egr_tlp tlp;
+    egr_tlp follower;
+    longint at;
+    longint grant;
+    at = cycle + 2;
+    grant = at + 20;
+    flit = open_directed(27);
+    verdict_at(flit, 1, grant + offset);
+    tlp = send_tlp(port, CLASS_CPL, 8 + port, flit);
+    tlp.not_before = at;
+    grant_at(port, CLASS_CPL, 1, tlp.data_credits, grant);
+    wait_until(grant + 30);
+    if (offset < 0)
+      expect_true(!tlp.seen, $sformatf("port %0d: %s sent although its failing verdict came %0d cycles before the grant", port, tlp.name(), -offset));
+    else begin
+      expect_true(tlp.seen && tlp.first_pins == grant + CREDIT_DELAY + ADMIT_TO_PINS,
+                  $sformatf("port %0d: %s with verdict %0d cycles after the grant at %0d reached the pins at %0d, %0d expected",
+                            port, tlp.name(), offset, grant, tlp.first_pins, grant + CREDIT_DELAY + ADMIT_TO_PINS));
+      wait_port_idle(port, 200);
+      expect_true(tlp.marked, $sformatf("port %0d: %s admitted with its verdict %0d cycles after the grant has no marker", port, tlp.name(), offset));
+    end
+    follower = directed_tlp(port, 27, CLASS_CPL, 8, 1, 0, cycle + 4, 0);
+    wait_port_idle(port, 200);
+    expect_true(follower.seen, $sformatf("port %0d: %s stuck after the sweep case %0d", port, follower.name(), offset));
+  endtask
+
+  // The TLP spans ingress flits 100 and 101 and takes the verdict of 101, which fails after 100 fails.
+  task automatic tracker_two_flits(int port);
+    egr_ingress_flit first;
+    egr_ingress_flit second;
+    egr_tlp tlp;
+    longint at;
+    first = open_directed(28);
+    second = open_directed(28);
+    at = cycle + 2;
+    tlp = send_tlp(port, CLASS_P, 68, second);
+    tlp.not_before = at;
+    verdict_at(first, 1, at + 5);
+    verdict_at(second, 1, at + 12);
+    wait_port_idle(port, 300);
+    expect_true(tlp.marked, $sformatf("port %0d: two-flit %s has no marker", port, tlp.name()));
+  endtask
+
+  // An ingress replay between the first and the second copy of a TLP.
+  task automatic tracker_ingress_replay(int port, bit link_held);
+    egr_ingress_flit flit;
+    egr_ingress_flit copy;
+    egr_tlp first;
+    egr_tlp second;
+    longint at;
+    flit = open_directed(29);
+    at = cycle + 2;
+    first = send_tlp(port, CLASS_P, 20, flit);
+    first.not_before = at;
+    if (link_held) begin
+      wait_seen(first, 100);
+      wait_until(first.last_pins + 2);
+      ready_force[port] = 0;
+      verdict_at(flit, 1, cycle + 2);
+      copy = replay_directed(29, flit.seq);
+      verdict_at(copy, 0, cycle + 30);
+      second = send_tlp(port, CLASS_P, 20, copy);
+      wait_cycles(300);
+      expect_true(!first.marked && second.handshake >= 0,
+                  $sformatf("port %0d: marker or second copy out of order while link_ready is low", port));
+      ready_force[port] = -1;
+    end
+    else begin
+      verdict_at(flit, 1, at + 6);
+      copy = replay_directed(29, flit.seq);
+      verdict_at(copy, 0, at + 20);
+      second = send_tlp(port, CLASS_P, 20, copy);
+    end
+    wait_port_idle(port, 400);
+    expect_true(first.marked, $sformatf("port %0d: first copy %s has no marker", port, first.name()));
+    expect_true(second.seen && !second.marked && second.known, $sformatf("port %0d: second copy %s not delivered as known", port, second.name()));
+  endtask
+
+  task automatic test_tracker();
+    max_cycles = 9000;
+    // Cpl credits come only from the sweep's grants, one for each case.
+    for (int p = 1; p < PARTITIONS; p++)
+      credit_hold[p][CLASS_CPL] = 1;
+    tracker_overflow(0, 0);
+    tracker_overflow(0, 1);
+    reg_check(partition_address(0, REG_DROP_COUNT), "DROP_COUNT");
+    tracker_crossed();
+    for (int round = 0; round < 2; round++)
+      for (int p = 1; p < PARTITIONS; p++)
+        tracker_sweep(p, round ? 4 - p : p - 4);
+    for (int p = 1; p < 4; p++)
+      reg_check(partition_address(p, REG_DROP_COUNT), "DROP_COUNT");
+    tracker_two_flits(0);
+    tracker_ingress_replay(0, 0);
+    tracker_ingress_replay(4, 1);
+    drain(2000);
+  endtask
+
+  // REPLAY
+  task automatic replay_ack_then_nak(int port);
+    int done;
+    done = 0;
+    for (int round = 0; round < 10; round++) begin
+      int waited;
+      ack_on[port] = 0;
+      waited = 0;
+      while ((models[port].unacked.size() < 4 || nak_outstanding[port]) && waited < 400) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (models[port].unacked.size() >= 4 && !nak_outstanding[port]) begin
+        ack_at(port, 0, models[port].unacked[0], cycle + 1 + round % 2);
+        // The last rounds name a flit that is already acknowledged, which replays the whole window.
+        if (round == 8)
+          ack_at(port, 1, models[port].unacked[0], cycle + 2 + round % 2);
+        else if (round == 9)
+          ack_at(port, 1, (models[port].unacked[0] + 1021) % 1024, cycle + 2 + round % 2);
+        else
+          ack_at(port, 1, models[port].unacked[2], cycle + 2 + round % 2);
+        done++;
+      end
+      ack_on[port] = 1;
+      wait_cycles(60);
+    end
+    expect_true(done == 10, $sformatf("port %0d: only %0d of 10 Ack-then-Nak cases placed", port, done));
+  endtask
+
+  task automatic replay_window_full(int port);
+    for (int round = 0; round < 2; round++) begin
+      int waited;
+      ack_on[port] = 0;
+      waited = 0;
+      while (models[port].unacked.size() < REPLAY_FLITS && waited < 600) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      expect_true(models[port].unacked.size() == REPLAY_FLITS,
+                  $sformatf("port %0d: %0d flits unacknowledged, the window should fill to %0d", port, models[port].unacked.size(), REPLAY_FLITS));
+      wait_cycles(100);
+      ack_on[port] = 1;
+      wait_cycles(200);
+    end
+  endtask
+
+  task automatic replay_restart(int port);
+    int done;
+    done = 0;
+    for (int round = 0; round < 6; round++) begin
+      int waited;
+      ack_on[port] = 0;
+      waited = 0;
+      while ((models[port].unacked.size() < 8 || nak_outstanding[port]) && waited < 400) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (models[port].unacked.size() >= 8) begin
+        ack_at(port, 1, models[port].unacked[0], cycle + 1);
+        waited = 0;
+        while (!models[port].replay_active && waited < 100) begin
+          @(negedge clk_core);
+          waited++;
+        end
+        wait_cycles(4 + round * 3);
+        if (models[port].replay_active && models[port].replay_list.size() > 2) begin
+          ack_at(port, 1, models[port].replay_list[1], cycle + 1);
+          done++;
+        end
+      end
+      wait_cycles(120);
+      ack_on[port] = 1;
+      wait_cycles(40);
+    end
+    expect_true(done >= 4, $sformatf("port %0d: only %0d Naks placed during a replay", port, done));
+  endtask
+
+  task automatic test_replay();
+    max_cycles = 6000;
+    fail_permille = 40;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      gen_depth[p] = 4;
+      gen_weight[p] = '{60, 10, 30};
+      gen_len_min[p] = '{16, 1, 16};
+    end
+    all_traffic(80);
+    for (int p = 0; p < 4; p++)
+      nak_offset[p] = 2 * p;
+    ready_pct[6] = 50;
+    nak_permille[6] = 8;
+    fork
+      replay_ack_then_nak(4);
+      replay_window_full(5);
+      replay_restart(7);
+      begin
+        wait_cycles(1500);
+        // one-cycle permissions, so link_ready falls in s-2 of every flit
+        ready_period[6] = 11;
+        wait_cycles(1500);
+      end
+    join
+    expect_true(models[6].ready_fell_flits >= 50, $sformatf("port 6: only %0d flits saw link_ready fall in s-2", models[6].ready_fell_flits));
+    for (int p = 0; p < 4; p++)
+      expect_true(naks_sent[p] >= 16, $sformatf("port %0d: only %0d Naks placed across flit offsets", p, naks_sent[p]));
+    drain(3000);
+
+    // a Nak with an empty window starts no replay
+    ack_at(0, 1, (models[0].next_new_seq + 1023) % 1024, cycle + 2);
+    wait_cycles(60);
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(partition_address(p, REG_REPLAY_COUNT), "REPLAY_COUNT");
+  endtask
+
+  // STAGING AND SIZES
+  task automatic staging_lengths(int port);
+    int count;
+    count = 0;
+    for (int len = 1; len <= MAX_TLP_DW; len++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        int cls;
+        int size;
+        egr_tlp tlp;
+        cls = (kind + port) % 3;
+        size = (cls == CLASS_NP) ? 1 + (len - 1) % (8 * MAX_NP_BEATS) : ((cls == CLASS_CPL) ? MAX_TLP_DW + 1 - len : len);
+        while (xbar_queue[port].size() >= 6)
+          @(negedge clk_core);
+        count++;
+        tlp = directed_tlp(port, 24 + port, cls, size, (count % 3) != 0, (count % 11) == 0 && (count % 3) != 0, cycle + 1, 4 + count % 20);
+      end
+    end
+    wait_port_idle(port, 1500);
+  endtask
+
+  // The NP region is nearly full and NP credits are zero: Posted TLPs still flow.
+  task automatic staging_np_full(int port);
+    egr_tlp nps[$];
+    longint seen_before;
+    int staged;
+    int beats;
+    gen_weight[port] = '{100, 0, 0};
+    traffic_on(port, 30);
+    for (int i = 0; i < DESCRIPTOR_DEPTH + 3; i++)
+      nps.push_back(directed_tlp(port, 24 + port, CLASS_NP, (i % 4 == 3) ? 4 : 9 + i % 8, 1, 0, cycle + 2 + i, 0));
+    seen_before = models[port].tlps_seen;
+    staged = 0;
+    beats = 0;
+    repeat (400) begin
+      @(negedge clk_core);
+      if (accepted_count[port][CLASS_NP] != staged) begin
+        expect_true(beats <= NP_REGION_BEATS - MAX_NP_BEATS,
+                    $sformatf("port %0d: NP first beat accepted with %0d of %0d region beats in use", port, beats, NP_REGION_BEATS));
+        staged = accepted_count[port][CLASS_NP];
+      end
+      beats = accepted_beats[port][CLASS_NP];
+    end
+    expect_true(staged <= DESCRIPTOR_DEPTH && beats <= NP_REGION_BEATS,
+                $sformatf("port %0d: %0d NP TLPs with %0d beats staged with no NP credits", port, staged, beats));
+    expect_true(!in_progress[port] || presented[port].cls != CLASS_NP, $sformatf("port %0d: an NP TLP holds the crossbar port", port));
+    expect_true(models[port].tlps_seen - seen_before > 20,
+                $sformatf("port %0d: only %0d Posted TLPs passed the full NP region", port, models[port].tlps_seen - seen_before));
+    gen_on[port] = 0;
+    grant_at(port, CLASS_NP, 32, 256, cycle + 1);
+    wait_port_idle(port, 600);
+    foreach (nps[i])
+      expect_true(nps[i].seen, $sformatf("port %0d: %s not sent after the NP grant", port, nps[i].name()));
+  endtask
+
+  task automatic test_staging();
+    max_cycles = 5000;
+    fork
+      staging_np_full(0);
+      staging_lengths(1);
+      staging_lengths(2);
+      staging_lengths(3);
+      staging_lengths(4);
+      staging_lengths(5);
+      staging_lengths(6);
+      staging_lengths(7);
+    join
+    drain(2000);
+    for (int p = 1; p < 4; p++)
+      reg_check(partition_address(p, REG_DROP_COUNT), "DROP_COUNT");
+  endtask
+
+  // RESETS
+  task automatic check_flowing(string what);
+    longint delivered;
+    delivered = 0;
+    for (int p = 0; p < PARTITIONS; p++)
+      delivered -= models[p].tlps_seen;
+    wait_cycles(150);
+    for (int p = 0; p < PARTITIONS; p++)
+      delivered += models[p].tlps_seen;
+    expect_true(delivered > 20, $sformatf("traffic does not flow %s", what));
+  endtask
+
+  // Both resets at once, each at its minimum length, then an access at once.
+  task automatic reset_both();
+    logic [31:0] value;
+    bit ok;
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES);
+      reg_reset_pulse(REG_RESET_CYCLES);
+    join
+    reg_access(0, top_address(REG_TOP_ID), '0, value, ok);
+    expect_true(ok && value == TOP_ID, $sformatf("ID read %h after both resets", value));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    bit ok;
+    max_cycles = 9000;
+    fail_permille = 60;
+    all_traffic(60);
+    ready_pct[5] = 70;
+    nak_permille[6] = 4;
+    wait_cycles(400);
+
+    // core reset alone, then a register access at once
+    core_reset_pulse(CORE_RESET_CYCLES);
+    reg_access(0, top_address(REG_TOP_ID), '0, value, ok);
+    expect_true(ok && value == TOP_ID, $sformatf("ID read %h right after the core reset", value));
+    check_flowing("after the core reset");
+
+    // register port reset alone with a write in flight
+    reg_set(top_address(REG_TOP_SCRATCH), 32'h0bad_cafe);
+    fork
+      begin
+        reg_access(1, top_address(REG_TOP_SCRATCH), 32'h1234_5678, value, ok);
+      end
+      begin
+        #25.0;
+        reg_abort = 1;
+        reg_reset_pulse(REG_RESET_CYCLES);
+        reg_abort = 0;
+      end
+    join
+    reg_req = 1'b0;
+    reg_access(0, top_address(REG_TOP_SCRATCH), '0, value, ok);
+    expect_true(ok && (value == 32'h0bad_cafe || value == 32'h1234_5678),
+                $sformatf("SCRATCH read %h after a register port reset during its write", value));
+    registers.top_scratch = value;
+    check_flowing("across the register port reset");
+
+    reset_both();
+    check_flowing("after both resets");
+
+    // from random states
+    for (int round = 0; round < 3; round++) begin
+      ready_pct[round] = pick(40, 100);
+      nak_permille[7 - round] = pick(0, 10);
+      wait_cycles(pick(50, 400));
+      if (round == 1)
+        reset_both();
+      else
+        core_reset_pulse(pick(CORE_RESET_CYCLES, 3 * CORE_RESET_CYCLES));
+      reg_check(top_address(REG_TOP_SCRATCH), "SCRATCH after a core reset");
+    end
+    check_flowing("after the last reset");
+    drain(3000);
+    for (int p = 0; p < PARTITIONS; p += 3)
+      reg_check(partition_address(p, REG_FLIT_COUNT), "FLIT_COUNT after resets");
+  endtask
+
+  // CORE RESET ACROSS A REGISTER TRANSFER
+  // The outcome follows the pins when the reset starts and when the core leaves it.
+  task automatic transfer_case(bit write, int offset, logic [15:0] address);
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] data;
+    bit ok;
+    bit req_at_reset;
+    bit ack_at_reset;
+    bit req_at_release;
+    bit req_settled;
+    longint reset_at;
+    longint ack_rise;
+    string timing;
+    old_value = 32'h5a00_0000 | 32'(offset);
+    data = 32'hc300_0000 | 32'(offset);
+    if (!write)
+      reg_set(address, old_value);
+    ack_rise = -1;
+    fork
+      reg_access(write, address, data, value, ok);
+      begin
+        @(posedge reg_req);
+        repeat (offset) @(negedge clk_core);
+        req_at_reset = reg_req;
+        ack_at_reset = reg_ack;
+        reset_at = cycle;
+        rst_core_n = 1'b0;
+        repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+        rst_core_n = 1'b1;
+        req_at_release = reg_req;
+        repeat (10) @(negedge clk_core);
+        req_settled = (reg_req == req_at_release);
+      end
+    join
+    ack_rise = last_ack_rise;
+    timing = $sformatf("(core reset from %0d to %0d, reg_ack rose in %0d)", reset_at, reset_at + CORE_RESET_CYCLES, ack_rise);
+    if (write) begin
+      reg_access(0, address, '0, value, ok);
+      if (ack_at_reset)
+        expect_true(!req_settled || value == (req_at_release ? data : 32'h0),
+                    $sformatf("write of %h with a core reset %0d cycles into it read back %h", address, offset, value));
+      else if (req_at_reset)
+        expect_true(value == data, $sformatf("write of %h in flight at a core reset %0d cycles into it read back %h %s", address, offset, value, timing));
+      else
+        expect_true(value == 32'h0, $sformatf("write of %h done before a core reset %0d cycles into it read back %h", address, offset, value));
+    end
+    else begin
+      if (ack_at_reset)
+        expect_true(value == old_value, $sformatf("read of %h acknowledged at a core reset %0d cycles into it gave %h", address, offset, value));
+      else if (req_at_reset)
+        expect_true(value == 32'h0, $sformatf("read of %h in flight at a core reset %0d cycles into it gave %h, the reset value expected %s", address, offset, value, timing));
+      else
+        expect_true(value == old_value, $sformatf("read of %h done before a core reset %0d cycles into it gave %h", address, offset, value));
+    end
+    registers.reset();
+  endtask
+
+  task automatic test_reset_transfer();
+    longint start;
+    int span;
+    logic [31:0] value;
+    bit ok;
+    max_cycles = 40000;
+    start = cycle;
+    reg_access(1, top_address(REG_TOP_SCRATCH), 32'h1, value, ok);
+    span = int'(cycle - start) + 4;
+    $display("NOTE one register write takes %0d core cycles at the pins", span - 4);
+    for (int offset = 0; offset < span; offset++)
+      transfer_case(1, offset, (offset % 2) ? top_address(REG_TOP_SCRATCH) : partition_address(offset % PARTITIONS, REG_SCRATCH));
+    for (int offset = 0; offset < span; offset += 2)
+      transfer_case(0, offset, (offset % 4) ? top_address(REG_TOP_SCRATCH) : partition_address(offset % PARTITIONS, REG_SCRATCH));
+  endtask
+
+  // REGISTERS
+  task automatic registers_scratch();
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_set(partition_address(p, REG_SCRATCH), 32'h1111_1111 * (p + 1));
+    reg_set(top_address(REG_TOP_SCRATCH), 32'hfeed_f00d);
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(partition_address(p, REG_SCRATCH), "SCRATCH");
+    reg_check(top_address(REG_TOP_SCRATCH), "SCRATCH");
+
+    // unmapped and read-only addresses ignore writes
+    reg_set(16'h9004, 32'hdead_0001);
+    reg_set(16'h0104, 32'hdead_0002);
+    reg_set(16'hf004, 32'hdead_0003);
+    reg_set(partition_address(2, REG_CAPS), 32'hdead_0004);
+    reg_set(top_address(REG_TOP_ID), 32'hdead_0005);
+    reg_set(partition_address(3, REG_CREDIT_P), 32'hdead_0006);
+    reg_set(partition_address(3, REG_TRACKER_USED), 32'hdead_0007);
+    reg_check(partition_address(0, REG_SCRATCH), "SCRATCH after unmapped writes");
+    reg_check(partition_address(1, REG_SCRATCH), "SCRATCH after unmapped writes");
+    reg_check(top_address(REG_TOP_SCRATCH), "SCRATCH after unmapped writes");
+    reg_check(partition_address(2, REG_CAPS), "CAPS after a write");
+    reg_check(top_address(REG_TOP_ID), "ID after a write");
+    reg_check(partition_address(3, REG_CREDIT_P), "CREDIT_P after a write");
+    reg_check(partition_address(3, REG_TRACKER_USED), "TRACKER_USED after a write");
+    reg_set(partition_address(5, REG_SCRATCH), 32'hffff_ffff);
+    reg_check(partition_address(5, REG_SCRATCH), "SCRATCH");
+    reg_set(partition_address(5, REG_SCRATCH), 32'h0);
+    reg_check(partition_address(5, REG_SCRATCH), "SCRATCH");
+  endtask
+
+  task automatic registers_map(int port);
+    logic [11:0] offsets[$];
+    offsets = '{REG_CAPS, REG_SCRATCH, REG_FLIT_COUNT, REG_MARKER_COUNT, REG_REPLAY_COUNT, REG_DROP_COUNT,
+                REG_TRACKER_USED, 12'h01c, REG_CREDIT_P, REG_CREDIT_NP, REG_CREDIT_CPL, 12'h02c, 12'h040, 12'h0fc};
+    foreach (offsets[i])
+      reg_check(partition_address(port, offsets[i]), $sformatf("partition %0d offset %h", port, offsets[i]));
+  endtask
+
+  // Counter writes while the counter moves: the written value is taken and counting goes on from it.
+  task automatic registers_counter_race();
+    egr_ingress_flit flits[4][$];
+    longint request;
+    longint finish;
+    logic [31:0] value;
+    logic [31:0] written;
+    bit ok;
+    longint low;
+    longint high;
+    for (int i = 0; i < 4; i++)
+      for (int n = 0; n < 160; n++) begin
+        egr_ingress_flit flit;
+        flit = open_directed(24 + i);
+        verdict_at(flit, 1, cycle + 4 + n);
+        flits[i].push_back(flit);
+      end
+    wait_cycles(20);
+    written = 32'h7000_0000;
+    request = cycle;
+    reg_access(1, top_address(REG_VERDICT_FAIL_COUNT), written, value, ok);
+    finish = cycle;
+    wait_cycles(200);
+    reg_access(0, top_address(REG_VERDICT_FAIL_COUNT), '0, value, ok);
+    // Counted cycles after the write lie between the acknowledge and the request at the pins.
+    high = 4 * (flits[0][159].presented - request + 1);
+    low = 4 * (flits[0][159].presented - finish);
+    if (low < 0)
+      low = 0;
+    expect_true(ok && value >= written + low && value <= written + high && (value - written) % 4 == 0,
+                $sformatf("VERDICT_FAIL_COUNT read %h after a write of %h while it counts, %h to %h expected", value, written, written + low, written + high));
+    registers.fail_written = value;
+    registers.fail_base = registers.fail_total;
+
+    // a partition counter while new flits start
+    traffic_on(4, 100);
+    wait_cycles(100);
+    reg_access(1, partition_address(4, REG_FLIT_COUNT), 32'hffff_fff0, value, ok);
+    stop_traffic();
+    drain(1000);
+    reg_access(0, partition_address(4, REG_FLIT_COUNT), '0, value, ok);
+    expect_true(ok && (value >= 32'hffff_fff0 || value < 32'h100),
+                $sformatf("FLIT_COUNT read %h after a write of fffffff0 during traffic", value));
+    registers.counter_written[4][COUNT_FLITS] = value;
+    registers.counter_base[4][COUNT_FLITS] = models[4].counter_total(COUNT_FLITS);
+  endtask
+
+  task automatic test_registers();
+    egr_ingress_flit held;
+    egr_tlp waiting[$];
+    max_cycles = 30000;
+
+    // constants and decoding
+    reg_check(top_address(REG_TOP_ID), "ID");
+    reg_check(16'h8001, "ID, byte address 1");
+    reg_check(16'h8003, "ID, byte address 3");
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(partition_address(p, REG_CAPS), "CAPS");
+    reg_check(16'h9000, "unmapped");
+    reg_check(16'ha004, "unmapped");
+    reg_check(16'hf0fc, "unmapped");
+    reg_check(16'h0100, "partition address with bits 11 to 8 set");
+    reg_check(16'h7f08, "partition address with bits 11 to 8 set");
+    reg_check(16'h8100, "top offset outside the map");
+    reg_check(16'h800c, "top offset outside the map");
+    registers_scratch();
+
+    // counters after traffic with failures, Naks and drops
+    fail_permille = 150;
+    all_traffic(50);
+    nak_permille[3] = 10;
+    wait_cycles(800);
+    stop_traffic();
+    drain(2000);
+    registers_map(0);
+    registers_map(3);
+    registers_map(7);
+    for (int p = 1; p < 7; p++)
+      if (p != 3) begin
+        reg_check(partition_address(p, REG_FLIT_COUNT), "FLIT_COUNT");
+        reg_check(partition_address(p, REG_MARKER_COUNT), "MARKER_COUNT");
+        reg_check(partition_address(p, REG_DROP_COUNT), "DROP_COUNT");
+      end
+    reg_check(top_address(REG_VERDICT_FAIL_COUNT), "VERDICT_FAIL_COUNT");
+
+    // counter writes and wrap
+    reg_set(partition_address(1, REG_FLIT_COUNT), 32'hffff_fffe);
+    reg_set(partition_address(1, REG_MARKER_COUNT), 32'h0000_1000);
+    reg_set(partition_address(1, REG_DROP_COUNT), 32'hffff_ffff);
+    reg_set(partition_address(1, REG_REPLAY_COUNT), 32'h0000_0007);
+    fail_permille = 300;
+    traffic_on(1, 60);
+    nak_permille[1] = 20;
+    wait_cycles(300);
+    stop_traffic();
+    drain(2000);
+    registers_map(1);
+
+    // tracker entries held by TLPs whose verdicts wait
+    held = open_directed(28);
+    for (int i = 0; i < 5; i++) begin
+      egr_tlp tlp;
+      tlp = send_tlp(2, CLASS_P, 4 + i, held);
+      tlp.not_before = cycle + 2;
+      waiting.push_back(tlp);
+    end
+    wait_cycles(40);
+    reg_check(partition_address(2, REG_TRACKER_USED), "TRACKER_USED with five verdicts outstanding");
+    verdict_at(held, 0, cycle + 2);
+    wait_cycles(40);
+    reg_check(partition_address(2, REG_TRACKER_USED), "TRACKER_USED after the verdict");
+
+    // credits after a grant
+    grant_at(6, CLASS_NP, 7, 99, cycle + 2);
+    wait_cycles(20);
+    reg_check(partition_address(6, REG_CREDIT_NP), "CREDIT_NP after a grant");
+
+    registers_counter_race();
+    registers_map(4);
+    reg_check(top_address(REG_VERDICT_FAIL_COUNT), "VERDICT_FAIL_COUNT");
+
+    // failing verdicts on all 32 lanes in one cycle
+    begin
+      longint at;
+      at = cycle + 4;
+      for (int lane = 0; lane < INGRESS_PORTS; lane++)
+        verdict_at(open_directed(lane), 1, at);
+      wait_cycles(80);
+      reg_check(top_address(REG_VERDICT_FAIL_COUNT), "VERDICT_FAIL_COUNT after 32 lanes in one cycle");
+    end
+  endtask
+
+  // RUN SELECTION
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "markers": test_markers();
+      "ordering": test_ordering();
+      "tracker": test_tracker();
+      "replay": test_replay();
+      "staging": test_staging();
+      "resets": test_resets();
+      "reset_transfer": test_reset_transfer();
+      "registers": test_registers();
+      default: egr_log::error($sformatf("no run named %s", test_name));
+    endcase
+  endtask
+
+  function automatic void print_figures(int worst, int samples);
+    case (test_name)
+      "workload": begin
+        longint slowest;
+        slowest = -1;
+        for (int p = 0; p < PARTITIONS; p++) begin
+          longint rate;
+          rate = (window_end > window_start && cycle >= window_end) ? window_beats[p] * 1000 / (window_end - window_start) : 0;
+          $display("NOTE port %0d: %0d egress beats in the %0d-cycle window", p, window_beats[p], window_end - window_start);
+          if (slowest < 0 || rate < slowest)
+            slowest = rate;
+        end
+        $display("FIGURE egress_beats_per_kcycle %0d", slowest);
+        if (slowest < 1000)
+          egr_log::error($sformatf("sustained egress rate %0d beats per 1000 cycles, 1000 required", slowest));
+      end
+      "latency": begin
+        if (samples == 0)
+          egr_log::error("no uncontended TLP was measured");
+        $display("FIGURE first_beat_latency_cycles %0d", worst);
+      end
+      "markers":
+        $display("FIGURE marker_placement_errors %0d", egr_log::marker_errors);
+      default: begin
+      end
+    endcase
+  endfunction
