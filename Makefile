@@ -92,11 +92,9 @@ $(PARTITION_VIEWS)/egress_partition.lef: $(PARTITION_VIEWS)/egress_partition_SS.
 abstract: $(PARTITION_VIEWS)/egress_partition.lef $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_VIEWS)/egress_partition_$(corner).lib)
 
 # CHECKS
-NETLISTS_TO_CHECK = $(wildcard $(PARTITION_NETLIST) $(TOP_NETLIST))
-
 .PHONY: check-128x64 check-partition check-partition-floorplan
-check-128x64: $(PARTITION_NETLIST)
-	tclsh scripts/check_no_128x64.tcl $(NETLISTS_TO_CHECK)
+check-128x64: $(PARTITION_NETLIST) $(TOP_NETLIST)
+	tclsh scripts/check_no_128x64.tcl $^
 
 check-partition-floorplan: $(PARTITION_DIR)/placed.odb
 	CHECK_ODB=$(PARTITION_DIR)/placed.odb openroad -no_init -threads $(NUM_CORES) -exit scripts/check_partition_floorplan.tcl 2>&1 \
@@ -113,7 +111,7 @@ early-partition: $(PARTITION_DIR)/placed.odb
 # MODEL
 .PHONY: model
 model:
-	if [ -f model/murphi/Makefile ]; then $(MAKE) -C model/murphi; else echo "no Murphi models"; exit 1; fi
+	if [ -f model/murphi/Makefile ]; then $(MAKE) -C model/murphi; else echo "model/murphi has no Makefile"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
 CI_TARGETS := ci-bench ci-partition
@@ -122,7 +120,7 @@ include flow/top/top.mk
 
 .PHONY: ci ci-bench ci-partition
 ci-bench:
-	signoff run signoff/egress_partition.toml -j $(NUM_CORES) --only lock,design,bench
+	signoff run signoff/egress_repacker.toml -j $(NUM_CORES) --only lock,design,bench
 
 ci-partition: place check-partition early-partition
 

@@ -95,5 +95,7 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low"
 
 # POWER
+# The top's M7 straps cross every M6 supply pin of the partition 5.12 um apart, so the partition is
+# fed over its pins, which is the default without sources. Macro power comes from the limits.
 [power]
 mode = "func"

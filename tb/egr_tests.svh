@@ -168,7 +168,7 @@
   // MARKERS
   // Failing verdicts after admission at many offsets over background traffic.
   task automatic marker_offsets(int port);
-    for (int step = 0; step < 12; step++) begin
+    for (int step = 0; step < 20; step++) begin
       egr_tlp tlp;
       longint at;
       int offset;
@@ -182,12 +182,12 @@
 
   // A TLP that waits only for the credits of a cancelled one reaches the pins 8 cycles after the marker flit starts.
   task automatic marker_rollback(int port);
-    for (int step = 0; step < 8; step++) begin
+    for (int step = 0; step < 14; step++) begin
       egr_tlp first;
       egr_tlp second;
       longint at;
       at = cycle + 2;
-      first = directed_tlp(port, 24 + port, CLASS_P, 4 + (step * 17) % 69, 0, 1, at, 3 + step * 5);
+      first = directed_tlp(port, 24 + port, CLASS_P, 4 + (step * 17) % 69, 0, 1, at, 3 + step * 3);
       second = directed_tlp(port, 26 + port, CLASS_P, 1 + (step * 29) % MAX_TLP_DW, 1, 0, at + 1, 0);
       wait_seen(second, 400);
       expect_true(first.marked && second.seen, $sformatf("port %0d: rollback case %0d did not complete", port, step));

@@ -1031,6 +1031,27 @@ module egress_repacker_tb;
         worst = models[p].worst_latency;
     end
     $display("NOTE run %s: %0d cycles, %0d uncontended TLPs with worst first-beat latency %0d", test_name, cycle, samples, worst);
+    begin
+      longint tlps;
+      longint flits;
+      longint markers;
+      longint replays;
+      longint drops;
+      tlps = 0;
+      flits = 0;
+      markers = 0;
+      replays = 0;
+      drops = 0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        tlps += models[p].tlps_seen;
+        flits += models[p].flit_count;
+        markers += models[p].marker_count;
+        replays += models[p].replay_count;
+        drops += models[p].drop_total();
+      end
+      $display("NOTE run %s: %0d TLPs at the pins, %0d new flits, %0d markers, %0d replayed flits, %0d drops since the last reset",
+               test_name, tlps, flits, markers, replays, drops);
+    end
     print_figures(worst, samples);
     $display("NOTE run %s: %0d mismatches, %0d of them marker placement", test_name, egr_log::errors, egr_log::marker_errors);
     if (egr_log::errors == 0)

@@ -1,16 +1,12 @@
 source $::env(PROJECT_ROOT)/flow/partition/libraries.tcl
 
 # DESIGN
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 read_physical_libraries
-read_libraries SS
 read_verilog $::env(PARTITION_NETLIST)
 link_design egress_partition
-read_sdc $::env(PROJECT_ROOT)/constraints/egress_partition.func.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -97,8 +93,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
     continue
   }
-  regexp {bank\\?\[(\d+)} [$inst getName] -> bank
-  regexp {lane\\?\[(\d+)} [$inst getName] -> lane
+  if {![regexp {bank\\?\[(\d+)\\?\]\.\w*lane\\?\[(\d+)} [$inst getName] -> bank lane]} {
+    error "no bank and lane in [$inst getName]"
+  }
   set row [expr {$lane % 2}]
   set y [expr {$staging_top - ($row + 1) * $regfile_height - $row * $stack_gap}]
   if {$lane < 2} {
@@ -118,7 +115,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
     continue
   }
-  regexp {lane\\?\[(\d+)} [$inst getName] -> lane
+  if {![regexp {lane\\?\[(\d+)} [$inst getName] -> lane]} {
+    error "no lane in [$inst getName]"
+  }
   set row [expr {$lane % 2}]
   set y [expr {$replay_bottom + (1 - $row) * ($sram_height + $stack_gap)}]
   if {$lane < 2} {

@@ -7,8 +7,11 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(TOP_RTL))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/egress_repacker.func.sdc
 
 # PARTITIONS
-# The partition is hardened on its own, so the top keeps only its ports here.
+# The partition is hardened on its own, so the top keeps only its ports here. Its RTL is still read,
+# and the macros' Liberty lets the frontend resolve the memories inside it.
 export SYNTH_BLACKBOXES = egress_partition
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # LIBRARIES
 export CORNER = WC

@@ -338,10 +338,10 @@ end;
 ruleset offer: Offer; choice0: Action; choice1: Action; link: Link; free_received: boolean do
 rule "cycle"
   (offer = 0 | (st.ready & !st.in_progress & st.offered < TLPS))
-  & action_allowed(st.ingress[0], choice0)
-  & action_allowed(st.ingress[1], choice1)
-  & (!free_received | can_free_received(st))
   & (link != 2 | !st.replay_pending)
+  & (choice0 = 0 | action_allowed(st.ingress[0], choice0))
+  & (choice1 = 0 | action_allowed(st.ingress[1], choice1))
+  & (!free_received | exists m: Number do st.verdict_of[m] = G_PASS & done(st.received[m]) endexists)
 ==>
 var nx: State;
 var lanes: array[Port] of Lane;

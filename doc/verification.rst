@@ -1,0 +1,189 @@
+Verification
+============
+
+The egress repacker is verified at the top level by one self-checking testbench, ``egress_repacker_tb``
+(``tb/egress_repacker_tb.sv`` with its runs in ``tb/egr_tests.svh``), against a transaction-level reference model
+in ``model/egr_ref_pkg.sv``. Both were written from the requirements, the plan and the interface specification,
+without reference to the RTL. The bench drives and observes only the pins of ``egress_repacker``. The partition is
+tested where it stands, as ``dut.g_partition[0].u_partition`` and its seven neighbours, so both levels share the
+bench and the same ten runs.
+
+Bench structure
+---------------
+
+Every rising edge of ``clk_core`` ends one cycle. The bench observes the pins of that cycle, updates the models and
+then drives the inputs of the next cycle. The register master drives and samples on the falling edge of
+``clk_reg``. The parts are:
+
+* A crossbar model per egress port. It keeps a FIFO per class and offers the oldest first beat of a class whose
+  ready it saw high, so a stalled class never blocks the others. Fields that are read on the first beat only carry
+  random values on the other beats, and the unused DWs of a last beat are filled with junk.
+* An ingress model per ingress port (verdict lane). Flits get TLPs from any egress port and present their verdict
+  a random delay after they close, one per cycle, in sequence order and independent of acceptance. After a failing
+  flit every later flit fails until the port replays from the failing flit, and a replayed flit's verdict is
+  presented before any of its TLPs is offered. Lanes 20 to 31 are kept for directed flits.
+* A link-layer model per egress port. It drives ``link_ready`` (always high, random, one-cycle pulses or forced),
+  sends the initial credits once the port is out of reset, returns the credits of every passing TLP after it has
+  been processed, and sends Acks every 8 cycles and Naks at random, at a planned cycle or at a chosen offset into
+  a flit.
+* A downstream receiver in the reference model. It holds each TLP's credits from its header DW until the TLP is
+  processed, or for a cancelled TLP until the DW of its marker, and fails on any overrun of the credits it has
+  advertised.
+
+Reference model
+---------------
+
+The model checks every egress flit and TLP as it arrives, in order. Its rules are those of the interface
+specification.
+
+* Flit framing: eight consecutive beats, ``egress_sof`` on beat 0 only, zero data while ``egress_valid`` is low, the
+  DLP header {0, k, seq} in beat 7, zero DLP, CRC and FEC bytes, k at most the tracker depth, no flit with neither
+  TLP data nor a marker, and a flit only where ``link_ready`` was high three cycles before it.
+* TLP stream: every TLP DW is compared with the TLP that was accepted (the first DW names the TLP, the rest is
+  random payload). A TLP must be pending, never sent twice and never one that was accepted with a known failing
+  verdict. TLPs are numbered by their order at the egress since the last core reset.
+* Ordering: within a class, arrival order. A TLP seen ahead of an older one of a class that it may not pass is an
+  error, unless the older one can have been dropped before admission (its failing verdict reached the pins at
+  least 8 cycles before the younger TLP did). A TLP that passes an older queue head which surely had its credits
+  and was not blocked is an error.
+* Credits: at its admission, at least 5 cycles before the pins, a TLP must have had the credits granted 2 cycles
+  earlier or rolled back 3 cycles earlier. The credit registers are compared with the grants, charges and
+  rollbacks.
+* Markers: a TLP admitted with a failing verdict at the pins in cycle t must be named in exactly one marker, in the
+  first new flit that starts in t+8 or later and after the flit that holds its last DW. Early, late, repeated and
+  unknown markers are counted in the figure ``marker_placement_errors``.
+* Replay: Acks and Naks act on flits that start three cycles after them. New flits follow one another in sequence
+  order, never more than 32 unacknowledged. After a Nak, the first flit in x+3 or later is the oldest flit of the
+  window, and every replayed flit equals its first copy bit for bit. A Nak outside the window replays the whole
+  window.
+* Tracker: a lower bound of the entries in use is kept from the verdict and marker timing. No TLP may be accepted
+  while it reaches the tracker depth.
+* Credit release: the sums at the top pins, per ingress port and class, never exceed the TLPs whose last beat was
+  accepted, and equal them once traffic has settled.
+* Registers: the map, with counters kept from the events seen at the pins. Counters are read after traffic has
+  settled, except in the cases that write a counter while it counts.
+* First-beat latency: a TLP is uncontended when, at its handshake in h, the partition holds nothing else, no marker
+  is due, the egress is idle from h, ``link_ready`` is high, no Nak or replay is near and its class had the
+  credits. Such a TLP must reach the pins within 8 cycles.
+
+Runs
+----
+
+The runs are the ``plusargs`` entries of ``designs/egress_repacker.json``. Every run has a cycle watchdog, ends with
+a drain that waits until every TLP, verdict, marker and release has settled, and fails on any mismatch.
+
+================ ============================================================================================
+run              contents
+================ ============================================================================================
+workload         all eight ports with long P and Cpl TLPs at full rate, full credits, ``link_ready`` high and
+                 prompt Acks. Egress beats are counted over a 2,000-cycle window. The activity for power.
+latency          one isolated TLP at a time on every port, every class, known and unknown verdicts and
+                 lengths from 1 to 72 DW.
+markers          failing verdicts 0 to 60 cycles after the handshake over background traffic, rollback timing
+                 with one Posted header credit, groups of 6, 12 and 16 markers, markers held by ``link_ready``.
+ordering         NP credits at zero for 2,000 cycles with an MRd at the head while P and Cpl flow, each class
+                 blocked in turn with the other two behind it, and random traffic on small credits.
+tracker          20 TLPs of one ingress flit (passing and failing), crossed flits on two partitions, the
+                 verdict swept from 3 cycles before to 3 cycles after the admission cycle, a two-flit TLP and
+                 ingress replays.
+replay           Naks at every offset of a flit, Ack then Nak, Naks outside the window, a full window, Naks
+                 during a replay, ``link_ready`` random and in one-cycle pulses, failing verdicts throughout.
+staging          every length from 1 to 72 DW in every class, known failing TLPs, traffic across the staging
+                 bank boundary and region wrap, and a full NP region with NP credits at zero.
+resets           a core reset, a register port reset with a write in flight, both together, each at its
+                 minimum length, and core resets from random traffic states, each followed by an access.
+reset_transfer   a core reset started in every core cycle of a register write, and in every second cycle of
+                 a register read, to the partitions and to the top.
+registers        every register of the map and of all eight partitions, unmapped addresses and offsets,
+                 writes to read-only registers, counter writes and wrap, counters written while they count.
+================ ============================================================================================
+
+Cases and the runs that cover them
+----------------------------------
+
+Design review cases:
+
+====================================================================================== ==============================
+case                                                                                   run
+====================================================================================== ==============================
+More TLPs in one ingress flit than tracker entries                                     tracker
+Crossed traffic to two partitions                                                      tracker
+Receiver that holds a cancelled TLP's credits until its marker                         every run (reference model)
+NP credits at zero for 2,000 cycles while P and Cpl flow                               ordering
+Failing first flit of a two-flit TLP, ingress model that follows the contract          tracker, every run
+Ingress replay between the first and second copy of a TLP                              tracker, markers, replay
+Nak in each cycle of a flit                                                            replay
+Verdict swept across the admission cycle                                               tracker
+Credit release checked per ingress port and class                                      every run
+``link_ready`` throttled                                                               replay, markers, resets
+Traffic through the staging wrap and the bank mux at address 63/64                     staging
+Access to an unmapped address                                                          registers
+A two-beat NP TLP against a nearly full NP region with NP credits at zero              staging
+Passing verdict of a replayed flit while the first copy's marker waits on link_ready   tracker
+A TLP waiting only for rolled-back credits reaches the pins in s+8                     markers
+``link_ready`` falling in s-2 of a committed flit                                      replay (port 6), markers
+====================================================================================== ==============================
+
+Requirement 4 and the sustained rate are checked in every run where they apply. A run fails on an uncontended TLP
+slower than 8 cycles or a misplaced marker, and the workload run fails below 1,000 egress beats per 1,000 cycles.
+
+Reset cases:
+
+================================================================ =========================
+case                                                             run
+================================================================ =========================
+Core reset alone in mid-traffic, then an access at once          resets
+Register port reset alone in mid-traffic, write in flight        resets
+Each reset at its minimum length, both together                  resets
+From random traffic states                                       resets
+Core reset in each cycle of a register transfer                  reset_transfer
+No port accepts a transfer in reset                              resets, reset_transfer
+``xbar_ready`` within 8 cycles after ``rst_core_n`` rises        every run
+================================================================ =========================
+
+Figures
+-------
+
+From ``signoff run --only design,bench`` on the RTL (scratch configuration with the same design file):
+
+================================== ========= ============ =========
+figure                             run       measured     goal
+================================== ========= ============ =========
+egress_beats_per_kcycle            workload  1000         >= 1000
+first_beat_latency_cycles          latency   7            <= 8
+marker_placement_errors            markers   0            0
+================================== ========= ============ =========
+
+All ten runs take about 6.5 s of simulation together. Every uncontended TLP in every run reached the pins in
+exactly 7 cycles. The marker and latency checks were seen to fail on a copy of the model with the marker delay set
+to 9 and the latency limit to 6.
+
+Open mismatches
+---------------
+
+Two runs fail on the RTL as it stands. Both are kept as they are.
+
+* replay: a Nak whose sequence number lies more than one flit behind the window is ignored. On port 4 the window
+  held flits 70 to 72 when a Nak for 62 reached the pins. The interface specification requires a replay of the
+  whole window from the flit at 806. The design sent new flit 73 there. A Nak for the flit just acknowledged does
+  replay the window.
+* reset_transfer: a core reset that starts after the core has performed a register access but before ``reg_ack``
+  reaches the pins loses the access. For example, a write of 0x8004 at a reset 37 cycles after ``reg_req`` rose
+  (reset from cycle 7174 to 7190) was acknowledged in cycle 7198 and read back zero. The interface specification
+  says that an access in flight completes after the reset and that a write has taken effect when ``reg_ack`` rises.
+  Reads in the same window return the value from before the reset instead of the reset value. 28 cases fail,
+  from about 26 to 68 core cycles into the transfer.
+
+Limits of the bench
+-------------------
+
+* Whether a TLP with a late failing verdict is dropped or sent and cancelled depends on its admission cycle, which
+  is not visible at the pins under contention. Random traffic accepts either outcome within the timing bounds
+  above. The tracker run checks the exact outcome where admission follows a credit grant by 2 cycles.
+* The cycle in which a register write takes effect is not visible at the pins. The counter written while it counts
+  is therefore checked against the range of cycles between request and acknowledge, which cannot tell the lost
+  count from a count made in the cycle after the write.
+* Staging region occupancy is checked only while NP credits are zero, where no NP beat can leave.
+* Acks are held while a Nak is outstanding, so an Ack that frees a flit of a running replay is not exercised.
+* A release that belongs to a TLP accepted in the first 4 cycles of a core reset may appear or not.
+* The random start state comes from traffic. Random initial register values are left to the gate-level runs.
