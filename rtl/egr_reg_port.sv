@@ -3,6 +3,7 @@ module egr_reg_port (
   // REGISTER CLOCK SIDE
   input  logic        clk_reg,
   input  logic        rst_reg,
+  input  logic        rst_core_n,               // core reset pin, synchronized again on clk_reg
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [15:0] reg_addr,
@@ -20,10 +21,12 @@ module egr_reg_port (
   input  logic        access_done,
   input  logic [31:0] access_rdata,             // held from access_done until the next access_start
 
-  input  logic        scan_en
+  input  logic        scan_en,
+  input  logic        scan_mode
 );
 
   logic        request_level;
+  logic        core_reset_seen;           // core reset on clk_reg
   logic        ack_seen;
   logic        accept;
   logic        capture_rdata;
@@ -37,6 +40,7 @@ module egr_reg_port (
 
   logic        request_seen;
   logic        core_busy;
+  logic        request_dropped;
   logic        core_ack;
   logic        capture_request;
   logic        access_clk;
@@ -48,7 +52,7 @@ module egr_reg_port (
   // The request level stays high until the master drops reg_req, so that a core reset
   // while reg_ack is high repeats the access.
   assign accept = reg_req & ~request_level & ~ack_seen;
-  assign capture_rdata = request_level & ~reg_ack & ack_seen;
+  assign capture_rdata = request_level & ~reg_ack & ack_seen & ~core_reset_seen;
   assign close = reg_ack & ~reg_req;
 
   always_ff @(posedge clk_reg) begin
@@ -106,10 +110,19 @@ module egr_reg_port (
     .q   (ack_seen)
   );
 
+  // The acknowledge is taken only while this copy of the core reset is low. It rises as soon
+  // as rst_core_n falls and falls on the second clk_reg edge after rst_core_n rises. By then
+  // the core has held its acknowledge low since the third clk_core cycle of the reset, so the
+  // acknowledge synchronizer holds only what the core sends once it has repeated the access.
+  // An access cut by the reset is then acknowledged after that repeat, never before.
+  egr_reset_sync u_core_reset_sync (
+    .clk       (clk_reg),
+    .rst_in_n  (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst       (core_reset_seen)
+  );
+
   // CORE SIDE HANDSHAKE
-  // A register port reset holds the request low for at least 40 ns, longer than the longest
-  // access (about 30 cycles to partition 7). The core has therefore lowered the acknowledge
-  // of a dropped request before a new request can rise.
   egr_sync u_request_sync (
     .clk (clk_core),
     .rst (rst_core),
@@ -117,9 +130,7 @@ module egr_reg_port (
     .q   (request_seen)
   );
 
-  // After a core reset the core waits eight cycles before it takes a request. An acknowledge
-  // cut short by the reset can still be carried into reg_rdata up to two clk_reg cycles
-  // later, and the repeated access must not change the read data under that capture.
+  // After a core reset the core waits eight cycles before it takes a request
   assign settled = (settle_count == 3'd7);
 
   always_ff @(posedge clk_core) begin
@@ -143,10 +154,24 @@ module egr_reg_port (
         core_busy <= 1'b1;
       end else if (core_busy & access_done) begin
         core_busy <= 1'b0;
-        core_ack <= 1'b1;
+        core_ack <= request_seen & ~request_dropped;
       end else if (core_ack & ~request_seen) begin
         core_ack <= 1'b0;
       end
+    end
+  end
+
+  // A request can fall while the core runs it. A register port reset drops it, and after a
+  // core reset the master may close an access that the core is repeating and raise the next
+  // one at once. The access is completed without an acknowledge, so that the next request can
+  // never take it. The request is low for at least one clk_reg cycle, so the drop is seen.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      request_dropped <= 1'b0;
+    end else if (capture_request) begin
+      request_dropped <= 1'b0;
+    end else if (core_busy & ~request_seen) begin
+      request_dropped <= 1'b1;
     end
   end
 

@@ -38,19 +38,24 @@ module egr_replay_buffer
   logic [4:0]             current_slot;
 
   // ACK AND NAK DECODE
-  // A sequence number from last_acked to newest_seq is accepted. Equal to last_acked, it
-  // frees nothing, and as a Nak it replays every unacknowledged flit. The window is at most
-  // 33 numbers long, so each test below is the zero check of the upper bits of one difference,
-  // with no magnitude compare after the subtract.
+  // A sequence number from last_acked to newest_seq is in the window. Equal to last_acked, it
+  // frees nothing, and as a Nak it replays every unacknowledged flit. A Nak outside the window
+  // is taken the same way, as a Nak of last_acked, while an Ack outside it is ignored. The
+  // window is at most 33 numbers long, so each test below is the zero check of the upper bits
+  // of one difference, with no magnitude compare after the subtract.
   logic [3:0]             distance_high;
   logic [9:0]             distance_to_newest;
   logic [3:0]             replay_distance_high;
+  logic                   in_window;
   logic                   hit;
+  logic                   nak_outside;
   logic                   remain;
+  logic                   window_open;
   logic                   pass;
   logic                   restart;
   logic                   left_pending;
   logic [COUNT_WIDTH-1:0] unacked_after;
+  logic [9:0]             restart_base;
   logic [COUNT_WIDTH-1:0] left_effective;
   logic [9:0]             replay_seq_effective;
   logic [4:0]             slot_effective;
@@ -58,21 +63,34 @@ module egr_replay_buffer
   assign distance_high = 4'((ack_seq - last_acked) >> 6);
   assign distance_to_newest = newest_seq - ack_seq;
   assign replay_distance_high = 4'((ack_seq - replay_seq) >> 6);
-  assign hit = ack_valid & (distance_high == 4'd0) & (distance_to_newest[9:6] == 4'd0);
+  assign in_window = (distance_high == 4'd0) & (distance_to_newest[9:6] == 4'd0);
+  assign hit = ack_valid & in_window;
+  assign nak_outside = ack_valid & ack_nak & ~in_window;
   assign remain = ack_seq != newest_seq;
+  assign window_open = unacked != '0;
   assign left_pending = replay_left != '0;
   assign pass = left_pending & (replay_distance_high == 4'd0);
-  assign restart = hit & (ack_nak | pass);
+  assign restart = ack_valid & (ack_nak | (in_window & pass));
   assign unacked_after = distance_to_newest[COUNT_WIDTH-1:0];
 
   // A Nak, or an Ack that covers the next flit of a running replay, moves the replay to the
   // oldest remaining flit.
-  assign left_effective = restart ? unacked_after : replay_left;
-  assign replay_seq_effective = restart ? ack_seq + 10'd1 : replay_seq;
-  assign slot_effective = restart ? ack_seq[4:0] + 5'd1 : replay_seq[4:0];
+  assign restart_base = in_window ? ack_seq : last_acked;
+  assign left_effective = restart ? (in_window ? unacked_after : unacked) : replay_left;
+  assign replay_seq_effective = restart ? restart_base + 10'd1 : replay_seq;
+  assign slot_effective = restart ? restart_base[4:0] + 5'd1 : replay_seq[4:0];
 
   // Same as left_effective != 0, written from the decode terms to keep the start path short.
-  assign replay_pending = hit ? (remain & (ack_nak | left_pending)) : left_pending;
+  always_comb begin
+    if (nak_outside) begin
+      replay_pending = window_open;
+    end else if (hit) begin
+      replay_pending = remain & (ack_nak | left_pending);
+    end else begin
+      replay_pending = left_pending;
+    end
+  end
+
   assign window_full = unacked[COUNT_WIDTH-1] & ~(hit & (ack_seq != last_acked));
 
   always_ff @(posedge clk) begin

@@ -35,6 +35,8 @@ module egr_tracker
   // FLIT MARKERS
   input  logic                             ended_valid,
   input  logic [15:0]                      ended_number,
+  input  logic                             beat_take,
+  input  logic [3:0]                       beat_ends,
   input  logic                             new_flit_start,
   output logic                             marker_due,
   output logic [4:0]                       marker_count,
@@ -84,7 +86,7 @@ module egr_tracker
   logic [DEPTH-1:0]             fail_hit;
   logic [DEPTH-1:0]             admit_hit;
   logic [DEPTH-1:0]             drop_hit;
-  logic [DEPTH-1:0]             ended_now;
+  logic [DEPTH-1:0]             ended_next;
   logic [DEPTH-1:0]             eligible;
   logic [DEPTH-1:0]             failed_next;
   logic [DEPTH-1:0]             at_head;
@@ -204,10 +206,22 @@ module egr_tracker
 
     // End of the TLP in the assembler, by number order. Only the low byte is compared: an
     // admitted TLP that has not ended trails the last ended one by the few beats between the
-    // read port and the assembler, and the ended bit latches in the first cycle of its end.
-    assign ended_now[e] = ended_valid & entry_admitted[e] & ($signed(ended_number[7:0] - entry_number[e][7:0]) >= 8'sd0);
+    // read port and the assembler.
+    // The ended bit is set one cycle ahead, against the ended number of the next cycle with
+    // and without the beat offered now, and the late beat_take picks one. A TLP admitted now
+    // cannot end before the cycle after next, so it starts with the bit clear.
+    logic [7:0] ended_gap;
+    logic [7:0] ended_gap_taken;
+    logic       ended_held;
+    logic       ended_taken;
 
-    assign eligible[e] = entry_valid[e] & entry_failed[e] & entry_admitted[e] & (entry_age[e] == 2'd3) & ~entry_marked[e] & (entry_ended[e] | ended_now[e]);
+    assign ended_gap = ended_number[7:0] - entry_number[e][7:0];
+    assign ended_gap_taken = ended_gap + {4'd0, beat_ends};
+    assign ended_held = ended_valid & ~ended_gap[7];
+    assign ended_taken = (ended_valid | (beat_ends != 4'd0)) & ~ended_gap_taken[7];
+    assign ended_next[e] = entry_admitted[e] & (beat_take ? ended_taken : ended_held);
+
+    assign eligible[e] = entry_valid[e] & entry_failed[e] & entry_admitted[e] & (entry_age[e] == 2'd3) & ~entry_marked[e] & entry_ended[e];
 
     // Head of the own class queue, now or after one pop
     assign failed_next[e] = entry_failed[e] | fail_hit[e];
@@ -244,7 +258,7 @@ module egr_tracker
         if (admit_hit[e]) begin
           entry_admitted[e] <= 1'b1;
         end
-        if (ended_now[e]) begin
+        if (ended_next[e]) begin
           entry_ended[e] <= 1'b1;
         end
         if (new_flit_start & eligible[e]) begin

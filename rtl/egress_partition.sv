@@ -240,6 +240,8 @@ module egress_partition
     .head_failed      (head_failed),
     .ended_valid      (ended_valid),
     .ended_number     (ended_number),
+    .beat_take        (beat_take),
+    .beat_ends        (align_ends),
     .new_flit_start   (new_flit_start),
     .marker_due       (marker_due),
     .marker_count     (marker_count),

@@ -217,6 +217,7 @@ module egress_repacker
     .reg_ack      (reg_ack),
     .reg_rdata    (reg_rdata),
     .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
     .rst_core     (core_rst),
     .access_start (access_start),
     .access_write (access_write),
@@ -224,7 +225,8 @@ module egress_repacker
     .access_wdata (access_wdata),
     .access_done  (access_done),
     .access_rdata (access_rdata),
-    .scan_en      (scan_en)
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode)
   );
 
   egr_cfg_master u_cfg_master (

@@ -1,6 +1,4 @@
 # Usage: TOP_CHECK_DB=build/top/3_place.odb openroad -no_init -exit scripts/check_top_floorplan.tcl
-# Holds the top's floorplan, power grid or placed database to the floorplan targets. Checks that
-# need placed cells or supply shapes run only when the database has them, and say so.
 
 set failures 0
 proc fail {message} {
@@ -407,6 +405,27 @@ if {[dict size $supply] == 0} {
   }
   if {$failures == $grid_failures} {
     pass "VDD and VSS straps on M7, M8 and M9"
+  }
+}
+# The sign-off configuration's feed points must be those that the grid stage wrote for this grid.
+set written [file join [file dirname $::env(TOP_CHECK_DB)] feed_points.toml]
+if {[dict size $supply] > 0} {
+  set configuration [file join [file dirname [info script]] .. signoff egress_repacker.toml]
+  if {![file exists $written]} {
+    fail "no feed point list beside the database ($written)"
+  } else {
+    set channel [open $written r]
+    set expected [string trim [read $channel]]
+    close $channel
+    set channel [open $configuration r]
+    set text [read $channel]
+    close $channel
+    set start [string first {[power.sources]} $text]
+    if {$start < 0 || [string trim [string range $text $start end]] ne $expected} {
+      fail "the \[power.sources\] of signoff/egress_repacker.toml differ from $written"
+    } else {
+      pass "feed points in the sign-off configuration match the grid"
+    }
   }
 }
 set place_script [file join [file dirname [info script]] .. flow top place.tcl]

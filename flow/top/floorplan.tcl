@@ -43,6 +43,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set partitions [lsort -integer -index 0 $partitions]
+if {[llength $partitions] != 8} {
+  error "expected 8 egress_partition instances, found [llength $partitions]"
+}
 
 # Each port gets a buffer in placement. Those of the north and west ports stand in the band.
 set port_buffer [[ord::get_db] findMaster $::env(TOP_PORT_BUFFER)]
@@ -53,9 +56,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set buffer_area [expr {$band_ports * double([$port_buffer getWidth]) * [$port_buffer getHeight] / $dbu / $dbu}]
-if {[llength $partitions] != 8} {
-  error "expected 8 egress_partition instances, found [llength $partitions]"
-}
+
 set partition_master [[lindex $partitions 0 1] getMaster]
 set partition_width [expr {double([$partition_master getWidth]) / $dbu}]
 set partition_height [expr {double([$partition_master getHeight]) / $dbu}]

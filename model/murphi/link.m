@@ -1,5 +1,3 @@
--- Flits, Ack/Nak, replay and Flit Markers between a partition and its link partner, with lossy channels.
-
 const
   WINDOW: 2;                  -- replay buffer, flits
   SEQ_SPACE: 8;               -- flit sequence numbers

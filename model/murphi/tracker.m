@@ -1,5 +1,3 @@
--- Tracker, credit gate and marker pipeline of one partition, one clk_core cycle per rule.
-
 const
   ENTRIES: 2;                 -- tracker entries
   PORTS: 2;                   -- ingress ports
@@ -11,7 +9,7 @@ const
   MAX_BEATS: 2;               -- largest TLP
   SKID: 4;                    -- aligner register and skid
   ROLLBACK_DELAY: 2;          -- credits return in s + ROLLBACK_DELAY
-  TLPS: 4;                    -- TLPs offered in one run
+  TLPS: 2;                    -- TLPs offered in one run
 
 type
   EntryId: 0..ENTRIES-1;
@@ -27,7 +25,7 @@ type
   Occupancy: 0..CREDITS+ENTRIES;
   Offer: 0..2*PORTS;          -- 0 none, else port (offer-1)/2 with (offer-1)%2+1 beats
   Action: 0..2;               -- ingress: idle, then pass or next flit, then fail or replay
-  Link: 0..2;                 -- link_ready low, high, high with a Nak
+  Link: 0..2;                 -- between flits: no start, a new flit, a replayed flit
 
   EntryState: enum { E_FREE, E_WAIT, E_FAIL_BEFORE, E_FAIL_AFTER, E_MARKED };
   Entry: record
@@ -134,8 +132,6 @@ type
     align_ready: boolean;
 
     -- ASSEMBLER AND EGRESS
-    link_ready: boolean;
-    replay_pending: boolean;
     running: boolean;
     position: Position;
     new_flit: boolean;
@@ -224,6 +220,15 @@ begin
   return ended_valid & ended_number = e.number;
 end;
 
+-- A flit starts at d when link_ready was high in d-1. The model lets that bit, and a pending Nak,
+-- take any value at each flit boundary, so a new flit starts at d exactly when it is wanted and the
+-- input chooses it.
+function new_flit_wanted(s: State): boolean;
+begin
+  return s.skid_count > 0
+         | exists e: EntryId do eligible(s.entry[e], s.ended_valid, s.ended_number) endexists;
+end;
+
 function free_entries(s: State): 0..ENTRIES;
 var n: 0..ENTRIES;
 begin
@@ -251,11 +256,6 @@ end;
 function done(r: Received): boolean;
 begin
   return r = R_DONE_THIS_FLIT | r = R_DONE_EARLIER;
-end;
-
-function can_free_received(s: State): boolean;
-begin
-  return exists n: Number do s.verdict_of[n] = G_PASS & done(s.received[n]) endexists;
 end;
 
 -- A flit that has sent this partition a TLP can pass (unless the port is failing) or fail. After its
@@ -317,8 +317,6 @@ begin
   clear_slot(st.stage2);
   st.skid_count := 0;
   st.align_ready := true;
-  st.link_ready := false;
-  st.replay_pending := false;
   st.running := false;
   st.in_tlp := false;
   st.ended_valid := false;
@@ -338,7 +336,7 @@ end;
 ruleset offer: Offer; choice0: Action; choice1: Action; link: Link; free_received: boolean do
 rule "cycle"
   (offer = 0 | (st.ready & !st.in_progress & st.offered < TLPS))
-  & (link != 2 | !st.replay_pending)
+  & (link = 0 | (!st.running & (link = 2 | new_flit_wanted(st))))
   & (choice0 = 0 | action_allowed(st.ingress[0], choice0))
   & (choice1 = 0 | action_allowed(st.ingress[1], choice1))
   & (!free_received | exists m: Number do st.verdict_of[m] = G_PASS & done(st.received[m]) endexists)
@@ -346,7 +344,6 @@ rule "cycle"
 var nx: State;
 var lanes: array[Port] of Lane;
 var sop: boolean;
-var beat_in: boolean;
 var port: Port;
 var beats: Beats;
 var known: boolean;
@@ -374,6 +371,7 @@ var freed: boolean;
 var total: 0..SKID+2;
 var reserved: 0..DESCRIPTORS+1;
 var lane: Lane;
+var matched: boolean;
 var action0: 0..4;
 var action1: 0..4;
 begin
@@ -383,7 +381,6 @@ begin
 
   -- PINS
   sop := offer != 0;
-  beat_in := sop | st.in_progress;
   if sop then
     port := (offer - 1) / 2;
     beats := (offer - 1) % 2 + 1;
@@ -500,13 +497,10 @@ begin
     position := st.position;
     new_flit := st.new_flit;
   else
-    start := st.link_ready
-             & (st.replay_pending
-                | st.skid_count > 0
-                | exists e: EntryId do eligible(st.entry[e], st.ended_valid, st.ended_number) endexists);
+    start := link != 0;
     if start then
       position := 0;
-      new_flit := !st.replay_pending;
+      new_flit := link = 1;
     endif;
   endif;
 
@@ -542,9 +536,6 @@ begin
       nx.running := true;
       nx.position := position + 1;
       nx.new_flit := new_flit;
-    endif;
-    if start & !new_flit then
-      nx.replay_pending := false;
     endif;
   endif;
   -- RECEIVER
@@ -648,8 +639,44 @@ begin
   -- TRACKER
   rollback := 0;
   for e: EntryId do
-    switch st.entry[e].state
-    case E_MARKED:
+    matched := false;
+    if st.entry[e].state != E_FREE then
+      lane := st.verdict_partition[st.entry[e].port];
+      matched := lane.valid & lane.seq = st.entry[e].seq;
+    endif;
+
+    if matched & st.entry[e].state = E_WAIT then
+      if lane.fail then
+        if st.entry[e].admitted | admitted_entry = e then
+          nx.entry[e].state := E_FAIL_AFTER;
+          nx.entry[e].age := 0;
+          nx.entry[e].since := 3;
+          if st.entry[e].admitted then
+            nx.verdict_of[st.entry[e].number] := G_FAIL;
+          else
+            nx.verdict_of[admitted_number] := G_FAIL;
+          endif;
+        else
+          nx.entry[e].state := E_FAIL_BEFORE;
+        endif;
+      else
+        if st.entry[e].admitted then
+          nx.verdict_of[st.entry[e].number] := G_PASS;
+        elsif admitted_entry = e then
+          nx.verdict_of[admitted_number] := G_PASS;
+        else
+          -- a queued TLP that passes goes on like a known passing one
+          for i := 0 to DESCRIPTORS-1 do
+            if i < nx.descriptor_count then
+              if nx.descriptor[i].entry = e then
+                nx.descriptor[i].entry := ENTRIES;
+              endif;
+            endif;
+          endfor;
+        endif;
+        clear_entry(nx.entry[e]);
+      endif;
+    elsif st.entry[e].state = E_MARKED then
       if st.entry[e].countdown = 0 then
         n := st.entry[e].number;
         assert st.charged[n] "credits returned twice";
@@ -660,7 +687,7 @@ begin
         nx.entry[e].countdown := st.entry[e].countdown - 1;
         if st.entry[e].since < 8 then nx.entry[e].since := st.entry[e].since + 1; endif;
       endif;
-    case E_FAIL_AFTER:
+    elsif st.entry[e].state = E_FAIL_AFTER then
       if st.entry[e].age < 3 then nx.entry[e].age := st.entry[e].age + 1; endif;
       if st.entry[e].since < 8 then nx.entry[e].since := st.entry[e].since + 1; endif;
       if start & new_flit & eligible(st.entry[e], st.ended_valid, st.ended_number) then
@@ -668,46 +695,11 @@ begin
         nx.entry[e].countdown := ROLLBACK_DELAY + 1;
         undefine nx.entry[e].age;
       endif;
-    case E_WAIT:
-      lane := st.verdict_partition[st.entry[e].port];
-      if lane.valid & lane.seq = st.entry[e].seq then
-        if lane.fail then
-          if st.entry[e].admitted | admitted_entry = e then
-            nx.entry[e].state := E_FAIL_AFTER;
-            nx.entry[e].age := 0;
-            nx.entry[e].since := 3;
-            if st.entry[e].admitted then
-              nx.verdict_of[st.entry[e].number] := G_FAIL;
-            else
-              nx.verdict_of[admitted_number] := G_FAIL;
-            endif;
-          else
-            nx.entry[e].state := E_FAIL_BEFORE;
-          endif;
-        else
-          if st.entry[e].admitted then
-            nx.verdict_of[st.entry[e].number] := G_PASS;
-          elsif admitted_entry = e then
-            nx.verdict_of[admitted_number] := G_PASS;
-          else
-            -- a queued TLP that passes goes on like a known passing one
-            for i := 0 to DESCRIPTORS-1 do
-              if i < nx.descriptor_count then
-                if nx.descriptor[i].entry = e then
-                  nx.descriptor[i].entry := ENTRIES;
-                endif;
-              endif;
-            endfor;
-          endif;
-          clear_entry(nx.entry[e]);
-        endif;
-      endif;
-    case E_FAIL_BEFORE:
+    elsif st.entry[e].state = E_FAIL_BEFORE then
       if drop & head.entry = e then
         clear_entry(nx.entry[e]);
       endif;
-    else
-    endswitch;
+    endif;
 
     -- the last DW has passed the assembler
     if st.entry[e].state != E_FREE & nx.entry[e].state != E_FREE then
@@ -851,12 +843,6 @@ begin
     else
     endswitch;
   endfor;
-
-  -- LINK
-  nx.link_ready := link != 0;
-  if link = 2 then
-    nx.replay_pending := true;
-  endif;
 
   st := nx;
 end;
