@@ -80,6 +80,7 @@
   "spec": "doc/interface.rst",
   "model": "model/egr_ref_pkg.sv",
   "macros": [
+    "egress_partition",
     "fakeregfile_64x64",
     "fakeram_256x64"
   ],
