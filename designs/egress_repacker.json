@@ -22,6 +22,7 @@
     "rtl/egr_reg_port.sv",
     "rtl/egr_release_column.sv",
     "rtl/egr_release_sum.sv",
+    "rtl/egr_reset_stage.sv",
     "rtl/egr_top_regs.sv",
     "rtl/egress_repacker.sv"
   ],

@@ -236,8 +236,8 @@ The crossbar holds to these rules, and the testbench's crossbar model enforces t
 * The largest TLP of each class is P 9 beats, NP 2 beats (an AtomicOp CAS with 128-bit operands is 12 DW) and Cpl
   9 beats. The crossbar never sends a longer one.
 * Before its first beat has moved, the crossbar may withdraw an offered TLP or offer one of another class instead.
-  Once its first beat has moved, a TLP's beats are offered on consecutive cycles. They pause only while the ready of
-  their class is low, which the partition never does inside a TLP (see below).
+  Once its first beat has moved, a TLP's beats are offered on consecutive cycles, and the partition keeps the ready
+  of their class high until the last one (see below).
 * ``xbar_len``, ``xbar_data_credits``, ``xbar_ingress_port``, ``xbar_ingress_seq``, ``xbar_known`` and
   ``xbar_fail`` are read on the first beat only. ``xbar_class`` is held on every beat.
 * ``xbar_ingress_seq`` names the ingress flit that holds the TLP's last DW. A TLP takes that flit's verdict (see
@@ -292,6 +292,8 @@ Verdicts
 * After a failing flit, the ingress port reports every later flit as failing until its replay. A TLP that spans
   ingress flits is therefore cancelled by a failure in any of its flits, though it takes the verdict of the last one.
 * A flit's verdict is presented before any TLP of a replayed copy of that flit reaches the crossbar.
+* The verdict of a TLP whose first beat arrives without it is at the block pins within 1,024 cycles of that beat's
+  handshake. This keeps every TLP number unique among the TLPs that can still be cancelled.
 * A verdict at the block pins in cycle t is at every partition's ``verdict_in_`` pins in t+1 and is matched against
   the tracker in t+2. It applies to every tracker entry of ingress port i and sequence ``verdict_seq`` that has not
   yet recorded a verdict.
@@ -316,7 +318,7 @@ A flit is 256 bytes, sent as eight beats on consecutive cycles. Byte b of the fl
 ============== ================ ======================================================================
 flit DW        bytes            contents
 ============== ================ ======================================================================
-0 to 58-k      0 to 235-4k      TLP DWs, packed contiguously, then IDLE (zero) DWs
+0 to 58-k      0 to 235-4k      TLP DWs, and IDLE (zero) DWs between TLPs
 59-k to 58     236-4k to 235    k Flit Marker DWs
 59             236 to 239       DLP bytes 0 to 3, with {1'b0, k[4:0], seq[9:0]} in bits 15:0
 60             240 to 243       DLP bytes 4 and 5, then the first two CRC bytes
@@ -385,6 +387,8 @@ Ack and Nak
 * A flit freed by an Ack after its replay has been decided may still be replayed or may be skipped (free). The
   receiver discards it as a duplicate by its sequence number.
 * The link partner acknowledges a flit only after all eight of its beats have been at the pins.
+* The block has no replay timer. The link layer reports a replay timeout as a Nak whose sequence is that of the last
+  flit acknowledged, which replays the whole window.
 
 Cycle rules
 -----------

@@ -18,6 +18,8 @@ package egr_pkg;
   localparam int MAX_NP_BEATS = 2;
   localparam int MAX_CPL_BEATS = 9;
   localparam int MAX_DATA_CREDITS = 16;
+  localparam int ROLLBACK_HDR_WIDTH = $clog2(TRACKER_DEPTH + 1);
+  localparam int ROLLBACK_DATA_WIDTH = $clog2(TRACKER_DEPTH * MAX_DATA_CREDITS + 1);
 
   // STAGING REGIONS, IN BEATS
   localparam int P_REGION_BASE = 0;
@@ -27,6 +29,7 @@ package egr_pkg;
   localparam int CPL_REGION_BASE = 72;
   localparam int CPL_REGION_BEATS = 56;
   localparam int DESCRIPTOR_DEPTH = 8;        // per class
+  localparam int SLOT_WIDTH = $clog2(DESCRIPTOR_DEPTH);
 
   // FLIT FORMAT
   localparam int FLIT_BEATS = 8;

@@ -86,7 +86,9 @@ module egr_tracker
   logic [DEPTH-1:0]             fail_hit;
   logic [DEPTH-1:0]             admit_hit;
   logic [DEPTH-1:0]             drop_hit;
-  logic [DEPTH-1:0]             ended_next;
+  logic [DEPTH-1:0]             ended_if_held;
+  logic [DEPTH-1:0]             ended_if_taken;
+  logic                         beat_taken;
   logic [DEPTH-1:0]             eligible;
   logic [DEPTH-1:0]             failed_next;
   logic [DEPTH-1:0]             at_head;
@@ -160,6 +162,21 @@ module egr_tracker
     end
   end
 
+  // ENDS IN THE OFFERED BEAT
+  logic [8:1] ends_at_least;
+
+  for (genvar count = 1; count <= 8; count++) begin : g_ends
+    assign ends_at_least[count] = beat_ends >= 4'(count);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_taken <= 1'b0;
+    end else begin
+      beat_taken <= beat_take;
+    end
+  end
+
   // ENTRIES
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic        lane_valid;
@@ -207,19 +224,26 @@ module egr_tracker
     // End of the TLP in the assembler, by number order. Only the low byte is compared: an
     // admitted TLP that has not ended trails the last ended one by the few beats between the
     // read port and the assembler.
-    // The ended bit is set one cycle ahead, against the ended number of the next cycle with
-    // and without the beat offered now, and the late beat_take picks one. A TLP admitted now
-    // cannot end before the cycle after next, so it starts with the bit clear.
+    // The ended bit of the next cycle is registered in two versions, without and with the
+    // beat offered now, and the registered beat_take picks one in that cycle, so the late take
+    // stays out of the comparison. A TLP admitted now cannot end before the cycle after next,
+    // so both versions start clear.
+    // The offered beat's end count arrives late too, so the entry decodes its distance below
+    // the ended number first, and the count only selects against it.
     logic [7:0] ended_gap;
-    logic [7:0] ended_gap_taken;
+    logic [8:1] ended_short;
     logic       ended_held;
     logic       ended_taken;
 
     assign ended_gap = ended_number[7:0] - entry_number[e][7:0];
-    assign ended_gap_taken = ended_gap + {4'd0, beat_ends};
+
+    for (genvar distance = 1; distance <= 8; distance++) begin : g_distance
+      assign ended_short[distance] = ended_gap == 8'(-distance);
+    end
+
     assign ended_held = ended_valid & ~ended_gap[7];
-    assign ended_taken = (ended_valid | (beat_ends != 4'd0)) & ~ended_gap_taken[7];
-    assign ended_next[e] = entry_admitted[e] & (beat_take ? ended_taken : ended_held);
+    assign ended_taken = (~ended_gap[7] & (ended_valid | ends_at_least[1])) | ((ended_short & ends_at_least) != '0);
+    assign entry_ended[e] = beat_taken ? ended_if_taken[e] : ended_if_held[e];
 
     assign eligible[e] = entry_valid[e] & entry_failed[e] & entry_admitted[e] & (entry_age[e] == 2'd3) & ~entry_marked[e] & entry_ended[e];
 
@@ -233,14 +257,16 @@ module egr_tracker
         entry_valid[e] <= 1'b0;
         entry_failed[e] <= 1'b0;
         entry_admitted[e] <= 1'b0;
-        entry_ended[e] <= 1'b0;
+        ended_if_held[e] <= 1'b0;
+        ended_if_taken[e] <= 1'b0;
         entry_marked[e] <= 1'b0;
         entry_age[e] <= 2'd0;
       end else if (alloc_pick[e]) begin
         entry_valid[e] <= 1'b1;
         entry_failed[e] <= 1'b0;
         entry_admitted[e] <= 1'b0;
-        entry_ended[e] <= 1'b0;
+        ended_if_held[e] <= 1'b0;
+        ended_if_taken[e] <= 1'b0;
         entry_marked[e] <= 1'b0;
         entry_age[e] <= 2'd0;
       end else begin
@@ -258,9 +284,8 @@ module egr_tracker
         if (admit_hit[e]) begin
           entry_admitted[e] <= 1'b1;
         end
-        if (ended_next[e]) begin
-          entry_ended[e] <= 1'b1;
-        end
+        ended_if_held[e] <= entry_ended[e] | (entry_admitted[e] & ended_held);
+        ended_if_taken[e] <= entry_ended[e] | (entry_admitted[e] & ended_taken);
         if (new_flit_start & eligible[e]) begin
           entry_marked[e] <= 1'b1;
         end else if (phase_free) begin

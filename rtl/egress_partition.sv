@@ -60,10 +60,6 @@ module egress_partition
   input  logic [9:0]   link_ack_seq
 );
 
-  localparam int SLOT_WIDTH = $clog2(DESCRIPTOR_DEPTH);
-  localparam int ROLLBACK_HDR_WIDTH = $clog2(TRACKER_DEPTH + 1);
-  localparam int ROLLBACK_DATA_WIDTH = $clog2(TRACKER_DEPTH * MAX_DATA_CREDITS + 1);
-
   // STAGING
   logic                             stage_wen;
   logic [6:0]                       stage_waddr;

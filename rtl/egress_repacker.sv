@@ -144,9 +144,19 @@ module egress_repacker
   assign chain[0] = scan_in[1:0];
 
   for (genvar p = 0; p < COLUMNS; p++) begin : g_partition
+    logic partition_rst;
+
+    // Each partition gets its own last reset stage. A single shared flop would have to cross the
+    // whole band in one cycle to reach partition 7.
+    egr_reset_stage u_reset_stage (
+      .clk     (clk_core),
+      .rst_in  (core_rst_band),
+      .rst_out (partition_rst)
+    );
+
     egress_partition u_partition (
       .clk_core          (clk_core),
-      .rst               (core_rst),
+      .rst               (partition_rst),
       .scan_en           (scan_en),
       .scan_in           (chain[p]),
       .scan_out          (chain[p+1]),

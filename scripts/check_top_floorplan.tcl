@@ -1,4 +1,4 @@
-# Usage: TOP_CHECK_DB=build/top/3_place.odb openroad -no_init -exit scripts/check_top_floorplan.tcl
+# Usage: TOP_CHECK_DB=build/top/3_place.odb TOP_PORT_BUFFER=BUFx2_ASAP7_75t_L openroad -no_init -exit scripts/check_top_floorplan.tcl
 
 set failures 0
 proc fail {message} {
@@ -199,7 +199,7 @@ foreach bterm [$block getBTerms] {
 }
 if {$placed == 0 || $band_cells == 0} {
   puts "NOTE: cells are not placed yet, so the band is judged by the cell area it must hold"
-  set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [[ord::get_db] findMaster $::env(TOP_PORT_BUFFER)]
   set band_cells [expr {$cell_area + $band_ports * [um [$buffer getWidth]] * [um [$buffer getHeight]]}]
 }
 set utilization [expr {$band_cells / $band_area}]

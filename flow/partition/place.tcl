@@ -35,6 +35,10 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# TIMING REPAIR
+# The setup margin of 10 ps keeps some slack for the step from placement estimates to the tree.
+repair_timing -setup -setup_margin 10
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

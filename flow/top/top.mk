@@ -7,7 +7,7 @@ TOP_PARTITION_LIB_SLOW ?= $(PARTITION_VIEWS)/egress_partition_SS.lib
 TOP_PARTITION_LIB_FAST ?= $(PARTITION_VIEWS)/egress_partition_FF.lib
 TOP_SCAN_SWAP ?= $(PROJECT_ROOT)/flow/partition/scan_swap.tcl
 TOP_SDC := $(PROJECT_ROOT)/constraints/egress_repacker.func.sdc
-TOP_SHIFT_SDC := $(PROJECT_ROOT)/constraints/egress_repacker.shift.sdc
+TOP_PORT_BUFFER := BUFx2_ASAP7_75t_L
 
 TOP_SETTINGS := \
 	TOP_PLATFORM=$(PLATFORM_DIR) \
@@ -19,7 +19,7 @@ TOP_SETTINGS := \
 	TOP_SCAN_SWAP=$(TOP_SCAN_SWAP) \
 	TOP_SDC=$(TOP_SDC) \
 	TOP_TAP_CELL=TAPCELL_ASAP7_75t_L \
-	TOP_PORT_BUFFER=BUFx2_ASAP7_75t_L
+	TOP_PORT_BUFFER=$(TOP_PORT_BUFFER)
 
 define top_stage
 	mkdir -p $(TOP_DIR)/logs
@@ -51,7 +51,7 @@ TOP_LATEST = $$(for stage in 3_place 2_pdn 1_floorplan; do \
 .PHONY: check-top-floorplan early-top
 check-top-floorplan: $(TOP_DIR)/1_floorplan.odb
 	mkdir -p $(TOP_DIR)/logs
-	TOP_CHECK_DB=$(or $(TOP_CHECK_DB),$(TOP_LATEST)) openroad -no_init -exit scripts/check_top_floorplan.tcl 2>&1 \
+	TOP_CHECK_DB=$(or $(TOP_CHECK_DB),$(TOP_LATEST)) TOP_PORT_BUFFER=$(TOP_PORT_BUFFER) openroad -no_init -exit scripts/check_top_floorplan.tcl 2>&1 \
 		| tee $(TOP_DIR)/logs/check_floorplan.log
 
 early-top: $(TOP_DIR)/1_floorplan.odb $(TOP_PARTITION_LIB_SLOW) $(TOP_PARTITION_LIB_FAST)

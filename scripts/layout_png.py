@@ -1,0 +1,95 @@
+"""Draws a placement dump as a PNG, one colour for each unit of the design."""
+import argparse
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("dump_file")
+parser.add_argument("png_file")
+parser.add_argument("--width", type=int, default=600)
+arguments = parser.parse_args()
+
+# UNITS AND COLOURS
+# The first pattern found in an instance name picks its colour.
+units = [
+    ("u_tracker", 0xd62728),
+    ("u_credit_gate", 0xff7f0e),
+    ("u_input_port", 0x2ca02c),
+    ("u_aligner", 0x1f77b4),
+    ("u_flit_assembler", 0x9467bd),
+    ("u_replay_buffer", 0x8c564b),
+    ("u_regs", 0xe377c2),
+    ("u_release", 0x17becf),
+    ("u_cfg", 0xbcbd22),
+    ("u_reg_port", 0x7f7f7f),
+    ("u_top_regs", 0xe377c2),
+]
+other_colour = 0xaaaaaa
+macro_colour = 0x404040
+
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("placement")
+die_layer = layout.layer(1, 0)
+macro_layer = layout.layer(2, 0)
+other_layer = layout.layer(3, 0)
+unit_layers = [layout.layer(10 + index, 0) for index in range(len(units))]
+
+
+def to_box(values):
+    x0, y0, x1, y1 = (float(value) for value in values)
+    return db.Box(int(x0 * 1000), int(y0 * 1000), int(x1 * 1000), int(y1 * 1000))
+
+
+# SHAPES
+with open(arguments.dump_file) as dump:
+    for line in dump:
+        fields = line.split()
+        if fields[0] == "DIE":
+            top.shapes(die_layer).insert(to_box(fields[1:5]))
+            continue
+        name, master, kind = fields[0], fields[1], fields[2]
+        box = to_box(fields[3:7])
+        if kind.startswith("BLOCK"):
+            top.shapes(macro_layer).insert(box)
+            continue
+        if "TAP" in master or "FILL" in master or "DECAP" in master:
+            continue
+        layer = other_layer
+        for index, (pattern, _) in enumerate(units):
+            if pattern in name:
+                layer = unit_layers[index]
+                break
+        top.shapes(layer).insert(box)
+
+# VIEW
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.show_layout(layout, True)
+view.set_config("cell-box-visible", "false")
+view.max_hier()
+
+
+def add_layer(layer_index, colour, dither):
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{layout.get_info(layer_index).layer}/0"
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = dither
+    view.insert_layer(view.end_layers(), properties)
+
+
+view.clear_layers()
+add_layer(die_layer, 0x000000, 1)
+add_layer(other_layer, other_colour, 0)
+for layer_index, (_, colour) in zip(unit_layers, units):
+    add_layer(layer_index, colour, 0)
+add_layer(macro_layer, macro_colour, 2)
+view.zoom_fit()
+
+box = view.box()
+height = int(arguments.width * box.height() / box.width())
+view.save_image(arguments.png_file, arguments.width, max(height, 100))
