@@ -109,9 +109,8 @@ early-partition: $(PARTITION_DIR)/placed.odb
 		--out build/signoff-early-partition
 
 # MODEL
-.PHONY: model
-model:
-	if [ -f model/murphi/Makefile ]; then $(MAKE) -C model/murphi; else echo "model/murphi has no Makefile"; exit 1; fi
+# The protocol models run outside CI (rumur from Debian's packages).
+include model/murphi/Makefile.inc
 
 # CONTINUOUS INTEGRATION
 CI_TARGETS := ci-bench ci-partition

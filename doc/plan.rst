@@ -292,36 +292,40 @@ Floorplan
 Macro sizes are from the kit's LEF: ``fakeregfile_64x64`` is 8.36 x 28.0 um and ``fakeram_256x64`` 16.72 x 42.0 um.
 Both have every signal pin on the west edge on M4 and block M1 to M4. The cell area rests on an estimate of
 0.15 um2 per placed cell (7.5-track rows of 0.27 um, about a fifth of the cells flip-flops at 0.29 um2, the rest
-small gates near 0.09 um2), which the first synthesis replaces.
+gates and buffers near 0.115 um2), which the first synthesis replaces.
 
 Partition
 ~~~~~~~~~
 
-The partition is 53 x 212 um, four times as tall as wide.
+The partition is about four times as tall as wide. Its core area is the synthesized cell area at 54% plus the
+macros with their halos, and its width follows from the 4:1 aspect.
 
-* Macros stand flush with the west and east edges with their pins facing the spine. East macros are placed R0 and
-  west macros mirrored (MY).
+* Macros stand flush with the west and east core edges with their pins facing the spine. East macros are placed R0
+  and west macros mirrored (MY).
 * Staging: two depth banks of four 64-bit lanes. Each side holds two lanes (bits 0 to 127 west, 128 to 255 east), one
-  lane per row, with its two banks side by side so that the bank mux sits at the row's spine end. The outer macro of
-  a row is 1.5 um from the inner one, and its pins escape over the inner macro on M5 and M6. The group is
-  2 x 8.36 + 1.5 = 18.2 um wide and 2 x 28 + 0.5 = 56.5 um tall.
-* Replay: one macro per lane, two stacked on each side below the staging group, 16.7 um wide and 84.5 um tall.
-* Halos are 1 um on the pin side and 0.5 um above and below each group.
+  lane per row with the lower lane in the upper row, and a lane's two banks side by side (bank 0 next to the spine),
+  so that the bank mux sits at the row's spine end. The outer macro of a row is 1.08 um (four rows) from the inner
+  one, and its pins escape over the inner macro on M5 and M6. The group is 2 x 8.36 + 1.08 = 17.8 um wide and
+  2 x 28 + 1.08 = 57.1 um tall.
+* Replay: one macro per lane, two stacked on each side below the staging group, 16.7 um wide and 85.1 um tall.
+* Halos are 1.5 um beside each group and 1.08 um above and below it, so the macros with halos block
+  2 x 19.3 x 59.2 + 2 x 18.2 x 87.2 = 5,470 um2.
+* With the estimated 3,300 um2 of cells (22,000 at 0.15 um2), the core is 3,300 / 0.54 + 5,470 = 11,580 um2, about
+  53.8 x 215 um, and the die with its 0.54 um margin about 54.9 x 216 um. The first synthesis sets the real size.
 
 ================================ ========== ========== ================================================
 zone (north to south)            height um  width um   contents
 ================================ ========== ========== ================================================
-north zone                       25         53         feedthrough pins and buffers, verdict register,
+north zone                       25         53.8       feedthrough pins and buffers, verdict register,
                                                        input register
-staging rows (spine)             57.5       14.6       tracker, input port, credit gate, bank muxes
-middle band                      40         53         DW aligner, flit assembler
-replay rows (spine)              85.5       17.6       replay control, marker list, counters
-south zone                       4          53         egress output register, ``link_`` input registers
+staging rows (spine)             59.2       15.2       tracker, input port, credit gate, bank muxes
+middle band                      37.6       53.8       DW aligner, flit assembler
+replay rows (spine)              87.2       17.4       replay control, marker list, counters
+south zone                       6          53.8       egress output register, ``link_`` input registers
 ================================ ========== ========== ================================================
 
-Placeable area is about 6,000 um2 (macros 4,680 um2, halos and the pin-escape gaps about 560 um2). At 54% it holds
-3,240 um2 of cells, about 21,600 cells at the estimated 0.15 um2, which matches the planned 22,000 to within the
-estimate. TRACKER_DEPTH is set at the first placement to come nearest to 22,000 placed cells, hold buffers included.
+TRACKER_DEPTH is set at the first placement to come nearest to 22,000 placed cells, hold buffers included, and the
+partition is sized again from that synthesis.
 
 Pins (partition routes on M1 to M6):
 
@@ -336,7 +340,7 @@ Pins (partition routes on M1 to M6):
    * - north
      - ``xbar_`` (293), ``release_`` (13), ``cfg_`` (18), ``rst``, scan (5), ``clk_core`` at the middle
      - M5
-     - 1,104 tracks over 53 um, pins on every second track
+     - about 1,120 tracks over 54 um, pins on every second track
    * - west
      - ``verdict_in_`` (384) in the north zone
      - M4, M6
@@ -348,16 +352,19 @@ Pins (partition routes on M1 to M6):
    * - south
      - ``egress_`` (258), ``link_`` (36)
      - M5
-     - 1,104 tracks
+     - about 1,120 tracks
 
 Top
 ~~~
 
-* West clock spine 15 um, eight partitions of 53 um with seven channels of 5 um, and a 5 um margin on the east edge:
-  15 + 8 x 53 + 7 x 5 + 5 = 479 um.
-* North band 9 um, partitions 212 um, and a 2 um strip along the south edge that holds only the buffers of the
-  ``egress_`` and ``link_`` ports: 9 + 212 + 2 = 223 um. The outline is 479 x 223 um, 2.15:1.
-* The band is 9 x 479 = 4,311 um2. At 52% it holds 2,240 um2, about 15,000 cells at the estimated 0.15 um2.
+* West to east: a margin of four rows (1.08 um), the clock spine of 15 um, half a channel, eight partitions at a
+  pitch of one partition plus a 5 um channel, half a channel and the margin. With 54.9 um partitions that is about
+  496 um.
+* South to north: the margin, a strip of six rows (1.62 um) that holds only the buffers of the ``egress_`` and
+  ``link_`` ports, the partitions with 1.08 um above and below, the band of at least 9 um, and the margin. That is
+  about 231 um, so the outline is about 2.15:1.
+* The band is sized by its own cells and the north and west port buffers at 52%, and is never lower than 9 um. At
+  9 x 480 um it holds about 2,250 um2, or 15,000 cells at the estimated 0.15 um2.
 * Channels (5 um, within the specification's 12 um) hold no cells. They carry the verdict hops on M4 and M6 and the
   top's M7 straps. The spine holds only clock buffers and the verdict repeaters.
 * The band has 187 tracks on M4 and 140 on M6. Its long east-west wiring is budgeted at about 160 wires: the release
@@ -369,8 +376,8 @@ Top pins:
 ============== ============================================================ ============================
 edge           pins                                                         place
 ============== ============================================================ ============================
-north          ``verdict_`` (384)                                           first 21 um from the west
-                                                                            corner, on M5 and M7
+north          ``verdict_`` (384)                                           over the spine, on M3, M5
+                                                                            and M7
 north          per partition ``xbar_`` (293) and ``credit_release_`` of its above the partition, 437 in
                four ingress ports (144)                                     58 um on M5 and M7
 south          per partition ``egress_`` (258) and ``link_`` (36)           below the partition

@@ -56,8 +56,10 @@ specification.
   order, never more than 32 unacknowledged. After a Nak, the first flit in x+3 or later is the oldest flit of the
   window, and every replayed flit equals its first copy bit for bit. A Nak outside the window replays the whole
   window.
-* Tracker: a lower bound of the entries in use is kept from the verdict and marker timing. No TLP may be accepted
-  while it reaches the tracker depth.
+* Tracker: a lower bound of the entries in use is kept from the verdict and marker timing. An entry counts as in
+  use up to the cycle its verdict is matched (t+2 for a verdict at the pins in t) or its marker flit frees it (s+2).
+  No TLP may be accepted while the bound reaches the tracker depth, so an entry freed early by a marker shows as a
+  TLP accepted too soon.
 * Credit release: the sums at the top pins, per ingress port and class, never exceed the TLPs whose last beat was
   accepted, and equal them once traffic has settled.
 * Registers: the map, with counters kept from the events seen at the pins. Counters are read after traffic has
@@ -84,19 +86,40 @@ markers          failing verdicts 0 to 60 cycles after the handshake over backgr
 ordering         NP credits at zero for 2,000 cycles with an MRd at the head while P and Cpl flow, each class
                  blocked in turn with the other two behind it, and random traffic on small credits.
 tracker          20 TLPs of one ingress flit (passing and failing), crossed flits on two partitions, the
-                 verdict swept from 3 cycles before to 3 cycles after the admission cycle, a two-flit TLP and
-                 ingress replays.
+                 verdict swept from 3 cycles before to 3 cycles after the admission cycle, a two-flit TLP,
+                 ingress replays, and 32 rounds that fill every entry of every partition (see below).
 replay           Naks at every offset of a flit, Ack then Nak, Naks outside the window, a full window, Naks
                  during a replay, ``link_ready`` random and in one-cycle pulses, failing verdicts throughout.
+                 Every port replays at least 8 flits, each compared bit for bit with its first copy.
 staging          every length from 1 to 72 DW in every class, known failing TLPs, traffic across the staging
                  bank boundary and region wrap, and a full NP region with NP credits at zero.
 resets           a core reset, a register port reset with a write in flight, both together, each at its
-                 minimum length, and core resets from random traffic states, each followed by an access.
+                 minimum length, a core reset with ``scan_mode`` high, and core resets from random traffic
+                 states, each followed by an access. SCRATCH registers set before the first reset must read
+                 zero after it, and the whole map of every partition is read once traffic has settled.
 reset_transfer   a core reset started in every core cycle of a register write, and in every second cycle of
-                 a register read, to the partitions and to the top.
+                 a register read, to the partitions and to the top. Then 48 cases in which the master holds
+                 ``reg_req`` with ``reg_ack`` high across a core reset, drops it 0 to 33 cycles after
+                 ``rst_core_n`` rises and raises the next request as soon as ``reg_ack`` is low.
 registers        every register of the map and of all eight partitions, unmapped addresses and offsets,
-                 writes to read-only registers, counter writes and wrap, counters written while they count.
+                 writes to read-only registers, counters written while they count. Every offset of every
+                 partition and of the top is written with a value of its own and all are read back. Every
+                 counter of every partition is loaded with 0x00FF_FFF0-like or 0xFFFF_FFF0-like values,
+                 counts through traffic with failures and Naks on all ports, and is read back.
 ================ ============================================================================================
+
+Tracker entry rounds
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the 32 rounds sends 18 one-beat TLPs to every partition, all of unknown verdict, from ingress port
+(i + round + 3p) mod 32 for the i-th TLP of partition p, in all three classes. The first 16 fill the tracker and
+the last two must wait at the crossbar until the verdicts come, 40 cycles later. Over the rounds, the TLP that is
+i-th in arrival order comes from every ingress port. A third of the flits fail, and every fourth round fails all
+of them, so that only the marker flits free the entries while two TLPs wait. A round checks that exactly 16 TLPs
+were accepted before the verdicts, which also shows an entry lost in an earlier round, that every failing TLP was
+cancelled and every passing one was delivered without a marker, and that the waiting TLPs were discarded or sent
+as their known verdict says. TRACKER_USED must read zero on every partition at the end. The rounds also release
+ingress credits for every partition, ingress port and class.
 
 Cases and the runs that cover them
 ----------------------------------
@@ -137,6 +160,8 @@ Register port reset alone in mid-traffic, write in flight        resets
 Each reset at its minimum length, both together                  resets
 From random traffic states                                       resets
 Core reset in each cycle of a register transfer                  reset_transfer
+Request held across a core reset, dropped during the repeat      reset_transfer
+Core reset through the synchronizer bypass (``scan_mode`` high)  resets
 No port accepts a transfer in reset                              resets, reset_transfer
 ``xbar_ready`` within 8 cycles after ``rst_core_n`` rises        every run
 ================================================================ =========================
@@ -161,18 +186,19 @@ to 9 and the latency limit to 6.
 Open mismatches
 ---------------
 
-Two runs fail on the RTL as it stands. Both are kept as they are.
+One run fails on the RTL as it stands, and the failing cases are kept as they are.
 
-* replay: a Nak whose sequence number lies more than one flit behind the window is ignored. On port 4 the window
-  held flits 70 to 72 when a Nak for 62 reached the pins. The interface specification requires a replay of the
-  whole window from the flit at 806. The design sent new flit 73 there. A Nak for the flit just acknowledged does
-  replay the window.
-* reset_transfer: a core reset that starts after the core has performed a register access but before ``reg_ack``
-  reaches the pins loses the access. For example, a write of 0x8004 at a reset 37 cycles after ``reg_req`` rose
-  (reset from cycle 7174 to 7190) was acknowledged in cycle 7198 and read back zero. The interface specification
-  says that an access in flight completes after the reset and that a write has taken effect when ``reg_ack`` rises.
-  Reads in the same window return the value from before the reset instead of the reset value. 28 cases fail,
-  from about 26 to 68 core cycles into the transfer.
+* reset_transfer: when the master holds a read of the top's ID register (0x8000) across a core reset, drops
+  ``reg_req`` within a few cycles after ``rst_core_n`` rises and raises the next request, a read of a partition's
+  CAPS register, as soon as ``reg_ack`` is low, that next read is acknowledged before it has been performed. With
+  the drop at the first falling edge of ``clk_reg`` after ``rst_core_n`` rose, the read of 0x1000 returned
+  0x80000000 (only the first answer byte, 0x80, had arrived), and with the drop 3 core cycles later the read of
+  0x4000 returned zero. CAPS reads 0x10200080. The interface specification says that the next access is performed
+  in full before its ``reg_ack`` rises. Drops 6 or more cycles after the reset, and every case whose held access
+  is a partition read, pass. 2 of the 48 cases fail.
+
+The two mismatches listed here before (a Nak far behind the window, and a core reset between the core's access and
+``reg_ack``) no longer occur. Both runs pass those cases on the current RTL.
 
 Limits of the bench
 -------------------
@@ -187,3 +213,8 @@ Limits of the bench
 * Acks are held while a Nak is outstanding, so an Ack that frees a flit of a running replay is not exercised.
 * A release that belongs to a TLP accepted in the first 4 cycles of a core reset may appear or not.
 * The random start state comes from traffic. Random initial register values are left to the gate-level runs.
+* The tracker entry rounds put the TLP of each ingress port into every entry only if the tracker fills its free
+  entries in a fixed order. The specification does not say which entry a TLP takes.
+* In the held-request cases of reset_transfer, a held write may read back with its old or its new value, because a
+  drop that reaches the core before it repeats the access can cancel the repeat. Only the next access is checked
+  exactly.

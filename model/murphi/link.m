@@ -67,7 +67,7 @@ var
   verdict: array[Number] of Verdict;
   received: array[Number] of Received;
 
--- HELPERS
+-- FUNCTIONS AND PROCEDURES
 
 function entries_in_use(): 0..2*ENTRIES;
 var used: 0..2*ENTRIES;

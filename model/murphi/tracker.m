@@ -155,7 +155,7 @@ type
 var
   st: State;
 
--- HELPERS
+-- FUNCTIONS AND PROCEDURES
 
 procedure clear_entry(var e: Entry);
 begin
