@@ -113,14 +113,17 @@ early-partition: $(PARTITION_DIR)/placed.odb
 include model/murphi/Makefile.inc
 
 # CONTINUOUS INTEGRATION
-CI_TARGETS := ci-bench ci-partition
 
 include flow/top/top.mk
 
-.PHONY: ci ci-bench ci-partition
+.PHONY: ci ci-bench ci-mutants ci-partition
 ci-bench:
-	signoff run signoff/egress_repacker.toml -j $(NUM_CORES) --only lock,design,bench
+	signoff run signoff/egress_repacker.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff-bench
+
+ci-mutants:
+	signoff run signoff/egress_repacker.toml -j $(NUM_CORES) --only mutants --out build/signoff-mutants
 
 ci-partition: place check-partition early-partition
 
-ci: $(CI_TARGETS)
+ci:
+	scripts/ci.sh

@@ -29,46 +29,48 @@ set_load 5 [all_outputs]
 set outside [at_mean_arrival clk_core]
 
 # CROSSBAR
+# The top's budgets plus 20 ps of band wire and 30 ps of clock offset between the levels
+# (plan, Partition port budgets).
 set crossbar_inputs [get_ports -filter "direction == input" xbar_*]
-set_input_delay {*}$outside -max [expr {0.45 * $period}] $crossbar_inputs
+set_input_delay {*}$outside -max 460 $crossbar_inputs
 set_input_delay {*}$outside -min 0 $crossbar_inputs
-set_output_delay {*}$outside -max [expr {0.45 * $period}] [get_ports xbar_ready*]
+set_output_delay {*}$outside -max 505 [get_ports xbar_ready*]
 set_output_delay {*}$outside -min 0 [get_ports xbar_ready*]
 
 # VERDICT FEEDTHROUGH
 # Each partition passes the verdict bus from its west pins to its east pins through buffers alone,
-# and the hop may take 75 ps so that the eighth partition still registers the verdict one cycle after
+# and the hop may take 70 ps, with 5 ps for the channel, so that the eighth partition still registers the verdict one cycle after
 # the top's pin register. The hop is bounded by the budget of the east pins, which is the rest of the
 # cycle after the bus's arrival, the hop and the setup uncertainty. A set_max_delay from the west pins
-# would count their input delay, and its reference pin's clock latency, into the 75 ps.
-set verdict_arrival [expr {0.60 * $period}]
-set verdict_hop 75
+# would count their input delay, and its reference pin's clock latency, into the hop.
+set verdict_arrival 725
+set verdict_hop 70
 set_input_delay {*}$outside -max $verdict_arrival [get_ports verdict_in_*]
 set_input_delay {*}$outside -min 0 [get_ports verdict_in_*]
 set_output_delay {*}$outside -max [expr {$period - $verdict_arrival - $verdict_hop - 30}] [get_ports verdict_out_*]
 set_output_delay {*}$outside -min 0 [get_ports verdict_out_*]
 
 # CREDIT RELEASE
-set_output_delay {*}$outside -max [expr {0.45 * $period}] [get_ports release_*]
+set_output_delay {*}$outside -max 479 [get_ports release_*]
 set_output_delay {*}$outside -min 0 [get_ports release_*]
 
 # CONFIGURATION BUS
-set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports cfg_in_*]
+set_input_delay {*}$outside -max 479 [get_ports cfg_in_*]
 set_input_delay {*}$outside -min 0 [get_ports cfg_in_*]
-set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports cfg_out_*]
+set_output_delay {*}$outside -max 479 [get_ports cfg_out_*]
 set_output_delay {*}$outside -min 0 [get_ports cfg_out_*]
 
 # RESET
 # The reset comes from the second stage of the band's reset register, right above the partition.
-set_input_delay {*}$outside -max [expr {0.25 * $period}] [get_ports rst]
+set_input_delay {*}$outside -max 300 [get_ports rst]
 set_input_delay {*}$outside -min 0 [get_ports rst]
 
 # EGRESS
-set_output_delay {*}$outside -max [expr {0.35 * $period}] [get_ports egress_*]
+set_output_delay {*}$outside -max 370 [get_ports egress_*]
 set_output_delay {*}$outside -min 0 [get_ports egress_*]
 
 # LINK LAYER
-set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports link_*]
+set_input_delay {*}$outside -max 415 [get_ports link_*]
 set_input_delay {*}$outside -min 0 [get_ports link_*]
 
 # SCAN

@@ -1,11 +1,7 @@
 // Credit gate: downstream credit counters, PCIe ordering across the class queues and the staging read.
 module egr_credit_gate
   import egr_pkg::*;
-#(
-  localparam int SLOT_WIDTH = $clog2(DESCRIPTOR_DEPTH),
-  localparam int ROLLBACK_HDR_WIDTH = $clog2(TRACKER_DEPTH + 1),
-  localparam int ROLLBACK_DATA_WIDTH = $clog2(TRACKER_DEPTH * MAX_DATA_CREDITS + 1)
-) (
+(
   input  logic                           clk,
   input  logic                           rst,
   input  logic                           scan_en,

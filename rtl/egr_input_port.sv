@@ -1,9 +1,7 @@
 // Crossbar input port with the staging write, the class descriptor queues and the ingress credit release.
 module egr_input_port
   import egr_pkg::*;
-#(
-  localparam int SLOT_WIDTH = $clog2(DESCRIPTOR_DEPTH)
-) (
+(
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    scan_en,

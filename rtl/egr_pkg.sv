@@ -2,7 +2,7 @@
 package egr_pkg;
 
   // TRACKER
-  localparam int TRACKER_DEPTH = 16;          // 8 to 24 accepted
+  localparam int TRACKER_DEPTH = 8;           // 8 to 24 accepted; 8 comes nearest the planned partition size
   localparam int TRACKER_INDEX_WIDTH = $clog2(TRACKER_DEPTH);
 
   // PORTS AND CLASSES

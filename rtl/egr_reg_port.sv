@@ -26,6 +26,7 @@ module egr_reg_port (
 );
 
   logic        request_level;
+  logic        request_answered;          // reg_ack has risen for this request
   logic        core_reset_seen;           // core reset on clk_reg
   logic        ack_seen;
   logic        accept;
@@ -41,7 +42,9 @@ module egr_reg_port (
   logic        request_seen;
   logic        core_busy;
   logic        request_dropped;
+  logic        core_done;
   logic        core_ack;
+  logic        access_answered;
   logic        capture_request;
   logic        access_clk;
   logic [2:0]  settle_count;
@@ -50,7 +53,9 @@ module egr_reg_port (
   // REGISTER SIDE HANDSHAKE
   // A request is taken only once the core has lowered its acknowledge from the previous one.
   // The request level stays high until the master drops reg_req, so that a core reset
-  // while reg_ack is high repeats the access.
+  // while reg_ack is high repeats the access. The core repeats such an access without an
+  // acknowledge, because the acknowledge could still be on its way here when the master has
+  // already closed the access and raised the next one, which would then take it.
   assign accept = reg_req & ~request_level & ~ack_seen;
   assign capture_rdata = request_level & ~reg_ack & ack_seen & ~core_reset_seen;
   assign close = reg_ack & ~reg_req;
@@ -58,10 +63,13 @@ module egr_reg_port (
   always_ff @(posedge clk_reg) begin
     if (rst_reg) begin
       request_level <= 1'b0;
+      request_answered <= 1'b0;
       reg_ack <= 1'b0;
     end else if (accept) begin
       request_level <= 1'b1;
+      request_answered <= 1'b0;
     end else if (capture_rdata) begin
+      request_answered <= 1'b1;
       reg_ack <= 1'b1;
     end else if (close) begin
       request_level <= 1'b0;
@@ -141,12 +149,15 @@ module egr_reg_port (
     end
   end
 
-  assign capture_request = request_seen & settled & ~core_busy & ~core_ack;
+  assign capture_request = request_seen & settled & ~core_busy & ~core_done;
 
+  // An access is done until the request falls. The acknowledge follows it, except for a
+  // repeat of an access whose reg_ack had already risen.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       access_start <= 1'b0;
       core_busy <= 1'b0;
+      core_done <= 1'b0;
       core_ack <= 1'b0;
     end else begin
       access_start <= capture_request;
@@ -154,8 +165,10 @@ module egr_reg_port (
         core_busy <= 1'b1;
       end else if (core_busy & access_done) begin
         core_busy <= 1'b0;
-        core_ack <= request_seen & ~request_dropped;
-      end else if (core_ack & ~request_seen) begin
+        core_done <= request_seen & ~request_dropped;
+        core_ack <= request_seen & ~request_dropped & ~access_answered;
+      end else if (core_done & ~request_seen) begin
+        core_done <= 1'b0;
         core_ack <= 1'b0;
       end
     end
@@ -175,7 +188,8 @@ module egr_reg_port (
     end
   end
 
-  // Request fields in the core domain, taken under the synchronized request
+  // Request fields in the core domain, taken under the synchronized request. The answered
+  // flag changes only when the request rises or while the core holds its acknowledge high.
   egr_clock_gate u_access_gate (
     .clk         (clk_core),
     .enable      (capture_request),
@@ -187,6 +201,7 @@ module egr_reg_port (
     access_write <= hold_write;
     access_addr <= hold_addr;
     access_wdata <= hold_wdata;
+    access_answered <= request_answered;
   end
 
 endmodule

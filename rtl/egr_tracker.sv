@@ -1,11 +1,7 @@
 // In-flight TLP tracker: verdict register and match, Flit Marker selection and credit rollback.
 module egr_tracker
   import egr_pkg::*;
-#(
-  localparam int SLOT_WIDTH = $clog2(DESCRIPTOR_DEPTH),
-  localparam int ROLLBACK_HDR_WIDTH = $clog2(TRACKER_DEPTH + 1),
-  localparam int ROLLBACK_DATA_WIDTH = $clog2(TRACKER_DEPTH * MAX_DATA_CREDITS + 1)
-) (
+(
   input  logic                             clk,
   input  logic                             rst,
   input  logic                             scan_en,

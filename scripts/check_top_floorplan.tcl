@@ -410,7 +410,7 @@ if {[dict size $supply] == 0} {
 # The sign-off configuration's feed points must be those that the grid stage wrote for this grid.
 set written [file join [file dirname $::env(TOP_CHECK_DB)] feed_points.toml]
 if {[dict size $supply] > 0} {
-  set configuration [file join [file dirname [info script]] .. signoff egress_repacker.toml]
+  set configuration [file join [file dirname [info script]] .. signoff egress_repacker.feed_points.toml]
   if {![file exists $written]} {
     fail "no feed point list beside the database ($written)"
   } else {
@@ -422,7 +422,7 @@ if {[dict size $supply] > 0} {
     close $channel
     set start [string first {[power.sources]} $text]
     if {$start < 0 || [string trim [string range $text $start end]] ne $expected} {
-      fail "the \[power.sources\] of signoff/egress_repacker.toml differ from $written"
+      fail "the \[power.sources\] of signoff/egress_repacker.feed_points.toml differ from $written (make feed-points)"
     } else {
       pass "feed points in the sign-off configuration match the grid"
     }

@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("dump_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=600)
+parser.add_argument("--block", help="placement dump of the hardened block, drawn inside each of its instances")
 arguments = parser.parse_args()
 
 # UNITS AND COLOURS
@@ -43,6 +44,32 @@ def to_box(values):
     return db.Box(int(x0 * 1000), int(y0 * 1000), int(x1 * 1000), int(y1 * 1000))
 
 
+
+
+def unit_layer(name):
+    for index, (pattern, _) in enumerate(units):
+        if pattern in name:
+            return unit_layers[index]
+    return other_layer
+
+
+# HARDENED BLOCK
+# Its own placement is drawn once into a cell of its own and placed at every instance.
+block_cell = None
+if arguments.block:
+    block_cell = layout.create_cell("block")
+    with open(arguments.block) as dump:
+        for line in dump:
+            fields = line.split()
+            if fields[0] == "DIE":
+                continue
+            name, master, kind = fields[0], fields[1], fields[2]
+            box = to_box(fields[3:7])
+            if kind.startswith("BLOCK"):
+                block_cell.shapes(macro_layer).insert(box)
+            elif not ("TAP" in master or "FILL" in master or "DECAP" in master):
+                block_cell.shapes(unit_layer(name)).insert(box)
+
 # SHAPES
 with open(arguments.dump_file) as dump:
     for line in dump:
@@ -53,16 +80,15 @@ with open(arguments.dump_file) as dump:
         name, master, kind = fields[0], fields[1], fields[2]
         box = to_box(fields[3:7])
         if kind.startswith("BLOCK"):
-            top.shapes(macro_layer).insert(box)
+            if block_cell is not None and master == "egress_partition":
+                top.insert(db.CellInstArray(block_cell.cell_index(), db.Trans(box.left, box.bottom)))
+                top.shapes(die_layer).insert(box)
+            else:
+                top.shapes(macro_layer).insert(box)
             continue
         if "TAP" in master or "FILL" in master or "DECAP" in master:
             continue
-        layer = other_layer
-        for index, (pattern, _) in enumerate(units):
-            if pattern in name:
-                layer = unit_layers[index]
-                break
-        top.shapes(layer).insert(box)
+        top.shapes(unit_layer(name)).insert(box)
 
 # VIEW
 view = lay.LayoutView()
@@ -84,12 +110,13 @@ def add_layer(layer_index, colour, dither):
 
 view.clear_layers()
 add_layer(die_layer, 0x000000, 1)
+view.set_config("default-dither-pattern", "0")
 add_layer(other_layer, other_colour, 0)
 for layer_index, (_, colour) in zip(unit_layers, units):
     add_layer(layer_index, colour, 0)
 add_layer(macro_layer, macro_colour, 2)
 view.zoom_fit()
 
-box = view.box()
+box = top.dbbox()
 height = int(arguments.width * box.height() / box.width())
 view.save_image(arguments.png_file, arguments.width, max(height, 100))

@@ -16,6 +16,7 @@ name = "shift"
 sdc = ["constraints/egress_partition.shift.sdc"]
 
 # PORT BUDGETS
+# The partition's budgets are derived from the top's in the plan, section Partition port budgets.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -24,44 +25,44 @@ load_ff = 5.0
 [[timing.port]]
 name = "xbar_*"
 modes = ["func"]
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 45.0]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.505]
 
 [[timing.port]]
 name = "verdict_in_*"
 modes = ["func"]
-input_pct = [0.0, 60.0]
+input_ns = [0.0, 0.725]
 
 [[timing.port]]
 name = "verdict_out_*"
 modes = ["func"]
-output_pct = [0.0, 28.4]
+output_ns = [0.0, 0.084]
 
 [[timing.port]]
 name = "release_*"
 modes = ["func"]
-output_pct = [0.0, 45.0]
+output_ns = [0.0, 0.479]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+input_ns = [0.0, 0.479]
+output_ns = [0.0, 0.479]
 
 [[timing.port]]
 name = "rst"
 modes = ["func"]
-input_pct = [0.0, 25.0]
+input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = "egress_*"
 modes = ["func"]
-output_pct = [0.0, 35.0]
+output_ns = [0.0, 0.370]
 
 [[timing.port]]
 name = "link_*"
 modes = ["func"]
-input_pct = [0.0, 40.0]
+input_ns = [0.0, 0.415]
 
 [[timing.port]]
 name = "verdict_out_*"

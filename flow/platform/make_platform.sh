@@ -23,4 +23,5 @@ fi
 
 rm -rf "$output"
 mv "$output.partial" "$output"
+touch "$output/config.mk"
 echo "platform copy in $output, without $withdrawn"
