@@ -82,7 +82,8 @@ workload         all eight ports with long P and Cpl TLPs at full rate, full cre
 latency          one isolated TLP at a time on every port, every class, known and unknown verdicts and
                  lengths from 1 to 72 DW.
 markers          failing verdicts 0 to 60 cycles after the handshake over background traffic, rollback timing
-                 with one Posted header credit, groups of 6, 12 and 16 markers, markers held by ``link_ready``.
+                 with one Posted header credit, groups of 6 markers, of three quarters of the tracker depth
+                 and of the full depth, markers held by ``link_ready``.
 ordering         NP credits at zero for 2,000 cycles with an MRd at the head while P and Cpl flow, each class
                  blocked in turn with the other two behind it, and random traffic on small credits.
 tracker          20 TLPs of one ingress flit (passing and failing), crossed flits on two partitions, the
@@ -111,12 +112,13 @@ registers        every register of the map and of all eight partitions, unmapped
 Tracker entry rounds
 ~~~~~~~~~~~~~~~~~~~~
 
-Each of the 32 rounds sends 18 one-beat TLPs to every partition, all of unknown verdict, from ingress port
-(i + round + 3p) mod 32 for the i-th TLP of partition p, in all three classes. The first 16 fill the tracker and
-the last two must wait at the crossbar until the verdicts come, 40 cycles later. Over the rounds, the TLP that is
+Each of the 32 rounds sends TRACKER_DEPTH + 2 one-beat TLPs to every partition, all of unknown verdict, from
+ingress port (i + round + 3p) mod 32 for the i-th TLP of partition p, in all three classes. The first
+TRACKER_DEPTH fill the tracker and the last two must wait at the crossbar until the verdicts come, 40 cycles
+later. Over the rounds, the TLP that is
 i-th in arrival order comes from every ingress port. A third of the flits fail, and every fourth round fails all
-of them, so that only the marker flits free the entries while two TLPs wait. A round checks that exactly 16 TLPs
-were accepted before the verdicts, which also shows an entry lost in an earlier round, that every failing TLP was
+of them, so that only the marker flits free the entries while two TLPs wait. A round checks that exactly TRACKER_DEPTH
+TLPs were accepted before the verdicts, which also shows an entry lost in an earlier round, that every failing TLP was
 cancelled and every passing one was delivered without a marker, and that the waiting TLPs were discarded or sent
 as their known verdict says. TRACKER_USED must read zero on every partition at the end. The rounds also release
 ingress credits for every partition, ingress port and class.
@@ -169,8 +171,6 @@ No port accepts a transfer in reset                              resets, reset_t
 Figures
 -------
 
-From ``signoff run --only design,bench`` on the RTL (scratch configuration with the same design file):
-
 ================================== ========= ============ =========
 figure                             run       measured     goal
 ================================== ========= ============ =========
@@ -179,26 +179,55 @@ first_beat_latency_cycles          latency   7            <= 8
 marker_placement_errors            markers   0            0
 ================================== ========= ============ =========
 
-All ten runs take about 6.5 s of simulation together. Every uncontended TLP in every run reached the pins in
-exactly 7 cycles. The marker and latency checks were seen to fail on a copy of the model with the marker delay set
+The figures are from ``signoff run --only lock,design,bench`` on the RTL with TRACKER_DEPTH 8, where all ten runs
+passed. A Verilator build of the same bench ran the ten runs in about 8 s of simulation together. Every
+uncontended TLP in every run reached the pins in exactly 7 cycles. The marker and latency checks were seen to fail on a copy of the model with the marker delay set
 to 9 and the latency limit to 6.
+
+Mutants
+-------
+
+``signoff run signoff/egress_repacker.toml --only mutants -j 4`` on the RTL with TRACKER_DEPTH 8 caught 27 of 30
+mutants over all modules (90%, 26 needed) and 19 of 20 in control logic (95%, 14 needed), with 2 more proved
+equivalent. The checks added for the survivors of the run before were each seen to catch their mutant:
+
+============================================================ =====================================================
+mutant                                                       check that catches it
+============================================================ =====================================================
+DROP_COUNT write enable of partition 3 stuck at 1            registers: every offset written, all read back
+Bit 21 of partition 0's MARKER_COUNT inverted                registers: every offset written, large counter values
+Core reset synchronizer bypass stuck inactive                resets: core reset with ``scan_mode`` high
+Bit 246 of partition 5's replay RAM write data stuck at 1    replay: Naks on every port
+Entry freed by its marker flit too early in partition 5      tracker: entries held up to s+2, entry rounds
+============================================================ =====================================================
+
+Two further survivors of the run before (a verdict lane select of tracker entry 12 and the hit of entry 14) were
+caught by the entry rounds when the new bench was run against that run's mutated netlist, which had 16 entries.
+With 8 entries those mutants are no longer drawn.
+
+The four survivors of the run above:
+
+* A release class bit stuck at 0 in the sum of Completion credits. It differs only for class code 3, which the
+  crossbar contract never sends, so no run that follows the contract can show it.
+* Bit 0 of the configuration master's answer count inverted while no answer arrives. From the RTL, the end of a
+  partition access then comes one cycle early inside the core, but the read data is complete before the
+  acknowledge crosses to ``clk_reg``, so we expect the pins to show nothing.
+* Two mutants of the tracker logic that tells whether a failing TLP's last DW has passed the assembler (the
+  distance compare of entry 1 in partition 3, and the held version of the ended bit in partition 5). They have not
+  been analysed yet and are left open.
 
 Open mismatches
 ---------------
 
-One run fails on the RTL as it stands, and the failing cases are kept as they are.
+None. Every run passes on the current RTL.
 
-* reset_transfer: when the master holds a read of the top's ID register (0x8000) across a core reset, drops
-  ``reg_req`` within a few cycles after ``rst_core_n`` rises and raises the next request, a read of a partition's
-  CAPS register, as soon as ``reg_ack`` is low, that next read is acknowledged before it has been performed. With
-  the drop at the first falling edge of ``clk_reg`` after ``rst_core_n`` rose, the read of 0x1000 returned
-  0x80000000 (only the first answer byte, 0x80, had arrived), and with the drop 3 core cycles later the read of
-  0x4000 returned zero. CAPS reads 0x10200080. The interface specification says that the next access is performed
-  in full before its ``reg_ack`` rises. Drops 6 or more cycles after the reset, and every case whose held access
-  is a partition read, pass. 2 of the 48 cases fail.
-
-The two mismatches listed here before (a Nak far behind the window, and a core reset between the core's access and
-``reg_ack``) no longer occur. Both runs pass those cases on the current RTL.
+The held-request cases of reset_transfer failed on the register port as it was before its repeat of an
+acknowledged access was made to complete without an acknowledge. When the master held a read of the top's ID
+register (0x8000) across a core reset, dropped ``reg_req`` at the first falling edge of ``clk_reg`` after
+``rst_core_n`` rose and raised a read of 0x1000 (CAPS, 0x10200080) as soon as ``reg_ack`` was low, that read was
+acknowledged with 0x80000000, the first answer byte only. With the drop 3 cycles later a read of 0x4000 returned
+zero. 2 of the 48 cases failed, against the rule that the next access is performed in full before its
+``reg_ack`` rises.
 
 Limits of the bench
 -------------------

@@ -414,7 +414,9 @@ package egr_ref_pkg;
         entry_holders.push_back(tlp);
     endfunction
 
-    // Lower bound of the tracker entries that are still in use in the cycle after `cycle`.
+    // Lower bound of the tracker entries in use when the ready of `cycle` was decided. A verdict
+    // at the pins in t is matched in t+2 and a marker flit at s frees its entries in s+2, so an
+    // entry counts up to and including those cycles.
     function int entries_held(longint cycle);
       int held;
       egr_tlp keep[$];
@@ -426,16 +428,16 @@ package egr_ref_pkg;
         tlp = entry_holders[i];
         counts = 0;
         stale = 0;
-        if (tlp.flit.presented < 0 || tlp.flit.presented >= cycle)
+        if (tlp.flit.presented < 0 || tlp.flit.presented + VERDICT_MATCH >= cycle)
           counts = 1;
         else if (!tlp.flit.fail)
           stale = tlp.flit.presented < cycle - 8;
         else if (tlp.seen && !tlp.marked)
           // The flit now arriving may be its marker flit, which frees the entry 2 cycles after it starts.
-          counts = !(in_flit && flit_start <= cycle - 1);
+          counts = !(in_flit && flit_start + ROLLBACK_DELAY < cycle);
         else if (tlp.marked)
           begin
-            counts = tlp.marker_start >= cycle;
+            counts = tlp.marker_start + ROLLBACK_DELAY >= cycle;
             stale = tlp.marker_start < cycle - 8;
           end
         else if (tlp.dropped)

@@ -176,6 +176,9 @@
       offset = port + 3 * step;
       tlp = directed_tlp(port, 24 + port, (step % 3 == 1) ? CLASS_CPL : CLASS_P, 1 + (step * 13 + port * 7) % MAX_TLP_DW, 0, 1, at, offset);
       wait_cycles(24 + offset);
+      // Background TLPs whose verdicts are late can hold every tracker entry for a while
+      for (int waited = 0; waited < 200 && tlp.handshake < 0; waited++)
+        @(negedge clk_core);
       expect_true(tlp.handshake >= 0, $sformatf("port %0d: directed %s not accepted", port, tlp.name()));
     end
   endtask
@@ -206,7 +209,7 @@
       egr_tlp tlps[$];
       int count;
       longint at;
-      count = (group == 0) ? 6 : ((group == 1) ? 12 : TRACKER_DEPTH);
+      count = (group == 0) ? 6 : ((group == 1) ? TRACKER_DEPTH * 3 / 4 : TRACKER_DEPTH);
       flit = open_directed(20);
       at = cycle + 2;
       for (int i = 0; i < count; i++) begin
@@ -465,8 +468,75 @@
     expect_true(second.seen && !second.marked && second.known, $sformatf("port %0d: second copy %s not delivered as known", port, second.name()));
   endtask
 
+  // Every tracker entry of every partition holds TLPs of every ingress port in turn. Each round
+  // fills all entries of every partition, keeps two more TLPs waiting at the crossbar and then
+  // presents the verdicts. Every fourth round fails all its flits, so that only marker flits free
+  // the entries while the two wait.
+  task automatic tracker_entries();
+    for (int round = 0; round < INGRESS_PORTS; round++) begin
+      egr_ingress_flit flits[INGRESS_PORTS];
+      egr_tlp held[PARTITIONS][$];
+      egr_tlp waiting[PARTITIONS][$];
+      longint at;
+      longint verdict;
+      bit all_fail;
+      at = cycle + 2;
+      verdict = at + 40;
+      all_fail = (round % 4) == 3;
+      for (int lane = 0; lane < INGRESS_PORTS; lane++)
+        flits[lane] = null;
+      for (int p = 0; p < PARTITIONS; p++)
+        for (int i = 0; i < TRACKER_DEPTH + 2; i++) begin
+          int lane;
+          egr_tlp tlp;
+          lane = (i + round + 3 * p) % INGRESS_PORTS;
+          if (flits[lane] == null)
+            flits[lane] = open_directed(lane);
+          tlp = send_tlp(p, (i + p + round) % 3, 1 + (i + 3 * round) % 8, flits[lane]);
+          tlp.not_before = at;
+          if (i < TRACKER_DEPTH)
+            held[p].push_back(tlp);
+          else
+            waiting[p].push_back(tlp);
+        end
+      for (int lane = 0; lane < INGRESS_PORTS; lane++)
+        if (flits[lane] != null)
+          verdict_at(flits[lane], all_fail || ((lane + round) % 3) == 0, verdict + lane % 3);
+      wait_until(verdict - 1);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        int accepted;
+        int early;
+        accepted = 0;
+        early = 0;
+        foreach (held[p][i])
+          if (held[p][i].handshake >= 0)
+            accepted++;
+        foreach (waiting[p][i])
+          if (waiting[p][i].handshake >= 0)
+            early++;
+        expect_true(accepted == TRACKER_DEPTH && early == 0,
+                    $sformatf("port %0d round %0d: %0d of %0d TLPs with verdicts outstanding accepted, and %0d beyond the tracker depth",
+                              p, round, accepted, TRACKER_DEPTH, early));
+      end
+      for (int p = 0; p < PARTITIONS; p++)
+        wait_port_idle(p, 400);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        foreach (held[p][i])
+          if (held[p][i].flit.fail)
+            expect_true(held[p][i].marked, $sformatf("port %0d round %0d: failing %s in entry order %0d not cancelled", p, round, held[p][i].name(), i));
+          else
+            expect_true(held[p][i].seen && !held[p][i].marked, $sformatf("port %0d round %0d: passing %s in entry order %0d not delivered", p, round, held[p][i].name(), i));
+        foreach (waiting[p][i])
+          expect_true(waiting[p][i].flit.fail ? waiting[p][i].known_fail : waiting[p][i].seen,
+                      $sformatf("port %0d round %0d: %s held at the crossbar not handled by its known verdict", p, round, waiting[p][i].name()));
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(partition_address(p, REG_TRACKER_USED), "TRACKER_USED after the entry rounds");
+  endtask
+
   task automatic test_tracker();
-    max_cycles = 9000;
+    max_cycles = 10000;
     // Cpl credits come only from the sweep's grants, one for each case.
     for (int p = 1; p < PARTITIONS; p++)
       credit_hold[p][CLASS_CPL] = 1;
@@ -482,6 +552,14 @@
     tracker_two_flits(0);
     tracker_ingress_replay(0, 0);
     tracker_ingress_replay(4, 1);
+
+    // Cpl credits for the entry rounds
+    for (int p = 1; p < PARTITIONS; p++) begin
+      credit_hold[p][CLASS_CPL] = 0;
+      grant_at(p, CLASS_CPL, 64, 1024, cycle + 1);
+    end
+    wait_cycles(8);
+    tracker_entries();
     drain(2000);
   endtask
 
@@ -529,6 +607,8 @@
       ack_on[port] = 1;
       wait_cycles(200);
     end
+    // then random Naks, so that this port replays as well
+    nak_permille[port] = 20;
   endtask
 
   task automatic replay_restart(int port);
@@ -586,9 +666,20 @@
         wait_cycles(1500);
       end
     join
+    // a Nak of the oldest flit on every port, three times
+    ready_period[6] = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < PARTITIONS; p++)
+        if (!nak_outstanding[p])
+          ack_at(p, 1, -1, cycle + 2 + p);
+      wait_cycles(120);
+    end
     expect_true(models[6].ready_fell_flits >= 50, $sformatf("port 6: only %0d flits saw link_ready fall in s-2", models[6].ready_fell_flits));
     for (int p = 0; p < 4; p++)
       expect_true(naks_sent[p] >= 16, $sformatf("port %0d: only %0d Naks placed across flit offsets", p, naks_sent[p]));
+    // Every port's replay RAM sends back data of its own
+    for (int p = 0; p < PARTITIONS; p++)
+      expect_true(models[p].replay_count >= 6, $sformatf("port %0d: only %0d replayed flits compared", p, models[p].replay_count));
     drain(3000);
 
     // a Nak with an empty window starts no replay
@@ -696,7 +787,7 @@
   task automatic test_resets();
     logic [31:0] value;
     bit ok;
-    max_cycles = 9000;
+    max_cycles = 16000;
     fail_permille = 60;
     all_traffic(60);
     ready_pct[5] = 70;
@@ -704,10 +795,26 @@
     wait_cycles(400);
 
     // core reset alone, then a register access at once
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_set(partition_address(p, REG_SCRATCH), 32'h2700_0000 | 32'(p));
+    reg_set(top_address(REG_TOP_SCRATCH), 32'h2700_0008);
     core_reset_pulse(CORE_RESET_CYCLES);
     reg_access(0, top_address(REG_TOP_ID), '0, value, ok);
     expect_true(ok && value == TOP_ID, $sformatf("ID read %h right after the core reset", value));
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(partition_address(p, REG_SCRATCH), "SCRATCH after the core reset");
+    reg_check(top_address(REG_TOP_SCRATCH), "SCRATCH after the core reset");
     check_flowing("after the core reset");
+
+    // A core reset in scan mode takes the synchronizer bypass and must still reset the core.
+    reg_set(top_address(REG_TOP_SCRATCH), 32'h2700_0009);
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_cycles(4);
+    scan_mode = 1'b0;
+    reg_check(top_address(REG_TOP_SCRATCH), "SCRATCH after a core reset in scan mode");
+    check_flowing("after a core reset in scan mode");
 
     // register port reset alone with a write in flight
     reg_set(top_address(REG_TOP_SCRATCH), 32'h0bad_cafe);
@@ -745,8 +852,9 @@
     end
     check_flowing("after the last reset");
     drain(3000);
-    for (int p = 0; p < PARTITIONS; p += 3)
-      reg_check(partition_address(p, REG_FLIT_COUNT), "FLIT_COUNT after resets");
+    // counters, credits and tracker as counted since the last reset
+    for (int p = 0; p < PARTITIONS; p++)
+      registers_map(p);
   endtask
 
   // CORE RESET ACROSS A REGISTER TRANSFER
@@ -807,12 +915,122 @@
     registers.reset();
   endtask
 
+  // The master holds reg_req across a core reset that starts with reg_ack high, drops it while the
+  // core repeats the access and raises the next request at the falling edge where reg_ack is seen
+  // low. Kinds: 0 and 1 hold a read of a constant and then read another, 2 and 3 hold a write of a
+  // SCRATCH register and then write or read the other.
+  task automatic transfer_repeat_case(int kind, int delay);
+    logic [15:0] held_address;
+    logic [31:0] held_value;
+    logic [15:0] other_address;
+    logic [31:0] other_value;
+    logic [31:0] captured;
+    logic [31:0] value;
+    bit held_write;
+    bit ok;
+    bit monitoring;
+    bit reported;
+    int waited;
+    int p;
+    string what;
+    p = (kind + delay) % PARTITIONS;
+    held_write = kind >= 2;
+    case (kind)
+      0: begin
+        held_address = partition_address(p, REG_CAPS);
+        held_value = PARTITION_CAPS;
+        other_address = top_address(REG_TOP_ID);
+      end
+      1: begin
+        held_address = top_address(REG_TOP_ID);
+        held_value = TOP_ID;
+        other_address = partition_address(p, REG_CAPS);
+      end
+      2: begin
+        held_address = top_address(REG_TOP_SCRATCH);
+        held_value = 32'h3c00_0000 | 32'(delay);
+        other_address = partition_address(p, REG_SCRATCH);
+      end
+      default: begin
+        held_address = partition_address(p, REG_SCRATCH);
+        held_value = 32'h3d00_0000 | 32'(delay);
+        other_address = top_address(REG_TOP_SCRATCH);
+      end
+    endcase
+    other_value = 32'h4e00_0000 | 32'(delay);
+    what = $sformatf("access of %h held across a core reset, dropped %0d cycles after it", held_address, delay);
+
+    // held access, acknowledged before the reset
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = held_write;
+    reg_addr = held_address;
+    reg_wdata = held_write ? held_value : 32'($urandom());
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REG_TIMEOUT);
+    captured = reg_rdata;
+    expect_true(reg_ack === 1'b1, $sformatf("%s: no reg_ack before the reset", what));
+    expect_true(captured === (held_write ? 32'h0 : held_value), $sformatf("%s: read %h before the reset", what, captured));
+
+    // core reset, and the drop while the core repeats the access
+    monitoring = 1;
+    reported = 0;
+    fork
+      begin
+        while (monitoring) begin
+          @(negedge clk_reg);
+          if (monitoring && !reported && (reg_ack !== 1'b1 || reg_rdata !== captured)) begin
+            egr_log::error($sformatf("%s: reg_ack %b, reg_rdata %h while reg_req is held, %h kept expected", what, reg_ack, reg_rdata, captured));
+            reported = 1;
+          end
+        end
+      end
+      begin
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+        rst_core_n = 1'b1;
+        repeat (delay) @(negedge clk_core);
+        monitoring = 0;
+      end
+    join
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack === 1'b1 && waited < REG_TIMEOUT) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    expect_true(reg_ack !== 1'b1, $sformatf("%s: reg_ack stayed high after the drop", what));
+
+    // the next access at once
+    if (kind == 2) begin
+      reg_access_now(1, other_address, other_value, value, ok);
+      reg_access(0, other_address, '0, value, ok);
+      expect_true(ok && value == other_value, $sformatf("%s: the next access wrote %h, %h read back", what, other_value, value));
+    end
+    else begin
+      reg_access_now(0, other_address, '0, value, ok);
+      other_value = (kind == 0) ? TOP_ID : ((kind == 1) ? PARTITION_CAPS : 32'h0);
+      expect_true(ok && value == other_value, $sformatf("%s: the next access, a read of %h, gave %h, %h expected", what, other_address, value, other_value));
+    end
+    if (held_write) begin
+      reg_access(0, held_address, '0, value, ok);
+      egr_log::debug($sformatf("%s: held write read back %h", what, value));
+      expect_true(ok && (value == held_value || value == 32'h0), $sformatf("%s: the held write of %h read back %h", what, held_value, value));
+    end
+    registers.reset();
+  endtask
+
   task automatic test_reset_transfer();
     longint start;
     int span;
     logic [31:0] value;
     bit ok;
-    max_cycles = 40000;
+    max_cycles = 60000;
     start = cycle;
     reg_access(1, top_address(REG_TOP_SCRATCH), 32'h1, value, ok);
     span = int'(cycle - start) + 4;
@@ -821,6 +1039,9 @@
       transfer_case(1, offset, (offset % 2) ? top_address(REG_TOP_SCRATCH) : partition_address(offset % PARTITIONS, REG_SCRATCH));
     for (int offset = 0; offset < span; offset += 2)
       transfer_case(0, offset, (offset % 4) ? top_address(REG_TOP_SCRATCH) : partition_address(offset % PARTITIONS, REG_SCRATCH));
+    for (int delay = 0; delay < 36; delay += 3)
+      for (int kind = 0; kind < 4; kind++)
+        transfer_repeat_case(kind, delay);
   endtask
 
   // REGISTERS
@@ -851,6 +1072,25 @@
     reg_check(partition_address(5, REG_SCRATCH), "SCRATCH");
     reg_set(partition_address(5, REG_SCRATCH), 32'h0);
     reg_check(partition_address(5, REG_SCRATCH), "SCRATCH");
+  endtask
+
+  // Every offset of every partition and of the top written with a value of its own, then all read
+  // back, so that a write that reaches a second register shows.
+  task automatic registers_write_all();
+    logic [11:0] offsets[$];
+    offsets = '{REG_CAPS, REG_SCRATCH, REG_FLIT_COUNT, REG_MARKER_COUNT, REG_REPLAY_COUNT, REG_DROP_COUNT,
+                REG_TRACKER_USED, 12'h01c, REG_CREDIT_P, REG_CREDIT_NP, REG_CREDIT_CPL, 12'h02c};
+    for (int p = 0; p < PARTITIONS; p++)
+      foreach (offsets[i])
+        reg_set(partition_address(p, offsets[i]), {8'(16 * p + i), 24'h96_c35a ^ 24'(i * 32'h0111_1111)});
+    reg_set(top_address(REG_TOP_ID), 32'h6b5a_0000);
+    reg_set(top_address(REG_TOP_SCRATCH), 32'h6b5a_0004);
+    reg_set(top_address(REG_VERDICT_FAIL_COUNT), 32'h6b5a_0008);
+    for (int p = 0; p < PARTITIONS; p++)
+      registers_map(p);
+    reg_check(top_address(REG_TOP_ID), "ID");
+    reg_check(top_address(REG_TOP_SCRATCH), "SCRATCH");
+    reg_check(top_address(REG_VERDICT_FAIL_COUNT), "VERDICT_FAIL_COUNT");
   endtask
 
   task automatic registers_map(int port);
@@ -911,7 +1151,7 @@
   task automatic test_registers();
     egr_ingress_flit held;
     egr_tlp waiting[$];
-    max_cycles = 30000;
+    max_cycles = 50000;
 
     // constants and decoding
     reg_check(top_address(REG_TOP_ID), "ID");
@@ -927,6 +1167,7 @@
     reg_check(16'h8100, "top offset outside the map");
     reg_check(16'h800c, "top offset outside the map");
     registers_scratch();
+    registers_write_all();
 
     // counters after traffic with failures, Naks and drops
     fail_permille = 150;
@@ -946,18 +1187,26 @@
       end
     reg_check(top_address(REG_VERDICT_FAIL_COUNT), "VERDICT_FAIL_COUNT");
 
-    // counter writes and wrap
-    reg_set(partition_address(1, REG_FLIT_COUNT), 32'hffff_fffe);
-    reg_set(partition_address(1, REG_MARKER_COUNT), 32'h0000_1000);
-    reg_set(partition_address(1, REG_DROP_COUNT), 32'hffff_ffff);
-    reg_set(partition_address(1, REG_REPLAY_COUNT), 32'h0000_0007);
+    // counter writes, carries into the high bytes and wrap on every partition
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_set(partition_address(p, REG_FLIT_COUNT), (p % 2) ? 32'h00ff_fff0 : 32'hffff_fff0);
+      reg_set(partition_address(p, REG_MARKER_COUNT), (p % 2) ? 32'hffff_fff0 : 32'h00ff_fff0);
+      reg_set(partition_address(p, REG_REPLAY_COUNT), (p % 2) ? 32'h00ff_fffc : 32'hffff_fffc);
+      reg_set(partition_address(p, REG_DROP_COUNT), (p % 2) ? 32'hffff_ffff : 32'h00ff_ffff);
+    end
     fail_permille = 300;
-    traffic_on(1, 60);
-    nak_permille[1] = 20;
+    all_traffic(60);
+    for (int p = 0; p < PARTITIONS; p++)
+      nak_permille[p] = 20;
     wait_cycles(300);
     stop_traffic();
     drain(2000);
-    registers_map(1);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_check(partition_address(p, REG_FLIT_COUNT), "FLIT_COUNT after a large write");
+      reg_check(partition_address(p, REG_MARKER_COUNT), "MARKER_COUNT after a large write");
+      reg_check(partition_address(p, REG_REPLAY_COUNT), "REPLAY_COUNT after a large write");
+      reg_check(partition_address(p, REG_DROP_COUNT), "DROP_COUNT after a large write");
+    end
 
     // tracker entries held by TLPs whose verdicts wait
     held = open_directed(28);

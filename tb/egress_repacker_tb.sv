@@ -806,10 +806,16 @@ module egress_repacker_tb;
   // The master drives and samples on the falling edge of clk_reg, half a cycle away from the block's edge.
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output bit ok);
+    @(negedge clk_reg);
+    reg_access_now(write, address, data, rdata, ok);
+  endtask
+
+  // The same access, with reg_req raised at the current falling edge.
+  task automatic reg_access_now(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                output logic [31:0] rdata, output bit ok);
     int waited;
     ok = 0;
     rdata = '0;
-    @(negedge clk_reg);
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = address;

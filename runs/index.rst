@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of a level through the stage named. Slack is at SS with placement estimates and ideal clocks,
+hold at FF. Area is the standard-cell area over the placeable area. Cells exclude taps, endcaps, fill and decap.
+
+========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
+run                       level     stage     WNS (ps)  TNS (ps)   hold     ovfl  DRC     utilization   cells
+========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
+partition_placement_1     partition placed    -101.7    -2,102.9   n/a      n/a   n/a     54.7%         38,482
+partition_placement_2     partition placed    +6.4      0.0        n/a      n/a   n/a     54.1%         29,150
+top_placement_1           top       placed    -75.7     -196.5     +0.27    0     n/a     51.4% (band)  34,735
+top_placement_2           top       placed    +68.0     0.0        -0.05    n/a   n/a     50.9% (band)  34,331
+========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
+
+n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from
+a global route run outside the flow's stages. No run has reached the clock tree, detailed routing or DRC yet.
+
+Records
+-------
+
+.. toctree::
+
+   partition_placement_1
+   partition_placement_2
+   top_placement_1
+   top_placement_2
