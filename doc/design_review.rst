@@ -4,12 +4,12 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and worked from the requirements and
 the plan alone. They worked concrete cases through it and reported only faults that they could show. The plan was
 fixed after each round, and the current version is *Egress repacker plan* with the port and register behaviour in
-*Egress repacker interface*. A later round worked four more cases through the fixed plan (R1 to R4), and model
-checking found one more fault (M1).
+*Egress repacker interface*. A later round worked four more cases through the fixed plan (R1 to R4), model
+checking found one more fault (M1), and the first bench and placement runs found the faults L1 to L5.
 
 Each row gives the failing case, its severity, the fix or the reason for none, and what covers it. Testbench runs
 are named by their ``+test`` value. Layout items name their record in runs/, written when that stage first runs.
-None of the layout items has run yet.
+Placement has run at both levels; the clock tree, routing, flat timing and the drop analysis have not.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ None of the layout items has run yet.
        about 1,110 ps at SS, more than a cycle.
      - serious
      - The rollback moved to the marker flit and its sums are built over the three cycles after the flit start.
-     - placed timing of the tracker at SS (runs/partition_placement.rst)
+     - placed timing of the tracker at SS (runs/partition_placement_2.rst)
    * - 7
      - Verdict lanes collected from pins above every partition put 336 wires across the band's first cut, and the
        release broadcast adds 120, against 327 tracks on M4 and M6 in the 9 um band.
@@ -78,13 +78,13 @@ None of the layout items has run yet.
      - serious
      - A 25 um north zone for the feedthrough pins, verdict register and buffers, with the tracker and input port in
        the spine below.
-     - partition density map at the first placement (runs/partition_placement.rst)
+     - partition density map at the first placement (runs/partition_placement_2.rst)
    * - 10
      - A one-column stack of the 12 macros is 196 um tall, which forces a partition of at least 55 x 220 um and puts
        22,000 cells at 37 to 39% utilization.
      - serious
      - Staging macros two deep on each side, and both levels sized from the first synthesis at their targets.
-     - the floorplan check of utilization at both levels (runs/partition_floorplan.rst)
+     - the floorplan check of utilization at both levels (runs/partition_placement_2.rst)
    * - 11
      - A flit holds 59 TLP DWs, so the partition cannot take one input beat every cycle.
      - moderate
@@ -106,13 +106,13 @@ None of the layout items has run yet.
      - Summing eight partitions' releases in the cycle they leave misses 909 ps.
      - moderate
      - Each release is registered above its partition and summed in the next cycle.
-     - placed timing of the top (runs/top_placement.rst)
+     - placed timing of the top (runs/top_placement_1.rst)
    * - 15
      - Choosing TRACKER_DEPTH from the synthesized count overshoots the placed count by about 4,600 hold buffers on
        the 920 SRAM inputs.
      - moderate
      - TRACKER_DEPTH is set at the first placement.
-     - placed cell count (runs/partition_placement.rst)
+     - placed cell count (runs/partition_placement_2.rst)
    * - 16
      - A summed credit release without the FC class cannot be applied by an ingress port.
      - moderate
@@ -186,3 +186,36 @@ None of the layout items has run yet.
        because queued passed TLPs waiting for NP and Cpl credits could hold every entry and stop the Posted TLPs.
      - tracker (verdict passes while credits are zero and a later TLP fails), tracker model (fault
        keep-descriptor-link)
+   * - L1
+     - Synthesis merged the per-column copies of the last reset stage into one flop, which then had to reach
+       partition 7 across the band in one cycle: -75.7 ps at the first top placement.
+     - serious
+     - The last stage is a module of its own, instantiated above each partition.
+     - placed timing of the top (runs/top_placement_1.rst, runs/top_placement_2.rst)
+   * - L2
+     - A core reset after the core had performed a register access, but before ``reg_ack`` rose at the pins, let the
+       crossing acknowledge through. The master saw the access acknowledged although the reset had cleared it.
+     - serious
+     - The register port takes the acknowledge only while its ``clk_reg`` copy of the core reset is low.
+     - reset_transfer (core reset in each cycle of a transfer)
+   * - L3
+     - With ``reg_ack`` high at a core reset, the core repeated the access and acknowledged it again. When the master
+       dropped ``reg_req`` during the repeat and started the next access, that late acknowledge was taken for the
+       next one, which returned wrong read data.
+     - serious
+     - A repeat of an access that was already acknowledged is performed but raises no acknowledge.
+     - reset_transfer (request held across a core reset, then the next access at once)
+   * - L4
+     - A Nak whose sequence number lay outside the unacknowledged window was ignored, so the flits it asked for were
+       never replayed.
+     - moderate
+     - A Nak outside the window frees nothing and replays the whole window.
+     - replay (Nak of a flit older than the window)
+   * - L5
+     - The first placements hold 29,150 cells a partition at TRACKER_DEPTH 8 and 34,331 in the top, against the
+       plan's 22,000 and 15,000. The tracker and the DW aligner are half of the partition, and the 96 release sums
+       90% of the top's area.
+     - moderate
+     - None yet. TRACKER_DEPTH is at its smallest accepted value; the band is sized from the real count, so the
+       floorplan targets still hold. Listed as open.
+     - placed cell counts (runs/partition_placement_2.rst, runs/top_placement_2.rst)

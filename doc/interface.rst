@@ -256,7 +256,7 @@ The partition holds to these rules on ``xbar_ready``.
   queue is stalled therefore never stops in the middle of a TLP.
 * The cycle in which a ready rises after space frees is not fixed. The testbench checks the rules above, the
   sustained rate and the absence of hangs, and does not predict that cycle.
-* A partition stalls all classes once TRACKER_DEPTH (16) TLPs with ``xbar_known`` low await their verdicts or
+* A partition stalls all classes once TRACKER_DEPTH (8) TLPs with ``xbar_known`` low await their verdicts or
   markers.
 
 What happens to an accepted TLP:
@@ -525,7 +525,7 @@ wraps at 2^32 and can be written. Every register is zero after reset except the 
    * - 0xp000
      - CAPS
      - RO
-     - {TRACKER_DEPTH[7:0], 8'd32, 16'd128}, 0x10200080 with 16 entries
+     - {TRACKER_DEPTH[7:0], 8'd32, 16'd128}, 0x08200080 with 8 entries
    * - 0xp004
      - SCRATCH
      - RW
@@ -626,8 +626,10 @@ A core reset alone:
   register's value after the reset (its reset value, unless traffic has been counted since).
 * leaves a high ``reg_ack`` high until the master drops ``reg_req``. If the master still holds ``reg_req`` when the
   core leaves reset, the core performs the access again, with the same outcome as above. ``reg_rdata`` keeps the
-  value it had when ``reg_ack`` rose. The master may drop ``reg_req`` while the core repeats the access and start
-  the next access at once. The next access is performed in full before its ``reg_ack`` rises.
+  value it had when ``reg_ack`` rose. The repeat raises no new acknowledge, since ``reg_ack``
+  is already high. The master may drop ``reg_req`` while the core repeats the access and start the next access at
+  once. A drop that reaches the core before the repeat cancels it, so a held write then reads back either its value
+  or the reset value. The next access is performed in full before its ``reg_ack`` rises.
 
 The register port takes the core's acknowledge only while its own copy of the core reset is low. That copy is
 synchronized to ``clk_reg``, so it is asserted as soon as ``rst_core_n`` falls and released on the second

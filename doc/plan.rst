@@ -18,8 +18,8 @@ A flit is eight beats of 32 bytes on consecutive cycles. TLP DWs are packed cont
 admission order, and the k Flit Marker DWs take DW 59-k to 58. The assembler fills the DLP bytes (sequence number
 and k) and leaves the CRC and FEC bytes zero. The exact layout is in the interface document (Flit format).
 
-* k is fixed when the flit is started, two cycles before its first beat reaches the pins. With TRACKER_DEPTH 16 the
-  markers occupy DW 43 to 58 at most, so they fall in beats 5 to 7.
+* k is fixed when the flit is started, two cycles before its first beat reaches the pins. With TRACKER_DEPTH 8 the
+  markers occupy DW 51 to 58 at most, so they fall in beats 6 and 7 (beats 5 to 7 at the accepted maximum of 24).
 * A new flit is started only when it carries TLP data or a marker that is due. Replayed flits are read back from the
   replay buffer unchanged.
 * The sustained rate is eight beats every eight cycles at the egress pins. Because a flit holds 59 TLP DWs, the
@@ -81,7 +81,7 @@ s+3      first credit check that counts them
 * A TLP admitted on returned credits is admitted in s+3 at the earliest and reaches the pins in s+8, after the
   marker flit. Returning the credits in s (the plan's first version) lets such a TLP into beat 6 of the marker flit,
   ahead of the marker in beat 7 (see Protocol models).
-* The rollback of up to 16 entries is not summed in one cycle. The set is latched at d and the per-class sums of
+* The rollback of up to TRACKER_DEPTH entries is not summed in one cycle. The set is latched at d and the per-class sums of
   header and data credits are built over the three following cycles.
 
 Tracker and credit gate
@@ -90,7 +90,7 @@ Tracker and credit gate
 Tracker
 ~~~~~~~
 
-The tracker has TRACKER_DEPTH (16) entries. An entry holds the ingress port, ingress flit sequence, class and data
+The tracker has TRACKER_DEPTH (8) entries. An entry holds the ingress port, ingress flit sequence, class and data
 credits of its TLP, and after admission its egress TLP number.
 
 ============== ==================================================================================
@@ -325,7 +325,10 @@ south zone                       6          53.8       egress output register, `
 ================================ ========== ========== ================================================
 
 TRACKER_DEPTH is set at the first placement to come nearest to 22,000 placed cells, hold buffers included, and the
-partition is sized again from that synthesis.
+partition is sized again from that synthesis. At 16 entries the partition placed 39,114 cells before hold buffers,
+about 44,000 with them; at 8 it placed 29,150, about 34,000 with them. Eight is the smallest depth accepted and the
+nearest, so TRACKER_DEPTH is 8 (runs, partition placement 2). The partition stays about 50% over the planned size,
+which is listed as open.
 
 Pins (partition routes on M1 to M6):
 

@@ -19,9 +19,7 @@ a global route run outside the flow's stages. No run has reached the clock tree,
 Records
 -------
 
-.. toctree::
-
-   partition_placement_1
-   partition_placement_2
-   top_placement_1
-   top_placement_2
+* partition_placement_1.rst: the first placement of the partition and its long marker path
+* partition_placement_2.rst: the tracker fix, timing repair and the choice of TRACKER_DEPTH
+* top_placement_1.rst: the first top placement and the shared reset flop
+* top_placement_2.rst: the top on the partition of placement 2, with its picture

@@ -54,7 +54,7 @@ check-top-floorplan: $(TOP_DIR)/1_floorplan.odb
 	TOP_CHECK_DB=$(or $(TOP_CHECK_DB),$(TOP_LATEST)) TOP_PORT_BUFFER=$(TOP_PORT_BUFFER) openroad -no_init -exit scripts/check_top_floorplan.tcl 2>&1 \
 		| tee $(TOP_DIR)/logs/check_floorplan.log
 
-early-top: $(TOP_DIR)/1_floorplan.odb $(TOP_PARTITION_LIB_SLOW) $(TOP_PARTITION_LIB_FAST)
+early-top: $(TOP_DIR)/1_floorplan.odb abstract
 	signoff run signoff/egress_repacker.toml -j $(NUM_CORES) --early $(or $(TOP_CHECK_DB),$(TOP_LATEST)) \
 		--out build/signoff-early-top
 
