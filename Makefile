@@ -74,6 +74,8 @@ pdn: $(PARTITION_DIR)/pdn.odb
 place: $(PARTITION_DIR)/placed.odb
 partition: place
 
+include flow/partition/scan.mk
+
 # PARTITION VIEWS FOR THE TOP
 # One session a corner, and the slow corner's session also writes the LEF abstract.
 PARTITION_VIEWS := $(PARTITION_DIR)/views

@@ -93,7 +93,7 @@ model = ["rtl/macros/fakeram_256x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low"
+reason = "scan flops are swapped in at placement and stitched into two chains after it, and the RTL ties scan_out low"
 
 # POWER
 # The top's M7 straps cross every M6 supply pin of the partition 5.12 um apart, so the partition is
