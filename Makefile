@@ -75,6 +75,7 @@ place: $(PARTITION_DIR)/placed.odb
 partition: place
 
 include flow/partition/scan.mk
+include flow/partition/cts.mk
 
 # PARTITION VIEWS FOR THE TOP
 # One session a corner, and the slow corner's session also writes the LEF abstract.

@@ -1,0 +1,34 @@
+# PARTITION CLOCK TREE
+# The stage reads the database named by CTS_INPUT, so that a stage between placement and the tree
+# only has to name its own.
+PARTITION_DIR ?= $(CURDIR)/build/partition
+CTS_INPUT ?= placed.odb
+export CTS_INPUT
+
+$(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/$(CTS_INPUT) flow/partition/cts.tcl $(PARTITION_COMMON)
+	$(call openroad_stage,cts)
+
+.PHONY: cts
+cts: $(PARTITION_DIR)/cts.odb
+
+# CLOCK REPORT
+# Insertion delay, skew and clock slew of the partition's core clock, at SS and at FF, each in a
+# session of its own. The limits are the partition's shares of the specification's, and may be
+# lowered to see the check fail.
+CLOCK_REPORT_DB ?= $(PARTITION_DIR)/cts.odb
+CLOCK_MAX_INSERTION_PS ?= 200
+CLOCK_MAX_SKEW_PS ?= 40
+CLOCK_MAX_SLEW_PS ?=
+
+.PHONY: clock-report
+clock-report: $(CLOCK_REPORT_DB)
+	mkdir -p $(PARTITION_DIR)/logs
+	status=0; \
+	for corner in SS FF; do \
+		CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_CORNER=$$corner \
+		CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) \
+		CLOCK_MAX_SLEW_PS=$(CLOCK_MAX_SLEW_PS) \
+		openroad -no_init -threads $(NUM_CORES) -exit scripts/clock_report.tcl 2>&1 \
+			| tee $(PARTITION_DIR)/logs/clock_report_$$corner.log || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,236 @@
+source $::env(PROJECT_ROOT)/flow/partition/libraries.tcl
+
+# The session takes the thread count that make gives it.
+if {[info exists ::env(NUM_CORES)]} {
+  set_thread_count $::env(NUM_CORES)
+}
+
+# CORNERS
+# Setup is repaired at SS and hold at FF, both in this session.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} tag {SS FF} {
+  foreach file [liberty_files $tag] {
+    read_liberty -corner $corner $file
+  }
+}
+
+# The input is named apart from the path, because a scan stitching stage will come between placement
+# and the tree.
+set input placed.odb
+if {[info exists ::env(CTS_INPUT)] && $::env(CTS_INPUT) ne ""} {
+  set input $::env(CTS_INPUT)
+}
+read_db $::env(PARTITION_DIR)/$input
+
+set sdc $::env(PROJECT_ROOT)/constraints/egress_partition.func.sdc
+read_sdc $sdc
+set_parasitic_estimates
+
+# The platform's weak cells stay out of the repairs, but its delay cells (HB*xp67) are freed for
+# hold repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB*xp67_ASAP7*}
+
+set block [ord::get_db_block]
+set cells_placed [llength [$block getInsts]]
+set clock_net [[$block findBTerm clk_core] getNet]
+
+# MACRO CLOCK PINS
+# The tree builder puts macros on a tree of their own, balanced apart from the registers that they
+# exchange data with. Their clock pins are taken off the net here and joined to the register tree
+# once it is built.
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clock_pins $iterm
+  }
+}
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+puts "macro clock pins off the tree: [llength $macro_clock_pins]"
+
+# CLOCK GATES
+# Each gate drives the root of its own subtree, so its delay is in every gated register's insertion.
+# The wrapper's ICGx1 in RVT is swapped for the faster SLVT ICGx2 with the same pins.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "clock gates swapped to [$gate_master getName]: $gates"
+
+# CLOCK TREE
+# The clock pin is at the middle of the north edge and the sinks reach 225 um south of it. The
+# partition's share of insertion is 200 ps, so every tree buffer is a strong SLVT one. The root is
+# no larger, because the clock pin's load sets the slew that the top's driver gives it.
+set tree_buffer BUFx12f_ASAP7_75t_SL
+set start [clock seconds]
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list $tree_buffer \
+  -sink_clustering_enable \
+  -repair_clock_nets
+puts "clock tree [expr {[clock seconds] - $start}] s"
+set cells_tree [llength [$block getInsts]]
+
+# REGISTER TREE LEAVES
+# Leaves are the nets driven by tree buffers, ahead of any clock gate, that clock registers.
+set leaves {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^BUF} [$master getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    } elseif {[regexp {^SDFH|^DFF} [$master getName]]} {
+      incr registers
+    }
+  }
+  if {$registers > 0 && $net ne $clock_net} {
+    lappend leaves $net
+  }
+}
+puts "register tree leaves: [llength $leaves]"
+
+# MACROS ONTO THE TREE
+# Each macro gets a buffer of its own beside its clock pin, fed from the net that feeds the nearest
+# leaf buffer. The macro is then one buffer below that net, as the registers of the leaf are, and
+# its 25 fF clock pins load no leaf.
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+set macros [dict create]
+foreach iterm $macro_clock_pins {
+  dict lappend macros [[$iterm getInst] getName] $iterm
+}
+set index 0
+dict for {macro pins} $macros {
+  lassign [lrange [[lindex $pins 0] getAvgXY] 1 2] pin_x pin_y
+  set nearest ""
+  foreach net $leaves {
+    lassign [[driver $net] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set leaf $net
+    }
+  }
+  set feed [[[driver $leaf] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] clkbuf_macro_$index]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  puts [format "%s: %d clock pins on %s, fed from %s" $macro [llength $pins] [$buffer getName] [$feed getName]]
+  incr index
+}
+
+estimate_parasitics -placement
+repair_clock_nets
+
+# PROPAGATED CLOCKS
+# With the tree built, the SDC gives the port budgets against the mean clock arrival at the
+# registers, as a reference pin.
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+puts "after the tree"
+foreach scene {slow fast} {
+  report_checks -path_delay min_max -scenes $scene -format slack_only -digits 1
+}
+
+# TIMING REPAIR
+# The hold margin covers the difference between the partition timed alone and within the top
+# (4 to 6 ps) and the step from placement estimates to extracted wires.
+set start [clock seconds]
+repair_timing -setup -setup_margin 10
+set cells_setup [llength [$block getInsts]]
+puts "setup repair [expr {[clock seconds] - $start}] s"
+
+# The verdict bus runs from its pins to the verdict registers and the feedthrough buffer on one
+# net, with no port buffer. A hold buffer on that net would delay the hop as well, so
+# repair_timing gives up there (RSZ-0064) and leaves the endpoints behind it unrepaired. Each
+# such net first gets a delay cell of its own in front of its register data pins, which takes
+# the registers' hold off the hop. Repair still stops at these registers. The cell is made in
+# odb, because insert_buffer crashes on a single load pin.
+set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+set split 0
+foreach net [get_nets -quiet verdict_in_*] {
+  set data_pins {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] eq "D"
+        && [string match SDFH* [get_property [$pin instance] ref_name]]} {
+      lappend data_pins [sta::sta_to_db_pin $pin]
+    }
+  }
+  if {![llength $data_pins]} {
+    continue
+  }
+  set delay [odb::dbInst_create $block $delay_master verdict_hold_$split]
+  $delay setLocation {*}[lrange [[lindex $data_pins 0] getAvgXY] 1 2]
+  $delay setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block verdict_hold_net_$split]
+  [$delay findITerm A] connect [sta::sta_to_db_net $net]
+  [$delay findITerm Y] connect $branch
+  foreach iterm $data_pins {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  incr split
+}
+puts "port nets split ahead of their registers: $split"
+
+set start [clock seconds]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set cells_hold [llength [$block getInsts]]
+set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] *hold*]]
+puts "hold repair [expr {[clock seconds] - $start}] s"
+
+# DETAILED PLACEMENT
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(PARTITION_DIR)/cts.odb
+
+# TIMING AFTER THE TREE
+estimate_parasitics -placement
+puts [format "cells: placed %d, clock tree %d, setup repair %d, hold repair %d (%d named hold)" \
+  $cells_placed [expr {$cells_tree + [dict size $macros] - $cells_placed}] [expr {$cells_setup - $cells_tree - [dict size $macros]}] \
+  [expr {$cells_hold - $cells_setup}] $hold_buffers]
+report_design_area
+foreach scene {slow fast} {
+  puts "corner $scene"
+  report_checks -path_delay min_max -scenes $scene -format slack_only -digits 1
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1
+report_clock_skew -scenes slow -digits 1
+report_clock_skew -scenes fast -digits 1

@@ -10,8 +10,10 @@ for replay, 96 macros in all.
 
 ![Top level after placement, each partition's own placement drawn inside it](runs/top_placement_2.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at full size; the clock tree, routing, GDS
-and the full `signoff` run have not been done yet.
+The design is **not signed off**. Both levels are synthesized and placed at full size, the partition's scan
+chains are stitched and simulated, and a first partition clock tree misses its insertion and skew shares (241 ps
+against 200 ps, 48 ps against 40 ps at SS). The top's tree, routing, GDS and the full `signoff` run have not been
+done yet.
 
 ## Targets and results
 
@@ -31,7 +33,7 @@ clocks, so it is not a sign-off figure.
 | hold slack at FF | >= 0 | top -0.05 ps before any hold repair | runs/top_placement_2.rst |
 | starting utilization | partition 54%, band 52% | 54.1%, 50.9% | partition and top placement 2 |
 | channels between partitions | at most 12 um | 6.43 um | runs/top_placement_2.rst |
-| clock skew, insertion delay | 100 ps, 600 ps | not measured, no clock tree yet | |
+| clock skew, insertion delay | 100 ps, 600 ps through both levels | partition alone 48.2 ps, 241.2 ps at SS; top not built | runs/partition_cts_1.rst |
 | SLVT share of cells | at most 35% | partition 21.8%, top 29.0% | partition and top placement 2 |
 | static IR drop | 3% per rail (0.6% partition, 2.4% top) | not run | |
 | placed cells | about 22,000 a partition, 15,000 top | 29,150 a partition, 34,331 top | signoff/pending |
@@ -54,6 +56,8 @@ project's floorplan checks, the 128x64 check and `signoff run --early` at both l
 | `make platform` | run-time copy of the ASAP7 platform without the withdrawn 128x64 register file |
 | `make synth-partition`, `make synth-top` | synthesis by OpenROAD-flow-scripts |
 | `make place` | partition floorplan, power grid and placement (`flow/partition/`) |
+| `make scan`, `make scan-sim` | scan chains stitched on the placed partition, and the shift simulation through them |
+| `make cts`, `make clock-report` | the partition's clock tree, and its insertion, skew and clock slew at SS and FF |
 | `make abstract` | LEF and per-corner Liberty views of the placed partition |
 | `make top-place` | top floorplan, power grid and placement on the partition's views (`flow/top/`) |
 | `make check-partition`, `make check-top-floorplan` | the project's floorplan and scan checks |
