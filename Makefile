@@ -76,23 +76,62 @@ partition: place
 
 include flow/partition/scan.mk
 include flow/partition/cts.mk
+include flow/route/route.mk
+
+# PARTITION ROUTING
+PARTITION_SESSION := flow/partition/session.tcl
+PARTITION_LOGS := $(PARTITION_DIR)/logs
+
+$(PARTITION_DIR)/grt.odb: $(PARTITION_DIR)/cts.odb flow/route/global_route.tcl $(PARTITION_SESSION) $(PARTITION_COMMON) constraints/egress_partition.shift.sdc
+	$(call route_stage,global_route,$(PARTITION_SESSION),$<,$@,$(PARTITION_LOGS))
+
+$(PARTITION_DIR)/routed.odb: $(PARTITION_DIR)/grt.odb flow/route/detail_route.tcl
+	$(call route_stage,detail_route,$(PARTITION_SESSION),$<,$@,$(PARTITION_LOGS))
+
+$(PARTITION_DIR)/eco.odb: $(PARTITION_DIR)/routed.odb flow/route/eco.tcl
+	$(call route_stage,eco,$(PARTITION_SESSION),$<,$@,$(PARTITION_LOGS))
+
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/eco.odb flow/route/finish.tcl
+	$(call route_stage,finish,$(PARTITION_SESSION),$<,$@,$(PARTITION_LOGS))
+
+$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb flow/route/route.mk
+	$(call stream_gds,egress_partition,$(PARTITION_DIR)/final.def,$@,$(STD_CELL_LEFS) $(SRAM_LEFS),$(STD_CELL_GDS),$(PARTITION_LOGS))
+
+.PHONY: partition-grt partition-route partition-eco partition-final partition-gds
+partition-grt: $(PARTITION_DIR)/grt.odb
+partition-route: $(PARTITION_DIR)/routed.odb
+partition-eco: $(PARTITION_DIR)/eco.odb
+partition-final: $(PARTITION_DIR)/final.odb
+partition-gds: $(PARTITION_DIR)/final.gds
 
 # PARTITION VIEWS FOR THE TOP
-# One session a corner, and the slow corner's session also writes the LEF abstract.
+# One session a corner, and the slow corner's session also writes the LEF abstract. The views of
+# the final database serve the top's flow and sign-off. CI builds the top's floorplan and grid on
+# early views written from the placed database, which have the same outline and pins.
 PARTITION_VIEWS := $(PARTITION_DIR)/views
+PARTITION_EARLY_VIEWS := $(PARTITION_DIR)/early_views
 PARTITION_CORNERS := SS TT FF
-PARTITION_ABSTRACT_SOURCE ?= $(PARTITION_DIR)/placed.odb
-export PARTITION_ABSTRACT_SOURCE
 
-$(PARTITION_VIEWS)/egress_partition_%.lib: $(PARTITION_ABSTRACT_SOURCE) flow/partition/abstract.tcl $(PARTITION_COMMON)
+# $(call partition_view,SOURCE,VIEWS,ROUTED,CORNER)
+define partition_view
 	mkdir -p $(PARTITION_DIR)/logs
-	ABSTRACT_CORNER=$* openroad -no_init -threads $(NUM_CORES) -exit flow/partition/abstract.tcl 2>&1 \
-		| tee $(PARTITION_DIR)/logs/abstract_$*.log
+	ABSTRACT_SOURCE=$(1) ABSTRACT_VIEWS=$(2) ABSTRACT_ROUTED=$(3) ABSTRACT_CORNER=$(4) \
+		openroad -no_init -threads $(NUM_CORES) -exit flow/partition/abstract.tcl 2>&1 \
+		| tee $(PARTITION_DIR)/logs/abstract_$(notdir $(2))_$(4).log
+endef
+
+$(PARTITION_VIEWS)/egress_partition_%.lib: $(PARTITION_DIR)/final.odb flow/partition/abstract.tcl $(PARTITION_COMMON)
+	$(call partition_view,$<,$(PARTITION_VIEWS),1,$*)
+
+$(PARTITION_EARLY_VIEWS)/egress_partition_%.lib: $(PARTITION_DIR)/placed.odb flow/partition/abstract.tcl $(PARTITION_COMMON)
+	$(call partition_view,$<,$(PARTITION_EARLY_VIEWS),0,$*)
 
 $(PARTITION_VIEWS)/egress_partition.lef: $(PARTITION_VIEWS)/egress_partition_SS.lib
+$(PARTITION_EARLY_VIEWS)/egress_partition.lef: $(PARTITION_EARLY_VIEWS)/egress_partition_SS.lib
 
-.PHONY: abstract
+.PHONY: abstract early-abstract
 abstract: $(PARTITION_VIEWS)/egress_partition.lef $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_VIEWS)/egress_partition_$(corner).lib)
+early-abstract: $(PARTITION_EARLY_VIEWS)/egress_partition.lef $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_EARLY_VIEWS)/egress_partition_$(corner).lib)
 
 # CHECKS
 .PHONY: check-128x64 check-partition check-partition-floorplan
@@ -118,6 +157,7 @@ include model/murphi/Makefile.inc
 # CONTINUOUS INTEGRATION
 
 include flow/top/top.mk
+include flow/reset_sim.mk
 
 .PHONY: ci ci-bench ci-mutants ci-partition
 ci-bench:

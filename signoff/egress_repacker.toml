@@ -50,12 +50,16 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # PARTITION
-# The top is timed with the partition's Liberty views, written from its placed database.
+# The top is timed with the partition's Liberty views, written from its final database, one corner a
+# session. CI's early run names the early views, written from the placed database (-D views=early_views).
+[vars]
+views = "views"
+
 [[macro]]
 name = "egress_partition"
-lef = "build/partition/views/egress_partition.lef"
+lef = "build/partition/$views/egress_partition.lef"
 gds = "build/partition/final.gds"
-lib = { slow = "build/partition/views/egress_partition_SS.lib", typical = "build/partition/views/egress_partition_TT.lib", fast = "build/partition/views/egress_partition_FF.lib" }
+lib = { slow = "build/partition/$views/egress_partition_SS.lib", typical = "build/partition/$views/egress_partition_TT.lib", fast = "build/partition/$views/egress_partition_FF.lib" }
 
 # Memories inside the partition
 [[macro]]

@@ -3,12 +3,12 @@ source $::env(PROJECT_ROOT)/flow/partition/libraries.tcl
 # One corner a session, because with several corners loaded every view takes the slow corner's
 # clock-to-output, which hides hold misses at the top.
 set corner $::env(ABSTRACT_CORNER)
-set views $::env(PARTITION_DIR)/views
+set views $::env(ABSTRACT_VIEWS)
 file mkdir $views
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 read_libraries $corner
-read_db $::env(PARTITION_ABSTRACT_SOURCE)
+read_db $::env(ABSTRACT_SOURCE)
 
 # LEF ABSTRACT
 if {$corner eq "SS"} {
@@ -17,10 +17,19 @@ if {$corner eq "SS"} {
 
 # TIMING VIEW
 # The constraints are read without their driving cell, which write_timing_model would otherwise add
-# into every arc from the clock port.
+# into every arc from the clock port. A routed source is timed on its extracted wires with its
+# clock tree propagated. A placed one is timed on estimates with an ideal clock, which serves the
+# top's floorplan only.
 set ::timing_view_session 1
-read_sdc $::env(PROJECT_ROOT)/constraints/egress_partition.func.sdc
-set_parasitic_estimates
-estimate_parasitics -placement
+if {$::env(ABSTRACT_ROUTED)} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_ROOT)/constraints/egress_partition.func.sdc
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $views/egress_partition_$corner.spef
+} else {
+  read_sdc $::env(PROJECT_ROOT)/constraints/egress_partition.func.sdc
+  set_parasitic_estimates
+  estimate_parasitics -placement
+}
 write_timing_model -library_name egress_partition_$corner -cell_name egress_partition \
   $views/egress_partition_$corner.lib

@@ -1,11 +1,10 @@
 # PARTITION CLOCK TREE
-# The stage reads the database named by CTS_INPUT, so that a stage between placement and the tree
-# only has to name its own.
+# The tree is built on the stitched database, so that hold repair sees the scan paths.
 PARTITION_DIR ?= $(CURDIR)/build/partition
-CTS_INPUT ?= placed.odb
+CTS_INPUT ?= scanned.odb
 export CTS_INPUT
 
-$(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/$(CTS_INPUT) flow/partition/cts.tcl $(PARTITION_COMMON)
+$(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/$(CTS_INPUT) flow/partition/cts.tcl $(PARTITION_COMMON) constraints/egress_partition.shift.sdc
 	$(call openroad_stage,cts)
 
 .PHONY: cts

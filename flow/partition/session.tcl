@@ -1,0 +1,28 @@
+source $::env(PROJECT_ROOT)/flow/partition/libraries.tcl
+
+if {[info exists ::env(NUM_CORES)]} {
+  set_thread_count $::env(NUM_CORES)
+}
+
+# CORNERS
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} tag {SS FF} {
+  foreach file [liberty_files $tag] {
+    read_liberty -corner $corner $file
+  }
+}
+
+# LEVEL
+set ::level_dir $::env(PARTITION_DIR)
+set ::level_name egress_partition
+set ::func_sdc $::env(PROJECT_ROOT)/constraints/egress_partition.func.sdc
+set ::shift_sdc $::env(PROJECT_ROOT)/constraints/egress_partition.shift.sdc
+set ::signal_layers M2-M6
+set ::clock_layers M4-M6
+set ::top_routing_layer M6
+set ::rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+proc set_level_parasitics {} {
+  set_parasitic_estimates
+}

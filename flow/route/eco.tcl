@@ -1,0 +1,91 @@
+source $::env(ROUTE_SESSION)
+read_db $::env(ROUTE_INPUT)
+
+set ::clock_tree_built 1
+read_sdc $::func_sdc
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB*xp67_ASAP7*}
+
+set block [ord::get_db_block]
+set report_dir $::level_dir/reports
+file mkdir $report_dir
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+proc report_slack {title} {
+  puts $title
+  foreach scene {slow fast} {
+    report_checks -path_delay min_max -scenes $scene -format slack_only -digits 1
+  }
+}
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $::rcx_rules
+report_slack "routed, functional mode"
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+read_sdc $::shift_sdc
+report_slack "routed, shift mode"
+set shift_hold [sta::worst_slack_cmd min]
+read_sdc $::func_sdc
+puts [format "worst slack: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $setup $hold $shift_hold]
+
+if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0} {
+  puts "no violation, the routed database is kept"
+  write_db $::env(ROUTE_OUTPUT)
+  exit
+}
+
+# REPAIR
+# Cells that the repair adds, resizes or moves have their nets' wires removed, and only those nets
+# are routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 2
+repair_timing -hold -hold_margin 2 -max_buffer_percent 5
+read_sdc $::shift_sdc
+set data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+set_false_path -hold -to $data_pins
+repair_timing -hold -hold_margin 2 -max_buffer_percent 5
+unset_path_exceptions -hold -to $data_pins
+read_sdc $::func_sdc
+detailed_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets routed again: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $report_dir/eco_drc.rpt -top_routing_layer $::top_routing_layer -verbose 1
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the ECO"
+}
+write_db $::env(ROUTE_OUTPUT)
+
+extract_parasitics -ext_model_file $::rcx_rules
+report_slack "after the ECO, functional mode"
+read_sdc $::shift_sdc
+report_slack "after the ECO, shift mode"

@@ -1,0 +1,100 @@
+source $::env(ROUTE_SESSION)
+read_db $::env(ROUTE_INPUT)
+
+set ::clock_tree_built 1
+read_sdc $::func_sdc
+set_level_parasitics
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB*xp67_ASAP7*}
+
+set block [ord::get_db_block]
+set report_dir $::level_dir/reports
+file mkdir $report_dir
+
+# GLOBAL ROUTE
+# M2 carries the rails' vias and most pin access, so it gives up more of its tracks than the
+# layers above it.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-[lindex [split $::signal_layers -] 1] 0.20
+pin_access
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $report_dir/congestion.rpt
+
+# Overflow is reported as a list of markers, one a congested area
+proc overflow_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+set overflow [overflow_count $report_dir/congestion.rpt]
+puts "global route overflow areas: $overflow"
+if {$overflow > 0} {
+  write_db $::level_dir/grt_congested.odb
+  error "global route left $overflow congested areas, see $report_dir/congestion.rpt"
+}
+
+estimate_parasitics -global_routing
+puts "after global route"
+foreach scene {slow fast} {
+  report_checks -path_delay min_max -scenes $scene -format slack_only -digits 1
+}
+
+# REPAIR ON GLOBAL ROUTES
+# Each repair is followed by legalization and an incremental route of the nets that it moved.
+proc reroute_changes {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::level_dir/reports/congestion_incremental.rpt
+  estimate_parasitics -global_routing
+}
+
+repair_design -slew_margin 10 -cap_margin 10
+reroute_changes
+
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+reroute_changes
+
+# Shift mode: the data pins were repaired against the functional setup above, so only the scan
+# inputs and ports are repaired here.
+read_sdc $::shift_sdc
+set data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+set_false_path -hold -to $data_pins
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+unset_path_exceptions -hold -to $data_pins
+read_sdc $::func_sdc
+reroute_changes
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $report_dir/antennas_global_route.rpt
+
+write_db $::env(ROUTE_OUTPUT)
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+foreach scene {slow fast} {
+  puts "corner $scene"
+  report_checks -path_delay min_max -scenes $scene -format slack_only -digits 1
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+read_sdc $::shift_sdc
+puts "shift mode"
+foreach scene {slow fast} {
+  report_checks -path_delay min_max -scenes $scene -format slack_only -digits 1
+}

@@ -1,0 +1,37 @@
+if {[info exists ::env(NUM_CORES)]} {
+  set_thread_count $::env(NUM_CORES)
+}
+
+# CORNERS
+# Slow and fast corners, each with the partition's view of that corner.
+source $::env(TOP_PLATFORM)/liberty_suppressions.tcl
+set libraries $::env(TOP_PLATFORM)/lib/NLDM
+define_corners slow fast
+foreach corner {slow fast} corner_tag {SS FF} {
+  foreach flavour {LVT RVT SLVT} {
+    foreach file [list AO_${flavour}_${corner_tag}_nldm_211120.lib.gz INVBUF_${flavour}_${corner_tag}_nldm_220122.lib.gz \
+                    OA_${flavour}_${corner_tag}_nldm_211120.lib.gz SIMPLE_${flavour}_${corner_tag}_nldm_211120.lib.gz \
+                    SEQ_${flavour}_${corner_tag}_nldm_220123.lib] {
+      read_liberty -corner $corner $libraries/asap7sc7p5t_$file
+    }
+  }
+}
+read_liberty -corner slow $::env(TOP_PARTITION_LIB_SLOW)
+read_liberty -corner fast $::env(TOP_PARTITION_LIB_FAST)
+
+# LEVEL
+set ::level_dir $::env(TOP_RESULTS)
+set ::level_name egress_repacker
+set ::func_sdc $::env(TOP_SDC)
+set ::shift_sdc [file join [file dirname $::env(TOP_SDC)] egress_repacker.shift.sdc]
+set ::signal_layers M2-M7
+set ::clock_layers M4-M7
+set ::top_routing_layer M7
+set ::rcx_rules $::env(TOP_PLATFORM)/rcx_patterns.rules
+
+# The platform estimates clock wires at 51 ohm/um, but the trunks are routed on M6 and M7.
+proc set_level_parasitics {} {
+  source $::env(TOP_PLATFORM)/setRC.tcl
+  set_wire_rc -clock -layer M6
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
