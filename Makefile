@@ -161,7 +161,7 @@ include flow/reset_sim.mk
 
 .PHONY: ci ci-bench ci-mutants ci-partition
 ci-bench:
-	signoff run signoff/egress_repacker.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/egress_repacker.toml -j $(NUM_CORES) --only lock,design,bench,coverage --out build/signoff-bench
 
 ci-mutants:
 	signoff run signoff/egress_repacker.toml -j $(NUM_CORES) --only mutants --out build/signoff-mutants

@@ -6,7 +6,7 @@ The egress repacker is verified at the top level by one self-checking testbench,
 in ``model/egr_ref_pkg.sv``. Both were written from the requirements, the plan and the interface specification,
 without reference to the RTL. The bench drives and observes only the pins of ``egress_repacker``. The partition is
 tested where it stands, as ``dut.g_partition[0].u_partition`` and its seven neighbours, so both levels share the
-bench and the same ten runs.
+bench and the same eleven runs.
 
 Bench structure
 ---------------
@@ -107,6 +107,9 @@ registers        every register of the map and of all eight partitions, unmapped
                  partition and of the top is written with a value of its own and all are read back. Every
                  counter of every partition is loaded with 0x00FF_FFF0-like or 0xFFFF_FFF0-like values,
                  counts through traffic with failures and Naks on all ports, and is read back.
+marker_ends      failing TLPs that end in beat 7 of a flit with the next flit back to back, and TLPs of 72 DW
+                 that fail soon after their handshake, on every partition and with the TLP in each tracker
+                 entry in turn (see below).
 ================ ============================================================================================
 
 Tracker entry rounds
@@ -122,6 +125,27 @@ TLPs were accepted before the verdicts, which also shows an entry lost in an ear
 cancelled and every passing one was delivered without a marker, and that the waiting TLPs were discarded or sent
 as their known verdict says. TRACKER_USED must read zero on every partition at the end. The rounds also release
 ingress credits for every partition, ingress port and class.
+
+TLP ends and marker flits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A marker must go in the first new flit that starts after the flit holding the TLP's last DW. The run marker_ends
+puts that last DW on both sides of a flit boundary, on all eight partitions at once. Each case first sends 0 to 7
+TLPs whose passing verdicts wait, so that the case's failing TLP takes the next tracker entry, and their verdicts
+come once it has. Every partition runs four cases for each number of waiting TLPs:
+
+* Beat 7 cases. A known Completion of 8 DW is offered first, with no Completion credits, then a known Posted TLP
+  of 56, 48 or 40 DW and the failing TLP of 1, 10 or 19 DW. The failing TLP is the first to end in beat 7, at flit
+  DW 56, 57 or 58. A grant at the pins 9 cycles after the first handshake lets the Completion follow it, so the
+  next new flit starts back to back. The failing verdict comes in the handshake cycle of the TLP or up to 2 cycles
+  later, and at least 8 cycles before that next flit, which must therefore carry the marker.
+* Span case. A TLP of 72 DW reaches an idle egress, and its failing verdict comes 0 to 7 cycles after its
+  handshake. Its last DW is in the second flit, which starts at least 8 cycles after the verdict, so the marker
+  must wait for the third flit.
+
+Each case checks at the pins that it took place as planned: the last DW in beat 7 and the marker flit in the next
+cycle, or a second flit that the verdict could have reached. The reference model checks the marker itself.
+MARKER_COUNT and TRACKER_USED are read on every partition at the end.
 
 Cases and the runs that cover them
 ----------------------------------
@@ -179,17 +203,56 @@ first_beat_latency_cycles          latency   7            <= 8
 marker_placement_errors            markers   0            0
 ================================== ========= ============ =========
 
-The figures are from ``signoff run --only lock,design,bench`` on the RTL with TRACKER_DEPTH 8, where all ten runs
-passed. A Verilator build of the same bench ran the ten runs in about 8 s of simulation together. Every
-uncontended TLP in every run reached the pins in exactly 7 cycles. The marker and latency checks were seen to fail on a copy of the model with the marker delay set
-to 9 and the latency limit to 6.
+The figures are from ``signoff run signoff/egress_repacker.toml -j 4 --only lock,design,bench`` on the RTL with
+TRACKER_DEPTH 8, where all eleven runs passed. Its Verilator build ran the eleven runs in 7.7 s of simulation
+together, 0.24 s of it for marker_ends. Every uncontended TLP in every run reached the pins in exactly 7 cycles.
+The marker and latency checks were seen to fail on a copy of the model with the marker delay set to 9 and the
+latency limit to 6.
+
+Coverage
+--------
+
+``signoff run signoff/egress_repacker.toml -j 4 --only coverage`` builds the bench with Verilator line coverage and
+runs the eleven runs on the RTL. Over the RTL of both levels, with each module counted once, it measured:
+
+========== ============ ======== ======
+measure    covered      result   goal
+========== ============ ======== ======
+lines      813 of 813   100%     90%
+branches   380 of 380   100%     90%
+========== ============ ======== ======
+
+The ten runs before marker_ends gave the same figures, so nothing was left unreached and no exclusion is needed. The
+one point that the command leaves out lies in code that the constants switch off (the arm of the tracker's count of
+unmarked entries for an index past TRACKER_DEPTH). Line and branch coverage shows only that every statement and
+every arm ran, not that its effect was checked at the pins. The mutants measure that.
 
 Mutants
 -------
 
-``signoff run signoff/egress_repacker.toml --only mutants -j 4`` on the RTL with TRACKER_DEPTH 8 caught 27 of 30
-mutants over all modules (90%, 26 needed) and 19 of 20 in control logic (95%, 14 needed), with 2 more proved
-equivalent. The checks added for the survivors of the run before were each seen to catch their mutant:
+``signoff run signoff/egress_repacker.toml -j 4 --only mutants`` on the RTL with TRACKER_DEPTH 8 and the eleven runs
+caught 28 of 30 mutants over all modules (93%, 26 needed) and 20 of 20 in control logic (100%, 14 needed), with 2
+more proved equivalent. It took 9 minutes 20 seconds. The draw was that of the run before, and marker_ends caught
+its two tracker survivors. Both change the cycle in which the tracker takes a failing TLP's last DW as having
+passed the assembler:
+
+* Bit 7 of the distance-1 constant inverted in the end compare of entry 1 in partition 3 (``rtl/egr_tracker.sv``,
+  line 237). The entry misses the end of its TLP when the TLP is the first to end in the beat that the assembler
+  takes, and sees it a cycle later from the registered ended number. That cycle matters only when the beat is
+  beat 7 and the next new flit is decided in the cycle after it. The marker then slips one flit and is late. The
+  beat 7 cases with one waiting TLP catch it.
+* ``entry_admitted[e] & ended_held`` inverted in partition 5 (line 283). The entry takes its TLP as ended in the
+  first cycle in which the assembler takes no beat, which at an idle egress comes right after the entry is
+  allocated. A TLP that spans two flits and fails early then gets its marker in the flit that still holds its last
+  DW, which is early. The span cases catch it.
+
+Before the run, both mutants were put into a scratch copy of the tracker and switched on in one entry of every
+partition. marker_ends failed for each of the 8 entries with either mutant, and its own case checks failed
+together with the model's marker check. The ten older runs passed with the compare mutant in entry 1 and with the
+inverted term in entry 5, apart from one mismatch of resets with the compare mutant, which its random traffic
+happened to reach.
+
+The checks added for survivors of earlier runs were each seen to catch their mutant:
 
 ============================================================ =====================================================
 mutant                                                       check that catches it
@@ -199,22 +262,21 @@ Bit 21 of partition 0's MARKER_COUNT inverted                registers: every of
 Core reset synchronizer bypass stuck inactive                resets: core reset with ``scan_mode`` high
 Bit 246 of partition 5's replay RAM write data stuck at 1    replay: Naks on every port
 Entry freed by its marker flit too early in partition 5      tracker: entries held up to s+2, entry rounds
+End compare of entry 1 in partition 3 at distance 1          marker_ends: beat 7 cases
+Ended bit of partition 5 set with no end passed              marker_ends: span cases
 ============================================================ =====================================================
 
 Two further survivors of the run before (a verdict lane select of tracker entry 12 and the hit of entry 14) were
 caught by the entry rounds when the new bench was run against that run's mutated netlist, which had 16 entries.
 With 8 entries those mutants are no longer drawn.
 
-The four survivors of the run above:
+The two survivors of the run above are those of the run before:
 
 * A release class bit stuck at 0 in the sum of Completion credits. It differs only for class code 3, which the
   crossbar contract never sends, so no run that follows the contract can show it.
 * Bit 0 of the configuration master's answer count inverted while no answer arrives. From the RTL, the end of a
   partition access then comes one cycle early inside the core, but the read data is complete before the
   acknowledge crosses to ``clk_reg``, so we expect the pins to show nothing.
-* Two mutants of the tracker logic that tells whether a failing TLP's last DW has passed the assembler (the
-  distance compare of entry 1 in partition 3, and the held version of the ended bit in partition 5). They have not
-  been analysed yet and are left open.
 
 Open mismatches
 ---------------
@@ -242,8 +304,62 @@ Limits of the bench
 * Acks are held while a Nak is outstanding, so an Ack that frees a flit of a running replay is not exercised.
 * A release that belongs to a TLP accepted in the first 4 cycles of a core reset may appear or not.
 * The random start state comes from traffic. Random initial register values are left to the gate-level runs.
-* The tracker entry rounds put the TLP of each ingress port into every entry only if the tracker fills its free
-  entries in a fixed order. The specification does not say which entry a TLP takes.
+* The tracker entry rounds put the TLP of each ingress port into every entry, and marker_ends puts its failing TLP
+  into each entry in turn, only if the tracker fills its free entries in a fixed order from the lowest. The
+  specification does not say which entry a TLP takes.
+* marker_ends ends its failing TLP first in beat 7. A TLP that ends second or third there (distances 2 and 3 of the
+  end compare) needs the aligner to run ahead of the flit, which the specification does not fix, so no run aims at
+  it. Beat 7 holds at most 3 TLP DWs and the ended bit is read only while no flit runs, so a fault that makes the
+  compare miss an end at distances 4 to 8 only delays the bit inside a running flit. From the RTL we expect such a
+  fault to show nothing at the pins.
 * In the held-request cases of reset_transfer, a held write may read back with its old or its new value, because a
   drop that reaches the core before it repeats the access can cancel the repeat. Only the next access is checked
   exactly.
+
+Reset simulation
+----------------
+
+A short four-state simulation in Icarus shows that no control output of ``egress_repacker`` is unknown after
+reset. Every flop and memory row starts unknown. Both clocks run at their functional periods (``clk_core`` 909 ps,
+``clk_reg`` 10 ns, at an unrelated phase). The control inputs are held at their idle values, which is low for every
+``_valid`` input, ``reg_req``, ``scan_en`` and ``scan_mode``, and high for ``link_ready``. Every other input is
+unknown for the whole run. Both resets fall together before the first clock edge and are held for their minimum
+length, 16 ``clk_core`` cycles and 4 ``clk_reg`` cycles.
+
+The outputs are sampled in the middle of each of the 128 ``clk_core`` cycles after ``rst_core_n`` rises. That
+length comes from the reset timing of the interface specification. On the core side ``xbar_ready`` rises and the
+inputs are acted on within 8 cycles. The register port settles last, because ``rst_reg_n`` rises 28 core cycles
+after ``rst_core_n``, its synchronizer releases on the second ``clk_reg`` edge after that (up to 22 cycles) and
+``reg_ack`` is registered on the next edge (11 cycles). That makes 61 cycles, and the check runs about twice as
+long.
+
+* ``scripts/reset_sim.tcl`` reads the port list of ``rtl/egress_repacker.sv``. Every output is a control output,
+  which must be 0 or 1 in every sampled cycle, except the data outputs named in the script (``egress_data``,
+  ``reg_rdata`` and ``scan_out``). A data bit may be unknown only while its valid (``egress_valid[p]``, ``reg_ack``,
+  ``scan_en``) is low, and such bits are counted in a note. A new output port is therefore checked as a control.
+* An input named like a control (``_valid``, ``_ready``, ``_req``, ``_en`` and similar) that has no idle value in the
+  script stops the run.
+* The RTL run takes the kit's model of the clock gate cell. The netlist run takes the synthesized netlists of the
+  top and the partition (before scan insertion) with the kit's typical RVT cell models, every flavour mapped to RVT.
+* ``make reset-sim-bad`` applies ``tests/cases/reset_sim_running_no_reset.patch`` to a copy of the RTL. The patch
+  removes the reset of the flit assembler's ``running`` flag, and the target passes only when the simulation names
+  an unknown output.
+
+================================================= ================== ========================================= ============
+run                                               target             result                                    run time
+================================================= ================== ========================================= ============
+RTL                                               reset-sim          pass, 1,193 control bits, 0 unknown data  3 s
+synthesized netlists of the top and partition     reset-sim          pass, 1,193 control bits, 0 unknown data  38 s
+RTL with the reset of ``running`` removed         reset-sim-bad      fail, ``egress_valid[0]`` unknown in      2 s
+                                                                     cycle 6 (all 8 bits)
+================================================= ================== ========================================= ============
+
+The figures are from ``make reset-sim reset-sim-bad`` on the current RTL and its synthesized netlists. In the bad
+case ``egress_valid`` itself is still reset, so the unknown reaches the pins only in cycle 6, after the
+partition's reset has ended. The netlist run showed no unknown from gate pessimism, so none had to be argued away.
+
+Not covered:
+
+* In the RTL an unknown condition of an ``if`` takes the ``else`` branch, which can hide an unknown. The netlist run
+  does not have this optimism, but the SRAM models behave the same way in both runs.
+* The cycles inside the reset are not checked, nor the placed, scan-stitched or routed netlists.

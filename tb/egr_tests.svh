@@ -102,6 +102,12 @@
         capacity_hdr[0][CLASS_NP] = 0;
         capacity_data[0][CLASS_NP] = 0;
       end
+      "marker_ends": begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          capacity_hdr[p][CLASS_CPL] = 0;
+          capacity_data[p][CLASS_CPL] = 0;
+        end
+      end
       default: begin
       end
     endcase
@@ -1242,6 +1248,131 @@
     end
   endtask
 
+  // TLP ENDS AND MARKER FLITS
+  // Partition p takes lane p for the flits whose TLPs hold tracker entries, lane 8+p for the
+  // failing flits of the cases and lane 16+p for TLPs with known passing verdicts.
+  egr_ingress_flit hold_flit[PARTITIONS];
+  egr_tlp hold_tlps[PARTITIONS][$];
+
+  // `count` TLPs with outstanding verdicts take tracker entries, so that the next TLP with an
+  // unknown verdict takes entry `count` if free entries are filled from the lowest. They are sent
+  // first, and the egress is idle again when this returns.
+  task automatic ends_hold(int port, int count);
+    hold_tlps[port].delete();
+    hold_flit[port] = null;
+    if (count == 0)
+      return;
+    hold_flit[port] = open_directed(port);
+    for (int i = 0; i < count; i++) begin
+      egr_tlp tlp;
+      tlp = send_tlp(port, CLASS_P, 2 + i, hold_flit[port]);
+      tlp.not_before = cycle + 1;
+      hold_tlps[port].push_back(tlp);
+    end
+    foreach (hold_tlps[port][i]) begin
+      wait_seen(hold_tlps[port][i], 200);
+      expect_true(hold_tlps[port][i].seen, $sformatf("port %0d: %s holding an entry not delivered", port, hold_tlps[port][i].name()));
+    end
+    while (cycle <= last_egress_port[port] + 4)
+      @(negedge clk_core);
+  endtask
+
+  // The held entries are freed by a passing verdict once the case's TLP has taken its entry.
+  task automatic ends_release(int port, egr_tlp target);
+    int waited;
+    waited = 0;
+    while (target.handshake < 0 && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    expect_true(target.handshake >= 0, $sformatf("port %0d: %s not accepted", port, target.name()));
+    wait_until(target.handshake + 2);
+    if (hold_flit[port] != null)
+      verdict_at(hold_flit[port], 0, cycle + 1);
+  endtask
+
+  // The failing TLP is the first to end in beat 7 of a flit, at DW 56, 57 or 58 by `kind`, and the
+  // next flit follows back to back. A Completion ahead of it in arrival order waits for credits
+  // until the TLP has been read and then fills that next flit. The verdict comes in or after the
+  // handshake and at most 8 cycles before the next flit, so the marker must be in that flit.
+  task automatic ends_last_beat(int port, int count, int kind);
+    egr_tlp follower;
+    egr_tlp filler;
+    egr_tlp target;
+    longint at;
+    longint verdict;
+    ends_hold(port, count);
+    at = cycle + 4;
+    follower = directed_tlp(port, 16 + port, CLASS_CPL, 8, 1, 0, at, 0);
+    filler = directed_tlp(port, 16 + port, CLASS_P, 56 - 8 * kind, 1, 0, at, 0);
+    target = send_tlp(port, CLASS_P, 9 * kind + 1, open_directed(8 + port));
+    target.not_before = at;
+
+    // First beats in at, at+1 and at+8-kind. The filler's flit reaches the pins in at+8 and the
+    // next flit in at+16, and the Completion is admitted on a grant at the pins in at+9.
+    verdict = at + 8 - ((count + kind) % (kind + 1));
+    verdict_at(target.flit, 1, verdict);
+    grant_at(port, CLASS_CPL, 1, follower.data_credits, at + 9);
+    ends_release(port, target);
+    wait_port_idle(port, 400);
+    expect_true(target.marked && target.marker_start == target.last_pins + 1
+                && flit_start_of(port, target.last_pins) == target.last_pins - 7
+                && target.flit.presented >= target.handshake
+                && target.flit.presented + MARKER_DELAY <= target.marker_start,
+                $sformatf("port %0d, %0d entries held, kind %0d: %s with verdict at %0d, last DW at %0d in the flit from %0d, marker flit at %0d; the case needs its last DW in beat 7 and the marker in the next flit",
+                          port, count, kind, target.name(), target.flit.presented, target.last_pins,
+                          flit_start_of(port, target.last_pins), target.marker_start));
+  endtask
+
+  // A TLP of 72 DW arrives at an idle egress and fails soon after its handshake. Its last DW is in
+  // the second flit, which starts late enough for the verdict, so the marker must wait for the third.
+  task automatic ends_span(int port, int count);
+    egr_tlp target;
+    longint at;
+    ends_hold(port, count);
+    at = cycle + 2;
+    target = send_tlp(port, CLASS_P, MAX_TLP_DW, open_directed(8 + port));
+    target.not_before = at;
+    verdict_at(target.flit, 1, at + count % 8);
+    ends_release(port, target);
+    wait_port_idle(port, 400);
+    expect_true(target.marked && target.last_flit == target.first_flit + 1
+                && flit_start_of(port, target.last_pins) >= target.flit.presented + MARKER_DELAY
+                && target.flit.presented >= target.handshake
+                && target.marker_start > target.last_pins,
+                $sformatf("port %0d, %0d entries held: %s with verdict at %0d, last DW at %0d in the flit from %0d, marker flit at %0d; the case needs a second flit that the verdict could reach",
+                          port, count, target.name(), target.flit.presented, target.last_pins,
+                          flit_start_of(port, target.last_pins), target.marker_start));
+  endtask
+
+  task automatic ends_port(int port);
+    credit_hold[port][CLASS_CPL] = 1;
+    for (int count = 0; count < TRACKER_DEPTH; count++) begin
+      for (int kind = 0; kind < 3; kind++)
+        ends_last_beat(port, count, kind);
+      ends_span(port, count);
+    end
+  endtask
+
+  task automatic test_marker_ends();
+    max_cycles = 8000;
+    fork
+      ends_port(0);
+      ends_port(1);
+      ends_port(2);
+      ends_port(3);
+      ends_port(4);
+      ends_port(5);
+      ends_port(6);
+      ends_port(7);
+    join
+    drain(2000);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_check(partition_address(p, REG_MARKER_COUNT), "MARKER_COUNT");
+      reg_check(partition_address(p, REG_TRACKER_USED), "TRACKER_USED");
+    end
+  endtask
+
   // RUN SELECTION
   task automatic run_test();
     case (test_name)
@@ -1255,6 +1386,7 @@
       "resets": test_resets();
       "reset_transfer": test_reset_transfer();
       "registers": test_registers();
+      "marker_ends": test_marker_ends();
       default: egr_log::error($sformatf("no run named %s", test_name));
     endcase
   endtask

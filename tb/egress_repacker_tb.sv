@@ -181,6 +181,7 @@ module egress_repacker_tb;
   longint window_beats[PARTITIONS];
   longint last_egress = 0;
   longint last_egress_port[PARTITIONS];
+  longint flit_starts[PARTITIONS][$];       // recent egress_sof cycles
 
   // RANDOM HELPERS
   function automatic int pick(int low, int high);
@@ -659,6 +660,11 @@ module egress_repacker_tb;
       end
       if (egress_valid[port] && now >= window_start && now < window_end)
         window_beats[port]++;
+      if (egress_valid[port] && egress_sof[port]) begin
+        flit_starts[port].push_back(now);
+        if (flit_starts[port].size() > 64)
+          void'(flit_starts[port].pop_front());
+      end
       if (egress_valid[port] && egress_sof[port] && nak_offset[port] >= 0)
         plan_offset_nak(port, now);
     end
@@ -903,6 +909,16 @@ module egress_repacker_tb;
     if (waited >= limit)
       egr_log::error($sformatf("port %0d not idle after %0d cycles", port, limit));
   endtask
+
+  // The start of the flit that holds the beat at the pins in `pins`
+  function automatic longint flit_start_of(int port, longint pins);
+    longint start;
+    start = -1;
+    foreach (flit_starts[port][i])
+      if (flit_starts[port][i] <= pins)
+        start = flit_starts[port][i];
+    return start;
+  endfunction
 
   task automatic wait_seen(egr_tlp tlp, int limit);
     int waited;
