@@ -43,10 +43,13 @@ set_output_delay {*}$outside -min 0 [get_ports xbar_ready*]
 # the top's pin register. The hop is bounded by the budget of the east pins, which is the rest of the
 # cycle after the bus's arrival, the hop and the setup uncertainty. A set_max_delay from the west pins
 # would count their input delay, and its reference pin's clock latency, into the hop.
+# The bus reaches every partition from the top's verdict register through at least one repeater,
+# which the top's own timing holds to 30 ps at the fast corner (plan, Partition port budgets).
 set verdict_arrival 725
 set verdict_hop 70
+set verdict_earliest 30
 set_input_delay {*}$outside -max $verdict_arrival [get_ports verdict_in_*]
-set_input_delay {*}$outside -min 0 [get_ports verdict_in_*]
+set_input_delay {*}$outside -min $verdict_earliest [get_ports verdict_in_*]
 set_output_delay {*}$outside -max [expr {$period - $verdict_arrival - $verdict_hop - 30}] [get_ports verdict_out_*]
 set_output_delay {*}$outside -min 0 [get_ports verdict_out_*]
 

@@ -46,6 +46,6 @@ set_output_delay {*}$outside -min 0 $functional_outputs
 set verdict_arrival 4000
 set verdict_hop 75
 set_input_delay {*}$outside -max $verdict_arrival [get_ports verdict_in_*]
-set_input_delay {*}$outside -min 0 [get_ports verdict_in_*]
+set_input_delay {*}$outside -min 30 [get_ports verdict_in_*]
 set_output_delay {*}$outside -max [expr {$period - $verdict_arrival - $verdict_hop - 30}] [get_ports verdict_out_*]
 set_output_delay {*}$outside -min 0 [get_ports verdict_out_*]

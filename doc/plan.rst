@@ -461,11 +461,17 @@ the spine and the feedthrough hops instead of the 500 ps budget. Partition 7 is 
 so ``verdict_in_`` arrives at 725 ps and partition 7 keeps 154 ps to its verdict register for t+2. The output delay on
 ``verdict_out_`` (909 - 30 - 725 - 70 = 84 ps) makes the same SDC hold the 70 ps hop.
 
+The earliest verdict arrival is partition 0's: the top register's clock-to-output and at least one repeater in the
+spine. We give the partition a minimum input delay of 30 ps on ``verdict_in_`` in both modes, and the top holds it
+in its own timing against the partition's hold arcs. With 0 ps, hold at the fast corner needed more delay ahead of
+the verdict registers than the 725 ps arrival leaves setup slack for at the slow corner (partition clock tree 2).
+
 Ports between a partition and the band (``release_``, ``cfg_``, ``rst``) run register to register over a few um.
 We give the partition 400 ps of each cycle and the top the rest, except ``rst``, whose fanout tree inside the
 partition gets 579 ps.
 
-These are the partition's SDC values, in the ``func`` mode unless stated (minimum input and output delays are 0):
+These are the partition's SDC values, in the ``func`` mode unless stated (minimum input and output delays are 0,
+except 30 ps on ``verdict_in_``):
 
 ============================== ===== ============ =============== =============================================
 ports                          dir   SDC delay    partition keeps derivation

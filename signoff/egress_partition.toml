@@ -31,7 +31,7 @@ output_ns = [0.0, 0.505]
 [[timing.port]]
 name = "verdict_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.725]
+input_ns = [0.030, 0.725]
 
 [[timing.port]]
 name = "verdict_out_*"
@@ -68,6 +68,13 @@ input_ns = [0.0, 0.415]
 name = "verdict_out_*"
 modes = ["shift"]
 output_ns = [0.0, 5.895]
+
+# The verdict bus keeps its functional earliest arrival while shifting, because the path from the
+# top's verdict register is the same in both modes.
+[[timing.port]]
+name = "verdict_in_*"
+modes = ["shift"]
+input_ns = [0.030, 4.0]
 
 [[timing.port]]
 name = "*"

@@ -148,104 +148,6 @@ dict for {macro pins} $macros {
   incr index
 }
 
-# VERDICT REGISTERS ON AN EARLY BRANCH
-# The verdict bus arrives late in the cycle and leaves too little setup slack for hold buffers at
-# the fast corner, where the free registers' leaves come about 50 ps after the mean arrival that the
-# port budget counts from. The verdict registers are moved onto a branch of their own, fed from the
-# first level of the tree: a trunk buffer for each half of the north zone and a buffer for each
-# compact group of 16 registers. The branch's wires are short, so its latency scales with the cell
-# delays between the corners, as the mean does.
-set verdict_flops {}
-set verdict_pins {}
-foreach bterm [$block getBTerms] {
-  if {![string match verdict_in_* [$bterm getName]]} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* $master]} {
-      lappend verdict_flops $inst
-    } elseif {![string match SDFH* $master] && [$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
-      # One gate deep, such as the valid bits' qualifier
-      foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {[[$load getMTerm] getName] eq "D" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
-          lappend verdict_flops [$load getInst]
-        }
-      }
-    }
-  }
-}
-foreach inst [lsort -unique $verdict_flops] {
-  lassign [$inst getLocation] x y
-  lappend verdict_pins [list $x $y [$inst findITerm CLK]]
-}
-
-proc place_clock_buffer {block master name x y input} {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  set net [odb::dbNet_create $block clknet_[string map {clkbuf_ {}} $name]]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  return $net
-}
-
-proc centre {points} {
-  set sum_x 0
-  set sum_y 0
-  foreach point $points {
-    incr sum_x [lindex $point 0]
-    incr sum_y [lindex $point 1]
-  }
-  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-}
-
-# The branch is first fed from the root buffer's output. The feed is chosen by timing once the
-# clocks are propagated, among the nets above the registers' old leaf.
-set ancestors {}
-set net [[lindex $verdict_pins 0 2] getNet]
-while {$net ne $clock_net} {
-  set net [[[driver $net] findITerm A] getNet]
-  set ancestors [linsert $ancestors 0 $net]
-}
-set feed [lindex $ancestors 1]
-lassign [centre $verdict_pins] centre_x centre_y
-
-# Groups are cut from four rows of the zone, so that each covers a small square.
-set group_size 16
-set rows 4
-set by_y [lsort -integer -index 1 $verdict_pins]
-set groups {}
-for {set row 0} {$row < $rows} {incr row} {
-  set row_pins [lsort -integer -index 0 [lrange $by_y [expr {$row * [llength $by_y] / $rows}] [expr {($row + 1) * [llength $by_y] / $rows - 1}]]]
-  set count [expr {max(1, round([llength $row_pins] / double($group_size)))}]
-  for {set group 0} {$group < $count} {incr group} {
-    lappend groups [lrange $row_pins [expr {$group * [llength $row_pins] / $count}] [expr {($group + 1) * [llength $row_pins] / $count - 1}]]
-  }
-}
-set halves [dict create west {} east {}]
-foreach group $groups {
-  dict lappend halves [expr {[lindex [centre $group] 0] < $centre_x ? "west" : "east"}] $group
-}
-set index 0
-dict for {side side_groups} $halves {
-  set trunk_x [lindex [centre [lmap group $side_groups {centre $group}]] 0]
-  set trunk [place_clock_buffer $block BUFx16f_ASAP7_75t_SL clkbuf_verdict_$side $trunk_x $centre_y $feed]
-  foreach group $side_groups {
-    set net [place_clock_buffer $block $tree_buffer clkbuf_verdict_$index {*}[centre $group] $trunk]
-    foreach pin $group {
-      set clock_pin [lindex $pin 2]
-      $clock_pin disconnect
-      $clock_pin connect $net
-    }
-    incr index
-  }
-}
-set verdict_trunks [list [$block findInst clkbuf_verdict_west] [$block findInst clkbuf_verdict_east]]
-puts "verdict registers on an early branch: [llength $verdict_pins] in $index groups"
-
 estimate_parasitics -placement
 repair_clock_nets
 set cells_clock [llength [$block getInsts]]
@@ -257,42 +159,6 @@ set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 
-# VERDICT BRANCH FEED
-# The feed is the net above the registers' old leaf that gives the best of their worst hold slack
-# at the fast corner and worst setup slack at the slow one. Each candidate is timed in turn.
-set verdict_data_pins [lmap pin $verdict_pins {get_pins "[[[lindex $pin 2] getInst] getName]/D"}]
-proc verdict_slack {pins} {
-  set worst ""
-  foreach pin $pins {
-    set slack [expr {min([get_property $pin slack_min], [get_property $pin slack_max])}]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-set best ""
-foreach net [lrange $ancestors 1 end] {
-  foreach trunk $verdict_trunks {
-    set input [$trunk findITerm A]
-    $input disconnect
-    $input connect $net
-  }
-  estimate_parasitics -placement
-  set slack [verdict_slack $verdict_data_pins]
-  puts [format "verdict branch from %s: worst slack %.1f ps" [$net getName] $slack]
-  if {$best eq "" || $slack > $best} {
-    set best $slack
-    set feed $net
-  }
-}
-foreach trunk $verdict_trunks {
-  set input [$trunk findITerm A]
-  $input disconnect
-  $input connect $feed
-}
-estimate_parasitics -placement
-puts [format "verdict branch fed from %s, worst slack %.1f ps" [$feed getName] $best]
 puts "after the tree"
 foreach scene {slow fast} {
   report_checks -path_delay min_max -scenes $scene -format slack_only -digits 1
@@ -305,6 +171,55 @@ set start [clock seconds]
 repair_timing -setup -setup_margin 10
 set cells_setup [llength [$block getInsts]]
 puts "setup repair [expr {[clock seconds] - $start}] s"
+
+# The verdict bus runs from its pins to the verdict registers and the feedthrough buffer on one
+# net, with no port buffer. A hold buffer on that net would delay the hop as well, so
+# repair_timing gives up there (RSZ-0064) and leaves the endpoints behind it unrepaired. Each
+# such net first gets a delay cell of its own in front of its register data pins, which takes
+# the registers' hold off the hop and leaves repair a net of their own. The cell is made in
+# odb, because insert_buffer crashes on a single load pin.
+# The valid bits pass one gate first, whose output net gets a smaller cell of its own.
+proc register_data_pins {net} {
+  set data_pins {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] eq "D"
+        && [string match SDFH* [get_property [$pin instance] ref_name]]} {
+      lappend data_pins [sta::sta_to_db_pin $pin]
+    }
+  }
+  return $data_pins
+}
+set split 0
+foreach net [get_nets -quiet verdict_in_*] {
+  set targets [list $net HB2xp67_ASAP7_75t_L]
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set cell [get_property [$pin instance] ref_name]
+    if {[get_property $pin direction] eq "input" && ![string match SDFH* $cell] && ![string match BUF* $cell]} {
+      foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"] {
+        lappend targets [get_nets -of_objects $output] HB1xp67_ASAP7_75t_L
+      }
+    }
+  }
+  foreach {target master} $targets {
+    set data_pins [register_data_pins $target]
+    if {![llength $data_pins]} {
+      continue
+    }
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] verdict_hold_$split]
+    $delay setLocation {*}[lrange [[lindex $data_pins 0] getAvgXY] 1 2]
+    $delay setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block verdict_hold_net_$split]
+    [$delay findITerm A] connect [sta::sta_to_db_net $target]
+    [$delay findITerm Y] connect $branch
+    foreach iterm $data_pins {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    incr split
+  }
+}
+puts "port nets split ahead of their registers: $split"
+estimate_parasitics -placement
 
 set start [clock seconds]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40

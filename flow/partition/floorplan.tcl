@@ -79,8 +79,9 @@ set core_north [expr {$margin + $core_height}]
 
 # ZONES
 # The north zone holds the verdict feedthrough pins, the verdict register and the input register.
-# The south zone holds the egress output and link input registers.
-set north_zone 25.0
+# The south zone holds the egress output and link input registers. At 25 um the north zone
+# overflowed in global routing across its whole width (partition routing 1), so it is 32 um high.
+set north_zone 32.0
 set south_zone 6.0
 set staging_top [expr {$core_north - $north_zone}]
 set replay_bottom [expr {$core_south + $south_zone}]

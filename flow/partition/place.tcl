@@ -28,7 +28,9 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 unset_dont_touch $verdict_nets
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.62
+# Routability-driven placement spreads the north zone, whose verdict bus and tracker logic crowd
+# its horizontal tracks.
+global_placement -timing_driven -routability_driven -density 0.62
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement

@@ -87,8 +87,10 @@ foreach inst [$block getInsts] {
   }
 }
 set start [clock seconds]
+# The names go as one plain string, because the tree builder splits it at spaces and a list's braces
+# around escaped names would stay in them.
 clock_tree_synthesis \
-  -clk_nets $tree_nets \
+  -clk_nets [join $tree_nets " "] \
   -root_buf $trunk_buffer \
   -buf_list $tree_buffer \
   -sink_clustering_enable \
