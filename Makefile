@@ -138,8 +138,10 @@ early-abstract: $(PARTITION_EARLY_VIEWS)/egress_partition.lef $(foreach corner,$
 check-128x64: $(PARTITION_NETLIST) $(TOP_NETLIST)
 	tclsh scripts/check_no_128x64.tcl $^
 
-check-partition-floorplan: $(PARTITION_DIR)/placed.odb
-	CHECK_ODB=$(PARTITION_DIR)/placed.odb openroad -no_init -threads $(NUM_CORES) -exit scripts/check_partition_floorplan.tcl 2>&1 \
+CHECK_DB_STAGE ?= placed
+
+check-partition-floorplan: $(PARTITION_DIR)/$(CHECK_DB_STAGE).odb
+	CHECK_ODB=$< openroad -no_init -threads $(NUM_CORES) -exit scripts/check_partition_floorplan.tcl 2>&1 \
 		| tee $(PARTITION_DIR)/logs/check_floorplan.log
 
 check-partition: check-128x64 check-partition-floorplan
@@ -158,6 +160,8 @@ include model/murphi/Makefile.inc
 
 include flow/top/top.mk
 include flow/reset_sim.mk
+include flow/signoff.mk
+include flow/signoff_checks.mk
 
 .PHONY: ci ci-bench ci-mutants ci-partition
 ci-bench:

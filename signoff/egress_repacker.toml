@@ -3,7 +3,7 @@ design = "designs/egress_repacker.json"
 
 [files]
 synth = "build/synth/results/asap7/egress_repacker/base/1_2_yosys.v"
-odb = "build/top/3_place.odb"
+odb = "build/top/final.odb"
 gds = "build/top/final.gds"
 
 # MODES

@@ -15,10 +15,13 @@ file mkdir $report_dir
 
 # GLOBAL ROUTE
 # M2 carries the rails' vias and most pin access, so it gives up more of its tracks than the
-# layers above it.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-[lindex [split $::signal_layers -] 1] 0.20
+# layers above it. With 0.20 above M3 the partition's north zone kept 116 gcells over capacity by
+# one track each (partition routing 2).
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4-[lindex [split $::signal_layers -] 1] 0.10
+# The router writes its report only when it leaves congestion, so an old one is removed first.
+file delete -force $report_dir/congestion.rpt
 pin_access
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $report_dir/congestion.rpt

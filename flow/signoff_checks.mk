@@ -1,0 +1,94 @@
+# SIGN-OFF RUNS OF BOTH LEVELS
+# Each sign-off run writes its final netlist, database and SPEF under its --out folder.
+SIGNOFF_PARTITION_OUT ?= $(PROJECT_ROOT)/build/signoff/egress_partition
+SIGNOFF_TOP_OUT ?= $(PROJECT_ROOT)/build/signoff/egress_repacker
+
+# FLAT TIMING
+# One sta session for each mode and corner, on both levels' final netlists and SPEF. With both SPEF
+# folders set empty the sessions run on pin loads alone, and they pass only with
+# FLAT_TIMING_ALLOW_NO_PARASITICS=1. FLAT_TIMING_CLOCKS=ideal leaves the clock trees out, and
+# such a session never passes.
+FLAT_PARTITION_NETLIST ?= $(SIGNOFF_PARTITION_OUT)/layout/final.v
+FLAT_TOP_NETLIST ?= $(SIGNOFF_TOP_OUT)/layout/final.v
+FLAT_PARTITION_SPEF_DIR ?= $(SIGNOFF_PARTITION_OUT)/parasitics
+FLAT_TOP_SPEF_DIR ?= $(SIGNOFF_TOP_OUT)/parasitics
+FLAT_TIMING_ALLOW_NO_PARASITICS ?= 0
+FLAT_TIMING_CLOCKS ?= propagated
+FLAT_TIMING_DIR := $(PROJECT_ROOT)/build/flat_timing
+FLAT_TIMING_MODES := func shift
+FLAT_TIMING_CORNERS := SS FF
+
+# Arguments: mode, corner, extra SDC, name of the session's log and report folder.
+define flat_timing_session
+	FLAT_TIMING_MODE=$(1) FLAT_TIMING_CORNER=$(2) FLAT_TIMING_EXTRA_SDC=$(3) \
+	FLAT_TIMING_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TIMING_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_TIMING_PARTITION_SPEF_DIR=$(FLAT_PARTITION_SPEF_DIR) FLAT_TIMING_TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR) \
+	FLAT_TIMING_ALLOW_NO_PARASITICS=$(FLAT_TIMING_ALLOW_NO_PARASITICS) FLAT_TIMING_CLOCKS=$(FLAT_TIMING_CLOCKS) \
+	FLAT_TIMING_WORK_DIR=$(FLAT_TIMING_DIR) FLAT_TIMING_REPORT_DIR=$(FLAT_TIMING_DIR)/$(4) \
+	sta -no_init -threads $(NUM_CORES) -exit scripts/flat_timing.tcl 2>&1 | tee $(FLAT_TIMING_DIR)/$(4).log
+endef
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	mkdir -p $(FLAT_TIMING_DIR)
+	status=0; \
+	for mode in $(FLAT_TIMING_MODES); do \
+		for corner in $(FLAT_TIMING_CORNERS); do \
+			$(call flat_timing_session,$$mode,$$corner,,$${mode}_$$corner) || status=1; \
+			grep -q '^FLAT-TIMING \(PASS$$\|FAIL\)' $(FLAT_TIMING_DIR)/$${mode}_$$corner.log \
+				|| { echo "FLAT-TIMING FAIL: the $$mode $$corner session ended without a verdict"; status=1; }; \
+		done; \
+	done; \
+	grep -H '^FLAT-TIMING\|^FAIL\|^run time' $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),$(FLAT_TIMING_DIR)/$(mode)_$(corner).log)); \
+	exit $$status
+
+# Each bad case is an SDC read after the mode's own, with the file of its session that must show
+# the failure and the line that shows it. The target passes only when every case fails its
+# session and leaves that line.
+FLAT_TIMING_BAD_CASES := \
+	tight_clock:bad_tight_clock.log:'^FAIL func SS: setup slack -' \
+	unconstrained_output:bad_unconstrained_output/unconstrained_endpoints.txt:'^egress_data\[0\]$$'
+
+flat-timing-bad:
+	mkdir -p $(FLAT_TIMING_DIR)
+	status=0; \
+	for entry in $(FLAT_TIMING_BAD_CASES); do \
+		case=$${entry%%:*}; \
+		shows=$${entry#*:}; \
+		shows=$${shows%%:*}; \
+		expected=$${entry#*:*:}; \
+		$(call flat_timing_session,func,SS,tests/cases/flat_timing_$$case.sdc,bad_$$case) \
+			&& { echo "flat timing passed with tests/cases/flat_timing_$$case.sdc"; status=1; continue; }; \
+		if grep -q "$$expected" $(FLAT_TIMING_DIR)/$$shows; then \
+			echo "flat timing failed as expected with tests/cases/flat_timing_$$case.sdc"; \
+		else \
+			echo "flat timing failed with tests/cases/flat_timing_$$case.sdc, but $$shows has no line matching $$expected"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# SLVT SHARE
+CHECK_SLVT_PARTITION_DB ?= $(SIGNOFF_PARTITION_OUT)/layout/final.odb
+CHECK_SLVT_TOP_DB ?= $(SIGNOFF_TOP_OUT)/layout/final.odb
+CHECK_SLVT_DIR := $(PROJECT_ROOT)/build/check_slvt
+
+.PHONY: check-slvt check-slvt-bad
+check-slvt:
+	mkdir -p $(CHECK_SLVT_DIR)
+	CHECK_SLVT_PARTITION_DB=$(CHECK_SLVT_PARTITION_DB) CHECK_SLVT_TOP_DB=$(CHECK_SLVT_TOP_DB) \
+		openroad -no_init -exit scripts/check_slvt.tcl 2>&1 | tee $(CHECK_SLVT_DIR)/check_slvt.log
+
+# The bad case is a copy of the partition's database with every RVT cell swapped for SLVT. The
+# target passes only when the check fails on the partition's share.
+check-slvt-bad:
+	mkdir -p $(CHECK_SLVT_DIR)
+	CHECK_SLVT_CASE_INPUT=$(CHECK_SLVT_PARTITION_DB) CHECK_SLVT_CASE_OUTPUT=$(CHECK_SLVT_DIR)/partition_rvt_to_slvt.odb \
+		openroad -no_init -exit tests/cases/check_slvt_rvt_to_slvt.tcl 2>&1 | tee $(CHECK_SLVT_DIR)/case_rvt_to_slvt.log
+	if CHECK_SLVT_PARTITION_DB=$(CHECK_SLVT_DIR)/partition_rvt_to_slvt.odb CHECK_SLVT_TOP_DB=$(CHECK_SLVT_TOP_DB) \
+		openroad -no_init -exit scripts/check_slvt.tcl 2>&1 | tee $(CHECK_SLVT_DIR)/bad_rvt_to_slvt.log; then \
+		echo "the SLVT check passed with every partition cell in RVT swapped for SLVT"; \
+		exit 1; \
+	fi
+	grep -q '^FAIL: egress_partition SLVT share' $(CHECK_SLVT_DIR)/bad_rvt_to_slvt.log
+	echo "the SLVT check failed as expected on the partition's share"

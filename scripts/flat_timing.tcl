@@ -1,0 +1,532 @@
+# SESSION
+# The library list sets the thread count with OpenROAD's command, which sta keeps in its own namespace.
+if {[info commands set_thread_count] eq ""} {
+  interp alias {} set_thread_count {} sta::set_thread_count
+}
+source $::env(PROJECT_ROOT)/flow/partition/libraries.tcl
+if {[info exists ::env(NUM_CORES)]} {
+  set_thread_count $::env(NUM_CORES)
+}
+suppress_msg 1212
+# clk_core and clk_reg are asynchronous and have no common period, which the timer repeats at
+# every report.
+suppress_msg 1010
+set session_start [clock seconds]
+
+# SETTINGS
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc stop {reason} {
+  puts "FLAT-TIMING FAIL: $reason"
+  exit 1
+}
+
+set mode [setting FLAT_TIMING_MODE ""]
+set corner [setting FLAT_TIMING_CORNER ""]
+if {$mode ni {func shift}} {
+  stop "FLAT_TIMING_MODE must be func or shift, not '$mode'"
+}
+if {$corner ni {SS FF}} {
+  stop "FLAT_TIMING_CORNER must be SS or FF, not '$corner'"
+}
+set partition_netlist [setting FLAT_TIMING_PARTITION_NETLIST ""]
+set top_netlist [setting FLAT_TIMING_TOP_NETLIST ""]
+set partition_spef_dir [setting FLAT_TIMING_PARTITION_SPEF_DIR ""]
+set top_spef_dir [setting FLAT_TIMING_TOP_SPEF_DIR ""]
+set allow_no_parasitics [setting FLAT_TIMING_ALLOW_NO_PARASITICS 0]
+set clock_mode [setting FLAT_TIMING_CLOCKS propagated]
+set sdc [setting FLAT_TIMING_SDC $::env(PROJECT_ROOT)/constraints/egress_repacker.$mode.sdc]
+set extra_sdc [setting FLAT_TIMING_EXTRA_SDC ""]
+set work_dir [setting FLAT_TIMING_WORK_DIR $::env(PROJECT_ROOT)/build/flat_timing]
+set report_dir [setting FLAT_TIMING_REPORT_DIR $work_dir/${mode}_$corner]
+set path_count [setting FLAT_TIMING_PATHS 10]
+if {$clock_mode ni {propagated ideal}} {
+  stop "FLAT_TIMING_CLOCKS must be propagated or ideal, not '$clock_mode'"
+}
+foreach file [list $partition_netlist $top_netlist $sdc {*}$extra_sdc] {
+  if {$file eq "" || ![file isfile $file]} {
+    stop "input file '$file' not found"
+  }
+}
+file mkdir $report_dir
+set failures {}
+
+puts "FLAT TIMING $mode $corner"
+puts "partition netlist  $partition_netlist"
+puts "top netlist        $top_netlist"
+puts "constraints        $sdc $extra_sdc"
+
+# LIBRARIES
+# The SRAM macros have a typical view only, which the list gives at every corner.
+# OpenSTA passes no rising edge through an ICG whose enable or test enable is held at 1, as
+# scan_en is in shift mode, and the gated registers then go untimed. The flops' libraries are
+# read from copies without the condition on the gate's falling clock arc.
+set liberty_dir $work_dir/liberty
+file mkdir $liberty_dir
+foreach file [liberty_files $corner] {
+  if {[string match *_SEQ_* [file tail $file]]} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set arcs [regsub -all {(timing_type : combinational_fall;\s*\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} \
+      $text {\1} text]
+    set file $liberty_dir/[file tail $file]
+    set channel [open $file.partial w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $file.partial $file
+    puts "clock gate arcs    $arcs made unconditional in [file tail $file]"
+  }
+  read_liberty $file
+}
+
+# NETLISTS
+# The partition's netlist is read last, so that its definition wins over any empty module of the
+# same name in the top's netlist.
+set top_module egress_repacker
+set partition_module egress_partition
+set partition_count 8
+read_verilog $top_netlist
+read_verilog $partition_netlist
+sta::redirect_string_begin
+set link_error [catch {link_design $top_module} link_message]
+set link_output [sta::redirect_string_end]
+puts -nonewline $link_output
+if {$link_error} {
+  stop "the netlists could not be linked: $link_message"
+}
+
+# A cell without a Liberty view becomes a black box. Tap cells connect nothing and may stay one,
+# but a black box with a connected pin breaks the paths through it.
+foreach {line module} [regexp -all -inline -line {module (\S+) not found} $link_output] {
+  set connected 0
+  foreach instance [get_cells -hierarchical -filter "ref_name == $module" *] {
+    foreach pin [get_pins -of_objects $instance] {
+      if {[get_nets -quiet -of_objects $pin] ne ""} {
+        incr connected
+      }
+    }
+  }
+  puts "no Liberty view    $module, $connected connected pins"
+  if {$connected} {
+    lappend failures "$module has no Liberty view and $connected connected pins"
+  }
+}
+
+set partitions {}
+foreach instance [get_cells -filter "ref_name == $partition_module" *] {
+  set name [get_full_name $instance]
+  if {![regexp {\[(\d+)\]} $name -> index]} {
+    stop "partition instance $name has no index in its name"
+  }
+  lappend partitions [list $index $name $instance]
+}
+set partitions [lsort -integer -index 0 $partitions]
+if {[llength $partitions] != $partition_count} {
+  stop "the top holds [llength $partitions] instances of $partition_module, not $partition_count"
+}
+puts "partitions         [join [lmap entry $partitions {lindex $entry 1}] {, }]"
+
+# The level that a pin belongs to: a partition's index, or top.
+proc level_of {pin_name} {
+  foreach entry $::partitions {
+    if {[string first "[lindex $entry 1]/" $pin_name] == 0} {
+      return [lindex $entry 0]
+    }
+  }
+  return top
+}
+
+# PARASITICS
+# The top's SPEF, and the partition's SPEF once for each instance.
+if {$partition_spef_dir eq "" && $top_spef_dir eq ""} {
+  set parasitics none
+  puts "parasitics         NONE READ. Nets have pin loads and no wire, so every figure below is an estimate."
+} elseif {$partition_spef_dir eq "" || $top_spef_dir eq ""} {
+  stop "SPEF folders must be given for both levels or for neither"
+} else {
+  set top_spef $top_spef_dir/$corner.spef
+  set partition_spef $partition_spef_dir/$corner.spef
+  foreach file [list $top_spef $partition_spef] {
+    if {![file isfile $file]} {
+      stop "SPEF '$file' not found"
+    }
+  }
+  read_spef $top_spef
+  foreach entry $partitions {
+    read_spef -path [lindex $entry 1] $partition_spef
+  }
+  set parasitics read
+  puts "parasitics         $top_spef, and $partition_spef for each partition"
+
+  # A driver that loads nothing needs no parasitics, such as a tree's dummy load or an unused input.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set unannotated {}
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      lappend unannotated $name
+      continue
+    }
+    set loads 0
+    foreach vertex [$pin vertices] {
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        if {[[$edges next] role] eq "wire"} {
+          incr loads
+        }
+      }
+      $edges finish
+    }
+    if {$loads > 0} {
+      lappend unannotated $name
+    }
+  }
+  puts "unannotated        [llength $unannotated] drivers with loads"
+  foreach name [lrange $unannotated 0 [expr {$path_count - 1}]] {
+    puts "  $name"
+  }
+  if {[llength $unannotated]} {
+    lappend failures "[llength $unannotated] loaded nets have no parasitics"
+  }
+}
+
+# CONSTRAINTS
+# The sign-off layouts are flat, so the SDC may name ports and leaf pins only. Every pin or cell
+# that it looks up is checked for hierarchy while it is read, and every warning (a name that
+# matches nothing) fails the check.
+if {$clock_mode eq "propagated"} {
+  set ::clock_tree_built 1
+}
+set hierarchical_names {}
+foreach command {get_pins get_cells} {
+  rename $command ::flat_timing_$command
+  proc $command {args} [format {
+    set found [::flat_timing_%1$s {*}$args]
+    foreach object $found {
+      if {[get_property $object is_hierarchical]} {
+        lappend ::hierarchical_names [get_full_name $object]
+      }
+    }
+    return $found
+  } $command]
+}
+sta::redirect_string_begin
+set sdc_error [catch {
+  read_sdc $sdc
+  foreach file $extra_sdc {
+    read_sdc $file
+  }
+} sdc_message]
+set sdc_output [sta::redirect_string_end]
+foreach command {get_pins get_cells} {
+  rename $command {}
+  rename ::flat_timing_$command $command
+}
+puts -nonewline $sdc_output
+if {$sdc_error} {
+  stop "the constraints could not be read: $sdc_message"
+}
+set sdc_warnings [regexp -all -line {^Warning} $sdc_output]
+if {$sdc_warnings} {
+  lappend failures "$sdc_warnings warnings while the constraints were read"
+}
+if {[llength $hierarchical_names]} {
+  puts "hierarchical names in the constraints: [llength $hierarchical_names]"
+  foreach name [lrange [lsort -unique $hierarchical_names] 0 [expr {$path_count - 1}]] {
+    puts "  $name"
+  }
+  lappend failures "the constraints name [llength $hierarchical_names] hierarchical pins or cells"
+}
+
+# The macros' typical view stands for every corner, so it takes 10% both ways, as in the
+# partition's own constraints.
+set typical_only [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+set_timing_derate -cell_delay -early 0.90 $typical_only
+set_timing_derate -cell_delay -late 1.10 $typical_only
+
+if {$clock_mode eq "propagated"} {
+  set_propagated_clock [all_clocks]
+  puts "clocks             propagated through both levels' trees"
+} else {
+  puts "clocks             IDEAL. The clock trees are left out, so no figure below stands for the layout."
+}
+
+# SLACK
+proc figure {value} {
+  if {abs($value) > 1e20} {
+    return "none"
+  }
+  return [format %.2f $value]
+}
+
+set setup_worst [worst_slack -max]
+set setup_total [total_negative_slack -max]
+set setup_count [sta::endpoint_violation_count max]
+set hold_worst [worst_slack -min]
+set hold_total [total_negative_slack -min]
+set hold_count [sta::endpoint_violation_count min]
+puts ""
+puts "SLACK (ps)"
+puts [format "setup  worst %9s  TNS %12s  violating endpoints %d" [figure $setup_worst] [figure $setup_total] $setup_count]
+puts [format "hold   worst %9s  TNS %12s  violating endpoints %d" [figure $hold_worst] [figure $hold_total] $hold_count]
+if {$setup_worst < 0} {
+  lappend failures [format "setup slack %.2f ps, TNS %.2f ps, %d endpoints" $setup_worst $setup_total $setup_count]
+}
+if {$hold_worst < 0} {
+  lappend failures [format "hold slack %.2f ps, TNS %.2f ps, %d endpoints" $hold_worst $hold_total $hold_count]
+}
+
+# WORST PATHS
+puts ""
+puts "WORST SETUP PATHS"
+report_checks -path_delay max -group_path_count $path_count -format end
+puts "WORST HOLD PATHS"
+report_checks -path_delay min -group_path_count $path_count -format end
+report_checks -path_delay max -group_path_count $path_count -fields {slew cap fanout input_pins} -digits 1 \
+  > $report_dir/setup.rpt
+report_checks -path_delay min -group_path_count $path_count -fields {slew cap fanout input_pins} -digits 1 \
+  > $report_dir/hold.rpt
+
+# CHECK SETUP
+# Registers without a clock, several clocks at one register, loops and generated clocks fail the
+# check. Ports without an input or output delay are listed only, because the SDC bounds the resets
+# and scan pins by set_max_delay.
+puts ""
+puts "CHECK SETUP"
+set listing [open $report_dir/check_setup.txt w]
+foreach {category arguments} {
+  port {1 1 0 0 0 0 0}
+  failing {0 0 1 1 0 1 1}
+} {
+  foreach problem [sta::check_timing_cmd {*}$arguments] {
+    set message [string trimright [regsub {^Warning: } [lindex $problem 0] ""] .]
+    puts $message
+    puts $listing $message
+    foreach object [lrange $problem 1 end] {
+      puts $listing "  $object"
+    }
+    if {$category eq "failing"} {
+      lappend failures $message
+    }
+  }
+}
+close $listing
+
+# UNCONSTRAINED ENDPOINTS
+# check_setup lists endpoints that set_max_delay alone bounds, which have a slack, and misses an
+# output without an output delay. Its list and every output port are taken here, and an endpoint
+# counts if it is not held constant and has no setup slack. Scan inputs of unstitched flops are
+# among them.
+set candidates [dict create]
+foreach port [get_ports -filter "direction == output" *] {
+  dict set candidates [get_full_name $port] [sta::find_pin [get_full_name $port]]
+}
+foreach problem [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  foreach name [lrange $problem 1 end] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+    }
+    dict set candidates $name $pin
+  }
+}
+set unconstrained {}
+dict for {name pin} $candidates {
+  if {$pin eq "NULL" || $pin eq ""} {
+    lappend unconstrained $name
+    continue
+  }
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    lappend unconstrained $name
+  }
+}
+set unconstrained [lsort $unconstrained]
+set listing [open $report_dir/unconstrained_endpoints.txt w]
+puts $listing [join $unconstrained "\n"]
+close $listing
+puts "[llength $unconstrained] unconstrained endpoints, by pin"
+set by_pin [dict create]
+foreach name $unconstrained {
+  dict incr by_pin [regsub {\[\d+\]$} [lindex [split $name /] end] {}]
+}
+foreach {pin count} [lsort -stride 2 -index 1 -integer -decreasing $by_pin] {
+  puts [format "  %6d  %s" $count $pin]
+}
+if {[llength $unconstrained]} {
+  lappend failures "[llength $unconstrained] unconstrained endpoints"
+}
+
+# VERDICT BUS
+# The top's verdict registers are those that the verdict pins feed. In each partition the bus
+# ends at the registers that the top's verdict registers feed through the feedthroughs.
+puts ""
+puts "VERDICT BUS"
+set top_registers {}
+foreach path_end [sta::find_timing_paths -from [get_ports verdict_*] -path_delay max \
+    -group_path_count 1000000 -endpoint_path_count 1] {
+  lappend top_registers [get_cells -of_objects [$path_end pin]]
+}
+set top_registers [lsort -unique $top_registers]
+puts "top verdict registers  [llength $top_registers]"
+if {![llength $top_registers]} {
+  stop "the verdict pins feed no register"
+}
+set last [lindex $partitions end 0]
+set bus_ends [dict create]
+set bus_worst [dict create max {} min {}]
+foreach side {max min} {
+  foreach path_end [sta::find_timing_paths -from $top_registers -path_delay $side \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    set level [level_of [get_full_name [$path_end pin]]]
+    if {$level eq "top"} {
+      continue
+    }
+    if {$side eq "max"} {
+      dict lappend bus_ends $level [$path_end pin]
+    }
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {![dict exists $bus_worst $side $level] || $slack < [lindex [dict get $bus_worst $side $level] 0]} {
+      dict set bus_worst $side $level [list $slack [sta::time_sta_ui [$path_end data_arrival_time]] $path_end]
+    }
+  }
+
+  # Feedthrough hops along the latest path into the last partition, from the worst arrival at
+  # the first pin that the path has in each partition. The path is read before the next search
+  # replaces it.
+  if {$side eq "max" && [dict exists $bus_worst max $last]} {
+    set latest [lindex [dict get $bus_worst max $last] 2]
+    set entries {}
+    foreach pin [lreverse [[$latest path] pins]] {
+      set level [level_of [get_full_name $pin]]
+      if {$level ne "top" && ![dict exists $entries $level]} {
+        set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        dict set entries $level [list [get_full_name $pin] $arrival]
+      }
+    }
+  }
+}
+if {![dict exists $bus_ends $last]} {
+  lappend failures "the verdict bus reaches no register in partition $last"
+  puts "the bus reaches no register in partition $last"
+} else {
+  set all_bus_ends [concat {*}[dict values $bus_ends]]
+  puts [format "%-10s %9s %12s %12s %12s" partition registers "setup (ps)" "arrival (ps)" "hold (ps)"]
+  foreach entry $partitions {
+    set index [lindex $entry 0]
+    set registers [expr {[dict exists $bus_ends $index] ? [llength [dict get $bus_ends $index]] : 0}]
+    set setup none
+    set arrival none
+    set hold none
+    if {[dict exists $bus_worst max $index]} {
+      lassign [dict get $bus_worst max $index] setup arrival
+    }
+    if {[dict exists $bus_worst min $index]} {
+      set hold [lindex [dict get $bus_worst min $index] 0]
+    }
+    puts [format "%-10s %9d %12s %12s %12s" $index $registers [figure $setup] [figure $arrival] [figure $hold]]
+  }
+
+  puts ""
+  set hop_budget 75
+  puts "hops along the latest path into partition $last (budget $hop_budget ps, partition and channel)"
+  set previous ""
+  dict for {level entry} $entries {
+    lassign $entry name arrival
+    set hop ""
+    if {$previous ne ""} {
+      set hop [format "hop %.1f ps" [expr {$arrival - $previous}]]
+    }
+    puts [format "  partition %s  in at %7.1f ps  %-14s %s" $level $arrival $hop $name]
+    set previous $arrival
+  }
+  report_checks -from $top_registers -to [dict get $bus_ends $last] -path_delay max \
+    -fields {slew cap fanout input_pins} -digits 1 > $report_dir/verdict_setup.rpt
+  set channel [open $report_dir/verdict_setup.rpt]
+  puts [read $channel]
+  close $channel
+  report_checks -from $top_registers -to $all_bus_ends -path_delay min \
+    -fields {slew cap fanout input_pins} -digits 1 > $report_dir/verdict_hold.rpt
+}
+
+# BOUNDARY PATHS
+# Paths through any partition pin but the clock, sorted by where they start and end.
+puts ""
+puts "PATHS ACROSS A PARTITION BOUNDARY"
+set boundary_pins {}
+foreach entry $partitions {
+  foreach pin [get_pins -of_objects [lindex $entry 2]] {
+    if {[get_property $pin name] ne "clk_core"} {
+      lappend boundary_pins $pin
+    }
+  }
+}
+puts "partition pins  [llength $boundary_pins]"
+foreach side {max min} check {setup hold} {
+  set classes [dict create]
+  set crossing {}
+  foreach path_end [sta::find_timing_paths -through $boundary_pins -path_delay $side \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    set from [level_of [get_full_name [get_property $path_end startpoint]]]
+    set to [level_of [get_full_name [$path_end pin]]]
+    if {$from eq "top" && $to eq "top"} {
+      set class "top to top"
+    } elseif {$from eq "top"} {
+      set class "top to partition"
+    } elseif {$to eq "top"} {
+      set class "partition to top"
+    } elseif {$from == $to} {
+      set class "partition to itself"
+    } else {
+      set class "partition to partition"
+    }
+    set slack [sta::time_sta_ui [$path_end slack]]
+    dict lappend classes $class $slack
+    lappend crossing [list $slack [get_full_name [get_property $path_end startpoint]] [get_full_name [$path_end pin]]]
+  }
+  puts "$check"
+  dict for {class slacks} $classes {
+    puts [format "  %-24s %7d paths  worst %8.1f ps" $class [llength $slacks] [tcl::mathfunc::min {*}$slacks]]
+  }
+  foreach path [lrange [lsort -real -index 0 $crossing] 0 [expr {$path_count - 1}]] {
+    puts [format "  %8.1f  %s -> %s" {*}$path]
+  }
+}
+
+# VERDICT
+set elapsed [expr {[clock seconds] - $session_start}]
+puts ""
+puts "run time $elapsed s"
+puts "reports in $report_dir"
+if {$parasitics eq "none" && !$allow_no_parasitics} {
+  lappend failures "no parasitics were read (FLAT_TIMING_ALLOW_NO_PARASITICS=1 accepts that for development)"
+}
+if {$clock_mode ne "propagated"} {
+  lappend failures "clocks are ideal, which serves development only"
+}
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "FAIL $mode $corner: $failure"
+  }
+  puts "FLAT-TIMING FAIL"
+  exit 1
+}
+if {$parasitics eq "none"} {
+  puts "no parasitics were read, and the pass was asked for without them"
+}
+puts "FLAT-TIMING PASS"

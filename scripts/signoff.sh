@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Runs every step of the full sign-off, each to its end, and prints a table of results.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff-steps
+
+steps=(
+  "partition layout:partition-gds abstract"
+  "partition sign-off:signoff-partition"
+  "top layout:top-gds"
+  "top sign-off:signoff-top"
+  "no 128x64 in any netlist:check-128x64"
+  "partition floorplan, final:check-partition-floorplan CHECK_DB_STAGE=final"
+  "top floorplan, final:check-top-floorplan TOP_CHECK_DB=build/top/final.odb"
+  "partition scan shift:scan-sim"
+  "top scan shift:top-scan-sim"
+  "reset simulation:reset-sim"
+  "flat timing:flat-timing"
+  "clock through both levels:clock-report-hierarchy"
+  "SLVT share:check-slvt"
+)
+
+results=()
+failed=0
+for step in "${steps[@]}"; do
+  name=${step%%:*}
+  targets=${step#*:}
+  log="build/signoff-steps/$(echo "$name" | tr ' ,' '__').log"
+  start=$(date +%s)
+  if make $targets > "$log" 2>&1; then
+    status=PASS
+  else
+    status=FAIL
+    failed=$((failed + 1))
+  fi
+  results+=("$(printf '%-30s %-5s %6ss  %s' "$name" "$status" "$(( $(date +%s) - start ))" "$log")")
+done
+
+for line in "${results[@]}"; do
+  echo "$line"
+done
+grep -h '^SIGNOFF ' build/signoff-partition.log build/signoff-top.log 2>/dev/null
+echo "$failed of ${#steps[@]} steps failed"
+test "$failed" -eq 0
