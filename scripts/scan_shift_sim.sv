@@ -11,7 +11,7 @@ module scan_shift_sim_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  egress_partition dut (
+  `SCAN_SIM_DUT dut (
     `include "scan_shift_sim_ports.svh"
     .clk_core (clk_core),
     .scan_en  (1'b1),

@@ -109,10 +109,10 @@ reason = "in shift mode the tester drives both resets through the synchronizer b
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_partition[0].u_partition/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low"
+reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low; the top's chains run through its own flops before partition 0, whose scan inputs the partition ignores while scan_en is low"
 
 # POWER
 # Feed points are the bump sites, 40 um apart for each rail, as 16 um pads over the M9 straps. They are

@@ -31,5 +31,8 @@ if {$::env(ABSTRACT_ROUTED)} {
   set_parasitic_estimates
   estimate_parasitics -placement
 }
+# The functional SDC holds the scan enable low, which would leave the scan pins without arcs. The
+# case is lifted, so that the view serves the top's shift mode too.
+unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name egress_partition_$corner -cell_name egress_partition \
   $views/egress_partition_$corner.lib

@@ -3,21 +3,21 @@ read_db $::env(ROUTE_INPUT)
 
 set ::clock_tree_built 1
 read_sdc $::func_sdc
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
 set report_dir $::level_dir/reports
 file mkdir $report_dir
 
 # FILL
 # Decap and filler cells go in before detailed routing, because decap placed later can break
-# spacing to the wires. Decap comes first, so that every gap wide enough holds some.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# spacing to the wires.
+filler_placement $::fill_cells
 check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
 # The guides of global routing are in the database.
 set route_arguments [list -output_drc $report_dir/route_drc.rpt -output_maze $::level_dir/maze.log \
-  -top_routing_layer $::top_routing_layer -drc_report_iter_step 5 -verbose 1]
+  -drc_report_iter_step 5 -verbose 1]
 set start [clock seconds]
 detailed_route {*}$route_arguments
 puts "detailed route [expr {[clock seconds] - $start}] s"

@@ -10,8 +10,6 @@ unset_dont_use {HB*xp67_ASAP7*}
 set block [ord::get_db_block]
 set report_dir $::level_dir/reports
 file mkdir $report_dir
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 proc report_slack {title} {
   puts $title
@@ -77,9 +75,9 @@ dict for {name net} $touched {
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
-filler_placement $fill_cells
+filler_placement $::fill_cells
 global_connect
-detailed_route -output_drc $report_dir/eco_drc.rpt -top_routing_layer $::top_routing_layer -verbose 1
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
 }

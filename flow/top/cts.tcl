@@ -8,6 +8,15 @@ unset_dont_use {HB*xp67_ASAP7*}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# SCAN WIRES
+# The chains stitched after placement run long wires from partition 7 back to the west pins, and
+# the case analysis of the scan enable hides them from repair_design until it is lifted.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement
 set cells_placed [llength [$block getInsts]]
 set clock_net [[$block findBTerm clk_core] getNet]
 set trunk_buffer BUFx16f_ASAP7_75t_SL

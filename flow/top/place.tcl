@@ -39,8 +39,12 @@ insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -net scan_mode -buffer_name s
 global_placement -timing_driven -density 0.60
 
 # REPAIR
+# The scan enable and scan mode are constants under the functional case analysis, which
+# repair_design passes over, so the case is lifted until their buffer trees are built.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # LEGALIZATION
 # The spine's soft blockage keeps logic out of global placement only. While the band is legalized

@@ -35,3 +35,13 @@ proc set_level_parasitics {} {
   set_wire_rc -clock -layer M6
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
+
+# FILL
+# Each threshold flavour has its own implant, so a gap next to a cell takes a filler of that cell's
+# flavour. Decap comes first, so that every gap wide enough holds some.
+set ::fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend ::fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
