@@ -68,6 +68,71 @@ flat-timing-bad:
 	done; \
 	exit $$status
 
+# CLOCK THROUGH BOTH LEVELS
+# Insertion, skew and clock slew of clk_core from the top's pin to every register and macro clock
+# pin of both levels, one sta session for each mode and corner, on the same netlists and SPEF as
+# flat timing. With both SPEF folders set empty a session passes only with
+# CLOCK_HIERARCHY_ALLOW_NO_PARASITICS=1. The limits may be lowered, never raised.
+CLOCK_HIERARCHY_ALLOW_NO_PARASITICS ?= 0
+CLOCK_HIERARCHY_MAX_INSERTION_PS ?= 600
+CLOCK_HIERARCHY_MAX_SKEW_PS ?= 100
+CLOCK_HIERARCHY_MAX_SLEW_PS ?=
+CLOCK_HIERARCHY_DIR := $(PROJECT_ROOT)/build/clock_hierarchy
+CLOCK_HIERARCHY_MODES := func shift
+CLOCK_HIERARCHY_CORNERS := SS FF
+
+# Arguments: mode, corner, extra SDC, name of the session's log and report folder, and settings
+# that replace those above.
+define clock_hierarchy_session
+	CLOCK_HIERARCHY_MODE=$(1) CLOCK_HIERARCHY_CORNER=$(2) CLOCK_HIERARCHY_EXTRA_SDC=$(3) \
+	CLOCK_HIERARCHY_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) CLOCK_HIERARCHY_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	CLOCK_HIERARCHY_PARTITION_SPEF_DIR=$(FLAT_PARTITION_SPEF_DIR) CLOCK_HIERARCHY_TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR) \
+	CLOCK_HIERARCHY_ALLOW_NO_PARASITICS=$(CLOCK_HIERARCHY_ALLOW_NO_PARASITICS) \
+	CLOCK_HIERARCHY_MAX_INSERTION_PS=$(CLOCK_HIERARCHY_MAX_INSERTION_PS) \
+	CLOCK_HIERARCHY_MAX_SKEW_PS=$(CLOCK_HIERARCHY_MAX_SKEW_PS) CLOCK_HIERARCHY_MAX_SLEW_PS=$(CLOCK_HIERARCHY_MAX_SLEW_PS) \
+	CLOCK_HIERARCHY_WORK_DIR=$(CLOCK_HIERARCHY_DIR) CLOCK_HIERARCHY_REPORT_DIR=$(CLOCK_HIERARCHY_DIR)/$(4) $(5) \
+	sta -no_init -threads $(NUM_CORES) -exit scripts/clock_report_hierarchy.tcl 2>&1 | tee $(CLOCK_HIERARCHY_DIR)/$(4).log
+endef
+
+.PHONY: clock-report-hierarchy clock-report-hierarchy-bad
+clock-report-hierarchy:
+	mkdir -p $(CLOCK_HIERARCHY_DIR)
+	status=0; \
+	for mode in $(CLOCK_HIERARCHY_MODES); do \
+		for corner in $(CLOCK_HIERARCHY_CORNERS); do \
+			$(call clock_hierarchy_session,$$mode,$$corner,,$${mode}_$$corner) || status=1; \
+			grep -q '^CLOCK-HIERARCHY \(PASS$$\|FAIL\)' $(CLOCK_HIERARCHY_DIR)/$${mode}_$$corner.log \
+				|| { echo "CLOCK-HIERARCHY FAIL: the $$mode $$corner session ended without a verdict"; status=1; }; \
+		done; \
+	done; \
+	grep -H '^insertion\|^skew\|^worst clock slew\|^CLOCK-HIERARCHY\|^FAIL\|^run time' \
+		$(foreach mode,$(CLOCK_HIERARCHY_MODES),$(foreach corner,$(CLOCK_HIERARCHY_CORNERS),$(CLOCK_HIERARCHY_DIR)/$(mode)_$(corner).log)); \
+	exit $$status
+
+# Each bad case must fail its session and leave the line that names its cause. The first reads a
+# clock-path slew limit from tests/cases after the mode's SDC, and the second reads no SPEF.
+clock-report-hierarchy-bad:
+	mkdir -p $(CLOCK_HIERARCHY_DIR)
+	status=0; \
+	$(call clock_hierarchy_session,func,SS,tests/cases/clock_hierarchy_slew_limit.sdc,bad_slew_limit) \
+		&& { echo "the clock report passed with tests/cases/clock_hierarchy_slew_limit.sdc"; status=1; }; \
+	if grep -q '^FAIL func SS: [0-9]* clock tree pins of clk_core over the 10.0 ps clock slew limit$$' \
+		$(CLOCK_HIERARCHY_DIR)/bad_slew_limit.log; then \
+		echo "the clock report failed as expected on the slew limit of tests/cases/clock_hierarchy_slew_limit.sdc"; \
+	else \
+		echo "bad_slew_limit.log has no failure on the 10 ps clock slew limit"; \
+		status=1; \
+	fi; \
+	$(call clock_hierarchy_session,func,SS,,bad_no_parasitics,CLOCK_HIERARCHY_PARTITION_SPEF_DIR= CLOCK_HIERARCHY_TOP_SPEF_DIR=) \
+		&& { echo "the clock report passed without SPEF"; status=1; }; \
+	if grep -q '^FAIL func SS: no parasitics were read' $(CLOCK_HIERARCHY_DIR)/bad_no_parasitics.log; then \
+		echo "the clock report failed as expected without SPEF"; \
+	else \
+		echo "bad_no_parasitics.log has no failure on the missing SPEF"; \
+		status=1; \
+	fi; \
+	exit $$status
+
 # SLVT SHARE
 CHECK_SLVT_PARTITION_DB ?= $(SIGNOFF_PARTITION_OUT)/layout/final.odb
 CHECK_SLVT_TOP_DB ?= $(SIGNOFF_TOP_OUT)/layout/final.odb

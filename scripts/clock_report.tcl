@@ -32,32 +32,14 @@ read_libraries $corner
 read_db $database
 
 # CLOCK SLEW LIMIT OF THE SDC
-# set_max_transition hands its clock limits to this command, which is wrapped for the reading of
-# the SDC so that the limit is taken as the tool parsed it. A limit on the whole design counts too.
-set sdc_slew_limits {}
-rename ::sta::set_slew_limit_clk ::sta::set_slew_limit_clk_sdc
-proc ::sta::set_slew_limit_clk {clock rise_fall path_type min_max slew} {
-  if {$path_type eq "clk" && $min_max eq "max"} {
-    lappend ::sdc_slew_limits [expr {$slew * 1e12}]
-  }
-  ::sta::set_slew_limit_clk_sdc $clock $rise_fall $path_type $min_max $slew
-}
-rename ::sta::set_slew_limit_cell ::sta::set_slew_limit_cell_sdc
-proc ::sta::set_slew_limit_cell {cell min_max slew} {
-  if {$min_max eq "max"} {
-    lappend ::sdc_slew_limits [expr {$slew * 1e12}]
-  }
-  ::sta::set_slew_limit_cell_sdc $cell $min_max $slew
-}
-
+# A limit on a clock's path or on the whole design counts.
+source $::env(PROJECT_ROOT)/scripts/clock_tree.tcl
+record_clock_slew_limits
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [get_clocks $clock_name]
-
-rename ::sta::set_slew_limit_clk {}
-rename ::sta::set_slew_limit_clk_sdc ::sta::set_slew_limit_clk
-rename ::sta::set_slew_limit_cell {}
-rename ::sta::set_slew_limit_cell_sdc ::sta::set_slew_limit_cell
+release_clock_slew_limits
+set sdc_slew_limits [lmap limit $sdc_slew_limits {lindex $limit 1}]
 
 # PARASITICS
 if {$spef ne ""} {
@@ -71,91 +53,27 @@ if {$spef ne ""} {
 # Arrivals are found on demand, so one timing update comes first.
 sta::worst_slack_cmd max
 
-# ARRIVALS
-# The late (max) and early (min) arrival in ps of the clock's rising edge at a pin, as a rising
-# transition. Empty if the clock does not reach it.
-proc clock_arrival {pin side} {
-  global clock_name
-  set found {}
-  foreach vertex [$pin vertices] {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp "^\\S+ \\S+ \\S+ $clock_name \\^ \\(clock prop" [$path tag]]} {
-        continue
-      }
-      set time [expr {[$path arrival] * 1e12}]
-      if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
-        set found $time
-      }
-    }
-    $paths finish
-  }
-  return $found
-}
-
-# The SDC's driver at the clock port stands for the top's last clock buffer, whose delay OpenSTA
-# puts on the port's net. Insertion is counted from the clock tree's first pins on that net, so
-# the driver stays in the top's share.
-set port_net [get_nets [[[[ord::get_db_block] findBTerm $clock_name] getNet] getName]]
-set source_late ""
-set source_early ""
-foreach pin [get_pins -of_objects $port_net] {
-  set late [clock_arrival $pin max]
-  set early [clock_arrival $pin min]
-  if {$late ne "" && ($source_late eq "" || $late < $source_late)} {
-    set source_late $late
-    set source_early $early
-  }
-}
+# SOURCE
+# The port driver of the SDC stands for the top's last clock buffer, so it stays in the top's share.
+set port [sta::find_pin $clock_name]
+lassign [clock_source $port $clock_name] source_late source_early
 if {$source_late eq ""} {
   error "no propagated arrival of $clock_name at the pins of its port net"
 }
-set source_slew [expr {[get_property [sta::find_pin $clock_name] slew_max] * 1.0}]
+set source_slew [expr {[get_property $port slew_max] * 1.0}]
 
 # SINKS
-# Every register clock pin, and every macro input that the clock reaches. A register file's write
-# clock has timing checks only, so OpenSTA does not count it among the register clocks.
-set sinks [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-  dict set sinks [get_full_name $pin] $pin
-}
-set macro_pins [dict create]
-foreach master [[ord::get_db] getLibs] {
-  foreach cell [$master getMasters] {
-    if {![$cell isBlock]} {
-      continue
-    }
-    foreach inst [get_cells -quiet -hierarchical -filter "ref_name == [$cell getName]" *] {
-      foreach pin [get_pins -of_objects $inst] {
-        if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
-          dict set sinks [get_full_name $pin] $pin
-          dict set macro_pins [get_full_name $pin] 1
-        }
-      }
-    }
-  }
-}
-
-set latencies {}
-set unclocked {}
+lassign [clock_sinks] sinks macro_pins
+lassign [clock_latencies $sinks $clock_name $source_late $source_early] latencies unclocked
 set macro_sinks 0
-dict for {name pin} $sinks {
-  set late [clock_arrival $pin max]
-  set early [clock_arrival $pin min]
-  if {$late eq ""} {
-    lappend unclocked $name
-    continue
-  }
-  if {[dict exists $macro_pins $name]} {
+foreach sink $latencies {
+  if {[dict exists $macro_pins [lindex $sink 2]]} {
     incr macro_sinks
   }
-  lappend latencies [list [expr {$late - $source_late}] [expr {$early - $source_early}] $name]
 }
 if {![llength $latencies]} {
   error "$clock_name reaches no register or macro clock pin"
 }
-set latencies [lsort -real -index 0 $latencies]
 set earliest [lindex $latencies 0]
 set latest [lindex $latencies end]
 set insertion [lindex $latest 0]
@@ -167,41 +85,7 @@ foreach sink $latencies {
 set mean [expr {$mean / [llength $latencies]}]
 
 # CLOCK TREE PINS
-# Forward from the clock pin through buffers, inverters and clock gates to the sinks. Every pin
-# on the way, inputs and outputs, has its slew read.
-set tree_pins [dict create]
-set visited [dict create]
-set pending [list $port_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[dict exists $visited [get_full_name $net]]} {
-    continue
-  }
-  dict set visited [get_full_name $net] 1
-  foreach pin [get_pins -of_objects $net] {
-    set name [get_full_name $pin]
-    dict set tree_pins $name $pin
-    if {[get_property $pin direction] ne "input" || [dict exists $sinks $name]} {
-      continue
-    }
-    foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
-      dict set tree_pins [get_full_name $output] $output
-      foreach net [get_nets -quiet -of_objects $output] {
-        if {$net ne "NULL"} {
-          lappend pending $net
-        }
-      }
-    }
-  }
-}
-
-set slews [list [list $source_slew $clock_name port]]
-dict for {name pin} $tree_pins {
-  set slew [expr {[get_property $pin slew_max] * 1.0}]
-  lappend slews [list $slew $name [get_property [$pin instance] ref_name]]
-}
-set slews [lsort -real -decreasing -index 0 $slews]
+set slews [clock_tree_slews $port [clock_tree_pins $port $sinks]]
 
 set slew_limits $sdc_slew_limits
 if {$max_slew_option ne ""} {
