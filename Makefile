@@ -112,19 +112,19 @@ PARTITION_VIEWS := $(PARTITION_DIR)/views
 PARTITION_EARLY_VIEWS := $(PARTITION_DIR)/early_views
 PARTITION_CORNERS := SS TT FF
 
-# $(call partition_view,SOURCE,VIEWS,ROUTED,CORNER)
+# $(call partition_view,SOURCE,VIEWS,PARASITICS,CORNER)
 define partition_view
 	mkdir -p $(PARTITION_DIR)/logs
-	ABSTRACT_SOURCE=$(1) ABSTRACT_VIEWS=$(2) ABSTRACT_ROUTED=$(3) ABSTRACT_CORNER=$(4) \
+	ABSTRACT_SOURCE=$(1) ABSTRACT_VIEWS=$(2) ABSTRACT_PARASITICS=$(3) ABSTRACT_CORNER=$(4) \
 		openroad -no_init -threads $(NUM_CORES) -exit flow/partition/abstract.tcl 2>&1 \
 		| tee $(PARTITION_DIR)/logs/abstract_$(notdir $(2))_$(4).log
 endef
 
 $(PARTITION_VIEWS)/egress_partition_%.lib: $(PARTITION_DIR)/final.odb flow/partition/abstract.tcl $(PARTITION_COMMON)
-	$(call partition_view,$<,$(PARTITION_VIEWS),1,$*)
+	$(call partition_view,$<,$(PARTITION_VIEWS),extracted,$*)
 
 $(PARTITION_EARLY_VIEWS)/egress_partition_%.lib: $(PARTITION_DIR)/placed.odb flow/partition/abstract.tcl $(PARTITION_COMMON)
-	$(call partition_view,$<,$(PARTITION_EARLY_VIEWS),0,$*)
+	$(call partition_view,$<,$(PARTITION_EARLY_VIEWS),placement,$*)
 
 $(PARTITION_VIEWS)/egress_partition.lef: $(PARTITION_VIEWS)/egress_partition_SS.lib
 $(PARTITION_EARLY_VIEWS)/egress_partition.lef: $(PARTITION_EARLY_VIEWS)/egress_partition_SS.lib

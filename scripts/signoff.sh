@@ -17,6 +17,7 @@ steps=(
   "reset simulation:reset-sim"
   "flat timing:flat-timing"
   "clock through both levels:clock-report-hierarchy"
+  "hand-off views:handoff"
   "SLVT share:check-slvt"
 )
 

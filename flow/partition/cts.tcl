@@ -172,13 +172,12 @@ repair_timing -setup -setup_margin 10
 set cells_setup [llength [$block getInsts]]
 puts "setup repair [expr {[clock seconds] - $start}] s"
 
-# The verdict bus runs from its pins to the verdict registers and the feedthrough buffer on one
-# net, with no port buffer. A hold buffer on that net would delay the hop as well, so
+# The verdict registers hang on the feedthrough buffers' outputs, which drive the east pins too. A
+# hold buffer on such a net would delay the hop as well, so
 # repair_timing gives up there (RSZ-0064) and leaves the endpoints behind it unrepaired. Each
 # such net first gets a delay cell of its own in front of its register data pins, which takes
 # the registers' hold off the hop and leaves repair a net of their own. The cell is made in
 # odb, because insert_buffer crashes on a single load pin.
-# The valid bits pass one gate first, whose output net gets a smaller cell of its own.
 proc register_data_pins {net} {
   set data_pins {}
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -189,34 +188,24 @@ proc register_data_pins {net} {
   }
   return $data_pins
 }
+set delay_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_L]
 set split 0
-foreach net [get_nets -quiet verdict_in_*] {
-  set targets [list $net HB2xp67_ASAP7_75t_L]
-  foreach pin [get_pins -quiet -of_objects $net] {
-    set cell [get_property [$pin instance] ref_name]
-    if {[get_property $pin direction] eq "input" && ![string match SDFH* $cell] && ![string match BUF* $cell]} {
-      foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"] {
-        lappend targets [get_nets -of_objects $output] HB1xp67_ASAP7_75t_L
-      }
-    }
+foreach net [get_nets -quiet {verdict_in_* verdict_out_*}] {
+  set data_pins [register_data_pins $net]
+  if {![llength $data_pins]} {
+    continue
   }
-  foreach {target master} $targets {
-    set data_pins [register_data_pins $target]
-    if {![llength $data_pins]} {
-      continue
-    }
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] verdict_hold_$split]
-    $delay setLocation {*}[lrange [[lindex $data_pins 0] getAvgXY] 1 2]
-    $delay setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block verdict_hold_net_$split]
-    [$delay findITerm A] connect [sta::sta_to_db_net $target]
-    [$delay findITerm Y] connect $branch
-    foreach iterm $data_pins {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    incr split
+  set delay [odb::dbInst_create $block $delay_master verdict_hold_$split]
+  $delay setLocation {*}[lrange [[lindex $data_pins 0] getAvgXY] 1 2]
+  $delay setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block verdict_hold_net_$split]
+  [$delay findITerm A] connect [sta::sta_to_db_net $net]
+  [$delay findITerm Y] connect $branch
+  foreach iterm $data_pins {
+    $iterm disconnect
+    $iterm connect $branch
   }
+  incr split
 }
 puts "port nets split ahead of their registers: $split"
 estimate_parasitics -placement

@@ -27,10 +27,49 @@ set_dont_touch $verdict_nets
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 unset_dont_touch $verdict_nets
 
+# VERDICT FEEDTHROUGH
+# Each verdict bit's register hangs on the feedthrough buffer's output, so that the west pin drives
+# only the buffer, over a short wire from its pin. Placed by wire length alone, the buffer sat
+# near the register and the pin's own long wire took most of the 70 ps hop (partition routing 3).
+set block [ord::get_db_block]
+set feedthrough_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![string match verdict_in_* [$bterm getName]]} {
+    continue
+  }
+  set input [$bterm getNet]
+  set buffer ""
+  set loads {}
+  foreach iterm [$input getITerms] {
+    set output [[$iterm getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getBTerms] ne ""} {
+      set buffer [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$buffer eq ""} {
+    error "[$bterm getName] has no feedthrough buffer"
+  }
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+  lappend feedthrough_buffers [list $buffer [[lindex [$bterm getBPins] 0] getBBox]]
+}
+puts "verdict feedthrough buffers: [llength $feedthrough_buffers]"
+
 # GLOBAL PLACEMENT
 # Routability-driven placement spreads the north zone, whose verdict bus and tracker logic crowd
-# its horizontal tracks.
+# its horizontal tracks. The feedthrough buffers are then moved next to their west pins.
 global_placement -timing_driven -routability_driven -density 0.62
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $feedthrough_buffers {
+  lassign $entry buffer pin_box
+  $buffer setLocation [expr {[$pin_box xMax] + $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+}
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement

@@ -42,51 +42,102 @@ set pin_y [$pin_box yMax]
 
 # TRUNK
 # The clock pin is at the south-west corner. The trunk runs north up the spine to the band and then
-# east along the band to its middle, where the balanced tree is rooted. Its buffers stand 60 um
-# apart, and its nets take double width and spacing on M6 and M7.
-set step [expr {60 * $dbu}]
+# east along the band to its middle, where the partitions' tree is rooted. Its buffers stand
+# 120 um apart, and its nets take double width and spacing on M6 and M7. At 60 um the trunk's
+# ten stages took 290 ps at SS (top clock tree 1).
+set step [expr {120 * $dbu}]
 set points {}
 for {set y [expr {$pin_y + $step / 2}]} {$y < $band_y} {incr y $step} {
   lappend points [list $spine_x $y]
 }
-for {set x $spine_x} {$x < $band_middle_x} {incr x $step} {
+for {set x [expr {$spine_x + $step}]} {$x < $band_middle_x - $step / 4} {incr x $step} {
   lappend points [list $x $band_y]
 }
 lappend points [list $band_middle_x $band_y]
 
-set sinks {}
-foreach iterm [$clock_net getITerms] {
-  lappend sinks $iterm
+proc place_clock_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block clknet_[string map {clkbuf_ {}} $name]]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
 }
+
+set sinks [$clock_net getITerms]
 create_ndr -name clock_trunk -spacing {M6 0.16 M7 0.16} -width {M6 0.16 M7 0.16}
 set input $clock_net
 set index 0
 set trunk_nets {}
 foreach point $points {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] clkbuf_trunk_$index]
-  $buffer setLocation {*}$point
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  set input [odb::dbNet_create $block clknet_trunk_$index]
-  $input setSigType CLOCK
-  [$buffer findITerm Y] connect $input
+  set input [place_clock_buffer $trunk_buffer clkbuf_trunk_$index {*}$point $input]
   lappend trunk_nets $input
   incr index
 }
-foreach iterm $sinks {
-  $iterm disconnect
-  $iterm connect $input
-}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
+set trunk_end $input
 puts "trunk: $index buffers from the clock pin to the middle of the band"
 
-# TREE
-# The tree below the trunk takes the partitions' clock pins, whose views give their internal
-# latency, and the band's registers and clock gates. Nets behind the clock gates and the register
-# port's clock get trees of their own.
-set tree_nets [list [$input getName] [[[$block findBTerm clk_reg] getNet] getName]]
+# PARTITION TREE
+# The eight partition clock pins lie in one row under the band, so a binary tree along the row
+# balances them: two buffers at the quarter points, four between neighbouring pairs, each driving
+# two pins.
+set partition_pins {}
+foreach iterm $sinks {
+  if {[[[$iterm getInst] getMaster] getName] eq "egress_partition"} {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    lappend partition_pins [list $x $y $iterm]
+  }
+}
+set partition_pins [lsort -integer -index 0 $partition_pins]
+if {[llength $partition_pins] != 8} {
+  error "[llength $partition_pins] partition clock pins found, 8 expected"
+}
+set tree_y [expr {[lindex $partition_pins 0 1] + 2 * $dbu}]
+proc mean_x {pins} {
+  set sum 0
+  foreach pin $pins {
+    incr sum [lindex $pin 0]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set partition_nets {}
+for {set half 0} {$half < 2} {incr half} {
+  set half_pins [lrange $partition_pins [expr {4 * $half}] [expr {4 * $half + 3}]]
+  set half_net [place_clock_buffer $trunk_buffer clkbuf_partition_$half [mean_x $half_pins] $tree_y $trunk_end]
+  lappend partition_nets $half_net
+  for {set pair 0} {$pair < 2} {incr pair} {
+    set pair_pins [lrange $half_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+    set pair_net [place_clock_buffer $trunk_buffer clkbuf_partition_${half}_$pair [mean_x $pair_pins] $tree_y $half_net]
+    lappend partition_nets $pair_net
+    foreach pin $pair_pins {
+      set iterm [lindex $pin 2]
+      $iterm disconnect
+      $iterm connect $pair_net
+    }
+  }
+}
+foreach net [concat $trunk_nets $partition_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# BAND TREE
+# The band's registers and clock gates hang on a net of their own, fed from the trunk's end through
+# a delay chain that is sized below, once their latency is known.
+set band_root [place_clock_buffer $tree_buffer clkbuf_band_root $band_middle_x $band_y $trunk_end]
+foreach iterm $sinks {
+  if {[$iterm getNet] eq $clock_net && [$iterm getInst] ne [$block findInst clkbuf_trunk_0]} {
+    $iterm disconnect
+    $iterm connect $band_root
+  }
+}
+
+# The tree builder takes the band's net, the nets behind the clock gates and the register port's
+# clock. The names go as one plain string, because the tree builder splits it at spaces and a
+# list's braces around escaped names would stay in them.
+set tree_nets [list [$band_root getName] [[[$block findBTerm clk_reg] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set output [[$inst findITerm GCLK] getNet]
@@ -96,11 +147,9 @@ foreach inst [$block getInsts] {
   }
 }
 set start [clock seconds]
-# The names go as one plain string, because the tree builder splits it at spaces and a list's braces
-# around escaped names would stay in them.
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
-  -root_buf $trunk_buffer \
+  -root_buf $tree_buffer \
   -buf_list $tree_buffer \
   -sink_clustering_enable \
   -repair_clock_nets
@@ -108,6 +157,58 @@ puts "clock tree [expr {[clock seconds] - $start}] s"
 set_level_parasitics
 estimate_parasitics -placement
 repair_clock_nets
+
+# BAND DELAY
+# A partition's registers sit between its view's minimum and maximum clock tree path behind its
+# clock pin. The band's registers are delayed to the middle of that range behind the partitions'
+# mean pin arrival, at SS, with buffers added one at a time at the band tree's root.
+set ::clock_tree_built 1
+read_sdc $::func_sdc
+estimate_parasitics -placement
+proc liberty_value {file type} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+  if {![regexp $pattern $text -> value]} {
+    error "no $type in $file"
+  }
+  return $value
+}
+set internal [expr {([liberty_value $::env(TOP_PARTITION_LIB_SLOW) min_clock_tree_path] + \
+  [liberty_value $::env(TOP_PARTITION_LIB_SLOW) max_clock_tree_path]) / 2}]
+proc mean_arrival {pins} {
+  set sum 0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+set band_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == CLK"]
+set partition_clock_pins [get_pins g_partition*/clk_core]
+set target [expr {[mean_arrival $partition_clock_pins] + $internal}]
+set chain 0
+set feed $trunk_end
+set root_buffer [lindex [lmap iterm [$band_root getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+while {[set band [mean_arrival $band_clock_pins]] < $target - 10} {
+  lassign [$root_buffer getLocation] x y
+  set feed [place_clock_buffer $tree_buffer clkbuf_band_delay_$chain $x $y $feed]
+  set input [$root_buffer findITerm A]
+  $input disconnect
+  $input connect $feed
+  estimate_parasitics -placement
+  incr chain
+  if {$chain > 20} {
+    error "the band's delay chain passed 20 buffers"
+  }
+}
+puts [format "band delay: %d buffers, band registers at %.1f ps, partition pins at %.1f ps plus %.1f ps inside" \
+  $chain $band [mean_arrival $partition_clock_pins] $internal]
 set cells_clock [llength [$block getInsts]]
 
 # PROPAGATED CLOCKS

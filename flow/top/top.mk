@@ -110,3 +110,17 @@ top-route: $(TOP_DIR)/7_route.odb
 top-eco: $(TOP_DIR)/8_eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
+
+# TOP VIEWS
+# One session a corner, written from the final database for the chip's integration.
+TOP_VIEWS := $(TOP_DIR)/views
+
+$(TOP_VIEWS)/egress_repacker_%.lib: $(TOP_DIR)/final.odb flow/top/abstract.tcl $(TOP_PARTITION_VIEWS)/egress_partition_%.lib
+	mkdir -p $(TOP_LOGS)
+	$(TOP_SETTINGS) TOP_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) ABSTRACT_SOURCE=$< ABSTRACT_VIEWS=$(TOP_VIEWS) ABSTRACT_CORNER=$* \
+		openroad -no_init -threads $(NUM_CORES) -exit flow/top/abstract.tcl 2>&1 | tee $(TOP_LOGS)/abstract_$*.log
+
+$(TOP_VIEWS)/egress_repacker.lef: $(TOP_VIEWS)/egress_repacker_SS.lib
+
+.PHONY: top-abstract
+top-abstract: $(TOP_VIEWS)/egress_repacker.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/egress_repacker_$(corner).lib)

@@ -1,0 +1,39 @@
+# One corner a session, because with several corners loaded every view takes the slow corner's
+# clock-to-output.
+set corner $::env(ABSTRACT_CORNER)
+set views $::env(ABSTRACT_VIEWS)
+file mkdir $views
+
+source $::env(TOP_PLATFORM)/liberty_suppressions.tcl
+set libraries $::env(TOP_PLATFORM)/lib/NLDM
+foreach flavour {LVT RVT SLVT} {
+  foreach file [list AO_${flavour}_${corner}_nldm_211120.lib.gz INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+                  OA_${flavour}_${corner}_nldm_211120.lib.gz SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
+                  SEQ_${flavour}_${corner}_nldm_220123.lib] {
+    read_liberty $libraries/asap7sc7p5t_$file
+  }
+}
+read_liberty $::env(TOP_PARTITION_VIEWS)/egress_partition_$corner.lib
+read_db $::env(ABSTRACT_SOURCE)
+
+# LEF ABSTRACT
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/egress_repacker.lef
+}
+
+# TIMING VIEW
+# The constraints are read without their driving cells, and the scan enable and scan mode are
+# left free, so that the view holds the arcs of both modes. The partitions' parasitics are inside
+# their views.
+# The top's SDC sets its drivers unconditionally, so the command is made a no-op while it is read.
+set ::clock_tree_built 1
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(TOP_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+unset_case_analysis [get_ports {scan_en scan_mode}]
+extract_parasitics -ext_model_file $::env(TOP_PLATFORM)/rcx_patterns.rules
+write_spef $views/egress_repacker_$corner.spef
+write_timing_model -library_name egress_repacker_$corner -cell_name egress_repacker \
+  $views/egress_repacker_$corner.lib
