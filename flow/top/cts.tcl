@@ -177,25 +177,23 @@ proc liberty_value {file type} {
 }
 set internal [expr {([liberty_value $::env(TOP_PARTITION_LIB_SLOW) min_clock_tree_path] + \
   [liberty_value $::env(TOP_PARTITION_LIB_SLOW) max_clock_tree_path]) / 2}]
-proc mean_arrival {pins} {
-  set sum 0
-  set count 0
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne ""} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count}]
+# Both sides are measured as the port budgets count them: the band by the SDC's mean clock arrival
+# over its registers, and a partition pin by the midpoint of its early and late arrival at SS. Every
+# clock path takes the SDC's 5% derates, so the midpoint is the late arrival over 1.05.
+proc pin_arrival {pin} {
+  return [expr {[get_property $pin arrival_max_rise] / 1.05}]
 }
-set band_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == CLK"]
+set pin_sum 0
 set partition_clock_pins [get_pins g_partition*/clk_core]
-set target [expr {[mean_arrival $partition_clock_pins] + $internal}]
+foreach pin $partition_clock_pins {
+  set pin_sum [expr {$pin_sum + [pin_arrival $pin]}]
+}
+set pin_mean [expr {$pin_sum / [llength $partition_clock_pins]}]
+set target [expr {$pin_mean + $internal}]
 set chain 0
 set feed $trunk_end
 set root_buffer [lindex [lmap iterm [$band_root getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-while {[set band [mean_arrival $band_clock_pins]] < $target - 10} {
+while {[set band [mean_clock_arrival clk_core slow]] < $target - 7} {
   lassign [$root_buffer getLocation] x y
   set feed [place_clock_buffer $tree_buffer clkbuf_band_delay_$chain $x $y $feed]
   set input [$root_buffer findITerm A]
@@ -208,7 +206,7 @@ while {[set band [mean_arrival $band_clock_pins]] < $target - 10} {
   }
 }
 puts [format "band delay: %d buffers, band registers at %.1f ps, partition pins at %.1f ps plus %.1f ps inside" \
-  $chain $band [mean_arrival $partition_clock_pins] $internal]
+  $chain $band $pin_mean $internal]
 set cells_clock [llength [$block getInsts]]
 
 # PROPAGATED CLOCKS
