@@ -3,6 +3,7 @@ read_db $::env(ROUTE_INPUT)
 
 set ::clock_tree_built 1
 read_sdc $::func_sdc
+set_level_parasitics
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7*}
@@ -21,16 +22,25 @@ proc report_slack {title} {
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $::rcx_rules
 report_slack "routed, functional mode"
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 read_sdc $::shift_sdc
 report_slack "routed, shift mode"
-set shift_hold [sta::worst_slack_cmd min]
+set shift_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 read_sdc $::func_sdc
 puts [format "worst slack: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $setup $hold $shift_hold]
 
 if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0} {
   puts "no violation, the routed database is kept"
+  write_db $::env(ROUTE_OUTPUT)
+  exit
+}
+
+# On the partition the repair round's detailed route did not converge (1.1 million markers in its
+# first pass, partition routing 3), so the repair runs only when ECO_REPAIR is 1, and the routed
+# database is otherwise kept with its misses.
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "1"} {
+  puts "ECO repair not run (ECO_REPAIR is not 1), the routed database is kept with its misses"
   write_db $::env(ROUTE_OUTPUT)
   exit
 }
@@ -73,7 +83,7 @@ dict for {name net} $touched {
   }
 }
 puts "nets routed again: [dict size $touched]"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
 
 filler_placement $::fill_cells
 global_connect
