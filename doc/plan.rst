@@ -408,13 +408,22 @@ of insertion at SS.
 =========================================== =========== ========
 budget                                      insertion   skew
 =========================================== =========== ========
-top: clk_core pin to partition pins         400 ps      60 ps
-partition: clock pin to its sinks           200 ps      40 ps
+top: clk_core pin to partition pins         340 ps      40 ps
+partition: clock pin to its sinks           260 ps      60 ps
 through the hierarchy (specification)       600 ps      100 ps
 =========================================== =========== ========
 
+The first split (400 ps and 60 ps at the top, 200 ps and 40 ps in the partition) was moved after the first trees.
+The partition's routed tree has 241.6 ps of insertion and 62.9 ps of skew at SS (partition routing 3), and the top's
+trunk of four buffers and binary partition tree reach the partition pins at about 355 ps at SS with the port driver
+counted (top clock tree 2).
+
 * The band's sinks are delayed to match a partition's internal insertion, so that the band and the partition
-  registers on the same interface see the same clock.
+  registers on the same interface see the same clock. The delay is a chain of buffers at the root of the band's
+  register tree, sized by timing: the band's mean arrival, as the SDC counts it, is brought to the partitions' mean
+  pin arrival plus the middle of their view's clock tree path range.
+* The partition's verdict registers hang on the feedthrough buffers' outputs, each behind a delay cell of its own,
+  and the feedthrough buffers stand next to their west pins.
 * Port registers must lie within 30 ps of the mean clock arrival at their level, which is also the clock offset
   between the levels used in the port budgets below.
 * Clock-pin slew is held to 60 ps at the typical corner, and the tree is built to meet it at SS.
@@ -494,3 +503,11 @@ ports                          dir   SDC delay    partition keeps derivation
 The figures marked as estimates (band wire, verdict spine, clock split, cell area, logic power, strap sizes) are
 checked by the first layout of each level and by the flat timing of the verdict bus, which joins the two levels'
 netlists and parasitics.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 322e5a4, the last change under ``rtl/``. The first routed partition, its full sign-off
+run and the top's placement, scan and clock tree called for no RTL change: their misses are in the physical design.
+From now on an RTL change needs a reason from a report, a review finding or a failing test, and coverage (90% of
+lines and branches) is checked in CI with the bench.

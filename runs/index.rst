@@ -12,11 +12,20 @@ partition_placement_2     partition placed    +6.4      0.0        n/a      n/a 
 partition_cts_1           partition clock     +4.6      0.0        -38.8    n/a   n/a     n/a           30,930
 top_placement_1           top       placed    -75.7     -196.5     +0.27    0     n/a     51.4% (band)  34,735
 top_placement_2           top       placed    +68.0     0.0        -0.05    n/a   n/a     50.9% (band)  34,331
+partition_cts_2           partition clock     +0.3      0.0        -1.4     n/a   n/a     n/a           32,463
+partition_routing_1       partition global    n/a       n/a        n/a      1,339 n/a     n/a           32,079
+partition_routing_2       partition global    -25.2     -401.1     -6.8     116   n/a     n/a           32,463
+partition_routing_3       partition routed    -33.8     -100.9     -0.3     0     0       55.2%         34,526
+top_cts_1                 top       clock     -374.0    n/a        +7.4     n/a   n/a     n/a           48,930
+top_cts_2                 top       clock     -118.2    -26,156    +7.1     n/a   n/a     n/a           39,515
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from
-a global route run outside the flow's stages. No run has reached detailed routing or DRC yet. The clock tree row counts the placed cells plus 719 tree and
-1,061 repair cells, its clocks are propagated, and its hold is the worst over SS and FF; hold is not closed.
+a global route run outside the flow's stages. Clock and global-route rows are on placement or global-route
+estimates with propagated clocks; partition routing 3 gives ``signoff run``'s worst slack on extracted wires (setup
+at SS, hold at FF) and the router's marker count. Routing 1 counts congested gcells of a short probe route, routing
+2 those of the full one. Cells count every instance but fill, taps and decap, and grow with the tree and repair
+buffers from stage to stage.
 
 Records
 -------
@@ -27,3 +36,9 @@ Records
 * partition_cts_1.rst: the first partition clock tree, which misses its insertion and skew shares
 * top_placement_1.rst: the first top placement and the shared reset flop
 * top_placement_2.rst: the top on the partition of placement 2, with its picture
+* partition_cts_2.rst: hold at the verdict registers, the early branch that was dropped and the chosen tree
+* partition_routing_1.rst: the north zone's overflow in the first global route
+* partition_routing_2.rst: 116 gcells over by one track, and the layer adjustments
+* partition_routing_3.rst: the routed partition, its timing on extracted wires and the failed ECO, with its picture
+* top_cts_1.rst: the first top trees and the partitions' missing internal latency
+* top_cts_2.rst: the measured band delay and the remaining miss at the crossbar inputs

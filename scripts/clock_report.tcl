@@ -20,8 +20,8 @@ if {$corner ni {SS TT FF}} {
 set database [setting CLOCK_REPORT_DB $::env(PARTITION_DIR)/cts.odb]
 set sdc [setting CLOCK_REPORT_SDC $::env(PROJECT_ROOT)/constraints/egress_partition.func.sdc]
 set spef [setting CLOCK_REPORT_SPEF ""]
-set max_insertion [setting CLOCK_MAX_INSERTION_PS 200]
-set max_skew [setting CLOCK_MAX_SKEW_PS 40]
+set max_insertion [setting CLOCK_MAX_INSERTION_PS 260]
+set max_skew [setting CLOCK_MAX_SKEW_PS 60]
 set max_slew_option [setting CLOCK_MAX_SLEW_PS ""]
 set clock_name clk_core
 set worst_count 10

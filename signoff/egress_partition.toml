@@ -65,6 +65,16 @@ modes = ["func"]
 input_ns = [0.0, 0.415]
 
 [[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4545]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4545]
+
+[[timing.port]]
 name = "verdict_out_*"
 modes = ["shift"]
 output_ns = [0.0, 5.895]

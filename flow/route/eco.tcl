@@ -30,9 +30,12 @@ set shift_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 read_sdc $::func_sdc
 puts [format "worst slack: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $setup $hold $shift_hold]
 
+# A kept database is copied, because extract_parasitics drops the router's patches from the one in
+# memory.
 if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0} {
   puts "no violation, the routed database is kept"
-  write_db $::env(ROUTE_OUTPUT)
+  file copy -force $::env(ROUTE_INPUT) $::env(ROUTE_OUTPUT)
+  file mtime $::env(ROUTE_OUTPUT) [clock seconds]
   exit
 }
 
@@ -41,7 +44,8 @@ if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0} {
 # database is otherwise kept with its misses.
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "1"} {
   puts "ECO repair not run (ECO_REPAIR is not 1), the routed database is kept with its misses"
-  write_db $::env(ROUTE_OUTPUT)
+  file copy -force $::env(ROUTE_INPUT) $::env(ROUTE_OUTPUT)
+  file mtime $::env(ROUTE_OUTPUT) [clock seconds]
   exit
 }
 

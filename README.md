@@ -8,38 +8,44 @@ Marker and a rollback of the egress credits. It is built on ASAP7 at 1.1 GHz as 
 register port. Each partition uses eight 64x64 1R1W register files for staging and four 256x64 single-port SRAMs
 for replay, 96 macros in all.
 
-![Top level after placement, each partition's own placement drawn inside it](runs/top_placement_2.png)
+![Routed partition, M1 to M7 (partition routing 3)](runs/partition_routing_3.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at full size, the partition's scan
-chains are stitched and simulated, and a first partition clock tree misses its insertion and skew shares (241 ps
-against 200 ps, 48 ps against 40 ps at SS). The top's tree, routing, GDS and the full `signoff` run have not been
-done yet.
+The design is **not signed off**. The partition is routed to GDS with no router marker and has been through a full
+`signoff run`, which is OPEN or FAIL on the items listed in `signoff/pending`. The top is placed, its scan chains
+are stitched and its clock tree is built, but its global route did not clear its overflow, so it has no GDS and no
+full sign-off run yet.
 
 ## Targets and results
 
-Figures are from commit 322e5a4 unless a run says otherwise. Bench figures are from the RTL; the runs on netlists
-(gate-level simulation) have not been made yet. Timing is at the SS corner with placement estimates and ideal
-clocks, so it is not a sign-off figure.
+Each figure names the run behind it (runs/index.rst). Bench figures are from the RTL and, where `signoff run` says
+so, from the gate-level runs of the partition's netlists. Partition timing is `signoff run`'s, on extracted wires.
+Top timing is from its clock-tree stage on placement estimates.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | first beat at the egress pins | within 8 cycles | 7 cycles | bench, run `latency` |
-| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors | bench, run `markers` |
+| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors | bench, runs `markers`, `marker_ends` |
 | credit rollback | counted in the next credit check | held | bench, run `markers` |
 | sustained egress rate | 1000 beats per 1000 cycles | 1000 | bench, run `workload` |
+| coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI) |
 | no 128x64 1R1W in any netlist | none | none in both synthesized netlists | `make check-128x64` |
-| setup slack at SS, partition | >= 0 | +6.4 ps (placed) | runs/partition_placement_2.rst |
-| setup slack at SS, top | >= 0 | +68.0 ps (placed) | runs/top_placement_2.rst |
-| hold slack at FF | >= 0 | top -0.05 ps before any hold repair | runs/top_placement_2.rst |
-| starting utilization | partition 54%, band 52% | 54.1%, 50.9% | partition and top placement 2 |
-| channels between partitions | at most 12 um | 6.43 um | runs/top_placement_2.rst |
-| clock skew, insertion delay | 100 ps, 600 ps through both levels | partition alone 48.2 ps, 241.2 ps at SS; top not built | runs/partition_cts_1.rst |
-| SLVT share of cells | at most 35% | partition 21.8%, top 29.0% | partition and top placement 2 |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | not run | |
-| placed cells | about 22,000 a partition, 15,000 top | 29,150 a partition, 34,331 top | signoff/pending |
+| setup slack, partition | >= 0 at SS | -33.8 ps (8 verdict endpoints), hop -22.8 ps | partition routing 3, sign-off |
+| hold slack, partition | >= 0 at SS and FF | -0.3 ps at FF (1 endpoint) | partition routing 3, sign-off |
+| setup and hold, top | >= 0 | -118.2 ps at SS (crossbar inputs into the partitions), hold +7.1 ps at FF | top clock tree 2 (estimates) |
+| starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
+| channels between partitions | at most 12 um | 6.43 um | top placement 2 |
+| clock skew, insertion delay | 100 ps, 600 ps through both levels | partition alone 62.9 ps, 241.6 ps at SS; top pins about 355 ps at SS (estimate) | partition routing 3, top clock tree 2 |
+| SLVT share of cells | at most 35% | partition 22.8%, top 29.1%, block 23.6% (placed) | `make check-slvt` on the clock-tree databases |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | see signoff/pending | partition sign-off |
+| placed cells | about 22,000 a partition, 15,000 top | 31,221 a partition before the tree, 37,072 top | partition routing 3, top clock tree 2 |
 
-The limits of requirement 7 (clocks, uncertainty, derates, port budgets) are in the constraints, and the early
-sign-off passes them at both levels on the placed databases. What is open is listed in `signoff/pending`.
+What is open is listed in `signoff/pending`, one row a miss with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit 322e5a4, the last change under `rtl/`. The first layouts of both levels and the full
+sign-off run of the partition called for no RTL change: their misses are in the physical design. A later RTL
+change needs a reason from a report, a review finding or a failing test, and is recorded with it.
 
 ## Building and testing
 
@@ -47,23 +53,36 @@ The project needs, as installed on the build machine: `signoff` (the project's s
 OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator 5, and
 for `make model` the Debian package `rumur`. `build/` holds every result and is never committed.
 
-The test command is `make ci`. It runs, side by side: the bench under `signoff run --only lock,design,bench`, the
-mutant check, and the flow of the partition through placement and of the top through its power grid, with the
-project's floorplan checks, the 128x64 check and `signoff run --early` at both levels.
+The test command is `make ci`. It runs, side by side: the bench and coverage under
+`signoff run --only lock,design,bench,coverage`, the mutant check, and the flow of the partition through placement
+and of the top through its power grid on the partition's early views, with the project's floorplan checks, the
+128x64 check and `signoff run --early` at both levels.
+
+`make signoff` rebuilds both levels to GDS, writes the hand-off views, runs `signoff run` on the partition and then
+on the top, and runs the project's own checks (scan shift at both levels, reset simulation, flat timing, the clock
+through both levels, SLVT share, floorplan checks on the final layout, no 128x64), each to its end, and prints a
+table of results. It takes hours and runs outside CI.
 
 | command | what it does |
 | --- | --- |
 | `make platform` | run-time copy of the ASAP7 platform without the withdrawn 128x64 register file |
 | `make synth-partition`, `make synth-top` | synthesis by OpenROAD-flow-scripts |
-| `make place` | partition floorplan, power grid and placement (`flow/partition/`) |
-| `make scan`, `make scan-sim` | scan chains stitched on the placed partition, and the shift simulation through them |
-| `make cts`, `make clock-report` | the partition's clock tree, and its insertion, skew and clock slew at SS and FF |
-| `make abstract` | LEF and per-corner Liberty views of the placed partition |
-| `make top-place` | top floorplan, power grid and placement on the partition's views (`flow/top/`) |
+| `make place`, `make scan`, `make cts` | partition floorplan, grid, placement, scan chains and clock tree (`flow/partition/`) |
+| `make partition-grt`, `partition-route`, `partition-eco`, `partition-final`, `partition-gds` | routing, ECO stage and GDS (`flow/route/`, shared by both levels) |
+| `make abstract` | LEF, and Liberty and SPEF for each corner, of the final partition, one session a corner |
+| `make top-place`, `top-scan`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds`, `top-abstract` | the top's stages (`flow/top/`) |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC and pin order of both levels |
+| `make scan-sim`, `make top-scan-sim` | shift simulation through every chain; `SCAN_SIM_CUT` / `TOP_SCAN_SIM_CUT` cut one to see it fail |
+| `make reset-sim`, `make reset-sim-bad` | four-state reset simulation on RTL and netlists, and its bad case |
+| `make flat-timing`, `make clock-report-hierarchy` | timing and clock insertion and skew through both levels on the final netlists and SPEF |
+| `make check-slvt`, `make check-128x64`, `make clock-report` | SLVT share, the withdrawn macro, the partition's own clock |
 | `make check-partition`, `make check-top-floorplan` | the project's floorplan and scan checks |
 | `make early-partition`, `make early-top` | `signoff run --early` on the placed databases |
+| `make signoff-partition`, `make signoff-top`, `make signoff` | full sign-off runs, and the whole sign-off with the project's checks |
 | `make model` | the Murphi models of the link protocol and the tracker pipeline |
 | `make feed-points` | copies the top grid's feed points into the sign-off configuration |
+
+Each check of the project's own has a `-bad` target or a variable that makes it fail on a bad input.
 
 ## Contents
 
