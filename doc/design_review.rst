@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 the plan alone. They worked concrete cases through it and reported only faults that they could show. The plan was
 fixed after each round, and the current version is *Egress repacker plan* with the port and register behaviour in
 *Egress repacker interface*. A later round worked four more cases through the fixed plan (R1 to R4), model
-checking found one more fault (M1), and the first bench and placement runs found the faults L1 to L5.
+checking found one more fault (M1), and the first bench and placement runs found the faults L1 to L5, the first
+routing runs L6 to L8.
 
 Each row gives the failing case, its severity, the fix or the reason for none, and what covers it. Testbench runs
 are named by their ``+test`` value. Layout items name their record in runs/, written when that stage first runs.
@@ -219,3 +220,23 @@ Placement has run at both levels; the clock tree, routing, flat timing and the d
      - None yet. TRACKER_DEPTH is at its smallest accepted value; the band is sized from the real count, so the
        floorplan targets still hold. Listed as open.
      - placed cell counts (runs/partition_placement_2.rst, runs/top_placement_2.rst)
+   * - L6
+     - The 25 um north zone could not route: the verdict bus crossing it, the tracker's first stage and the input
+       register left 1,339 congested gcells in a first global route, all above the staging macros.
+     - serious
+     - The north zone is 32 um high and placement is routability-driven; the partition then routes with no
+       overflow and no marker.
+     - partition routing 1 to 3 (runs/partition_routing_1.rst to runs/partition_routing_3.rst)
+   * - L7
+     - With a minimum input delay of 0 on ``verdict_in_``, hold at FF at the verdict registers needs more delay than
+       the 725 ps arrival leaves setup for at SS, so hold repair stopped there (RSZ-0064).
+     - serious
+     - A 30 ps minimum arrival for the bus, held by the top, a delay cell ahead of each verdict register, and the
+       registers behind the feedthrough buffer. Setup still misses by 34 ps at SS on extracted wires.
+     - partition clock tree 2, partition routing 3, flat timing of the verdict bus (not run yet)
+   * - L8
+     - The top's band cannot carry its west end: the register port, the verdict register and the verdict bus's turn
+       into the spine left 795 congested gcells in the top's first global route.
+     - serious
+     - None yet: the band's west end is to be spread (see runs/top_routing_1.rst). Listed as open.
+     - top routing 1

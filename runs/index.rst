@@ -18,6 +18,7 @@ partition_routing_2       partition global    -25.2     -401.1     -6.8     116 
 partition_routing_3       partition routed    -33.8     -100.9     -0.3     0     0       55.2%         34,526
 top_cts_1                 top       clock     -374.0    n/a        +7.4     n/a   n/a     n/a           48,930
 top_cts_2                 top       clock     -118.2    -26,156    +7.1     n/a   n/a     n/a           39,515
+top_routing_1             top       global    n/a       n/a        n/a      795   n/a     n/a           39,515
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from
@@ -42,3 +43,4 @@ Records
 * partition_routing_3.rst: the routed partition, its timing on extracted wires and the failed ECO, with its picture
 * top_cts_1.rst: the first top trees and the partitions' missing internal latency
 * top_cts_2.rst: the measured band delay and the remaining miss at the crossbar inputs
+* top_routing_1.rst: the top's first global route and the congestion at the west end of the band

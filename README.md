@@ -10,10 +10,12 @@ for replay, 96 macros in all.
 
 ![Routed partition, M1 to M7 (partition routing 3)](runs/partition_routing_3.png)
 
-The design is **not signed off**. The partition is routed to GDS with no router marker and has been through a full
-`signoff run`, which is OPEN or FAIL on the items listed in `signoff/pending`. The top is placed, its scan chains
-are stitched and its clock tree is built, but its global route did not clear its overflow, so it has no GDS and no
-full sign-off run yet.
+The design is **not signed off**. The partition is routed to GDS with no router marker, and its full `signoff run`
+passes LVS, DRC, routing, equivalence, crossings, the bench on RTL and on both netlists, coverage and power, and
+fails setup (-33.8 ps), slew, clock slew, IR drop, the RTL comparison and its own mutant draw. The top is placed,
+its scan chains are stitched and its clock tree is built, but its global route left 795 congested gcells at the
+west end of the band, so it has no detailed route, GDS or full sign-off run yet. Every miss is in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
