@@ -252,6 +252,23 @@ together with the model's marker check. The ten older runs passed with the compa
 inverted term in entry 5, apart from one mismatch of resets with the compare mutant, which its random traffic
 happened to reach.
 
+The partition's own sign-off run (``signoff run signoff/egress_partition.toml``, on the routed partition) draws its
+mutants from the partition's modules alone, and there the bench caught 24 of 30 over all modules against 26 needed,
+with 2 more proved equivalent. Its survivors have no better test yet and stand in ``signoff/pending``:
+
+* a tracker entry's TLP number bit 9 stuck at 0 (``rtl/egr_tracker.sv``, line 323), which needs more than 512
+  admitted TLPs between a failing verdict and its entry,
+* bit 2 of the replay buffer's window distance stuck at 0 in ``distance_high == 4'd0`` (``rtl/egr_replay_buffer.sv``,
+  line 66),
+* bits 5 and 7 of the distance constant in the tracker's end compare of entries 2 and 6 (line 237), the same kind
+  as the one that marker_ends catches in entry 1,
+* ``accept_first & xbar_eop`` stuck at 1 (``rtl/egr_input_port.sv``, line 224), a single-beat TLP,
+* ``~in_data[7]`` stuck at 1 in the partition registers' answer load (``rtl/egr_partition_regs.sv``, line 127),
+* the drop counter's reset stuck at 0 (line 130, control).
+
+The same run passed the bench on the RTL and on both netlists (gate-level runs from three random starts and from all
+ones) and 100% coverage.
+
 The checks added for survivors of earlier runs were each seen to catch their mutant:
 
 ============================================================ =====================================================

@@ -37,7 +37,7 @@ Top timing is from its clock-tree stage on placement estimates.
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
 | channels between partitions | at most 12 um | 6.43 um | top placement 2 |
 | clock skew, insertion delay | 100 ps, 600 ps through both levels | partition alone 62.9 ps, 241.6 ps at SS; top pins about 355 ps at SS (estimate) | partition routing 3, top clock tree 2 |
-| SLVT share of cells | at most 35% | partition 22.8%, top 29.1%, block 23.6% (placed) | `make check-slvt` on the clock-tree databases |
+| SLVT share of cells | at most 35% | partition 21.9% (final), top 27.8% (clock tree), block 22.6% | `make check-slvt` |
 | static IR drop | 3% per rail (0.6% partition, 2.4% top) | see signoff/pending | partition sign-off |
 | placed cells | about 22,000 a partition, 15,000 top | 31,221 a partition before the tree, 37,072 top | partition routing 3, top clock tree 2 |
 
