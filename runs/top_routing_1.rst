@@ -32,3 +32,7 @@ The top was not detailed-routed, so it has no GDS, and its full ``signoff run`` 
 that this record points to were not made in this session: spread the west end of the band (the register port
 further east, or a taller band at the west end), keep the band's clock leaves off the partitions, and give the
 verdict bus's turn from the north-west corner into the spine its own tracks.
+
+One trial of the first fix was made by hand, outside the flow: a 35% density limit over the band's west 80 um
+during global placement. Legalization then failed (DPL-0036) on 23 of the top's verdict registers, which the limit
+had pushed out of the band's west end, so the trial reached no global route.
