@@ -148,8 +148,11 @@ dict for {macro pins} $macros {
   incr index
 }
 
+# The tree builder leaves some leaves of the tracker's gated clocks 50 to 84 um from their
+# registers, which gave up to 92.5 ps of clock-pin slew at TT against 60 ps (partition routing 3),
+# so clock wires longer than 45 um get a buffer.
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 45
 set cells_clock [llength [$block getInsts]]
 
 # PROPAGATED CLOCKS

@@ -22,6 +22,8 @@ set ::signal_layers M2-M6
 set ::clock_layers M4-M6
 set ::top_routing_layer M6
 set ::rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Inputs held by the functional case analysis, whose buffer trees repair_design passes over
+set ::mode_ports {scan_en}
 
 proc set_level_parasitics {} {
   set_parasitic_estimates

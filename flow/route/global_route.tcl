@@ -58,7 +58,11 @@ proc reroute_changes {} {
   estimate_parasitics -global_routing
 }
 
+# The scan enable's tree was built at placement and its routed wires are longer, so its case
+# analysis is lifted for this repair too (partition routing 3: 344 ps of slew against 320 ps).
+unset_case_analysis [get_ports $::mode_ports]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports $::mode_ports]
 reroute_changes
 
 repair_timing -setup -setup_margin 5

@@ -20,7 +20,8 @@ detailed_placement
 set cells_placed [llength [$block getInsts]]
 set clock_net [[$block findBTerm clk_core] getNet]
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set tree_buffer BUFx12f_ASAP7_75t_SL
+set ::tree_buffer BUFx12f_ASAP7_75t_SL
+set tree_buffer $::tree_buffer
 
 # FLOORPLAN FIGURES
 # The spine lies between the core's west edge and the first partition, and the band above the
@@ -72,9 +73,13 @@ create_ndr -name clock_trunk -spacing {M6 0.16 M7 0.16} -width {M6 0.16 M7 0.16}
 set input $clock_net
 set index 0
 set trunk_nets {}
+set spine_nets {}
 foreach point $points {
   set input [place_clock_buffer $trunk_buffer clkbuf_trunk_$index {*}$point $input]
   lappend trunk_nets $input
+  if {[lindex $point 0] == $spine_x} {
+    lappend spine_nets $input
+  }
   incr index
 }
 set trunk_end $input
@@ -134,10 +139,57 @@ foreach iterm $sinks {
   }
 }
 
+# VERDICT REGISTERS
+# The verdict pins have a minimum input delay of 0 from the mean clock arrival, and their registers
+# at the band's west end came out 30 to 60 ps after the mean on the band tree, so hold repair put
+# about 870 delay cells into that corner and global routing overflowed there (top routing 1). They
+# get a tree of their own, fed from the spine's trunk next to them and sized below to run ahead
+# of the band's mean.
+# The registers are found from the verdict pins through their port buffers.
+set verdict_registers {}
+set pending {}
+foreach bterm [$block getBTerms] {
+  if {[string match verdict_* [$bterm getName]]} {
+    lappend pending [$bterm getNet]
+  }
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* [$master getName]]} {
+      lappend pending [[[$iterm getInst] findITerm Y] getNet]
+    } elseif {[string match SDFH* [$master getName]]} {
+      lappend verdict_registers [$iterm getInst]
+    }
+  }
+}
+set verdict_registers [lsort -unique $verdict_registers]
+set ::verdict_clock_pins {}
+foreach inst $verdict_registers {
+  lappend ::verdict_clock_pins [get_pins "[string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]/CLK"]
+}
+set sum_x 0
+foreach inst $verdict_registers {
+  incr sum_x [lindex [$inst getLocation] 0]
+}
+set verdict_x [expr {$sum_x / [llength $verdict_registers]}]
+set verdict_root [place_clock_buffer $tree_buffer clkbuf_verdict_root $verdict_x $band_y [lindex $spine_nets end]]
+foreach inst $verdict_registers {
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $verdict_root
+}
+puts "verdict registers: [llength $verdict_registers] on their own tree"
+
 # The tree builder takes the band's net, the nets behind the clock gates and the register port's
 # clock. The names go as one plain string, because the tree builder splits it at spaces and a
 # list's braces around escaped names would stay in them.
-set tree_nets [list [$band_root getName] [[[$block findBTerm clk_reg] getNet] getName]]
+set tree_nets [list [$band_root getName] [$verdict_root getName] [[[$block findBTerm clk_reg] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set output [[$inst findITerm GCLK] getNet]
@@ -190,23 +242,57 @@ foreach pin $partition_clock_pins {
 }
 set pin_mean [expr {$pin_sum / [llength $partition_clock_pins]}]
 set target [expr {$pin_mean + $internal}]
-set chain 0
-set feed $trunk_end
-set root_buffer [lindex [lmap iterm [$band_root getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-while {[set band [mean_clock_arrival clk_core slow]] < $target - 7} {
-  lassign [$root_buffer getLocation] x y
-  set feed [place_clock_buffer $tree_buffer clkbuf_band_delay_$chain $x $y $feed]
-  set input [$root_buffer findITerm A]
-  $input disconnect
-  $input connect $feed
-  estimate_parasitics -placement
-  incr chain
-  if {$chain > 20} {
-    error "the band's delay chain passed 20 buffers"
+# A chain grows one buffer at a time ahead of a tree's root buffer, at the given place, until its
+# arrival is within half a buffer's delay of the goal.
+proc grow_chain {root_buffer prefix x y measure goal} {
+  set feed [[$root_buffer findITerm A] getNet]
+  set arrival [{*}$measure]
+  set step 25.0
+  set chain 0
+  while {$arrival < $goal - $step / 2} {
+    set feed [place_clock_buffer $::tree_buffer ${prefix}_$chain $x $y $feed]
+    set input [$root_buffer findITerm A]
+    $input disconnect
+    $input connect $feed
+    estimate_parasitics -placement
+    set last $arrival
+    set arrival [{*}$measure]
+    set step [expr {max(5.0, $arrival - $last)}]
+    incr chain
+    if {$chain > 30} {
+      error "the chain $prefix passed 30 buffers"
+    }
+  }
+  return [list $chain $arrival]
+}
+proc root_buffer_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
   }
 }
+
+# The band runs later than the partitions' registers by part of the 30 ps clock offset of the
+# partition budgets, so that the crossbar inputs, which pass the band on a port buffer alone, keep
+# the partitions' hold without delay cells. The verdict registers run ahead of the band's mean, so
+# that their own inputs need none either.
+set band_offset 20
+set verdict_lead 20
+proc verdict_arrival {} {
+  set sum 0
+  foreach pin $::verdict_clock_pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $::verdict_clock_pins]}]
+}
+lassign [grow_chain [root_buffer_of $verdict_root] clkbuf_verdict_delay $spine_x [expr {$row_top - 4 * $dbu}] \
+  verdict_arrival [expr {$target + $band_offset - $verdict_lead}]] verdict_chain verdict
+lassign [grow_chain [root_buffer_of $band_root] clkbuf_band_delay $band_middle_x $band_y \
+  {mean_clock_arrival clk_core slow} [expr {$target + $band_offset}]] band_chain band
 puts [format "band delay: %d buffers, band registers at %.1f ps, partition pins at %.1f ps plus %.1f ps inside" \
-  $chain $band $pin_mean $internal]
+  $band_chain $band $pin_mean $internal]
+puts [format "verdict delay: %d buffers, verdict registers at %.1f ps" $verdict_chain [verdict_arrival]]
 set cells_clock [llength [$block getInsts]]
 
 # PROPAGATED CLOCKS
@@ -219,6 +305,7 @@ foreach scene {slow fast} {
 }
 report_clock_skew -scenes slow -digits 1
 report_clock_skew -scenes fast -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
 
 # TIMING REPAIR
 set start [clock seconds]

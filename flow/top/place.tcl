@@ -36,7 +36,21 @@ insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -net scan_en -buffer_name sca
 insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -net scan_mode -buffer_name scan_mode_input
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.60
+# The spine's soft blockage is made hard while the logic is placed, since the global placer pulled
+# the verdict registers down the spine toward the first partition's verdict pins, beyond the
+# legalizer's reach of the band. Clock buffers and the verdict repeaters are legalized into the
+# spine later, once it is soft again.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    set spine_hold [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# At the placer's default overflow of 10%, the cells still overlapping were those at the band's
+# west end, pulled there by the verdict and register port pins, and the legalizer found no rows
+# for eight of them (DPL-0036).
+global_placement -timing_driven -density 0.60 -overflow 0.04
 
 # REPAIR
 # The scan enable and scan mode are constants under the functional case analysis, which
@@ -47,15 +61,6 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # LEGALIZATION
-# The spine's soft blockage keeps logic out of global placement only. While the band is legalized
-# it is made hard, so that no band cell spills into the spine, whose rows stay for the clock tree.
-set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    set spine_hold [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
 detailed_placement
 odb::dbBlockage_destroy $spine_hold
 optimize_mirroring

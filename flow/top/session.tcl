@@ -28,6 +28,8 @@ set ::signal_layers M2-M7
 set ::clock_layers M4-M7
 set ::top_routing_layer M7
 set ::rcx_rules $::env(TOP_PLATFORM)/rcx_patterns.rules
+# Inputs held by the functional case analysis, whose buffer trees repair_design passes over
+set ::mode_ports {scan_en scan_mode}
 
 # The platform estimates clock wires at 51 ohm/um, but the trunks are routed on M6 and M7.
 proc set_level_parasitics {} {
