@@ -112,6 +112,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at placement and stitched into two chains after it, and the RTL ties scan_out low"
 
+# REGISTER ARRAYS
+# Synthesis (Yosys memory_share and opt_mem_widen, then memory_map) reshapes three of the tracker's
+# arrays and names each flop by its new word, so the netlist's verdict_seq[1][0] holds lane 16
+# where the RTL's holds lane 1. Name pairing then matches the wrong registers.
+[[retimed]]
+registers = ["u_tracker.verdict_seq*", "u_tracker.zero_count*", "u_tracker.entry_age*"]
+reason = "synthesis reshapes the tracker's arrays verdict_seq (32x10 to 2x160), zero_count (8x3 to 2x12) and entry_age (8x2 to 2x8) and names each flop by its new word"
+
 # POWER
 # The top's M7 straps cross every M6 supply pin of the partition 5.12 um apart, so the partition is
 # fed over its pins, which is the default without sources. Macro power comes from the limits.
