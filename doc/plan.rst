@@ -446,8 +446,9 @@ Power
   to be replaced by the workload's activity.
 * The static drop of the specification (3% per rail) is shared out, since the levels add: 0.6% inside the partition
   (3.8 mV at 0.63 V) and 2.4% from the feed points to the partition pins (15.1 mV).
-* Strap widths and pitches are set by the grid script from the IR runs. They start at 0.6 um M5 straps at 5.4 um
-  pitch and 0.8 um M6 straps at 10.8 um in the partition, and 4 um M8/M9 straps at 20 um at the top (estimates).
+* Strap widths and pitches are set by the grid script from the IR runs. The partition has 0.216 um M5 straps at
+  2.7 um pitch and 0.288 um M6 straps at 5.4 um (0.12 um M5 straps dropped 0.906% at the register files in partition
+  routing 4). The top has 0.544 um M7 straps at 5.12 um and 1.6 um M8/M9 straps at 8 um.
 
 Partition port budgets
 ----------------------

@@ -19,6 +19,8 @@ partition_routing_3       partition routed    -33.8     -100.9     -0.3     0   
 top_cts_1                 top       clock     -374.0    n/a        +7.4     n/a   n/a     n/a           48,930
 top_cts_2                 top       clock     -118.2    -26,156    +7.1     n/a   n/a     n/a           39,515
 top_routing_1             top       global    n/a       n/a        n/a      795   n/a     n/a           39,515
+partition_routing_4       partition routed    -19.4     -144.7     +1.6     0     0       n/a           34,448
+top_cts_3                 top       clock     -59.0     n/a        +8.4     n/a   n/a     n/a           38,503
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from
@@ -44,3 +46,5 @@ Records
 * top_cts_1.rst: the first top trees and the partitions' missing internal latency
 * top_cts_2.rst: the measured band delay and the remaining miss at the crossbar inputs
 * top_routing_1.rst: the top's first global route and the congestion at the west end of the band
+* partition_routing_4.rst: the clock-wire and scan-enable fixes, their sign-off run, and the IR trial of wider straps
+* top_cts_3.rst: the verdict registers' own tree, the band offset and the placement fix at the band's west end
