@@ -21,14 +21,15 @@ top_cts_2                 top       clock     -118.2    -26,156    +7.1     n/a 
 top_routing_1             top       global    n/a       n/a        n/a      795   n/a     n/a           39,515
 partition_routing_4       partition routed    -19.4     -144.7     +1.6     0     0       n/a           34,448
 top_cts_3                 top       clock     -59.0     n/a        +8.4     n/a   n/a     n/a           38,503
+top_routing_2             top       global    n/a       n/a        n/a      70    n/a     n/a           38,503
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
-n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from
-a global route run outside the flow's stages. Clock and global-route rows are on placement or global-route
-estimates with propagated clocks; partition routing 3 gives ``signoff run``'s worst slack on extracted wires (setup
-at SS, hold at FF) and the router's marker count. Routing 1 counts congested gcells of a short probe route, routing
-2 those of the full one. Cells count every instance but fill, taps and decap, and grow with the tree and repair
-buffers from stage to stage.
+n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
+global route run outside the flow's stages. Clock and global-route rows are on placement or global-route estimates
+with propagated clocks; partition routing 3 gives ``signoff run``'s worst slack on extracted wires (setup at SS, hold
+at FF) and the router's marker count. Partition routing 1 counts congested gcells of a short probe route, routing 2
+those of the full one; top routing 2 those of a five-iteration probe. Cells count every instance but fill, taps and
+decap, and grow with the tree and repair buffers from stage to stage.
 
 Records
 -------
@@ -48,3 +49,4 @@ Records
 * top_routing_1.rst: the top's first global route and the congestion at the west end of the band
 * partition_routing_4.rst: the clock-wire and scan-enable fixes, their sign-off run, and the IR trial of wider straps
 * top_cts_3.rst: the verdict registers' own tree, the band offset and the placement fix at the band's west end
+* top_routing_2.rst: the congestion left at the band's west end, now the verdict bus's own wiring

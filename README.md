@@ -8,13 +8,15 @@ Marker and a rollback of the egress credits. It is built on ASAP7 at 1.1 GHz as 
 register port. Each partition uses eight 64x64 1R1W register files for staging and four 256x64 single-port SRAMs
 for replay, 96 macros in all.
 
-![Routed partition, M1 to M7 (partition routing 3)](runs/partition_routing_3.png)
+![Routed partition, M1 to M7 (partition routing 4)](runs/partition_routing_4.png)
 
 The design is **not signed off**. The partition is routed to GDS with no router marker, and its full `signoff run`
-passes LVS, DRC, routing, equivalence, crossings, the bench on RTL and on both netlists, coverage and power, and
-fails setup (-33.8 ps), slew, clock slew, IR drop, the RTL comparison and its own mutant draw. The top is placed,
-its scan chains are stitched and its clock tree is built, but its global route left 795 congested gcells at the
-west end of the band, so it has no detailed route, GDS or full sign-off run yet. Every miss is in
+(partition routing 4) passes LVS, DRC, routing, equivalence, crossings, the bench on RTL and on both netlists,
+coverage, power, hold and clock-pin slew, and fails setup (-19.4 ps), slew on 15 data pins, port-register skew and
+IR drop. The RTL comparison passes once the tracker's arrays that synthesis reshapes are listed. The grid script
+now has the wider M5 straps of an IR trial that passed, but the partition has not been rebuilt with them. The top
+is placed, its scan chains are stitched and its clock tree is built, but its global route does not clear the
+congestion at the west end of the band, so it has no detailed route, GDS or full sign-off run yet. Every miss is in
 `signoff/pending` with its figure.
 
 ## Targets and results
@@ -31,15 +33,15 @@ Top timing is from its clock-tree stage on placement estimates.
 | sustained egress rate | 1000 beats per 1000 cycles | 1000 | bench, run `workload` |
 | coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI) |
 | no 128x64 1R1W in any netlist | none | none in both synthesized netlists | `make check-128x64` |
-| setup slack, partition | >= 0 at SS | -33.8 ps (8 verdict endpoints), hop -22.8 ps | partition routing 3, sign-off |
-| hold slack, partition | >= 0 at SS and FF | -0.3 ps at FF (1 endpoint) | partition routing 3, sign-off |
-| setup and hold, top | >= 0 | -118.2 ps at SS (crossbar inputs into the partitions), hold +7.1 ps at FF | top clock tree 2 (estimates) |
+| setup slack, partition | >= 0 at SS | -19.4 ps (11 tracker endpoints), hop -16.9 ps | partition routing 4, sign-off |
+| hold slack, partition | >= 0 at SS and FF | +1.6 ps | partition routing 4, sign-off |
+| setup and hold, top | >= 0 | -59.0 ps at SS (crossbar class inputs into the partitions), hold +8.4 ps at FF | top clock tree 3 (estimates) |
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
 | channels between partitions | at most 12 um | 6.43 um | top placement 2 |
-| clock skew, insertion delay | 100 ps, 600 ps through both levels | partition alone 62.9 ps, 241.6 ps at SS; top pins about 355 ps at SS (estimate) | partition routing 3, top clock tree 2 |
+| clock skew, insertion delay | 100 ps, 600 ps through both levels | partition alone 130.3 ps skew, 261.4 ps mean arrival at SS; top pins about 332 ps at SS (estimate) | partition routing 4, top clock tree 3 |
 | SLVT share of cells | at most 35% | partition 21.9% (final), top 27.8% (clock tree), block 22.6% | `make check-slvt` |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | see signoff/pending | partition sign-off |
-| placed cells | about 22,000 a partition, 15,000 top | 31,221 a partition before the tree, 37,072 top | partition routing 3, top clock tree 2 |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.906%; 0.56% in a trial of wider M5 straps | partition routing 4 |
+| placed cells | about 22,000 a partition, 15,000 top | 31,221 a partition before the tree, 36,968 top | partition routing 4, top clock tree 3 |
 
 What is open is listed in `signoff/pending`, one row a miss with its figure.
 
