@@ -62,7 +62,8 @@
       "+test=staging",
       "+test=resets",
       "+test=reset_transfer",
-      "+test=registers"
+      "+test=registers",
+      "+test=marker_ends"
     ],
     "timescale": "1ns/1ps"
   },

@@ -88,7 +88,7 @@ ordering         NP credits at zero for 2,000 cycles with an MRd at the head whi
                  blocked in turn with the other two behind it, and random traffic on small credits.
 tracker          20 TLPs of one ingress flit (passing and failing), crossed flits on two partitions, the
                  verdict swept from 3 cycles before to 3 cycles after the admission cycle, a two-flit TLP,
-                 ingress replays, and 32 rounds that fill every entry of every partition (see below).
+                 ingress replays, and 64 rounds that fill every entry of every partition (see below).
 replay           Naks at every offset of a flit, Ack then Nak, Naks outside the window, a full window, Naks
                  during a replay, ``link_ready`` random and in one-cycle pulses, failing verdicts throughout.
                  Every port replays at least 8 flits, each compared bit for bit with its first copy.
@@ -115,7 +115,7 @@ marker_ends      failing TLPs that end in beat 7 of a flit with the next flit ba
 Tracker entry rounds
 ~~~~~~~~~~~~~~~~~~~~
 
-Each of the 32 rounds sends TRACKER_DEPTH + 2 one-beat TLPs to every partition, all of unknown verdict, from
+Each of the 64 rounds (the last 32 repeat the first 32 with every verdict inverted) sends TRACKER_DEPTH + 2 one-beat TLPs to every partition, all of unknown verdict, from
 ingress port (i + round + 3p) mod 32 for the i-th TLP of partition p, in all three classes. The first
 TRACKER_DEPTH fill the tracker and the last two must wait at the crossbar until the verdicts come, 40 cycles
 later. Over the rounds, the TLP that is
@@ -204,8 +204,8 @@ marker_placement_errors            markers   0            0
 ================================== ========= ============ =========
 
 The figures are from ``signoff run signoff/egress_repacker.toml -j 4 --only lock,design,bench`` on the RTL with
-TRACKER_DEPTH 8, where all eleven runs passed. Its Verilator build ran the eleven runs in 7.7 s of simulation
-together, 0.24 s of it for marker_ends. Every uncontended TLP in every run reached the pins in exactly 7 cycles.
+TRACKER_DEPTH 8, where all eleven runs passed. Its Verilator build ran the eleven runs in 11.1 s of simulation
+together, after the survivor tests of the mutants section were added (7.7 s before). Every uncontended TLP in every run reached the pins in exactly 7 cycles.
 The marker and latency checks were seen to fail on a copy of the model with the marker delay set to 9 and the
 latency limit to 6.
 
@@ -252,23 +252,6 @@ together with the model's marker check. The ten older runs passed with the compa
 inverted term in entry 5, apart from one mismatch of resets with the compare mutant, which its random traffic
 happened to reach.
 
-The partition's own sign-off run (``signoff run signoff/egress_partition.toml``, on the routed partition) draws its
-mutants from the partition's modules alone, and there the bench caught 24 of 30 over all modules against 26 needed,
-with 2 more proved equivalent. Its survivors have no better test yet and stand in ``signoff/pending``:
-
-* a tracker entry's TLP number bit 9 stuck at 0 (``rtl/egr_tracker.sv``, line 323), which needs more than 512
-  admitted TLPs between a failing verdict and its entry,
-* bit 2 of the replay buffer's window distance stuck at 0 in ``distance_high == 4'd0`` (``rtl/egr_replay_buffer.sv``,
-  line 66),
-* bits 5 and 7 of the distance constant in the tracker's end compare of entries 2 and 6 (line 237), the same kind
-  as the one that marker_ends catches in entry 1,
-* ``accept_first & xbar_eop`` stuck at 1 (``rtl/egr_input_port.sv``, line 224), a single-beat TLP,
-* ``~in_data[7]`` stuck at 1 in the partition registers' answer load (``rtl/egr_partition_regs.sv``, line 127),
-* the drop counter's reset stuck at 0 (line 130, control).
-
-The same run passed the bench on the RTL and on both netlists (gate-level runs from three random starts and from all
-ones) and 100% coverage.
-
 The checks added for survivors of earlier runs were each seen to catch their mutant:
 
 ============================================================ =====================================================
@@ -294,6 +277,140 @@ The two survivors of the run above are those of the run before:
 * Bit 0 of the configuration master's answer count inverted while no answer arrives. From the RTL, the end of a
   partition access then comes one cycle early inside the core, but the read data is complete before the
   acknowledge crosses to ``clk_reg``, so we expect the pins to show nothing.
+
+Partition draw
+~~~~~~~~~~~~~~
+
+The partition's own sign-off run draws its mutants from the partition's modules alone and puts each one into all
+eight partitions of the bench. Its first full run (``signoff run signoff/egress_partition.toml``, on the routed
+partition) caught 24 of 30 over all modules against 26 needed, with 2 more proved equivalent, and 15 of 20 in
+control logic. The partition's run list lacked marker_ends then. It now has the top's eleven runs, and the
+survivors were answered as below.
+
+========= =============================================================== ===========================================
+draw      mutant                                                          outcome
+========= =============================================================== ===========================================
+all       TLP number bit 9 of tracker entry 2 stuck at 0                  caught by marker_ends (TLP numbers from
+          (``rtl/egr_tracker.sv``, line 323)                              768)
+all       bit 5 of the distance-1 constant in the end compare of entry 2  caught by marker_ends (beat 7 cases)
+          (line 237)
+all       ``accept_first & xbar_eop`` stuck at 1 in the ready's tracker   caught by marker_ends (cases with 7
+          space (``rtl/egr_input_port.sv``, line 224)                     waiting TLPs)
+all       ``~in_data[7]`` stuck at 1 in the answer load of the partition  caught by reset_transfer (held write of
+          registers (``rtl/egr_partition_regs.sv``, line 127)             partition 7, then a read of the ID)
+control   lane 31 select stuck at 1 in the verdict valid of entry 2       caught by tracker (junk on idle lanes in
+          (``rtl/egr_tracker.sv``, line 206)                              the entry rounds)
+control   ``ack_seq != last_acked`` stuck at 0 in the window-full term    caught by replay (Ack that opens a full
+          (``rtl/egr_replay_buffer.sv``, line 94)                         window)
+all       bit 2 of the window distance stuck at 0 in                      equivalent (below)
+          ``distance_high == 4'd0`` (``rtl/egr_replay_buffer.sv``,
+          line 66)
+all       bit 7 of the distance-8 constant in the end compare of entry 6  equivalent (below)
+          (``rtl/egr_tracker.sv``, line 237)
+control   ``ended_valid | ends_at_least[1]`` inverted in the ended bit    equivalent (below)
+          of entry 1 (line 241)
+control   reset of the P queue's tail pointer lost against a push         equivalent under the specified reset
+          (``rtl/egr_input_port.sv``, line 303)                           length (below)
+control   reset of the answer valid lost in the partition registers       not visible at the top's pins (below)
+          (``rtl/egr_partition_regs.sv``, line 130)
+========= =============================================================== ===========================================
+
+The mutant check names the last two by the net ``u_regs.u_drop_counter.rst``, which is the partition's ``rst``
+under one of its names after flattening. Neither touches the drop counter.
+
+``signoff run signoff/egress_partition.toml -j 4 --only mutants --out build/h_mutants`` on the RTL with TRACKER_DEPTH
+8 and the eleven runs then caught 28 of 30 over all modules (93%, with the same 2 proved equivalent) and 17 of 20 in
+control logic (85%), in 4 minutes 3 seconds. Both bars are met. The check itself still failed, only because the row
+``egress_partition:mutants`` in ``signoff/pending`` now covers no failure. The five survivors are those below the
+caught ones in the table. With the same bench, ``signoff run signoff/egress_repacker.toml -j 4 --only mutants --out
+build/h_mutants_top`` caught 28 of 30 in the top's draw (93%) and 20 of 20 in control logic, with 2 more proved
+equivalent, in 8 minutes 10 seconds. Its two survivors are the release class bit and the answer count bit described
+above.
+
+Checks added for these survivors
+""""""""""""""""""""""""""""""""
+
+* TLP numbers. marker_ends first sends 768 known passing TLPs to each partition, in 48 flits of 16, so that the
+  failing TLPs of its cases have numbers 768 to 959 and every entry in turn holds a number with bits 8 and 9 set.
+  With bit 9 lost in entry 2, the marker of TLP number 795 names number 283, which the model reports as a marker for
+  a passing TLP, and the expected marker as missing.
+* Tracker space of the ready. With ``accept_first & xbar_eop`` stuck at 1, the input port reserves an entry for a
+  one-beat TLP whenever ``xbar_known`` is low at the pins, so all readies fall with 7 entries in use although one is
+  free. In the marker_ends cases with 7 waiting TLPs the failing TLP then stays at the crossbar until the verdicts
+  free entries, and the case's own check fails.
+* Answer to a write. With ``~in_data[7]`` stuck at 1, a partition answers a write header as if it were a read (four
+  bytes of the addressed register) and answers again after the last data byte. The core takes the access as done
+  after the first answer and the second one as stray bytes. In normal operation the next access starts far too late
+  to meet them. The held-request cases of reset_transfer reach the one order in which they meet: the master holds a
+  write with ``reg_ack`` high across a core reset, drops ``reg_req`` while the core repeats the write and raises the
+  next request at once. The first answer ends the repeat early, the waiting request starts, and the second answer
+  shifts into its read data. Kind 4 of these cases holds a write of partition 7's SCRATCH, drops it 0 to 11 cycles
+  after ``rst_core_n`` rises and then reads the top's ID, which must read 0x45475231. On the mutated partition the
+  drops of 0 to 5 cycles read 0x00454752. Partition 7 is used because its answers take longest to cross the band.
+  A first version that took partitions 7, 6 and 5 in turn showed the mutant only with partition 7.
+* Junk on idle verdict lanes. In the tracker entry rounds each lane's verdict now comes in one of three cycles that
+  changes from round to round. While a lane waits for its verdict, its ``verdict_fail`` and ``verdict_seq`` pins
+  carry the sequence of its pending flit with the opposite result and ``verdict_valid`` is low, which the
+  specification allows. An entry that takes the valid of another lane then records the wrong result for its TLP.
+  With lane 31's select stuck at 1 in entry 2, passing TLPs received markers and the model reported them.
+* Both results in every entry from every ingress port. The entry rounds now run 64 times instead of 32. The second
+  32 rounds repeat the first with every verdict inverted, so that each entry of each partition takes a passing and
+  a failing verdict from each ingress port. With the other changes above and 32 rounds, the top's draw had a new
+  survivor (lane 3's fail term of entry 4 in partition 7 stuck at 0), which the replay run had caught by chance
+  before. The inverted rounds catch it in round 42.
+* Ack that opens a full window. In the replay run, port 5's window is held full for 100 cycles with data waiting and
+  ``link_ready`` high. An Ack of the oldest flit (then of the second oldest) at the pins in x then opens it. The Ack
+  acts on the flit whose first beat is at the pins in x+3, so that flit must start in x+3. With the mutant the full
+  window holds the flit back for one more cycle and it starts in x+4.
+
+Before the measured runs, each check was seen to fail on the mutated netlist of its draw (the mutant check's own
+``mutated.v``, built with the changed bench) with its mutant switched on, and to pass with none. The measured runs
+then caught each mutant with the run named in the table.
+
+Equivalent and hidden survivors
+"""""""""""""""""""""""""""""""
+
+* Window distance bit in the replay buffer. ``in_window`` needs the upper bits of both ``ack_seq - last_acked`` and
+  ``newest_seq - ack_seq`` (modulo 1024) at zero. The window never holds more than 32 flits, so
+  ``newest_seq - last_acked`` stays within 0 to 32. With bit 8 ignored, the first difference may also be 256 to 319,
+  but then the second one is 705 to 800, whose upper bits are not zero. The window test is therefore false for such
+  an Ack or Nak with and without the mutant. The proof from a start of zeros has no bound on the window, which is
+  why it left the mutant undecided.
+* Distance-8 compare of entry 6. With bit 7 of the constant inverted, the entry misses the end of its TLP when the
+  TLP is the eighth to end in the beat that the assembler takes, and the registered ended number sets the ended bit
+  one cycle later. Eight TLP ends need eight TLP DWs in one beat, so the beat is one of beats 0 to 6 (beat 7 holds at
+  most 3 TLP DWs). A flit runs its eight beats without a pause and the ended bit is read only when a new flit is
+  decided, with no flit running, which after beat j taken in cycle m is cycle m+8-j or later, at least m+2. By then
+  both versions of the ended bit are set, and from m+2 on the two designs have the same state. The changed constant
+  matches when the ended number is 120 past the entry's number. That holds only for a TLP that ended long before,
+  whose ended bit is already set, or before the first end after reset for a TLP numbered 135, which cannot be
+  admitted by then (see the next item).
+* Inverted term in the ended bit of entry 1. The term marks the TLP as ended once the registered ended number
+  covers it. The distance compares already set the ended bit in the cycle after the beat with the TLP's last DW is
+  taken, because that beat is always followed by a registered take. The entry is admitted by then, since the first
+  beat of a TLP reaches the assembler no earlier than the second cycle after its admission, when the entry has
+  recorded the admission. So the term never sets a bit that the compares have not set, and the inverted term can
+  only add a false end while no TLP has ended since reset (``ended_valid`` low) for an entry whose number is 128 or
+  more. The staging read in flight, the three-beat skid and the 16 DW packing register of the aligner hold at most
+  56 DWs, and only one more TLP can be partly unread, so fewer than 128 TLPs can be admitted before the first one
+  ends.
+* Tail pointer reset of the P queue. The reset loses to a push only in the first cycle of a reset, when the input
+  register still holds a first beat accepted before it. From the second cycle the input register is reset, no push
+  happens and the pointer is cleared. Nothing reads the pointer in that cycle except logic whose own registers are
+  held in reset (no credits, no failed head and no allocation), so the state after a reset of two or more cycles is
+  the same. The partition's ``rst`` lasts at least 16 cycles, and the proof, which allows a reset of one cycle,
+  left the mutant undecided.
+* Answer valid reset in the partition registers. This changes the partition's pins: when a core reset starts while
+  the partition sends an answer, ``cfg_out_valid`` stays high through the reset and for four cycles after it, with
+  zero data. The top's pins show none of it. The band passes the stray answer, and it ends the access that the core
+  repeats after the reset 10 + p cycles before that access's own answer has fully arrived (p is the partition). But
+  ``reg_rdata`` takes the read data at least two ``clk_reg`` cycles (22 core cycles) after the core's acknowledge,
+  so the data is complete, and the next access starts only after the master has seen ``reg_ack``, or after a
+  register port reset of at least 44 core cycles. A scratch run on the mutated netlist read CAPS of partitions 3 to
+  7 with a core reset starting in each of the 70 cycles after ``reg_req`` rose, each followed by a read of the ID.
+  Every read returned its value, and only the acknowledges came earlier. The mutant can only be caught by a bench
+  at the partition's own pins, where an answer without a request breaks the configuration bus rules. It stays a
+  survivor.
 
 Open mismatches
 ---------------

@@ -476,19 +476,25 @@
 
   // Every tracker entry of every partition holds TLPs of every ingress port in turn. Each round
   // fills all entries of every partition, keeps two more TLPs waiting at the crossbar and then
-  // presents the verdicts. Every fourth round fails all its flits, so that only marker flits free
-  // the entries while the two wait.
+  // presents the verdicts. In the first 32 rounds every fourth round fails all its flits, so that
+  // only marker flits free the entries while the two wait. The second 32 rounds repeat the first
+  // with every verdict inverted, so that each entry takes both results from each ingress port.
+  // The verdicts come in three cycles, each lane in a different one from round to round, and the
+  // idle lanes carry junk that names their pending flits.
   task automatic tracker_entries();
-    for (int round = 0; round < INGRESS_PORTS; round++) begin
+    verdict_junk_pending = 1;
+    for (int round = 0; round < 2 * INGRESS_PORTS; round++) begin
       egr_ingress_flit flits[INGRESS_PORTS];
       egr_tlp held[PARTITIONS][$];
       egr_tlp waiting[PARTITIONS][$];
       longint at;
       longint verdict;
       bit all_fail;
+      bit inverted;
       at = cycle + 2;
       verdict = at + 40;
       all_fail = (round % 4) == 3;
+      inverted = round >= INGRESS_PORTS;
       for (int lane = 0; lane < INGRESS_PORTS; lane++)
         flits[lane] = null;
       for (int p = 0; p < PARTITIONS; p++)
@@ -507,7 +513,7 @@
         end
       for (int lane = 0; lane < INGRESS_PORTS; lane++)
         if (flits[lane] != null)
-          verdict_at(flits[lane], all_fail || ((lane + round) % 3) == 0, verdict + lane % 3);
+          verdict_at(flits[lane], inverted ^ (all_fail || ((lane + round % INGRESS_PORTS) % 3) == 0), verdict + (lane + 2 * round) % 3);
       wait_until(verdict - 1);
       for (int p = 0; p < PARTITIONS; p++) begin
         int accepted;
@@ -537,12 +543,13 @@
                       $sformatf("port %0d round %0d: %s held at the crossbar not handled by its known verdict", p, round, waiting[p][i].name()));
       end
     end
+    verdict_junk_pending = 0;
     for (int p = 0; p < PARTITIONS; p++)
       reg_check(partition_address(p, REG_TRACKER_USED), "TRACKER_USED after the entry rounds");
   endtask
 
   task automatic test_tracker();
-    max_cycles = 10000;
+    max_cycles = 14000;
     // Cpl credits come only from the sweep's grants, one for each case.
     for (int p = 1; p < PARTITIONS; p++)
       credit_hold[p][CLASS_CPL] = 1;
@@ -610,6 +617,17 @@
       expect_true(models[port].unacked.size() == REPLAY_FLITS,
                   $sformatf("port %0d: %0d flits unacknowledged, the window should fill to %0d", port, models[port].unacked.size(), REPLAY_FLITS));
       wait_cycles(100);
+
+      // The Ack that opens the full window acts on the flit three cycles later, which must
+      // start then, since data waits and link_ready is high.
+      if (models[port].unacked.size() == REPLAY_FLITS) begin
+        longint at;
+        at = cycle + 2;
+        ack_at(port, 0, models[port].unacked[round], at);
+        wait_until(at + 4);
+        expect_true(flit_start_of(port, at + 3) == at + 3,
+                    $sformatf("port %0d: Ack at %0d opened the full window, but no flit started at %0d", port, at, at + 3));
+      end
       ack_on[port] = 1;
       wait_cycles(200);
     end
@@ -924,7 +942,8 @@
   // The master holds reg_req across a core reset that starts with reg_ack high, drops it while the
   // core repeats the access and raises the next request at the falling edge where reg_ack is seen
   // low. Kinds: 0 and 1 hold a read of a constant and then read another, 2 and 3 hold a write of a
-  // SCRATCH register and then write or read the other.
+  // SCRATCH register and then write or read the other, and 4 holds a write of the SCRATCH register
+  // of the farthest partition and then reads the top's ID.
   task automatic transfer_repeat_case(int kind, int delay);
     logic [15:0] held_address;
     logic [31:0] held_value;
@@ -939,7 +958,7 @@
     int waited;
     int p;
     string what;
-    p = (kind + delay) % PARTITIONS;
+    p = (kind == 4) ? PARTITIONS - 1 : (kind + delay) % PARTITIONS;
     held_write = kind >= 2;
     case (kind)
       0: begin
@@ -957,10 +976,15 @@
         held_value = 32'h3c00_0000 | 32'(delay);
         other_address = partition_address(p, REG_SCRATCH);
       end
-      default: begin
+      3: begin
         held_address = partition_address(p, REG_SCRATCH);
         held_value = 32'h3d00_0000 | 32'(delay);
         other_address = top_address(REG_TOP_SCRATCH);
+      end
+      default: begin
+        held_address = partition_address(p, REG_SCRATCH);
+        held_value = 32'h3f00_0000 | 32'(delay);
+        other_address = top_address(REG_TOP_ID);
       end
     endcase
     other_value = 32'h4e00_0000 | 32'(delay);
@@ -1020,7 +1044,7 @@
     end
     else begin
       reg_access_now(0, other_address, '0, value, ok);
-      other_value = (kind == 0) ? TOP_ID : ((kind == 1) ? PARTITION_CAPS : 32'h0);
+      other_value = (kind == 0 || kind == 4) ? TOP_ID : ((kind == 1) ? PARTITION_CAPS : 32'h0);
       expect_true(ok && value == other_value, $sformatf("%s: the next access, a read of %h, gave %h, %h expected", what, other_address, value, other_value));
     end
     if (held_write) begin
@@ -1048,6 +1072,8 @@
     for (int delay = 0; delay < 36; delay += 3)
       for (int kind = 0; kind < 4; kind++)
         transfer_repeat_case(kind, delay);
+    for (int delay = 0; delay < 12; delay++)
+      transfer_repeat_case(4, delay);
   endtask
 
   // REGISTERS
@@ -1345,8 +1371,30 @@
                           flit_start_of(port, target.last_pins), target.marker_start));
   endtask
 
+  // Known passing TLPs first, so that the failing TLPs of the cases take numbers from 768 on,
+  // with bits 8 and 9 set.
+  task automatic ends_numbers(int port);
+    egr_tlp last;
+    longint at;
+    at = cycle + 50;
+    for (int group = 0; group < 48; group++) begin
+      egr_ingress_flit flit;
+      flit = open_directed(16 + port);
+      verdict_at(flit, 0, cycle + 1);
+      for (int i = 0; i < 16; i++) begin
+        last = send_tlp(port, CLASS_P, 1 + i % 2, flit);
+        last.not_before = at;
+      end
+    end
+    wait_seen(last, 2000);
+    expect_true(last.seen && last.number == 767, $sformatf("port %0d: %s, the last of 768 known TLPs, has number %0d", port, last.name(), last.number));
+    while (cycle <= last_egress_port[port] + 4)
+      @(negedge clk_core);
+  endtask
+
   task automatic ends_port(int port);
     credit_hold[port][CLASS_CPL] = 1;
+    ends_numbers(port);
     for (int count = 0; count < TRACKER_DEPTH; count++) begin
       for (int kind = 0; kind < 3; kind++)
         ends_last_beat(port, count, kind);

@@ -129,6 +129,7 @@ module egress_repacker_tb;
   int verdict_delay_max = 40;
   int fail_permille = 0;                    // per ingress flit
   int flit_tlps_max = 4;
+  bit verdict_junk_pending = 0;             // idle lanes carry the next verdict's sequence, result inverted
 
   // LINK KNOBS
   int ready_pct[PARTITIONS];
@@ -461,6 +462,14 @@ module egress_repacker_tb;
         verdict_valid[lane] <= 1'b1;
         verdict_fail[lane] <= flit.fail;
         verdict_seq[10 * lane +: 10] <= 10'(flit.seq);
+      end
+      // The fields of an idle lane are junk. This junk names the flit that the lane will
+      // report next, so a tracker entry that takes a verdict without its own lane's valid
+      // records the wrong result.
+      else if (verdict_junk_pending && lane_queue[lane].size() > 0) begin
+        verdict_valid[lane] <= 1'b0;
+        verdict_fail[lane] <= !lane_queue[lane][0].fail;
+        verdict_seq[10 * lane +: 10] <= 10'(lane_queue[lane][0].seq);
       end
       else begin
         verdict_valid[lane] <= 1'b0;
