@@ -66,12 +66,15 @@ puts "clock gates swapped to [$gate_master getName]: $gates"
 # The clock pin is at the middle of the north edge and the sinks reach 225 um south of it. The
 # partition's share of insertion is 200 ps, so every tree buffer is a strong SLVT one. The root is
 # no larger, because the clock pin's load sets the slew that the top's driver gives it.
+# Clusters are held to 40 um, since leaves of up to 84 um took two repair buffers in series and ran
+# 70 ps behind the mean (partition routing 4).
 set tree_buffer BUFx12f_ASAP7_75t_SL
 set start [clock seconds]
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list $tree_buffer \
   -sink_clustering_enable \
+  -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 puts "clock tree [expr {[clock seconds] - $start}] s"
 set cells_tree [llength [$block getInsts]]
@@ -153,7 +156,6 @@ dict for {macro pins} $macros {
 # so clock wires longer than 45 um get a buffer.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 45
-set cells_clock [llength [$block getInsts]]
 
 # PROPAGATED CLOCKS
 # With the tree built, the SDC gives the port budgets against the mean clock arrival at the
@@ -161,6 +163,64 @@ set cells_clock [llength [$block getInsts]]
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
+
+# LEAF BALANCE
+# Three quarters of the registers sit behind clock gates, and the ungated leaves next to the clock
+# pin came out 65 ps ahead of the mean (partition routing 4). An ungated leaf more than half a
+# buffer ahead of the registers' median arrival at SS gets a buffer ahead of its driver, and the
+# leaves are measured again, for at most six rounds.
+proc leaf_arrival {net} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^SDFH|^DFF} [[[$iterm getInst] getMaster] getName]]} {
+      set name [string map {[ \\[ ] \\]} [string map {\\ {}} [[$iterm getInst] getName]]]
+      set sum [expr {$sum + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+set arrivals {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == CLK"] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set goal [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set balance_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set balance_step 12.0
+set balance_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  set early {}
+  foreach net $leaves {
+    if {[leaf_arrival $net] < $goal - $balance_step / 2} {
+      lappend early $net
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach net $early {
+    set leaf_buffer [driver $net]
+    set input [$leaf_buffer findITerm A]
+    set feed [$input getNet]
+    set buffer [odb::dbInst_create $block $balance_master clkbuf_balance_$balance_buffers]
+    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set balanced [odb::dbNet_create $block clknet_balance_$balance_buffers]
+    $balanced setSigType CLOCK
+    [$buffer findITerm Y] connect $balanced
+    $input disconnect
+    $input connect $balanced
+    incr balance_buffers
+  }
+  estimate_parasitics -placement
+  puts [format "leaf balance round %d: %d leaves more than %.1f ps ahead of the median %.1f ps" $round \
+    [llength $early] [expr {$balance_step / 2}] $goal]
+}
+puts "leaf balance: $balance_buffers buffers"
+set cells_clock [llength [$block getInsts]]
 
 puts "after the tree"
 foreach scene {slow fast} {
