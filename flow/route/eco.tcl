@@ -66,6 +66,9 @@ set_false_path -hold -to $data_pins
 repair_timing -hold -hold_margin 2 -max_buffer_percent 5
 unset_path_exceptions -hold -to $data_pins
 read_sdc $::func_sdc
+if {[info procs ::level_before_legalization] ne ""} {
+  level_before_legalization
+}
 detailed_placement
 
 set touched [dict create]

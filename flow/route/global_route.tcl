@@ -53,6 +53,9 @@ foreach scene {slow fast} {
 # Each repair is followed by legalization and an incremental route of the nets that it moved.
 proc reroute_changes {} {
   global_route -start_incremental
+  if {[info procs ::level_before_legalization] ne ""} {
+    level_before_legalization
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::level_dir/reports/congestion_incremental.rpt
   estimate_parasitics -global_routing

@@ -16,6 +16,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+join_verdict_region
 detailed_placement
 set cells_placed [llength [$block getInsts]]
 set clock_net [[$block findBTerm clk_core] getNet]
@@ -144,31 +145,13 @@ foreach iterm $sinks {
 # at the band's west end came out 30 to 60 ps after the mean on the band tree, so hold repair put
 # about 870 delay cells into that corner and global routing overflowed there (top routing 1). They
 # get a tree of their own, fed from the spine's trunk next to them and sized below to run ahead
-# of the band's mean.
-# The registers are found from the verdict pins through their port buffers.
+# of the band's mean. The registers are those of the verdict region.
 set verdict_registers {}
-set pending {}
-foreach bterm [$block getBTerms] {
-  if {[string match verdict_* [$bterm getName]]} {
-    lappend pending [$bterm getNet]
+foreach inst [[$block findGroup verdict] getInsts] {
+  if {[is_register $inst]} {
+    lappend verdict_registers $inst
   }
 }
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[string match BUF* [$master getName]]} {
-      lappend pending [[[$iterm getInst] findITerm Y] getNet]
-    } elseif {[string match SDFH* [$master getName]]} {
-      lappend verdict_registers [$iterm getInst]
-    }
-  }
-}
-set verdict_registers [lsort -unique $verdict_registers]
 set ::verdict_clock_pins {}
 foreach inst $verdict_registers {
   lappend ::verdict_clock_pins [get_pins "[string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]/CLK"]
@@ -242,28 +225,29 @@ foreach pin $partition_clock_pins {
 }
 set pin_mean [expr {$pin_sum / [llength $partition_clock_pins]}]
 set target [expr {$pin_mean + $internal}]
-# A chain grows one buffer at a time ahead of a tree's root buffer, at the given place, until its
-# arrival is within half a buffer's delay of the goal.
-proc grow_chain {root_buffer prefix x y measure goal} {
+# A chain grows one buffer at a time ahead of a tree's root buffer, at the given place, until the
+# arrival at one corner is within half a buffer's delay of its goal. The measure gives the margin
+# to the goal at each corner, in ps.
+proc grow_chain {root_buffer prefix x y measure} {
   set feed [[$root_buffer findITerm A] getNet]
-  set arrival [{*}$measure]
+  set margin [tcl::mathfunc::min {*}[{*}$measure]]
   set step 25.0
   set chain 0
-  while {$arrival < $goal - $step / 2} {
+  while {$margin > $step / 2} {
     set feed [place_clock_buffer $::tree_buffer ${prefix}_$chain $x $y $feed]
     set input [$root_buffer findITerm A]
     $input disconnect
     $input connect $feed
     estimate_parasitics -placement
-    set last $arrival
-    set arrival [{*}$measure]
-    set step [expr {max(5.0, $arrival - $last)}]
+    set last $margin
+    set margin [tcl::mathfunc::min {*}[{*}$measure]]
+    set step [expr {max(5.0, $last - $margin)}]
     incr chain
     if {$chain > 30} {
       error "the chain $prefix passed 30 buffers"
     }
   }
-  return [list $chain $arrival]
+  return $chain
 }
 proc root_buffer_of {net} {
   foreach iterm [$net getITerms] {
@@ -275,10 +259,31 @@ proc root_buffer_of {net} {
 
 # The band runs later than the partitions' registers by part of the 30 ps clock offset of the
 # partition budgets, so that the crossbar inputs, which pass the band on a port buffer alone, keep
-# the partitions' hold without delay cells. The verdict registers run ahead of the band's mean, so
-# that their own inputs need none either.
+# the partitions' hold without delay cells.
 set band_offset 20
+set band_goal [expr {$target + $band_offset}]
+proc band_margin {goal} {
+  return [list [expr {$goal - [mean_clock_arrival clk_core slow]}]]
+}
+set band_chain [grow_chain [root_buffer_of $band_root] clkbuf_band_delay $band_middle_x $band_y [list band_margin $band_goal]]
+
+# The verdict registers run ahead of the band's mean at both corners, so that their own inputs need
+# no delay cells. Sized at SS alone, the chain left them behind the mean at FF and hold repair put
+# 504 delay cells into the band's west end (top clock tree 3).
 set verdict_lead 20
+proc verdict_margins {lead} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set margins {}
+  dict for {corner mean} $means {
+    set sum 0.0
+    foreach pin $::verdict_clock_pins {
+      set sum [expr {$sum + [dict get $pins $pin $corner]}]
+    }
+    set verdict [expr {$sum / [llength $::verdict_clock_pins]}]
+    lappend margins [expr {($mean - $lead * 1e-12 - $verdict) * 1e12}]
+  }
+  return $margins
+}
 proc verdict_arrival {} {
   set sum 0
   foreach pin $::verdict_clock_pins {
@@ -286,13 +291,12 @@ proc verdict_arrival {} {
   }
   return [expr {$sum / [llength $::verdict_clock_pins]}]
 }
-lassign [grow_chain [root_buffer_of $verdict_root] clkbuf_verdict_delay $spine_x [expr {$row_top - 4 * $dbu}] \
-  verdict_arrival [expr {$target + $band_offset - $verdict_lead}]] verdict_chain verdict
-lassign [grow_chain [root_buffer_of $band_root] clkbuf_band_delay $band_middle_x $band_y \
-  {mean_clock_arrival clk_core slow} [expr {$target + $band_offset}]] band_chain band
+set verdict_chain [grow_chain [root_buffer_of $verdict_root] clkbuf_verdict_delay $spine_x [expr {$row_top - 4 * $dbu}] \
+  [list verdict_margins $verdict_lead]]
 puts [format "band delay: %d buffers, band registers at %.1f ps, partition pins at %.1f ps plus %.1f ps inside" \
-  $band_chain $band $pin_mean $internal]
-puts [format "verdict delay: %d buffers, verdict registers at %.1f ps" $verdict_chain [verdict_arrival]]
+  $band_chain [mean_clock_arrival clk_core slow] $pin_mean $internal]
+puts [format "verdict delay: %d buffers, verdict registers at %.1f ps, %s ps ahead of the band's mean at SS and FF" \
+  $verdict_chain [verdict_arrival] [lmap margin [verdict_margins 0] {format %.1f $margin}]]
 set cells_clock [llength [$block getInsts]]
 
 # PROPAGATED CLOCKS
@@ -327,6 +331,7 @@ puts "repair [expr {[clock seconds] - $start}] s"
 
 # DETAILED PLACEMENT
 global_connect
+join_verdict_region
 detailed_placement
 optimize_mirroring
 check_placement -verbose

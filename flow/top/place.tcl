@@ -45,12 +45,16 @@ foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     set box [$blockage getBBox]
     set spine_hold [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set spine $box
   }
 }
 # At the placer's default overflow of 10%, the cells still overlapping were those at the band's
 # west end, pulled there by the verdict and register port pins, and the legalizer found no rows
 # for eight of them (DPL-0036).
 global_placement -timing_driven -density 0.60 -overflow 0.04
+source $::env(PROJECT_ROOT)/flow/top/verdict_region.tcl
+create_verdict_region $block $spine
+gather_verdict_region
 
 # REPAIR
 # The scan enable and scan mode are constants under the functional case analysis, which
@@ -61,6 +65,7 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # LEGALIZATION
+join_verdict_region
 detailed_placement
 odb::dbBlockage_destroy $spine_hold
 optimize_mirroring

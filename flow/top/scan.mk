@@ -5,7 +5,7 @@ TOP_SCAN_INPUT ?= $(TOP_DIR)/3_place.odb
 TOP_SCAN_OUTPUT ?= $(TOP_DIR)/4_scan.odb
 export TOP_SCAN_INPUT TOP_SCAN_OUTPUT
 
-$(TOP_SCAN_OUTPUT): $(TOP_SCAN_INPUT) flow/top/scan_stitch.tcl $(TOP_SDC) $(TOP_PARTITION_LIB_SLOW)
+$(TOP_SCAN_OUTPUT): $(TOP_SCAN_INPUT) flow/top/scan_stitch.tcl flow/top/verdict_region.tcl $(TOP_SDC) $(TOP_PARTITION_LIB_SLOW)
 	$(call top_stage,scan_stitch)
 
 # TOP_SCAN_SIM_CUT=CHAIN:POSITION simulates a copy whose flop at that position of that chain, counted

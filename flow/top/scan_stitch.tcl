@@ -260,6 +260,8 @@ for {set chain 0} {$chain < 3} {incr chain} {
 # The placement buffers every port that has a load, and scan_in[2] had none. Its buffer is the only
 # new cell, and legalization moves no more than a neighbour or two to make room for it.
 insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -net {scan_in[2]} -buffer_name scan_in_2_input
+source $::env(PROJECT_ROOT)/flow/top/verdict_region.tcl
+join_verdict_region
 detailed_placement
 check_placement -verbose
 

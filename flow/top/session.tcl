@@ -19,6 +19,8 @@ foreach corner {slow fast} corner_tag {SS FF} {
 read_liberty -corner slow $::env(TOP_PARTITION_LIB_SLOW)
 read_liberty -corner fast $::env(TOP_PARTITION_LIB_FAST)
 
+source $::env(PROJECT_ROOT)/flow/top/verdict_region.tcl
+
 # LEVEL
 set ::level_dir $::env(TOP_RESULTS)
 set ::level_name egress_repacker
@@ -46,4 +48,9 @@ foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend ::fill_cells ${cell}_ASAP7_75t_$flavour
   }
+}
+
+# Cells that repair adds inside the verdict region join it before each legalization.
+proc level_before_legalization {} {
+  join_verdict_region
 }

@@ -35,7 +35,7 @@ $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_PARTITION_LEF) $(TOP_SCAN_SWAP)
 $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb flow/top/pdn.tcl
 	$(call top_stage,pdn)
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb flow/top/place.tcl $(TOP_SDC) $(TOP_PARTITION_LIB_SLOW) $(TOP_PARTITION_LIB_FAST)
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb flow/top/place.tcl flow/top/verdict_region.tcl $(TOP_SDC) $(TOP_PARTITION_LIB_SLOW) $(TOP_PARTITION_LIB_FAST)
 	$(call top_stage,place)
 
 .PHONY: top-floorplan top-pdn top-place top
@@ -79,16 +79,17 @@ include flow/top/scan.mk
 # TOP CLOCK TREE AND ROUTING
 # The stages after placement read the partition's views from its final database.
 TOP_SESSION := flow/top/session.tcl
+TOP_SESSION_FILES := $(TOP_SESSION) flow/top/verdict_region.tcl
 TOP_LOGS := $(TOP_DIR)/logs
 TOP_CTS_INPUT ?= $(TOP_DIR)/4_scan.odb
 
-$(TOP_DIR)/5_cts.odb: $(TOP_CTS_INPUT) flow/top/cts.tcl $(TOP_SESSION) $(TOP_SDC) constraints/egress_repacker.shift.sdc
+$(TOP_DIR)/5_cts.odb: $(TOP_CTS_INPUT) flow/top/cts.tcl $(TOP_SESSION_FILES) $(TOP_SDC) constraints/egress_repacker.shift.sdc
 	mkdir -p $(TOP_LOGS)
 	$(TOP_SETTINGS) TOP_CTS_INPUT=$< TOP_CTS_OUTPUT=$@ /usr/bin/time -f 'cts %e s' -o $(TOP_LOGS)/cts.time \
 		openroad -no_init -threads $(NUM_CORES) -exit flow/top/cts.tcl 2>&1 | tee $(TOP_LOGS)/cts.log
 	cat $(TOP_LOGS)/cts.time
 
-$(TOP_DIR)/6_grt.odb: $(TOP_DIR)/5_cts.odb flow/route/global_route.tcl $(TOP_SESSION)
+$(TOP_DIR)/6_grt.odb: $(TOP_DIR)/5_cts.odb flow/route/global_route.tcl $(TOP_SESSION_FILES)
 	$(call route_stage,global_route,$(TOP_SESSION),$<,$@,$(TOP_LOGS),$(TOP_SETTINGS))
 
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_grt.odb flow/route/detail_route.tcl

@@ -1,0 +1,194 @@
+# VERDICT REGION
+# The verdict registers, their input port buffers and the gates between, and the inverters on their
+# outputs, stand in the band's west end above the spine. Their 384 outputs then drop straight into
+# the spine toward partition 0's west pins instead of running west along the band first, which
+# overflowed the band's tracks there (top routing 2).
+
+proc verdict_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]
+}
+
+# From each verdict pin through its port buffer to the register, passing at most one gate (the
+# valid lane's reset gate), then on to the inverter that each register output drives.
+proc verdict_members {block} {
+  set members {}
+  foreach bterm [$block getBTerms] {
+    if {![string match verdict_* [$bterm getName]]} {
+      continue
+    }
+    foreach buffer [verdict_loads [$bterm getNet]] {
+      lappend members $buffer
+      foreach load [verdict_loads [output_net $buffer]] {
+        if {[is_register $load]} {
+          lappend members $load
+        } else {
+          lappend members $load
+          foreach register [verdict_loads [output_net $load]] {
+            if {[is_register $register]} {
+              lappend members $register
+            }
+          }
+        }
+      }
+    }
+  }
+  set registers {}
+  foreach inst $members {
+    if {[is_register $inst]} {
+      lappend registers $inst
+    }
+  }
+  set registers [lsort -unique $registers]
+  foreach register $registers {
+    foreach load [verdict_loads [output_net $register]] {
+      if {[regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+        lappend members $load
+      }
+    }
+  }
+  return [list [lsort -unique $members] $registers]
+}
+
+# The region spans the band's height above the spine, widened east until its members fill half of
+# it.
+proc create_verdict_region {block spine} {
+  lassign [verdict_members $block] members registers
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set core [$block getCoreArea]
+  set height [expr {[$core yMax] - [$spine yMax]}]
+  set width [expr {max([$spine xMax] - [$spine xMin], int(ceil($area / 0.5 * $dbu * $dbu / $height)))}]
+  set region [odb::dbRegion_create $block verdict]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$spine xMin] [$spine yMax] [expr {[$spine xMin] + $width}] [$core yMax]
+  set group [odb::dbGroup_create $region verdict]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "verdict region: %d cells (%d registers), %.1f um2 in %.2f x %.2f um" [llength $members] \
+    [llength $registers] $area [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+}
+
+# The global placer does not take the region: with it, it sets the region's density below zero
+# (GPL-0302) and diverges (GPL-0305). The members are placed without it, then drawn into the region
+# with their order east to west kept, for the legalizer to settle.
+proc gather_verdict_region {} {
+  set block [ord::get_db_block]
+  set box [lindex [[$block findRegion verdict] getBoundaries] 0]
+  set members [[$block findGroup verdict] getInsts]
+  set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+  set low [tcl::mathfunc::min {*}$xs]
+  set span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $low)}]
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set x [expr {[$box xMin] + int(double($x - $low) / $span * ([$box getDX] - [$master getWidth]))}]
+    set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+  }
+  # Other cells that the placer put there stand just east of the region, so that the legalizer
+  # finds rows for them within its reach.
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $inst setLocation [$box xMax] $y
+      incr moved
+    }
+  }
+  puts "verdict region: $moved other cells moved east of it"
+}
+
+# Cells added by the tree and by repair join no group, and the legalizer would move those placed
+# inside the region out of it. A cell standing there joins the group before legalization if it
+# drives a member or is driven by members alone, repeated so that a new chain joins as a whole.
+# Other cells there are moved out.
+proc member_wired {inst group} {
+  set inputs 0
+  set driven 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] getGroup] eq $group} {
+          return 1
+        }
+      }
+    } elseif {[$iterm isInputSignal]} {
+      incr inputs
+      foreach source [$net getITerms] {
+        if {[$source isOutputSignal] && [[$source getInst] getGroup] eq $group} {
+          incr driven
+          break
+        }
+      }
+    }
+  }
+  return [expr {$inputs > 0 && $driven == $inputs}]
+}
+
+proc join_verdict_region {} {
+  set block [ord::get_db_block]
+  set region [$block findRegion verdict]
+  if {$region eq "NULL"} {
+    return
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set group [$block findGroup verdict]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      lappend candidates $inst
+    }
+  }
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set left {}
+    foreach inst $candidates {
+      if {[member_wired $inst $group]} {
+        $group addInst $inst
+        incr joined
+        set changed 1
+      } else {
+        lappend left $inst
+      }
+    }
+    set candidates $left
+  }
+  puts "verdict region: $joined new cells joined, [llength $candidates] others left to the legalizer"
+}
