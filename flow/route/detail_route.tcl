@@ -35,5 +35,16 @@ check_antennas -report_file $report_dir/antennas.rpt
 if {![design_is_routed]} {
   error "the design has unrouted nets"
 }
+
+# The router's last report must hold no marker, since global routing leaves the pins inside a
+# block's outline to this stage.
+set file [open $report_dir/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+puts "detailed route markers: $markers"
+if {$markers > 0} {
+  write_db $::level_dir/route_markers.odb
+  error "detailed routing left $markers markers, see $report_dir/route_drc.rpt"
+}
 write_db $::env(ROUTE_OUTPUT)
 report_design_area

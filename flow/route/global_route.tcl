@@ -26,21 +26,51 @@ pin_access
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $report_dir/congestion.rpt
 
-# Overflow is reported as a list of markers, one a congested area
-proc overflow_count {report} {
+# Overflow is reported as a list of markers, one a congested area. At the top, a partition's edge
+# pins lie 0.3 um inside its outline, where its abstract blocks M1 to M6, so the gcells that hold
+# them have no room on those layers and show overflow however the nets are spread (up to 29 gcells
+# in the top's probes, all in that row). The detailed router reaches each pin along its own layer
+# from outside the block. Markers inside a block's outline are counted apart and left to the
+# detailed route, whose marker count must then be zero. Every other marker stops the flow.
+proc overflow_areas {report} {
+  set inside 0
+  set outside 0
   if {![file exists $report]} {
-    return 0
+    return [list 0 0]
   }
   set file [open $report]
-  set count [regexp -all -line {^\s*violation type} [read $file]]
+  set text [read $file]
   close $file
-  return $count
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  foreach {-> x1 y1 x2 y2} [regexp -all -inline -line {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set within 0
+    foreach box $blocks {
+      if {$x1 * $dbu >= [$box xMin] && $x2 * $dbu <= [$box xMax] && $y1 * $dbu >= [$box yMin] && $y2 * $dbu <= [$box yMax]} {
+        set within 1
+      }
+    }
+    if {$within} {
+      incr inside
+    } else {
+      incr outside
+    }
+  }
+  if {$inside + $outside != [regexp -all -line {^\s*violation type} $text]} {
+    error "$report has a marker without a readable bbox"
+  }
+  return [list $inside $outside]
 }
-set overflow [overflow_count $report_dir/congestion.rpt]
-puts "global route overflow areas: $overflow"
-if {$overflow > 0} {
+lassign [overflow_areas $report_dir/congestion.rpt] inside outside
+puts "global route overflow areas: $outside, and $inside inside a block's outline at its pins"
+if {$outside > 0} {
   write_db $::level_dir/grt_congested.odb
-  error "global route left $overflow congested areas, see $report_dir/congestion.rpt"
+  error "global route left $outside congested areas, see $report_dir/congestion.rpt"
 }
 
 estimate_parasitics -global_routing

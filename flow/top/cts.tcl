@@ -88,8 +88,10 @@ puts "trunk: $index buffers from the clock pin to the middle of the band"
 
 # PARTITION TREE
 # The eight partition clock pins lie in one row under the band, so a binary tree along the row
-# balances them: two buffers at the quarter points, four between neighbouring pairs, each driving
-# two pins.
+# balances them: two buffers at the quarter points, four between neighbouring pairs, and one above
+# each pin, so that the last wire drops straight onto the pin. With the pair buffers driving the
+# pins themselves, the global route brought two of the wires down beside the pin, over the
+# partition, where no horizontal track is left (top clock tree 4).
 set partition_pins {}
 foreach iterm $sinks {
   if {[[[$iterm getInst] getMaster] getName] eq "egress_partition"} {
@@ -102,6 +104,9 @@ if {[llength $partition_pins] != 8} {
   error "[llength $partition_pins] partition clock pins found, 8 expected"
 }
 set tree_y [expr {[lindex $partition_pins 0 1] + 2 * $dbu}]
+# The buffer above each pin stands clear of the rows of crossbar port buffers along the band's
+# south edge.
+set pin_buffer_y [expr {[lindex $partition_pins 0 1] + 6 * $dbu}]
 proc mean_x {pins} {
   set sum 0
   foreach pin $pins {
@@ -119,9 +124,12 @@ for {set half 0} {$half < 2} {incr half} {
     set pair_net [place_clock_buffer $trunk_buffer clkbuf_partition_${half}_$pair [mean_x $pair_pins] $tree_y $half_net]
     lappend partition_nets $pair_net
     foreach pin $pair_pins {
-      set iterm [lindex $pin 2]
+      lassign $pin pin_x pin_y iterm
+      regexp {\[(\d+)\\?\]} [[$iterm getInst] getName] -> index
+      set pin_net [place_clock_buffer $trunk_buffer clkbuf_partition_pin_$index $pin_x $pin_buffer_y $pair_net]
+      lappend partition_nets $pin_net
       $iterm disconnect
-      $iterm connect $pair_net
+      $iterm connect $pin_net
     }
   }
 }
@@ -196,9 +204,13 @@ repair_clock_nets
 # BAND DELAY
 # A partition's registers sit between its view's minimum and maximum clock tree path behind its
 # clock pin. The band's registers are delayed to the middle of that range behind the partitions'
-# mean pin arrival, at SS, with buffers added one at a time at the band tree's root.
+# mean pin arrival, with buffers added one at a time at the band tree's root.
+# The clocks are propagated here without reading the SDC again. Read now, its ports' reference
+# register would be one chosen before the chains, and OpenSTA kept that reference after the SDC
+# was read again for the repair: hold repair then put a delay cell ahead of every crossbar input
+# (1,186 endpoints), which missed setup at SS by up to 83 ps (top clock trees 5 to 7).
 set ::clock_tree_built 1
-read_sdc $::func_sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc liberty_value {file type} {
   set handle [open $file]
@@ -210,27 +222,36 @@ proc liberty_value {file type} {
   }
   return $value
 }
-set internal [expr {([liberty_value $::env(TOP_PARTITION_LIB_SLOW) min_clock_tree_path] + \
-  [liberty_value $::env(TOP_PARTITION_LIB_SLOW) max_clock_tree_path]) / 2}]
-# Both sides are measured as the port budgets count them: the band by the SDC's mean clock arrival
-# over its registers, and a partition pin by the midpoint of its early and late arrival at SS. Every
-# clock path takes the SDC's 5% derates, so the midpoint is the late arrival over 1.05.
+set internal [dict create]
+foreach corner {slow fast} view [list $::env(TOP_PARTITION_LIB_SLOW) $::env(TOP_PARTITION_LIB_FAST)] {
+  dict set internal $corner [expr {([liberty_value $view min_clock_tree_path] + [liberty_value $view max_clock_tree_path]) / 2}]
+}
+# Both sides are measured as the port budgets count them, at each corner: the band by the mean
+# clock arrival over its registers, and a partition pin by the midpoint of its early and late
+# arrival, as the SDC's reference pin is.
+report_worst_slack -max -digits 1
+set partition_clock_pins [get_pins g_partition*/clk_core]
+set pin_mean [dict create]
+foreach pin $partition_clock_pins {
+  dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core] {
+    if {![dict exists $pin_mean $corner]} {
+      dict set pin_mean $corner 0.0
+    }
+    dict set pin_mean $corner [expr {[dict get $pin_mean $corner] + $time * 1e12 / [llength $partition_clock_pins]}]
+  }
+}
+set target [dict map {corner mean} $pin_mean {expr {$mean + [dict get $internal $corner]}}]
 proc pin_arrival {pin} {
   return [expr {[get_property $pin arrival_max_rise] / 1.05}]
 }
-set pin_sum 0
-set partition_clock_pins [get_pins g_partition*/clk_core]
-foreach pin $partition_clock_pins {
-  set pin_sum [expr {$pin_sum + [pin_arrival $pin]}]
-}
-set pin_mean [expr {$pin_sum / [llength $partition_clock_pins]}]
-set target [expr {$pin_mean + $internal}]
-# A chain grows one buffer at a time ahead of a tree's root buffer, at the given place, until the
-# arrival at one corner is within half a buffer's delay of its goal. The measure gives the margin
-# to the goal at each corner, in ps.
-proc grow_chain {root_buffer prefix x y measure} {
+
+# A chain grows one buffer at a time ahead of a tree's root buffer, at the given place. The
+# measure gives the margin to the goal at each corner, in ps. With "any" the chain stops once one
+# corner is within half a buffer's delay of its goal, with "every" once each corner is.
+proc grow_chain {root_buffer prefix x y measure until} {
+  set pick [expr {$until eq "any" ? "min" : "max"}]
   set feed [[$root_buffer findITerm A] getNet]
-  set margin [tcl::mathfunc::min {*}[{*}$measure]]
+  set margin [tcl::mathfunc::$pick {*}[{*}$measure]]
   set step 25.0
   set chain 0
   while {$margin > $step / 2} {
@@ -240,7 +261,7 @@ proc grow_chain {root_buffer prefix x y measure} {
     $input connect $feed
     estimate_parasitics -placement
     set last $margin
-    set margin [tcl::mathfunc::min {*}[{*}$measure]]
+    set margin [tcl::mathfunc::$pick {*}[{*}$measure]]
     set step [expr {max(5.0, $last - $margin)}]
     incr chain
     if {$chain > 30} {
@@ -258,19 +279,38 @@ proc root_buffer_of {net} {
 }
 
 # The band runs later than the partitions' registers by part of the 30 ps clock offset of the
-# partition budgets, so that the crossbar inputs, which pass the band on a port buffer alone, keep
-# the partitions' hold without delay cells.
-set band_offset 20
-set band_goal [expr {$target + $band_offset}]
-proc band_margin {goal} {
-  return [list [expr {$goal - [mean_clock_arrival clk_core slow]}]]
+# partition budgets, at both corners, so that the crossbar inputs, which pass the band on a port
+# buffer alone, keep the partitions' hold without delay cells. The band's mean leaves out the
+# verdict registers, whose own chain is sized after this one. At 20 ps (29 ps at FF) hold repair
+# still put a delay cell ahead of the partitions' valid, sop, eop and class inputs, whose hold arcs
+# in the partition's view are 89 to 96 ps, and the cell then missed setup at SS by up to 72.5 ps
+# (top clock tree 8). The 5% derates on the two levels' separate clock paths take about 35 ps.
+set band_offset 45
+proc band_margins {target offset} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set margins {}
+  dict for {corner goal} $target {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $pins {
+      if {$pin ni $::verdict_clock_pins} {
+        set sum [expr {$sum + [dict get $corners $corner]}]
+        incr count
+      }
+    }
+    lappend margins [expr {$goal + $offset - $sum / $count * 1e12}]
+  }
+  return $margins
 }
-set band_chain [grow_chain [root_buffer_of $band_root] clkbuf_band_delay $band_middle_x $band_y [list band_margin $band_goal]]
+set band_chain [grow_chain [root_buffer_of $band_root] clkbuf_band_delay $band_middle_x $band_y \
+  [list band_margins $target $band_offset] every]
 
 # The verdict registers run ahead of the band's mean at both corners, so that their own inputs need
 # no delay cells. Sized at SS alone, the chain left them behind the mean at FF and hold repair put
-# 504 delay cells into the band's west end (top clock tree 3).
-set verdict_lead 20
+# 504 delay cells into the band's west end (top clock tree 3). A lead of 20 ps still left a delay
+# cell on each verdict input at FF, from the derates on the verdict tree's separate branch (top
+# clock tree 8).
+set verdict_lead 45
 proc verdict_margins {lead} {
   lassign [::clock_arrival::measure clk_core] name pins means
   set margins {}
@@ -291,10 +331,12 @@ proc verdict_arrival {} {
   }
   return [expr {$sum / [llength $::verdict_clock_pins]}]
 }
-set verdict_chain [grow_chain [root_buffer_of $verdict_root] clkbuf_verdict_delay $spine_x [expr {$row_top - 4 * $dbu}] \
-  [list verdict_margins $verdict_lead]]
-puts [format "band delay: %d buffers, band registers at %.1f ps, partition pins at %.1f ps plus %.1f ps inside" \
-  $band_chain [mean_clock_arrival clk_core slow] $pin_mean $internal]
+set verdict_chain_y [expr {[[lindex [[$block findRegion verdict] getBoundaries] 0] yMin] - 4 * $dbu}]
+set verdict_chain [grow_chain [root_buffer_of $verdict_root] clkbuf_verdict_delay $spine_x $verdict_chain_y \
+  [list verdict_margins $verdict_lead] any]
+puts [format "band delay: %d buffers, band registers %s ps behind the partitions' registers at SS and FF, partition pins at %s ps plus %s ps inside" \
+  $band_chain [lmap margin [band_margins $target 0] {format %.1f [expr {-$margin}]}] \
+  [lmap corner {slow fast} {format %.1f [dict get $pin_mean $corner]}] [lmap corner {slow fast} {format %.1f [dict get $internal $corner]}]]
 puts [format "verdict delay: %d buffers, verdict registers at %.1f ps, %s ps ahead of the band's mean at SS and FF" \
   $verdict_chain [verdict_arrival] [lmap margin [verdict_margins 0] {format %.1f $margin}]]
 set cells_clock [llength [$block getInsts]]

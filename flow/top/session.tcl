@@ -54,3 +54,4 @@ foreach flavour {L R SL} {
 proc level_before_legalization {} {
   join_verdict_region
 }
+

@@ -68,8 +68,10 @@ proc verdict_members {block} {
   return [list [lsort -unique $members] $registers]
 }
 
-# The region spans the band's height above the spine, widened east until its members fill half of
-# it.
+# The region is as wide as the spine. It spans the band's height and reaches down into the spine
+# until its members fill half of it, so that every output drops straight into the spine. Wider,
+# over the channel beside partition 0, the bus's wires crowded the 3 um between the spine and the
+# partition on their way down (top clock tree 4).
 proc create_verdict_region {block spine} {
   lassign [verdict_members $block] members registers
   set dbu [$block getDbUnitsPerMicron]
@@ -79,34 +81,39 @@ proc create_verdict_region {block spine} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   set core [$block getCoreArea]
-  set height [expr {[$core yMax] - [$spine yMax]}]
-  set width [expr {max([$spine xMax] - [$spine xMin], int(ceil($area / 0.5 * $dbu * $dbu / $height)))}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set width [expr {[$spine xMax] - [$spine xMin]}]
+  set height [expr {max([$core yMax] - [$spine yMax], int(ceil($area / 0.5 * $dbu * $dbu / $width)))}]
+  set height [expr {int(ceil(double($height) / $row_height)) * $row_height}]
   set region [odb::dbRegion_create $block verdict]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [$spine xMin] [$spine yMax] [expr {[$spine xMin] + $width}] [$core yMax]
+  odb::dbBox_create $region [$spine xMin] [expr {[$core yMax] - $height}] [$spine xMax] [$core yMax]
   set group [odb::dbGroup_create $region verdict]
   foreach inst $members {
     $group addInst $inst
   }
   puts [format "verdict region: %d cells (%d registers), %.1f um2 in %.2f x %.2f um" [llength $members] \
     [llength $registers] $area [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+  return [lindex [$region getBoundaries] 0]
 }
 
 # The global placer does not take the region: with it, it sets the region's density below zero
 # (GPL-0302) and diverges (GPL-0305). The members are placed without it, then drawn into the region
-# with their order east to west kept, for the legalizer to settle.
+# with their order kept in both directions, for the legalizer to settle.
 proc gather_verdict_region {} {
   set block [ord::get_db_block]
   set box [lindex [[$block findRegion verdict] getBoundaries] 0]
   set members [[$block findGroup verdict] getInsts]
   set xs [lmap inst $members {lindex [$inst getLocation] 0}]
-  set low [tcl::mathfunc::min {*}$xs]
-  set span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $low)}]
-  foreach inst $members {
-    lassign [$inst getLocation] x y
+  set ys [lmap inst $members {lindex [$inst getLocation] 1}]
+  set low_x [tcl::mathfunc::min {*}$xs]
+  set span_x [expr {max(1, [tcl::mathfunc::max {*}$xs] - $low_x)}]
+  set low_y [tcl::mathfunc::min {*}$ys]
+  set span_y [expr {max(1, [tcl::mathfunc::max {*}$ys] - $low_y)}]
+  foreach inst $members x $xs y $ys {
     set master [$inst getMaster]
-    set x [expr {[$box xMin] + int(double($x - $low) / $span * ([$box getDX] - [$master getWidth]))}]
-    set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+    set x [expr {[$box xMin] + int(double($x - $low_x) / $span_x * ([$box getDX] - [$master getWidth]))}]
+    set y [expr {[$box yMin] + int(double($y - $low_y) / $span_y * ([$box getDY] - [$master getHeight]))}]
     $inst setLocation $x $y
   }
   # Other cells that the placer put there stand just east of the region, so that the legalizer
