@@ -205,10 +205,8 @@ repair_clock_nets
 # A partition's registers sit between its view's minimum and maximum clock tree path behind its
 # clock pin. The band's registers are delayed to the middle of that range behind the partitions'
 # mean pin arrival, with buffers added one at a time at the band tree's root.
-# The clocks are propagated here without reading the SDC again. Read now, its ports' reference
-# register would be one chosen before the chains, and OpenSTA kept that reference after the SDC
-# was read again for the repair: hold repair then put a delay cell ahead of every crossbar input
-# (1,186 endpoints), which missed setup at SS by up to 83 ps (top clock trees 5 to 7).
+# The clocks are only propagated here. The SDC, whose ports refer to the register nearest the mean
+# arrival, is read once the chains are sized.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -281,10 +279,10 @@ proc root_buffer_of {net} {
 # The band runs later than the partitions' registers by part of the 30 ps clock offset of the
 # partition budgets, at both corners, so that the crossbar inputs, which pass the band on a port
 # buffer alone, keep the partitions' hold without delay cells. The band's mean leaves out the
-# verdict registers, whose own chain is sized after this one. At 20 ps (29 ps at FF) hold repair
-# still put a delay cell ahead of the partitions' valid, sop, eop and class inputs, whose hold arcs
-# in the partition's view are 89 to 96 ps, and the cell then missed setup at SS by up to 72.5 ps
-# (top clock tree 8). The 5% derates on the two levels' separate clock paths take about 35 ps.
+# verdict registers, whose own chain is sized after this one. At 20 and 30 ps hold repair still put
+# a delay cell ahead of the partitions' valid, sop, eop and class inputs, whose hold arcs in the
+# partition's view are 89 to 96 ps, and the cell then missed setup at SS by up to 83 ps (top clock
+# trees 6 to 8). The 5% derates on the two levels' separate clock paths take about 35 ps.
 set band_offset 45
 proc band_margins {target offset} {
   lassign [::clock_arrival::measure clk_core] name pins means
