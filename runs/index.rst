@@ -22,11 +22,14 @@ top_routing_1             top       global    n/a       n/a        n/a      795 
 partition_routing_4       partition routed    -19.4     -144.7     +1.6     0     0       n/a           34,448
 top_cts_3                 top       clock     -59.0     n/a        +8.4     n/a   n/a     n/a           38,503
 top_routing_2             top       global    n/a       n/a        n/a      70    n/a     n/a           38,503
+top_cts_4                 top       clock     +22.7     n/a        +7.9     n/a   n/a     n/a           38,284
+top_cts_5                 top       clock     +1.2      n/a        +7.4     n/a   n/a     n/a           38,367
+partition_routing_5       partition routed    -21.6     -195.9     +2.0     0     0       n/a           n/a
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
 global route run outside the flow's stages. Clock and global-route rows are on placement or global-route estimates
-with propagated clocks; partition routing 3 gives ``signoff run``'s worst slack on extracted wires (setup at SS, hold
+with propagated clocks; partition routings 3 and 5 give ``signoff run``'s worst slack on extracted wires (setup at SS, hold
 at FF) and the router's marker count. Partition routing 1 counts congested gcells of a short probe route, routing 2
 those of the full one; top routing 2 those of a five-iteration probe. Cells count every instance but fill, taps and
 decap, and grow with the tree and repair buffers from stage to stage.
@@ -50,3 +53,7 @@ Records
 * partition_routing_4.rst: the clock-wire and scan-enable fixes, their sign-off run, and the IR trial of wider straps
 * top_cts_3.rst: the verdict registers' own tree, the band offset and the placement fix at the band's west end
 * top_routing_2.rst: the congestion left at the band's west end, now the verdict bus's own wiring
+* top_cts_4.rst: the verdict region at the band's west end, and the verdict chain sized at both corners
+* top_cts_5.rst: trees 5 to 9, the region as wide as the spine, buffers above the partition clock pins, and the
+  band and verdict offsets at both corners
+* partition_routing_5.rst: the wider M5 straps and the balanced leaves, routed and signed off beside the top
