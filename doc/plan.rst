@@ -372,7 +372,10 @@ Top
   top's M7 straps. The spine holds only clock buffers and the verdict repeaters.
 * The band has 187 tracks on M4 and 140 on M6. Its long east-west wiring is budgeted at about 160 wires: the release
   broadcast (about 136), the configuration bus, the scan chains concatenated along the band and the reset.
-* The register port and the verdict pin register sit at the west end of the band, next to their pins.
+* The register port and the verdict pin register sit at the west end of the band, next to their pins. The verdict
+  registers, their port buffers and the inverters that drive the bus stand in a region as wide as the spine, over
+  the spine's top and the band above it, so that the bus drops straight into the spine (top clock trees 4 and 5).
+  The register port stands east of that region.
 
 Top pins:
 
@@ -420,8 +423,13 @@ counted (top clock tree 2).
 
 * The band's sinks are delayed to match a partition's internal insertion, so that the band and the partition
   registers on the same interface see the same clock. The delay is a chain of buffers at the root of the band's
-  register tree, sized by timing: the band's mean arrival, as the SDC counts it, is brought to the partitions' mean
-  pin arrival plus the middle of their view's clock tree path range.
+  register tree, sized by timing: the band's mean arrival is brought to the partitions' mean pin arrival plus the
+  middle of their view's clock tree path range, and then 45 ps beyond it at both corners. The partitions' valid,
+  sop, eop and class inputs have hold arcs of 89 to 96 ps in the view, and with less offset hold repair put delay
+  cells ahead of them that then missed setup (top clock trees 5 to 9). At SS the band then runs 75 ps behind the
+  partitions, more than the 30 ps offset of the port budgets below, and flat timing judges that.
+* The verdict registers hang on a tree of their own, fed from the spine's trunk through a chain sized so that
+  they run 45 ps ahead of the band's mean at both corners.
 * The partition's verdict registers hang on the feedthrough buffers' outputs, each behind a delay cell of its own,
   and the feedthrough buffers stand next to their west pins.
 * Port registers must lie within 30 ps of the mean clock arrival at their level, which is also the clock offset
