@@ -55,3 +55,19 @@ proc level_before_legalization {} {
   join_verdict_region
 }
 
+# CLOCK WIRE RULES
+# The global router cannot clear the gcells of the partition pins that lie inside a partition's
+# outline, and it answered each round of 50 iterations by taking the double-width rule off one more
+# clock net near them: the partition tree's nets, the tree builder's root nets and clk_reg, about
+# eight rounds (top clock trees 4 to 9). Only the trunk keeps the rule, the others lose it before the
+# route.
+proc level_before_global_route {} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![string match clknet_trunk_* [$net getName]]} {
+      $net setNonDefaultRule NULL
+      incr dropped
+    }
+  }
+  puts "clock wire rule taken off $dropped nets outside the trunk"
+}
