@@ -13,17 +13,18 @@ for replay, 96 macros in all.
 The design is **not signed off**. The partition is routed to GDS with no router marker, and its full `signoff run`
 (partition routing 4) passes LVS, DRC, routing, equivalence, crossings, the bench on RTL and on both netlists,
 coverage, power, hold and clock-pin slew, and fails setup (-19.4 ps), slew on 15 data pins, port-register skew and
-IR drop. The RTL comparison passes once the tracker's arrays that synthesis reshapes are listed. The grid script
-now has the wider M5 straps of an IR trial that passed, but the partition has not been rebuilt with them. The top
-is placed, its scan chains are stitched and its clock tree is built, but its global route does not clear the
-congestion at the west end of the band, so it has no detailed route, GDS or full sign-off run yet. Every miss is in
-`signoff/pending` with its figure.
+IR drop. A rebuild with the wider M5 straps and a rebalanced tree (partition routing 5) passes slew and VDD drop
+and cuts the tree's skew from 130.3 to 95.9 ps, but still misses setup, port-register skew and VSS drop, and the
+top does not use it yet. The top is placed with the verdict registers in a region over the spine, its scan chains
+are stitched and its tree is built; its global route leaves no overflow, but the stage's incremental route after
+repair failed, so the top has no detailed route, GDS or full sign-off run yet. Every miss is in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
 Each figure names the run behind it (runs/index.rst). Bench figures are from the RTL and, where `signoff run` says
 so, from the gate-level runs of the partition's netlists. Partition timing is `signoff run`'s, on extracted wires.
-Top timing is from its clock-tree stage on placement estimates.
+Top timing is from its global-route stage, on global-route estimates after repair.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -35,13 +36,13 @@ Top timing is from its clock-tree stage on placement estimates.
 | no 128x64 1R1W in any netlist | none | none in both synthesized netlists | `make check-128x64` |
 | setup slack, partition | >= 0 at SS | -19.4 ps (11 tracker endpoints), hop -16.9 ps | partition routing 4, sign-off |
 | hold slack, partition | >= 0 at SS and FF | +1.6 ps | partition routing 4, sign-off |
-| setup and hold, top | >= 0 | -59.0 ps at SS (crossbar class inputs into the partitions), hold +8.4 ps at FF | top clock tree 3 (estimates) |
+| setup and hold, top | >= 0 | -3.4 ps at SS (partitions' `xbar_known` pins), hold +5.1 ps, after repair on global routes | top routing 3 (estimates) |
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
 | channels between partitions | at most 12 um | 6.43 um | top placement 2 |
-| clock skew, insertion delay | 100 ps, 600 ps through both levels | partition alone 130.3 ps skew, 261.4 ps mean arrival at SS; top pins about 332 ps at SS (estimate) | partition routing 4, top clock tree 3 |
+| clock skew, insertion delay | 100 ps, 600 ps through both levels | partition alone 130.3 ps skew, 261.4 ps mean arrival at SS (routing 5: 95.9 ps, 272.1 ps); top pins 348.3 ps at SS (estimate) | partition routings 4 and 5, top clock tree 9 |
 | SLVT share of cells | at most 35% | partition 21.9% (final), top 27.8% (clock tree), block 22.6% | `make check-slvt` |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.906%; 0.56% in a trial of wider M5 straps | partition routing 4 |
-| placed cells | about 22,000 a partition, 15,000 top | 31,221 a partition before the tree, 36,968 top | partition routing 4, top clock tree 3 |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.906% (routing 5, wider M5 straps: VDD 0.561%, VSS 0.923%) | partition routings 4 and 5 |
+| placed cells | about 22,000 a partition, 15,000 top | 31,221 a partition before the tree, 36,967 top | partition routing 4, top clock tree 9 |
 
 What is open is listed in `signoff/pending`, one row a miss with its figure.
 
