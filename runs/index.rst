@@ -25,13 +25,15 @@ top_routing_2             top       global    n/a       n/a        n/a      70  
 top_cts_4                 top       clock     +22.7     n/a        +7.9     n/a   n/a     n/a           38,284
 top_cts_5                 top       clock     +1.2      n/a        +7.4     n/a   n/a     n/a           38,367
 partition_routing_5       partition routed    -21.6     -195.9     +2.0     0     0       n/a           n/a
+top_routing_3             top       global    -3.4      n/a        +5.1     30    n/a     n/a           n/a
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
 global route run outside the flow's stages. Clock and global-route rows are on placement or global-route estimates
 with propagated clocks; partition routings 3 and 5 give ``signoff run``'s worst slack on extracted wires (setup at SS, hold
 at FF) and the router's marker count. Partition routing 1 counts congested gcells of a short probe route, routing 2
-those of the full one; top routing 2 those of a five-iteration probe. Cells count every instance but fill, taps and
+those of the full one; top routing 2 those of a five-iteration probe, and top routing 3 those of the full route
+after repair, with its setup and hold on global-route estimates after repair. Cells count every instance but fill, taps and
 decap, and grow with the tree and repair buffers from stage to stage.
 
 Records
@@ -57,3 +59,4 @@ Records
 * top_cts_5.rst: trees 5 to 9, the region as wide as the spine, buffers above the partition clock pins, and the
   band and verdict offsets at both corners
 * partition_routing_5.rst: the wider M5 straps and the balanced leaves, routed and signed off beside the top
+* top_routing_3.rst: the clock wire rule on the trunk alone, a clean first route, and the congestion after repair

@@ -53,8 +53,25 @@ report is counted as the first route's is.
 The legalization after the repair joined 383 cells to the verdict region that were inside it but not members.
 Which cells these were was not looked into.
 
+Final route
+-----------
+
+The stage was run again with the final full route (``build/top/dev/global_route_r3b.log``). The first route and
+the repair gave the same figures as above, and the incremental routes went through. The full route of the
+repaired netlist then left 30 gcells over capacity by one to three tracks, all at the band's north-west corner
+(x 0 to 8.6 um, y 245.1 to 251.9 um), none inside a partition::
+
+  final global route overflow areas: 30, and 0 inside a block's outline at its pins
+
+The nets named there are the verdict inputs (``verdict_seq``, ``verdict_fail``), the register port's west pins
+(``reg_addr``, ``reg_wdata``, ``reg_write``) and nets of the repair. That corner holds the verdict region's west
+end, where the west pins' wires cross the region toward the register port, and the repair's hold cells on the
+verdict inputs (378 from the tree, more from this stage) sit in the same region, at its 50% fill of members
+alone. For the next run: more room in the region (a lower fill, so that it reaches further into the spine), and a
+verdict lead large enough at FF that the verdict inputs need no delay cells.
+
 Not done
 --------
 
-The top has no detailed route, GDS, hand-off views or full sign-off run. The rerun of the stage with its final
-full route had not ended when this record was written.
+The top has no detailed route, GDS, hand-off views or full sign-off run. The database of this stage was not
+written, since its final route left congestion.

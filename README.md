@@ -16,9 +16,9 @@ coverage, power, hold and clock-pin slew, and fails setup (-19.4 ps), slew on 15
 IR drop. A rebuild with the wider M5 straps and a rebalanced tree (partition routing 5) passes slew and VDD drop
 and cuts the tree's skew from 130.3 to 95.9 ps, but still misses setup, port-register skew and VSS drop, and the
 top does not use it yet. The top is placed with the verdict registers in a region over the spine, its scan chains
-are stitched and its tree is built; its global route leaves no overflow, but the stage's incremental route after
-repair failed, so the top has no detailed route, GDS or full sign-off run yet. Every miss is in `signoff/pending`
-with its figure.
+are stitched and its tree is built; its first global route leaves no overflow, but the route after repair leaves 30
+gcells over capacity at the band's north-west corner, so the top has no detailed route, GDS or full sign-off run
+yet. Every miss is in `signoff/pending` with its figure.
 
 ## Targets and results
 
