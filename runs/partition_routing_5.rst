@@ -73,3 +73,7 @@ to this run. Setup moved to the verdict inputs' path into the tracker registers.
 
 This run's figures are not those of the top's sign-off run, which uses partition routing 4, so the pending list
 keeps routing 4's figures.
+
+The routed GDS, M1 to M7 (``runs/partition_routing_5.png``, ``scripts/gds_png.py``):
+
+.. image:: partition_routing_5.png

@@ -67,3 +67,9 @@ which now stand inside the region. Hold cells by what they drive, in tree 9::
    32 port buffer of verdict_fail
    32 port buffer of reg_wdata
    26 port buffer of verdict_valid
+
+Placement of tree 9 drawn from its database, with each partition instance drawn from partition routing 4's
+placement (``runs/top_cts_5.png``, ``scripts/layout_png.py``). The verdict region is the grey block at the
+north-west corner, over the spine's top, with the register port east of it.
+
+.. image:: top_cts_5.png
