@@ -90,10 +90,11 @@ proc reroute_changes {} {
     level_before_legalization
   }
   detailed_placement
-  # Without -allow_congestion the top's stage stopped here with GRT-0232 after its hold repair. The
-  # incremental route writes no congestion report, so the stage ends with a full route that is
-  # counted as the first one is (top routing 3).
-  global_route -end_incremental -allow_congestion
+  # An incremental route that cannot clear its overflow stops the stage (GRT-0232). With
+  # -allow_congestion the partition's incremental routes left congestion (GRT-0115) where they had
+  # left none without it, and a full route of the repaired partition then left 4 gcells over
+  # capacity (partition routing 6).
+  global_route -end_incremental -congestion_report_file $::level_dir/reports/congestion_incremental.rpt
   estimate_parasitics -global_routing
 }
 
@@ -124,18 +125,6 @@ repair_antennas -iterations 5 -ratio_margin 10
 check_placement -verbose
 check_antennas -report_file $report_dir/antennas_global_route.rpt
 
-# FINAL ROUTE
-# Every net is routed again from scratch, so that the guides and their overflow count hold for the
-# repaired netlist.
-file delete -force $report_dir/congestion_final.rpt
-global_route -congestion_iterations 50 -allow_congestion \
-  -congestion_report_file $report_dir/congestion_final.rpt
-lassign [overflow_areas $report_dir/congestion_final.rpt] inside outside
-puts "final global route overflow areas: $outside, and $inside inside a block's outline at its pins"
-if {$outside > 0} {
-  write_db $::level_dir/grt_congested.odb
-  error "the final global route left $outside congested areas, see $report_dir/congestion_final.rpt"
-}
 write_db $::env(ROUTE_OUTPUT)
 
 # REPORTS

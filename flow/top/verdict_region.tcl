@@ -69,7 +69,10 @@ proc verdict_members {block} {
 }
 
 # The region is as wide as the spine. It spans the band's height and reaches down into the spine
-# until its members fill half of it, so that every output drops straight into the spine. Wider,
+# until its members fill 35% of it, so that every output drops straight into the spine. At half,
+# the hold cells that the global-route stage adds to the verdict inputs (383) raised the region's
+# fill, and the register port's west pins, which cross the region's top rows toward the band, found
+# one track too few in 30 gcells there (top routing 3). Wider,
 # over the channel beside partition 0, the bus's wires crowded the 3 um between the spine and the
 # partition on their way down (top clock tree 4).
 proc create_verdict_region {block spine} {
@@ -83,7 +86,7 @@ proc create_verdict_region {block spine} {
   set core [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set width [expr {[$spine xMax] - [$spine xMin]}]
-  set height [expr {max([$core yMax] - [$spine yMax], int(ceil($area / 0.5 * $dbu * $dbu / $width)))}]
+  set height [expr {max([$core yMax] - [$spine yMax], int(ceil($area / 0.35 * $dbu * $dbu / $width)))}]
   set height [expr {int(ceil(double($height) / $row_height)) * $row_height}]
   set region [odb::dbRegion_create $block verdict]
   $region setRegionType EXCLUSIVE
