@@ -26,6 +26,9 @@ top_cts_4                 top       clock     +22.7     n/a        +7.9     n/a 
 top_cts_5                 top       clock     +1.2      n/a        +7.4     n/a   n/a     n/a           38,367
 partition_routing_5       partition routed    -21.6     -195.9     +2.0     0     0       n/a           n/a
 top_routing_3             top       global    -3.4      n/a        +5.1     30    n/a     n/a           n/a
+partition_routing_6       partition global    n/a       n/a        n/a      12    n/a     n/a           n/a
+top_routing_4             top       clock     -1.6      n/a        +6.5     n/a   n/a     n/a           38,470
+top_routing_4             top       global    -10.0     n/a        +5.0     0     n/a     n/a           n/a
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -60,3 +63,5 @@ Records
   band and verdict offsets at both corners
 * partition_routing_5.rst: the wider M5 straps and the balanced leaves, routed and signed off beside the top
 * top_routing_3.rst: the clock wire rule on the trunk alone, a clean first route, and the congestion after repair
+* partition_routing_6.rst: the committed global-route stage on the partition, stopped by its full route after repair
+* top_routing_4.rst: tree 10 on partition routing 5's views, the region at 35% fill, and a global route with no overflow
