@@ -375,7 +375,9 @@ Top
 * The register port and the verdict pin register sit at the west end of the band, next to their pins. The verdict
   registers, their port buffers and the inverters that drive the bus stand in a region as wide as the spine, over
   the spine's top and the band above it, so that the bus drops straight into the spine (top clock trees 4 and 5).
-  The register port stands east of that region.
+  The region reaches down until its members fill 35% of it, 17.3 um below the band (top routing 4), so the
+  registers and reset gates in its lower part stand outside the band. The floorplan check reports them, and the
+  miss is listed. The register port stands east of that region.
 
 Top pins:
 

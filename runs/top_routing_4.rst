@@ -44,9 +44,13 @@ routing 4 (tree 10, 35% fill) -10.0 ps      +5.0 ps       1,261        0
 ============================= ============= ============= ============ ==========
 
 The worst setup path at the stage's end is ``u_top_regs/group_count[1][1]`` (-10.0 ps), then the partitions'
-``xbar_class`` inputs (+15.0 ps). Most of the 1,248 hold buffers of the functional repair sit on the egress
-outputs, which routing 3 did not need. Why the egress outputs miss hold on global-route estimates was not looked
-into.
+``xbar_class`` inputs (+15.0 ps). The functional hold repair put 1,248 buffers on the egress outputs, which
+routing 3 did not need. The top's port budgets count from the mean clock arrival of its own registers, which
+``at_mean_arrival`` finds at ``u_reg_port/access_addr[0]`` (429.2 ps at FF on this stage's estimates). The
+egress outputs come straight from the partitions, whose registers run 47 ps ahead of the band at FF, so with a
+minimum output delay of 0 their data must be held past the band's clock. After repair ``egress_data[1448]``
+arrives at 443.6 ps against 438.6 ps required (+5.0 ps), and its setup slack at SS is +527.4 ps, so the buffers
+cost area only. Routing 3's tree had the same offset, and why its repair found no such miss was not looked into.
 
 Routing 3's stage ended with a full route of every net after the repair. Its incremental routes had been allowed
 to leave congestion, and the full route then left 30 gcells over capacity at the band's north-west corner. The
@@ -54,3 +58,19 @@ same script on the partition (partition routing 6) showed that an incremental ro
 does leave it, where the same route without that permission cleared it. The incremental routes are now run
 without it, so an incremental route that cannot clear its overflow stops the stage (GRT-0232), and the final full
 route is gone. The guides that detailed routing reads are those of the last incremental route.
+
+Checks on this placement
+------------------------
+
+The shift simulation through every chain of the stitched top passes (``make top-scan-sim``, Verilator)::
+
+  scan simulation: compiled in 254 s, simulated in 13 s
+  SCAN SHIFT PASS
+
+The project's floorplan check of the placed top fails on one item::
+
+  FAIL: 217 logic cells outside the band, the first _873_ (AND2x4_ASAP7_75t_SL)
+
+The region reaches 17.3 um below the 15.66 um band into the spine, so the verdict registers and reset gates in its
+lower part stand outside the band, where the floorplan allows only buffers and inverters. Routing 3's region
+reached 7.6 um below and would have failed the same item; no run of the check on it is on record.

@@ -15,6 +15,8 @@ metals = [(19, 0x404040), (20, 0x1f77b4), (30, 0x2ca02c), (40, 0xd62728), (50, 0
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
 view.load_layout(arguments.gds_file, False)
 view.clear_layers()
 layout = view.cellview(0).layout()

@@ -74,6 +74,12 @@ lef = "build/platform/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "build/platform/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["rtl/macros/fakeram_256x64.v"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes byte addresses of 32-bit registers and ignores address bits 1 and 0"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -12,6 +12,57 @@ set block [ord::get_db_block]
 set report_dir $::level_dir/reports
 file mkdir $report_dir
 
+# ROUTER MARKERS
+# The signal nets named by markers that detailed routing left lose their wires and are routed again
+# on their guides, with every other net kept. Markers left after that stand in the sign-off run's
+# routing and drc checks.
+proc marker_count {report} {
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+
+proc marker_nets {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets [dict create]
+  foreach {-> sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set net [[ord::get_db_block] findNet [string range $source 4 end]]
+      if {$net eq "NULL"} {
+        error "$report names a net that the database does not hold: $source"
+      }
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set routed_markers [marker_count $report_dir/route_drc.rpt]
+set markers_rerouted 0
+if {$routed_markers > 0} {
+  set nets [marker_nets $report_dir/route_drc.rpt]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $report_dir/marker_drc.rpt -droute_end_iter 20 -verbose 1
+  if {![design_is_routed]} {
+    error "the design has unrouted nets after its markers' nets were routed again"
+  }
+  set markers_rerouted 1
+  puts "router markers: $routed_markers before, [marker_count $report_dir/marker_drc.rpt] after routing [llength $nets] nets again"
+  write_db $::env(ROUTE_OUTPUT)
+}
+
 proc report_slack {title} {
   puts $title
   foreach scene {slow fast} {
@@ -34,8 +85,10 @@ puts [format "worst slack: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $set
 # memory.
 if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0} {
   puts "no violation, the routed database is kept"
-  file copy -force $::env(ROUTE_INPUT) $::env(ROUTE_OUTPUT)
-  file mtime $::env(ROUTE_OUTPUT) [clock seconds]
+  if {!$markers_rerouted} {
+    file copy -force $::env(ROUTE_INPUT) $::env(ROUTE_OUTPUT)
+    file mtime $::env(ROUTE_OUTPUT) [clock seconds]
+  }
   exit
 }
 
@@ -44,8 +97,10 @@ if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0} {
 # database is otherwise kept with its misses.
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "1"} {
   puts "ECO repair not run (ECO_REPAIR is not 1), the routed database is kept with its misses"
-  file copy -force $::env(ROUTE_INPUT) $::env(ROUTE_OUTPUT)
-  file mtime $::env(ROUTE_OUTPUT) [clock seconds]
+  if {!$markers_rerouted} {
+    file copy -force $::env(ROUTE_INPUT) $::env(ROUTE_OUTPUT)
+    file mtime $::env(ROUTE_OUTPUT) [clock seconds]
+  }
   exit
 }
 
