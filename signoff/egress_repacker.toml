@@ -98,6 +98,11 @@ reason = "request fields held while the request level is high, taken into clk_co
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_reg_port/request_answered*"]
+reason = "the answered flag changes as the request rises and as the read data is captured, never while the core takes the request fields under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_cfg_master/access_rdata*"]
 reason = "read data held from the end of the access until the next one, taken into clk_reg under the synchronized acknowledge"
 

@@ -8,23 +8,26 @@ Marker and a rollback of the egress credits. It is built on ASAP7 at 1.1 GHz as 
 register port. Each partition uses eight 64x64 1R1W register files for staging and four 256x64 single-port SRAMs
 for replay, 96 macros in all.
 
-![Routed partition, M1 to M7 (partition routing 4)](runs/partition_routing_4.png)
+![Routed top with its eight partitions, M1 to M7 (top routing 4)](runs/top_routing_4.png)
 
-The design is **not signed off**. The partition is routed to GDS with no router marker, and its full `signoff run`
-(partition routing 4) passes LVS, DRC, routing, equivalence, crossings, the bench on RTL and on both netlists,
-coverage, power, hold and clock-pin slew, and fails setup (-19.4 ps), slew on 15 data pins, port-register skew and
-IR drop. A rebuild with the wider M5 straps and a rebalanced tree (partition routing 5) passes slew and VDD drop
-and cuts the tree's skew from 130.3 to 95.9 ps, but still misses setup, port-register skew and VSS drop, and the
-top does not use it yet. The top is placed with the verdict registers in a region over the spine, its scan chains
-are stitched and its tree is built; its first global route leaves no overflow, but the route after repair leaves 30
-gcells over capacity at the band's north-west corner, so the top has no detailed route, GDS or full sign-off run
-yet. Every miss is in `signoff/pending` with its figure.
+The design is **not signed off**. Both levels are routed to GDS and their hand-off views are written
+(`make handoff`), and `signoff run` has run in full on both. The partition (partition routing 5) passes 25 checks,
+among them LVS, DRC, routing, equivalence, crossings, the bench on RTL and on both netlists, coverage, mutants and
+power, and fails setup (-21.6 ps at SS), port-register skew (65.0 ps) and VSS drop (0.923% against its 0.6%
+share). The top (top routing 4) meets setup at every corner and passes the bench, gate-level simulation,
+equivalence, coverage and power, and fails hold (-23.9 ps at FF), port-register skew (its verdict registers lead
+by 92.3 ps), clock-pin slew on 39 pins, three router markers with one short to VDD (routing, LVS) and VSS drop
+(2.527% against 2.4%). Flat timing across both levels misses hold by 85.0 ps at FF and setup by 15.6 ps at SS, and
+the clock through both levels has 735.6 ps of insertion and 218.1 ps of skew against 600 and 100 ps: the
+partition's views, written from OpenROAD's extraction, understate its clock latency, so the top's tree was
+balanced against too little. Every miss is in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Each figure names the run behind it (runs/index.rst). Bench figures are from the RTL and, where `signoff run` says
-so, from the gate-level runs of the partition's netlists. Partition timing is `signoff run`'s, on extracted wires.
-Top timing is from its global-route stage, on global-route estimates after repair.
+Each figure names the run behind it (runs/index.rst). Bench figures are from the RTL, and the same runs pass at
+gate level on both levels' netlists in `signoff run`. Timing of each level is `signoff run`'s, on its extracted
+wires with the partition's views at the top. Flat timing and the clock through both levels are the project's own
+scripts, on both levels' netlists and sign-off's parasitics.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -34,15 +37,16 @@ Top timing is from its global-route stage, on global-route estimates after repai
 | sustained egress rate | 1000 beats per 1000 cycles | 1000 | bench, run `workload` |
 | coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI) |
 | no 128x64 1R1W in any netlist | none | none in both synthesized netlists | `make check-128x64` |
-| setup slack, partition | >= 0 at SS | -19.4 ps (11 tracker endpoints), hop -16.9 ps | partition routing 4, sign-off |
-| hold slack, partition | >= 0 at SS and FF | +1.6 ps | partition routing 4, sign-off |
-| setup and hold, top | >= 0 | -3.4 ps at SS (partitions' `xbar_known` pins), hold +5.1 ps, after repair on global routes | top routing 3 (estimates) |
+| setup slack, partition | >= 0 at SS | -21.6 ps (26 tracker endpoints), hop -7.6 ps | partition routing 5, sign-off |
+| hold slack, partition | >= 0 at SS and FF | +2.0 ps | partition routing 5, sign-off |
+| setup and hold, top | >= 0 | setup met at every corner, hold -23.9 ps at FF (308 endpoints) | top routing 4, sign-off |
+| setup and hold through both levels | >= 0 | setup -15.6 ps at SS, hold -85.0 ps at FF | top routing 4, `make flat-timing` |
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
 | channels between partitions | at most 12 um | 6.43 um | top placement 2 |
-| clock skew, insertion delay | 100 ps, 600 ps through both levels | partition alone 130.3 ps skew, 261.4 ps mean arrival at SS (routing 5: 95.9 ps, 272.1 ps); top pins 348.3 ps at SS (estimate) | partition routings 4 and 5, top clock tree 9 |
-| SLVT share of cells | at most 35% | partition 21.9% (final), top 27.8% (clock tree), block 22.6% | `make check-slvt` |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.906% (routing 5, wider M5 straps: VDD 0.561%, VSS 0.923%) | partition routings 4 and 5 |
-| placed cells | about 22,000 a partition, 15,000 top | 31,221 a partition before the tree, 36,967 top | partition routing 4, top clock tree 9 |
+| clock skew, insertion delay | 100 ps, 600 ps through both levels | 218.1 ps, 735.6 ps at SS (170.5 ps, 519.8 ps at FF) | top routing 4, `make clock-report-hierarchy` |
+| SLVT share of cells | at most 35% | partition 23.4%, top 28.4%, block 24.0% (final layouts) | partition routing 5, top routing 4, `make check-slvt` |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition VSS 0.923%, VDD 0.561%; top VSS 2.527% | partition routing 5, top routing 4, sign-off |
+| placed cells | about 22,000 a partition, 15,000 top | 32,161 a partition, 37,294 top, final without fill, decap and taps | partition routing 5, top routing 4, `make check-slvt` |
 
 What is open is listed in `signoff/pending`, one row a miss with its figure.
 
