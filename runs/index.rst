@@ -29,12 +29,13 @@ top_routing_3             top       global    -3.4      n/a        +5.1     30  
 partition_routing_6       partition global    n/a       n/a        n/a      12    n/a     n/a           n/a
 top_routing_4             top       clock     -1.6      n/a        +6.5     n/a   n/a     n/a           38,470
 top_routing_4             top       global    -10.0     n/a        +5.0     0     n/a     n/a           n/a
+top_routing_4             top       routed    +4.6      0.0        -23.9    0     3       n/a           37,294
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
 global route run outside the flow's stages. Clock and global-route rows are on placement or global-route estimates
-with propagated clocks; partition routings 3 and 5 give ``signoff run``'s worst slack on extracted wires (setup at SS, hold
-at FF) and the router's marker count. Partition routing 1 counts congested gcells of a short probe route, routing 2
+with propagated clocks; partition routings 3 and 5 and the routed row of top routing 4 give ``signoff run``'s worst slack on extracted wires (setup at SS, hold
+at FF) and the router's marker count (top routing 4: after the ECO stage). Partition routing 6 counts the gcells of its full route after repair. Partition routing 1 counts congested gcells of a short probe route, routing 2
 those of the full one; top routing 2 those of a five-iteration probe, and top routing 3 those of the full route
 after repair, with its setup and hold on global-route estimates after repair. Cells count every instance but fill, taps and
 decap, and grow with the tree and repair buffers from stage to stage.

@@ -136,12 +136,27 @@ Sign-off run of the top
   FAIL  clocks       port_skew/func/SS/clk_core: 0.092322 ns (at most 0.04545), verdict_fail_q[7] at 0.5036,
                      mean 0.5959; slew/func/TT: 86.883 ps (at most 60) at u_cfg_band/return_data[6][7]
 
-Setup is met at every corner. Bench, gate-level simulation, equivalence, the RTL comparison, coverage, power,
+  FAIL  drc          rule/V6.S.1-2-3: 49331 of 'Min. spacing between V6 : 45nm' at (13.16, 247.59)
+                     rule/M4.W.3: 5245 of 'M4 vertical width may not be an even integer multiple of its
+                     minimum width' at (126.12, 53.66)
+  ERROR record       runs/signoff.csv has no row for egress_repacker
+  OPEN  levels       build/signoff/egress_partition/report.json says OPEN
+  SIGNOFF FAIL egress_repacker (not signed off): 20 passed
+
+Setup is met at every corner (+4.6 ps). Bench, gate-level simulation, equivalence, the RTL comparison, coverage, power,
 electrical, grid, macros and the constraint checks pass.
 
 The first two are gaps in the configuration, not in the layout: the interface specification has the register
 port ignore address bits 1 and 0, and ``access_answered`` takes ``request_answered`` under the synchronized
 request, as the request fields do. Both now have entries with their reasons.
+
+The deck ran on 281 of the die's 1,404 windows in 39 minutes. The V6 markers lie in the top's own via stacks from its M2 rails to its M7
+straps, the first at 13.16, 247.59 um in the band, whose connection in the grid script has no cut pitch (the one
+from the partitions' M6 pins to M7 has 0.078 um). The M4 width markers lie inside the partitions' outlines, all along their height. The one
+read (469.02, 145.87 um, partition 7) is the M4 pad of the grid's M4-to-M5 via under the partition's 0.216 um M5
+straps (``VIA_via4_5_216_96_2_1_250_58``, 0.216 x 0.096 um). The same via cells stand in the partition's own GDS,
+whose run reported no M4.W.3 marker in any of its 36 windows. Why the top's run finds them was not found. The record error
+was cleared by a run of the figures' checks with ``--record``.
 
 The verdict registers lead the band by design (their chain), so they stand 92.3 ps ahead of the mean of the port
 registers, against the 45.5 ps that sign-off allows. The hold misses are on the release sums' gated branches,
@@ -174,6 +189,21 @@ The clock through both levels (``make clock-report-hierarchy``)::
 
 At FF the figures are 519.8 ps and 170.5 ps. Insertion misses by 136 ps and skew by 118 ps. The partitions' own
 spread (about 140 ps) already exceeds the limit, and the trunk takes about 220 ps at SS on the way up the spine.
+
+In a trial, a copy of the view script that reads sign-off's parasitics in place of OpenROAD's extraction wrote
+the partition's SS and FF views from the same final database. The constraints at the partition's pins grow by
+the clock latency that the extraction had left out:
+
+==================== ====== ===================== =========================
+pin                  corner hold, from RCX (ps)   hold, sign-off SPEF (ps)
+==================== ====== ===================== =========================
+verdict_in_seq[111]  SS     132.1                 203.6
+verdict_in_seq[111]  FF     85.6                  143.7
+xbar_class[1]        SS     123.8                 176.2
+xbar_class[1]        FF     83.7                  119.2
+==================== ====== ===================== =========================
+
+The 58 ps more at FF on ``verdict_in_seq[111]`` is most of the 85.0 ps that flat timing finds there.
 
 For the next run: write the partition's views from sign-off's parasitics and size the top's chains against them,
 cut the partition tree's spread and the trunk's delay, and hold the verdict registers within the port skew.
