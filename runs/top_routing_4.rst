@@ -155,8 +155,18 @@ straps, the first at 13.16, 247.59 um in the band, whose connection in the grid 
 from the partitions' M6 pins to M7 has 0.078 um). The M4 width markers lie inside the partitions' outlines, all along their height. The one
 read (469.02, 145.87 um, partition 7) is the M4 pad of the grid's M4-to-M5 via under the partition's 0.216 um M5
 straps (``VIA_via4_5_216_96_2_1_250_58``, 0.216 x 0.096 um). The same via cells stand in the partition's own GDS,
-whose run reported no M4.W.3 marker in any of its 36 windows. Why the top's run finds them was not found. The record error
-was cleared by a run of the figures' checks with ``--record``.
+whose run reported no M4.W.3 marker in any of its 36 windows. Why the top's run finds them was not found. The figures of the
+checks were then written to ``runs/signoff.csv`` with ``--record``.
+
+A second full run with the two configuration entries passes structure and crossings, and leaves every other miss
+open under its pending row::
+
+  SIGNOFF FAIL egress_repacker (not signed off): 22 passed; failed: record; open: routing, ir, drc, lvs, slack,
+  clocks, levels
+
+Its record check asked for four figures that the first ``--record`` run had not measured (``exceptions``,
+``excepted_endpoints``, ``timed_endpoints``, ``max_delays_ns``), and a second ``--record`` run of the checks that
+give them followed.
 
 The verdict registers lead the band by design (their chain), so they stand 92.3 ps ahead of the mean of the port
 registers, against the 45.5 ps that sign-off allows. The hold misses are on the release sums' gated branches,

@@ -52,8 +52,8 @@ What is open is listed in `signoff/pending`, one row a miss with its figure.
 
 ## RTL freeze
 
-The RTL is frozen at commit 322e5a4, the last change under `rtl/`. The first layouts of both levels and the full
-sign-off run of the partition called for no RTL change: their misses are in the physical design. A later RTL
+The RTL is frozen at commit 322e5a4, the last change under `rtl/`. The routed layouts of both levels and their full
+sign-off runs called for no RTL change: their misses are in the physical design and in the sign-off configuration. A later RTL
 change needs a reason from a report, a review finding or a failing test, and is recorded with it.
 
 ## Building and testing
