@@ -196,7 +196,7 @@ widths as one group of the top's buses (``xbar_ready[2:0]`` is indexed by class)
      - contents
    * - ``clk_core``
      - in
-     - core clock, at the middle of the north edge
+     - core clock, at the middle of the south edge
    * - ``rst``
      - in
      - synchronous reset, active high, from the top's reset distribution

@@ -166,7 +166,7 @@ proc edge_of {box} {
 }
 
 set sides {
-  xbar_* north release_* north cfg_* north clk_core north rst north scan_* north
+  xbar_* north release_* north cfg_* north clk_core south rst north scan_* north
   egress_* south link_* south verdict_in_* west verdict_out_* east
 }
 set layers {north {M5} south {M5} west {M4 M6} east {M4 M6}}
@@ -214,7 +214,7 @@ foreach bterm [$block getBTerms] {
 }
 verdict verdict_heights [expr {[llength $unmatched] == 0}] "[llength $unmatched] verdict pins without a partner at their height"
 
-# Data bits ascend from west to east, and the clock pin stands at the middle of the north edge.
+# Data bits ascend from west to east, and the clock pin stands at the middle of the south edge.
 set disordered {}
 foreach bus {xbar_data egress_data} {
   set last -1

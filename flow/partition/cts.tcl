@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
 puts "clock gates swapped to [$gate_master getName]: $gates"
 
 # CLOCK TREE
-# The clock pin is at the middle of the north edge and the sinks reach 225 um south of it. The
+# The clock pin is at the middle of the south edge and the sinks reach 225 um north of it. The
 # partition's share of insertion is 200 ps, so every tree buffer is a strong SLVT one. The root is
 # no larger, because the clock pin's load sets the slew that the top's driver gives it.
 # Clusters are held to 40 um, since leaves of up to 84 um took two repair buffers in series and ran
@@ -81,30 +81,34 @@ set cells_tree [llength [$block getInsts]]
 
 # REGISTER TREE LEAVES
 # Leaves are the nets driven by tree buffers, ahead of any clock gate, that clock registers.
-set leaves {}
-set pending [list $clock_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^BUF} [$master getName]]} {
-      set output [[$iterm getInst] findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
+proc register_leaves {clock_net} {
+  set leaves {}
+  set pending [list $clock_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
       }
-    } elseif {[regexp {^SDFH|^DFF} [$master getName]]} {
-      incr registers
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^BUF} [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[regexp {^SDFH|^DFF} [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && $net ne $clock_net} {
+      lappend leaves $net
     }
   }
-  if {$registers > 0 && $net ne $clock_net} {
-    lappend leaves $net
-  }
+  return $leaves
 }
+set leaves [register_leaves $clock_net]
 puts "register tree leaves: [llength $leaves]"
 
 proc driver {net} {
@@ -157,6 +161,57 @@ dict for {macro pins} $macros {
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 45
 
+# CLOCK PIN DRIVER
+# The tree's root buffer stands near the sinks' centre, about 100 um north of the clock pin, and
+# repair_clock_nets splits that wire with small buffers (three in partition routing 5). They are
+# taken out again, and one strong buffer beside the pin drives the whole wire, so the top's driver
+# sees one input pin and no long wire.
+proc input_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+set root_repair {}
+set net $clock_net
+while {1} {
+  set pins [input_pins $net]
+  if {[llength $pins] != 1} {
+    break
+  }
+  set inst [[lindex $pins 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf* [$inst getName]]} {
+    break
+  }
+  lappend root_repair [$inst getName]
+  set net [[$inst findITerm Y] getNet]
+}
+puts "repair buffers on the clock pin's net: [llength $root_repair] ($root_repair)"
+if {[llength $root_repair]} {
+  remove_buffers [get_cells $root_repair]
+}
+set clock_net [[$block findBTerm clk_core] getNet]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clkbuf_pin]
+set driver_width [[$pin_driver getMaster] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+$pin_driver setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - $driver_width) / 2}] \
+  [expr {[[$block getCoreArea] yMin] + $row_height}]
+$pin_driver setPlacementStatus PLACED
+set pin_loads [input_pins $clock_net]
+set root_net [odb::dbNet_create $block clknet_pin]
+$root_net setSigType CLOCK
+[$pin_driver findITerm A] connect $clock_net
+[$pin_driver findITerm Y] connect $root_net
+foreach iterm $pin_loads {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+puts "clock pin driver [$pin_driver getName] drives [llength $pin_loads] pins"
+
 # PROPAGATED CLOCKS
 # With the tree built, the SDC gives the port budgets against the mean clock arrival at the
 # registers, as a reference pin.
@@ -169,6 +224,8 @@ estimate_parasitics -placement
 # pin came out 65 ps ahead of the mean (partition routing 4). An ungated leaf more than half a
 # buffer ahead of the registers' median arrival at SS gets a buffer ahead of its driver, and the
 # leaves are measured again, for at most six rounds.
+# The long-wire repair above splits some leaves, so the leaves are found again.
+set leaves [register_leaves $clock_net]
 proc leaf_arrival {net} {
   set sum 0.0
   set count 0

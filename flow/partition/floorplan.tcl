@@ -195,8 +195,8 @@ proc bits {name width} {
 }
 
 # NORTH EDGE
-# Crossbar data bits run west to east in bit order, and the beat's control fields, the clock and the
-# credit release sit at the middle, above the input port. The configuration bus and reset take the
+# Crossbar data bits run west to east in bit order, and the beat's control fields and the credit
+# release sit at the middle, above the input port. The configuration bus and reset take the
 # west end, near the register port of the top.
 set middle [expr {$die_width / 2}]
 set clearance 1.0
@@ -210,17 +210,21 @@ set north_east [concat \
   [lrange [bits xbar_data 256] 128 end] \
   [bits scan_out 2]]
 spread_pins $north_west M5 north $clearance [expr {$middle - 0.5}]
-spread_pins clk_core M5 north $middle $middle
 spread_pins $north_east M5 north [expr {$middle + 0.5}] [expr {$die_width - $clearance}]
 
 # SOUTH EDGE
-# Egress data bits in bit order west to east, with the flit framing and the link inputs at the middle.
-set south [concat \
+# Egress data bits in bit order west to east, with the flit framing, the link inputs and the clock at
+# the middle. The clock comes in from the top's trunk along the south strip, which runs east from the
+# clock's entry at the block's south-west corner.
+set south_west [concat \
   [lrange [bits egress_data 256] 0 127] \
-  egress_valid egress_sof link_ready link_credit_valid [bits link_credit_class 2] [bits link_credit_hdr 8] \
+  egress_valid egress_sof link_ready link_credit_valid [bits link_credit_class 2] [bits link_credit_hdr 8]]
+set south_east [concat \
   [bits link_credit_data 12] link_ack_valid link_ack_nak [bits link_ack_seq 10] \
   [lrange [bits egress_data 256] 128 end]]
-spread_pins $south M5 south $clearance [expr {$die_width - $clearance}]
+spread_pins $south_west M5 south $clearance [expr {$middle - 0.5}]
+spread_pins clk_core M5 south $middle $middle
+spread_pins $south_east M5 south [expr {$middle + 0.5}] [expr {$die_width - $clearance}]
 
 # WEST AND EAST EDGES
 # The verdict bus enters on the west edge and leaves on the east edge at the same height and layer,

@@ -32,4 +32,34 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# MACRO VIA PADS
+# The macros' M4 bars are 96 nm tall, so each via onto them gets an M4 pad of that height, an even
+# multiple of the 24 nm minimum, which the deck forbids (M4.W.3). The macros' own layouts are empty,
+# so the pad is the only M4 there. A 120 nm bar over each such via makes the shape five widths tall.
+set block [ord::get_db_block]
+set padded 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set pads {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$box getBlockVia]
+      foreach shape [$via getBoxes] {
+        set layer [$shape getTechLayer]
+        if {[$layer getName] eq "M4" && [$shape yMax] - [$shape yMin] == 96} {
+          lassign [$box getViaXY] x y
+          lappend pads [list $layer [expr {$x + [$shape xMin]}] [expr {$y - 60}] [expr {$x + [$shape xMax]}] [expr {$y + 60}]]
+        }
+      }
+    }
+    foreach pad $pads {
+      odb::dbSBox_create $swire {*}$pad STRIPE
+      incr padded
+    }
+  }
+}
+puts "M4 via pads widened to 120 nm: $padded"
+
 write_db $::env(PARTITION_DIR)/pdn.odb
