@@ -16,7 +16,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.12 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stack's V6 arrays stand 34 nm apart by default, where the deck wants 45 (V6.S, 49,331 markers
+# in top routing 4), so its cuts are spread as over the partitions.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # Default V8 arrays stand too close for the deck, so the cuts are spread.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
