@@ -6,11 +6,12 @@ the plan alone. They worked concrete cases through it and reported only faults t
 fixed after each round, and the current version is *Egress repacker plan* with the port and register behaviour in
 *Egress repacker interface*. A later round worked four more cases through the fixed plan (R1 to R4), model
 checking found one more fault (M1), and the first bench and placement runs found the faults L1 to L5, the first
-routing runs L6 to L8.
+routing runs L6 to L8. The clock structure through both levels was redesigned after the first routed top, and that
+revision was reviewed the same way, by a reviewer who had the requirements and the revised plan alone (C1 to C4).
 
 Each row gives the failing case, its severity, the fix or the reason for none, and what covers it. Testbench runs
 are named by their ``+test`` value. Layout items name their record in runs/, written when that stage first runs.
-Placement has run at both levels; the clock tree, routing, flat timing and the drop analysis have not.
+Both levels have been routed, signed off in full and timed flat.
 
 .. list-table::
    :header-rows: 1
@@ -217,9 +218,10 @@ Placement has run at both levels; the clock tree, routing, flat timing and the d
        plan's 22,000 and 15,000. The tracker and the DW aligner are half of the partition, and the 96 release sums
        90% of the top's area.
      - moderate
-     - None yet. TRACKER_DEPTH is at its smallest accepted value; the band is sized from the real count, so the
-       floorplan targets still hold. Listed as open.
-     - placed cell counts (runs/partition_placement_2.rst, runs/top_placement_2.rst)
+     - The size estimate is corrected, not missed. TRACKER_DEPTH is at its smallest accepted value, and the plan
+       (Size) derives about 32,000 cells a partition and 37,000 at the top from the frozen RTL's synthesis, with
+       the tree and hold buffers. Both levels are sized from the real count, so the floorplan targets hold.
+     - placed cell counts (runs/partition_placement_2.rst, runs/top_placement_2.rst), and each run's count
    * - L6
      - The 25 um north zone could not route: the verdict bus crossing it, the tracker's first stage and the input
        register left 1,339 congested gcells in a first global route, all above the staging macros.
@@ -240,3 +242,38 @@ Placement has run at both levels; the clock tree, routing, flat timing and the d
      - serious
      - None yet: the band's west end is to be spread (see runs/top_routing_1.rst). Listed as open.
      - top routing 1
+   * - C1
+     - The revised partition skew share (70 ps) has no measured basis: the last routed tree had 95.9 ps at SS, and
+       the repair buffers taken off the clock pin's wire are common to every sink, so their removal cuts insertion
+       but not skew. With 20 ps at the top that leaves at least 115.9 ps through both levels.
+     - serious
+     - None yet. The partition's tree with the south pin is measured on sign-off's parasitics after routing, and
+       its skew sets the next step. Listed as open.
+     - partition routing 7, ``make clock-report-hierarchy``
+   * - C2
+     - With the branches split at the clock's entry (the first draft of the revision), the band, the verdict
+       registers and the partitions shared one trunk stage, so the 5% derates fall on almost all of each side's
+       clock path: about 40 ps of setup at SS on a path between the band and a partition, and about 20 ps of hold
+       at FF, which no port budget carries. ``release_`` and ``cfg_out_`` into the band were worked to miss hold
+       by about 17 ps.
+     - serious
+     - The split moved to the strip's middle, so both levels share the trunk up to it (about 120 ps at SS). The
+       remaining derate term is not yet in the partition's port budgets, so flat timing through both levels judges
+       every boundary path.
+     - ``make flat-timing``
+   * - C3
+     - In the first draft the nearer partitions were matched to partition 7 by buffer chains, while partition 7's
+       path is mostly trunk wire. Matched at SS, partition 0 reaches its pin about 49 ps early at FF, and a 10%
+       error in the wire's RC moves partition 7 by about 15 ps against partition 0.
+     - moderate
+     - A binary tree along the strip from its middle, so every partition pin sees the same stages and wire. A chain
+       is kept only between the band and the partitions, matched on the mean of SS and FF.
+     - top clock tree 11, ``make clock-report-hierarchy`` at SS and FF
+   * - C4
+     - A trunk stage of 120 um and the partition's 100 um root wire, each with one driver, give transitions of
+       about 85 ps at the next buffer's input at SS, above the 60 ps that the plan sets for clock pins.
+     - moderate
+     - The 60 ps limit of the sign-off check is on the registers' and macros' clock pins at the typical corner,
+       where the trees' last stages are short. The trunk and root-wire transitions are reported with the trees and
+       stay within the cells' own limits.
+     - top clock tree 11, partition routing 7

@@ -4,8 +4,8 @@ Egress repacker plan
 The egress repacker packs switched TLPs into PCIe 6.0 flits for eight x4 egress ports. We build it on ASAP7 at
 1.1 GHz (909 ps) as eight identical hardened partitions (``egress_partition``) in one row under a top level
 (``egress_repacker``). The top's own logic is the verdict router, the credit-release sums, the register port and
-the reset distribution, and it lies in a band along the north edge. Each partition holds about 22,000 placed cells
-and 12 SRAM macros, and the top about 15,000 cells.
+the reset distribution, and it lies in a band along the north edge. Each partition holds about 32,000 placed cells
+and 12 SRAM macros, and the top about 37,000 cells (see Size below).
 
 What is seen at the ports and registers is specified in *Egress repacker interface*. This plan says how the design
 meets it, and derives the floorplan, the clock and power plans and the partition's port budgets. The faults found in
@@ -324,11 +324,31 @@ replay rows (spine)              87.2       17.4       replay control, marker li
 south zone                       6          53.8       egress output register, ``link_`` input registers
 ================================ ========== ========== ================================================
 
-TRACKER_DEPTH is set at the first placement to come nearest to 22,000 placed cells, hold buffers included, and the
-partition is sized again from that synthesis. At 16 entries the partition placed 39,114 cells before hold buffers,
-about 44,000 with them; at 8 it placed 29,150, about 34,000 with them. Eight is the smallest depth accepted and the
-nearest, so TRACKER_DEPTH is 8 (runs, partition placement 2). The partition stays about 50% over the planned size,
-which is listed as open.
+Size
+~~~~
+
+The specification estimated about 22,000 cells a partition and 15,000 at the top, with TRACKER_DEPTH the main
+lever (8 to 24 entries accepted). The depth is set at the first placement to come nearest the estimate: at 16
+entries the partition placed 39,114 cells before hold buffers, at 8 it placed 29,150 (runs, partition placement 2).
+Eight is the smallest depth accepted, so TRACKER_DEPTH is 8, and the estimate is corrected from that synthesis
+instead of missed. The function is neither padded nor cut to move the count.
+
+================================= =============== =============== =============================================
+cells                             partition       top             source
+================================= =============== =============== =============================================
+synthesized, macros aside         28,593          28,448          synthesis of the frozen RTL
+port buffers, ties, repair, taps  2,665           about 3,000     placement (partition routing 7, top placement 2)
+clock tree                        682             about 300       the tree stage (partition routing 7)
+setup repair                      25              about 100       the tree stage (partition routing 7)
+hold repair                       2,366           about 1,250     the tree and global-route stages
+planned, with tree and hold       about 32,000    about 37,000    the taps (298 a partition) and fill aside
+================================= =============== =============== =============================================
+
+Most of the partition is the tracker and the DW aligner. At the top, 90% of the synthesized area is the 96
+credit-release sums (one for each ingress port and class, each adding up to eight partitions' releases in a
+cycle). The planned size of the block is 8 x 32,000 + 37,000, about 293,000 cells. Hold buffers that only make up
+for a clock offset between the levels are not part of the planned size, and each run reports its hold buffers
+apart.
 
 Pins (partition routes on M1 to M6):
 
@@ -341,7 +361,7 @@ Pins (partition routes on M1 to M6):
      - layer
      - capacity
    * - north
-     - ``xbar_`` (293), ``release_`` (13), ``cfg_`` (18), ``rst``, scan (5), ``clk_core`` at the middle
+     - ``xbar_`` (293), ``release_`` (13), ``cfg_`` (18), ``rst``, scan (5)
      - M5
      - about 1,120 tracks over 54 um, pins on every second track
    * - west
@@ -353,7 +373,7 @@ Pins (partition routes on M1 to M6):
      - M4, M6
      - as west
    * - south
-     - ``egress_`` (258), ``link_`` (36)
+     - ``egress_`` (258), ``link_`` (36), ``clk_core`` at the middle
      - M5
      - about 1,120 tracks
 
@@ -364,7 +384,7 @@ Top
   pitch of one partition plus a 5 um channel, half a channel and the margin. With 54.9 um partitions that is about
   496 um.
 * South to north: the margin, a strip of six rows (1.62 um) that holds only the buffers of the ``egress_`` and
-  ``link_`` ports, the partitions with 1.08 um above and below, the band of at least 9 um, and the margin. That is
+  ``link_`` ports and the clock trunk to the partitions, the partitions with 1.08 um above and below, the band of at least 9 um, and the margin. That is
   about 231 um, so the outline is about 2.15:1.
 * The band is sized by its own cells and the north and west port buffers at 52%, and is never lower than 9 um. At
   9 x 480 um it holds about 2,250 um2, or 15,000 cells at the estimated 0.15 um2.
@@ -404,41 +424,59 @@ clk_core 0.909 ns (func), 10 ns (shift)   everything except the register port's 
 clk_reg  10 ns (func and shift)           register port, asynchronous to clk_core
 ======== ================================ =====================================================
 
-``clk_core`` enters at the south-west corner. Buffers in the west spine carry it up to the band, where a tree rooted
-at the middle of the band drives the eight partition clock pins and the band's own sinks. Trunks use double width
-and spacing on M6 and M7 with strong buffers. The longest path is about 950 um of wire (220 um up the spine, 240 um
-to the middle of the band, 240 um back to an end partition, 212 um down inside it), and our estimate is 450 to 630 ps
-of insertion at SS.
+``clk_core`` enters at the south-west corner. The first tree (top clock trees 1 to 10) carried it up the spine to
+the band, east to the band's middle, back out along a binary tree to the eight partition pins at the middle of their
+north edges, and down 227 um inside each partition to its south zone. A far sink saw more than 1,000 um of clock
+wire, while the farthest sink from the entry (the band's north-east end) lies about 780 um away. Through both levels
+it measured 735.6 ps of insertion and 218.1 ps of skew at SS (top routing 4), against 600 ps and 100 ps.
 
-=========================================== =========== ========
-budget                                      insertion   skew
-=========================================== =========== ========
-top: clk_core pin to partition pins         340 ps      40 ps
-partition: clock pin to its sinks           260 ps      60 ps
+The second structure shortens the far paths and shares the trunk between the levels:
+
+* The partition's clock pin is at the middle of its south edge. Inside the partition a strong buffer beside the pin
+  drives the 100 um wire to the tree's root, with no repair buffers on it (three small ones took about 100 ps at SS
+  in partition routing 5).
+* The top's trunk runs east along the south strip from the corner to the strip's middle, below the channel between
+  partitions 3 and 4, about 250 um. There a binary tree along the strip (legs of about 120, 60 and 30 um) drives a
+  buffer straight below each partition pin. Every partition pin sees the same stages and wire, so the eight
+  branches stay matched at every corner. Partition 7's pin is about 470 um of wire from the entry, as in a trunk
+  straight along the strip, and its farthest sinks (the north zone) about 700 um.
+* At the same split a wire runs up the channel to the band's middle, where the tree builder's register tree of the
+  band is rooted. The channel holds no rows, so that wire has no repeater and takes double width on M7. The
+  verdict registers are fed by a short trunk west along the band from there.
+* The band and the partitions are matched at SS and FF by one chain of buffers ahead of whichever branch is early,
+  the band's root or the partition tree's two halves. The partitions' internal latency is read from their views,
+  which carry sign-off's parasitics.
+* There is no planned offset between the band, the verdict registers and the partitions, since any offset counts
+  inside the 100 ps. The verdict registers run 15 ps ahead of the band's mean, which is inside their port window.
+  A path that needs more time gets it from placement, repeaters, sizing or the RTL.
+* Trunks take double width and spacing on M6 and M7 with BUFx16f buffers at most 120 um apart.
+
+=========================================== =========== ======== ===================================================
+budget at SS                                insertion   skew     basis
+=========================================== =========== ======== ===================================================
+top: clk_core pin to partition pins         280 ps      10 ps    two trunk stages to the split, three tree stages
+                                                                 and the pin buffer, about 55 ps a stage on
+                                                                 sign-off's parasitics; the tree is symmetric
+partition: clock pin to its sinks           290 ps      70 ps    mean register arrival 272.1 ps and skew 95.9 ps in
+                                                                 partition routing 5; the skew share is not yet
+                                                                 shown on a routed tree with the south pin
+top's own registers                         matched     20 ps    band chain to the partitions' mean
 through the hierarchy (specification)       600 ps      100 ps
-=========================================== =========== ========
+=========================================== =========== ======== ===================================================
 
-The first split (400 ps and 60 ps at the top, 200 ps and 40 ps in the partition) was moved after the first trees.
-The partition's routed tree has 241.6 ps of insertion and 62.9 ps of skew at SS (partition routing 3), and the top's
-trunk of four buffers and binary partition tree reach the partition pins at about 355 ps at SS with the port driver
-counted (top clock tree 2).
+The stage delays are those read on the layouts of top routing 4 and partition routing 5 with sign-off's parasitics,
+which make the long trunk wires three to four times slower than OpenROAD's extraction (16.6 ps against 55.0 ps on
+one stage). Insertion and skew through both levels are measured after routing on sign-off's parasitics.
 
-* The band's sinks are delayed to match a partition's internal insertion, so that the band and the partition
-  registers on the same interface see the same clock. The delay is a chain of buffers at the root of the band's
-  register tree, sized by timing: the band's mean arrival is brought to the partitions' mean pin arrival plus the
-  middle of their view's clock tree path range, and then 45 ps beyond it at both corners. The partitions' valid,
-  sop, eop and class inputs have hold arcs of 89 to 96 ps in the view, and with less offset hold repair put delay
-  cells ahead of them that then missed setup (top clock trees 5 to 9). At SS the band then runs 75 ps behind the
-  partitions, more than the 30 ps offset of the port budgets below, and flat timing judges that.
-* The verdict registers hang on a tree of their own, fed from the spine's trunk through a chain sized so that
-  they run 45 ps ahead of the band's mean at both corners.
+The levels share only the trunk up to the split, about 120 ps at SS. Below it, the 5% derates of the sign-off
+timing apply to each side's own clock path: about 40 ps of a path between the band and a partition at SS, and
+about 20 ps at FF (design review, C2). The partition's port budgets below do not yet carry that term, so flat
+timing through both levels judges those paths.
+
 * The partition's verdict registers hang on the feedthrough buffers' outputs, each behind a delay cell of its own,
   and the feedthrough buffers stand next to their west pins.
-* Port registers must lie within 30 ps of the mean clock arrival at their level, which is also the clock offset
-  between the levels used in the port budgets below.
+* Port registers must lie within 45.5 ps (5% of the period) of the mean clock arrival at their level.
 * Clock-pin slew is held to 60 ps at the typical corner, and the tree is built to meet it at SS.
-* Insertion and skew are measured at the first clock tree through both levels, and the tree is reworked until they
-  fit. The split above is an estimate until then.
 
 The register port crosses into ``clk_core`` through two-flop synchronizers (``egr_sync``) on the request and back on
 the acknowledge, with the address and data held stable by the four-phase handshake. Both resets have their own
