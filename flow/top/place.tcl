@@ -53,9 +53,12 @@ foreach blockage [$block getBlockages] {
 # for eight of them (DPL-0036).
 global_placement -timing_driven -density 0.60 -overflow 0.04
 
-# VERDICT REGION
+# The verdict region reaches into the spine's top, so the spine's hard blockage stops below it
+# while the region is legalized.
 source $::env(PROJECT_ROOT)/flow/top/verdict_region.tcl
-create_verdict_region $block $spine
+set region_box [create_verdict_region $block $spine]
+odb::dbBlockage_destroy $spine_hold
+set spine_hold [odb::dbBlockage_create $block [$spine xMin] [$spine yMin] [$spine xMax] [$region_box yMin]]
 gather_verdict_region
 
 # REPAIR

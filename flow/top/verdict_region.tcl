@@ -1,8 +1,8 @@
 # VERDICT REGION
 # The verdict registers, their input port buffers and the gates between, and the inverters on their
-# outputs, stand in the band's west end, over the spine and east of it. Their 384 outputs then drop
-# into the spine toward partition 0's west pins after a short run west, instead of running west
-# along the band first, which overflowed the band's tracks there (top routing 2).
+# outputs, stand in the band's west end above the spine. Their 384 outputs then drop straight into
+# the spine toward partition 0's west pins instead of running west along the band first, which
+# overflowed the band's tracks there (top routing 2).
 
 proc verdict_loads {net} {
   set loads {}
@@ -68,12 +68,13 @@ proc verdict_members {block} {
   return [list [lsort -unique $members] $registers]
 }
 
-# The region spans the band's height and reaches east from the spine's west edge until its members
-# fill 35% of it. At half, the hold cells that the global-route stage adds to the verdict inputs
-# (383) raised the region's fill, and the register port's west pins, which cross the region toward
-# the band, found one track too few in 30 gcells there (top routing 3). A region as wide as the spine
-# reached 17.3 um below the band, so its lower registers stood in the spine, where the floorplan puts
-# no logic (top routing 4).
+# The region is as wide as the spine. It spans the band's height and reaches down into the spine
+# until its members fill 35% of it, so that every output drops straight into the spine. At half,
+# the hold cells that the global-route stage adds to the verdict inputs (383) raised the region's
+# fill, and the register port's west pins, which cross the region's top rows toward the band, found
+# one track too few in 30 gcells there (top routing 3). Wider,
+# over the channel beside partition 0, the bus's wires crowded the 3 um between the spine and the
+# partition on their way down (top clock tree 4).
 proc create_verdict_region {block spine} {
   lassign [verdict_members $block] members registers
   set dbu [$block getDbUnitsPerMicron]
@@ -84,13 +85,12 @@ proc create_verdict_region {block spine} {
   }
   set core [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set height [expr {[$core yMax] - [$spine yMax]}]
-  set width [expr {max([$spine xMax] - [$spine xMin], int(ceil($area / 0.35 * $dbu * $dbu / $height)))}]
-  set width [expr {int(ceil(double($width) / $site_width)) * $site_width}]
+  set width [expr {[$spine xMax] - [$spine xMin]}]
+  set height [expr {max([$core yMax] - [$spine yMax], int(ceil($area / 0.35 * $dbu * $dbu / $width)))}]
+  set height [expr {int(ceil(double($height) / $row_height)) * $row_height}]
   set region [odb::dbRegion_create $block verdict]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [$spine xMin] [$spine yMax] [expr {[$spine xMin] + $width}] [$core yMax]
+  odb::dbBox_create $region [$spine xMin] [expr {[$core yMax] - $height}] [$spine xMax] [$core yMax]
   set group [odb::dbGroup_create $region verdict]
   foreach inst $members {
     $group addInst $inst
