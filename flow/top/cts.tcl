@@ -38,24 +38,20 @@ set first_x [lindex [lsort -integer [lmap inst $partitions {[$inst getBBox] xMin
 set row_top [lindex [lsort -integer [lmap inst $partitions {[$inst getBBox] yMax}]] end]
 set spine_x [expr {([$core xMin] + $first_x) / 2}]
 set band_y [expr {($row_top + [$core yMax]) / 2}]
-set band_middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set pin_y [$pin_box yMax]
 
 # TRUNK
-# The clock pin is at the south-west corner. The trunk runs north up the spine to the band and then
-# east along the band to its middle, where the partitions' tree is rooted. Its buffers stand
-# 120 um apart, and its nets take double width and spacing on M6 and M7. At 60 um the trunk's
-# ten stages took 290 ps at SS (top clock tree 1).
+# The clock pin is at the south-west corner. The trunk runs east along the south strip, under the
+# partitions' clock pins at the middle of their south edges, to the strip's middle, which lies below
+# the channel between partitions 3 and 4. There it splits: a binary tree along the strip drives the
+# eight partition pins, and a wire up the channel feeds the band's tree at the band's middle. Every
+# partition pin then sees the same stages and the same wire, so the branches stay matched at every
+# corner, and the levels share the trunk up to the split. The first tree, rooted at the band's
+# middle with the partition pins on their north edges, gave a far sink more than 1,000 um of clock
+# wire and 735.6 ps of insertion at SS through both levels (top routing 4). Trunk buffers stand at
+# most 120 um apart, and the trunk nets take double width and spacing on M6 and M7.
 set step [expr {120 * $dbu}]
-set points {}
-for {set y [expr {$pin_y + $step / 2}]} {$y < $band_y} {incr y $step} {
-  lappend points [list $spine_x $y]
-}
-for {set x [expr {$spine_x + $step}]} {$x < $band_middle_x - $step / 4} {incr x $step} {
-  lappend points [list $x $band_y]
-}
-lappend points [list $band_middle_x $band_y]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set strip_y [expr {[$core yMin] + 3 * $row_height}]
 
 proc place_clock_buffer {master name x y input} {
   set block [ord::get_db_block]
@@ -69,29 +65,17 @@ proc place_clock_buffer {master name x y input} {
   return $net
 }
 
-set sinks [$clock_net getITerms]
-create_ndr -name clock_trunk -spacing {M6 0.16 M7 0.16} -width {M6 0.16 M7 0.16}
-set input $clock_net
-set index 0
-set trunk_nets {}
-set spine_nets {}
-foreach point $points {
-  set input [place_clock_buffer $trunk_buffer clkbuf_trunk_$index {*}$point $input]
-  lappend trunk_nets $input
-  if {[lindex $point 0] == $spine_x} {
-    lappend spine_nets $input
+# Each run is cut into equal stages of at most one step.
+proc stage_points {from to step} {
+  set count [expr {int(ceil(double(abs($to - $from)) / $step))}]
+  set points {}
+  for {set index 1} {$index <= $count} {incr index} {
+    lappend points [expr {$from + ($to - $from) * $index / $count}]
   }
-  incr index
+  return $points
 }
-set trunk_end $input
-puts "trunk: $index buffers from the clock pin to the middle of the band"
 
-# PARTITION TREE
-# The eight partition clock pins lie in one row under the band, so a binary tree along the row
-# balances them: two buffers at the quarter points, four between neighbouring pairs, and one above
-# each pin, so that the last wire drops straight onto the pin. With the pair buffers driving the
-# pins themselves, the global route brought two of the wires down beside the pin, over the
-# partition, where no horizontal track is left (top clock tree 4).
+set sinks [$clock_net getITerms]
 set partition_pins {}
 foreach iterm $sinks {
   if {[[[$iterm getInst] getMaster] getName] eq "egress_partition"} {
@@ -103,10 +87,6 @@ set partition_pins [lsort -integer -index 0 $partition_pins]
 if {[llength $partition_pins] != 8} {
   error "[llength $partition_pins] partition clock pins found, 8 expected"
 }
-set tree_y [expr {[lindex $partition_pins 0 1] + 2 * $dbu}]
-# The buffer above each pin stands clear of the rows of crossbar port buffers along the band's
-# south edge.
-set pin_buffer_y [expr {[lindex $partition_pins 0 1] + 6 * $dbu}]
 proc mean_x {pins} {
   set sum 0
   foreach pin $pins {
@@ -114,35 +94,57 @@ proc mean_x {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
+set middle_x [mean_x $partition_pins]
+
+create_ndr -name clock_trunk -spacing {M6 0.16 M7 0.16} -width {M6 0.16 M7 0.16}
+set input [place_clock_buffer $trunk_buffer clkbuf_trunk_root $spine_x $strip_y $clock_net]
+set trunk_nets [list $input]
+set index 0
+foreach x [stage_points $spine_x $middle_x $step] {
+  set input [place_clock_buffer $trunk_buffer clkbuf_trunk_$index $x $strip_y $input]
+  lappend trunk_nets $input
+  incr index
+}
+set trunk_end $input
+puts "trunk: $index buffers from the root to the strip's middle"
+
+# PARTITION TREE
+# Two buffers at the quarter points, four between neighbouring pairs, and one straight below each
+# pin, all in the strip.
 set partition_nets {}
 for {set half 0} {$half < 2} {incr half} {
   set half_pins [lrange $partition_pins [expr {4 * $half}] [expr {4 * $half + 3}]]
-  set half_net [place_clock_buffer $trunk_buffer clkbuf_partition_$half [mean_x $half_pins] $tree_y $trunk_end]
+  set half_net [place_clock_buffer $trunk_buffer clkbuf_trunk_partition_$half [mean_x $half_pins] $strip_y $trunk_end]
   lappend partition_nets $half_net
   for {set pair 0} {$pair < 2} {incr pair} {
     set pair_pins [lrange $half_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
-    set pair_net [place_clock_buffer $trunk_buffer clkbuf_partition_${half}_$pair [mean_x $pair_pins] $tree_y $half_net]
+    set pair_net [place_clock_buffer $trunk_buffer clkbuf_trunk_partition_${half}_$pair [mean_x $pair_pins] $strip_y $half_net]
     lappend partition_nets $pair_net
     foreach pin $pair_pins {
       lassign $pin pin_x pin_y iterm
-      regexp {\[(\d+)\\?\]} [[$iterm getInst] getName] -> index
-      set pin_net [place_clock_buffer $trunk_buffer clkbuf_partition_pin_$index $pin_x $pin_buffer_y $pair_net]
-      lappend partition_nets $pin_net
+      regexp {\[(\d+)\\?\]} [[$iterm getInst] getName] -> partition
+      set pin_net [place_clock_buffer $trunk_buffer clkbuf_partition_pin_$partition $pin_x $strip_y $pair_net]
       $iterm disconnect
       $iterm connect $pin_net
     }
   }
 }
+
+# BAND FEED
+# The channel holds no rows, so the wire up it to the band's middle has no repeater. It is the
+# trunk's double-width rule on M7, driven by a trunk buffer at the split.
+set band_feed [place_clock_buffer $trunk_buffer clkbuf_trunk_band $middle_x $strip_y $trunk_end]
+lappend trunk_nets $band_feed
 foreach net [concat $trunk_nets $partition_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # BAND TREE
-# The band's registers and clock gates hang on a net of their own, fed from the trunk's end through
+# The band's registers and clock gates hang on a net of their own, fed from the band's feed through
 # a delay chain that is sized below, once their latency is known.
-set band_root [place_clock_buffer $tree_buffer clkbuf_band_root $band_middle_x $band_y $trunk_end]
+set band_root [place_clock_buffer $tree_buffer clkbuf_band_root $middle_x $band_y $band_feed]
 foreach iterm $sinks {
-  if {[$iterm getNet] eq $clock_net && [$iterm getInst] ne [$block findInst clkbuf_trunk_0]} {
+  if {[$iterm getNet] eq $clock_net && [$iterm getInst] ne [$block findInst clkbuf_trunk_root]} {
     $iterm disconnect
     $iterm connect $band_root
   }
@@ -152,8 +154,8 @@ foreach iterm $sinks {
 # The verdict pins have a minimum input delay of 0 from the mean clock arrival, and their registers
 # at the band's west end came out 30 to 60 ps after the mean on the band tree, so hold repair put
 # about 870 delay cells into that corner and global routing overflowed there (top routing 1). They
-# get a tree of their own, fed from the spine's trunk next to them and sized below to run ahead
-# of the band's mean. The registers are those of the verdict region.
+# get a tree of their own, fed by a trunk west along the band from the band's feed and sized below
+# to run ahead of the band's mean. The registers are those of the verdict region.
 set verdict_registers {}
 foreach inst [[$block findGroup verdict] getInsts] {
   if {[is_register $inst]} {
@@ -169,7 +171,14 @@ foreach inst $verdict_registers {
   incr sum_x [lindex [$inst getLocation] 0]
 }
 set verdict_x [expr {$sum_x / [llength $verdict_registers]}]
-set verdict_root [place_clock_buffer $tree_buffer clkbuf_verdict_root $verdict_x $band_y [lindex $spine_nets end]]
+set input $band_feed
+set index 0
+foreach x [lrange [stage_points $middle_x $verdict_x $step] 0 end-1] {
+  set input [place_clock_buffer $trunk_buffer clkbuf_trunk_west_$index $x $band_y $input]
+  assign_ndr -ndr clock_trunk -net [$input getName]
+  incr index
+}
+set verdict_root [place_clock_buffer $tree_buffer clkbuf_verdict_root $verdict_x $band_y $input]
 foreach inst $verdict_registers {
   set clock_pin [$inst findITerm CLK]
   $clock_pin disconnect
@@ -201,12 +210,11 @@ set_level_parasitics
 estimate_parasitics -placement
 repair_clock_nets
 
-# BAND DELAY
-# A partition's registers sit between its view's minimum and maximum clock tree path behind its
-# clock pin. The band's registers are delayed to the middle of that range behind the partitions'
-# mean pin arrival, with buffers added one at a time at the band tree's root.
-# The clocks are only propagated here. The SDC, whose ports refer to the register nearest the mean
-# arrival, is read once the chains are sized.
+# MATCHING
+# The band's registers and the partitions' registers are brought to the same mean arrival at SS
+# and FF, by a chain of buffers ahead of whichever branch is early. The clocks are only propagated
+# here. The SDC, whose ports refer to the register nearest the mean arrival, is read once the
+# chains are sized.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -225,41 +233,76 @@ foreach corner {slow fast} view [list $::env(TOP_PARTITION_LIB_SLOW) $::env(TOP_
   dict set internal $corner [expr {([liberty_value $view min_clock_tree_path] + [liberty_value $view max_clock_tree_path]) / 2}]
 }
 # Both sides are measured as the port budgets count them, at each corner: the band by the mean
-# clock arrival over its registers, and a partition pin by the midpoint of its early and late
-# arrival, as the SDC's reference pin is.
+# clock arrival over its registers, and a partition's registers by the midpoint of its pin's early
+# and late arrival, as the SDC's reference pin is, plus the view's internal latency.
 report_worst_slack -max -digits 1
-set partition_clock_pins [get_pins g_partition*/clk_core]
-set pin_mean [dict create]
-foreach pin $partition_clock_pins {
-  dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core] {
-    if {![dict exists $pin_mean $corner]} {
-      dict set pin_mean $corner 0.0
+proc partition_arrival {internal} {
+  set arrival [dict create slow 0.0 fast 0.0]
+  set pins [get_pins g_partition*/clk_core]
+  foreach pin $pins {
+    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core] {
+      dict set arrival $corner [expr {[dict get $arrival $corner] + ($time * 1e12 + [dict get $internal $corner]) / [llength $pins]}]
     }
-    dict set pin_mean $corner [expr {[dict get $pin_mean $corner] + $time * 1e12 / [llength $partition_clock_pins]}]
   }
+  return $arrival
 }
-set target [dict map {corner mean} $pin_mean {expr {$mean + [dict get $internal $corner]}}]
+proc partition_spread {} {
+  set spread {}
+  foreach corner {slow fast} {
+    set times {}
+    foreach pin [get_pins g_partition*/clk_core] {
+      lappend times [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core $corner] * 1e12}]
+    }
+    lappend spread [format %.1f [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+  }
+  return $spread
+}
+proc band_arrival {} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set arrival [dict create]
+  foreach corner {slow fast} {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $pins {
+      if {$pin ni $::verdict_clock_pins} {
+        set sum [expr {$sum + [dict get $corners $corner]}]
+        incr count
+      }
+    }
+    dict set arrival $corner [expr {$sum / $count * 1e12}]
+  }
+  return $arrival
+}
 proc pin_arrival {pin} {
   return [expr {[get_property $pin arrival_max_rise] / 1.05}]
 }
 
-# A chain grows one buffer at a time ahead of a tree's root buffer, at the given place. The
+# A chain grows one buffer at a time ahead of a branch's first buffer, at the given place. The
 # measure gives the margin to the goal at each corner, in ps. With "any" the chain stops once one
-# corner is within half a buffer's delay of its goal, with "every" once each corner is.
-proc grow_chain {root_buffer prefix x y measure until} {
-  set pick [expr {$until eq "any" ? "min" : "max"}]
-  set feed [[$root_buffer findITerm A] getNet]
-  set margin [tcl::mathfunc::$pick {*}[{*}$measure]]
+# corner is within half a buffer's delay of its goal, with "mean" once the corners' mean is.
+proc pick_margin {margins until} {
+  if {$until eq "any"} {
+    return [tcl::mathfunc::min {*}$margins]
+  }
+  return [expr {[tcl::mathop::+ {*}$margins] / double([llength $margins])}]
+}
+proc grow_chain {root_buffers prefix x y measure until} {
+  set feed [[[lindex $root_buffers 0] findITerm A] getNet]
+  set margins [{*}$measure]
+  set margin [pick_margin $margins $until]
   set step 25.0
   set chain 0
   while {$margin > $step / 2} {
     set feed [place_clock_buffer $::tree_buffer ${prefix}_$chain $x $y $feed]
-    set input [$root_buffer findITerm A]
-    $input disconnect
-    $input connect $feed
+    foreach root_buffer $root_buffers {
+      set input [$root_buffer findITerm A]
+      $input disconnect
+      $input connect $feed
+    }
     estimate_parasitics -placement
     set last $margin
-    set margin [tcl::mathfunc::$pick {*}[{*}$measure]]
+    set margins [{*}$measure]
+    set margin [pick_margin $margins $until]
     set step [expr {max(5.0, $last - $margin)}]
     incr chain
     if {$chain > 30} {
@@ -275,40 +318,34 @@ proc root_buffer_of {net} {
     }
   }
 }
-
-# The band runs later than the partitions' registers by part of the 30 ps clock offset of the
-# partition budgets, at both corners, so that the crossbar inputs, which pass the band on a port
-# buffer alone, keep the partitions' hold without delay cells. The band's mean leaves out the
-# verdict registers, whose own chain is sized after this one. At 20 and 30 ps hold repair still put
-# a delay cell ahead of the partitions' valid, sop, eop and class inputs, whose hold arcs in the
-# partition's view are 89 to 96 ps, and the cell then missed setup at SS by up to 83 ps (top clock
-# trees 6 to 8). The 5% derates on the two levels' separate clock paths take about 35 ps.
-set band_offset 45
-proc band_margins {target offset} {
-  lassign [::clock_arrival::measure clk_core] name pins means
-  set margins {}
-  dict for {corner goal} $target {
-    set sum 0.0
-    set count 0
-    dict for {pin corners} $pins {
-      if {$pin ni $::verdict_clock_pins} {
-        set sum [expr {$sum + [dict get $corners $corner]}]
-        incr count
-      }
-    }
-    lappend margins [expr {$goal + $offset - $sum / $count * 1e12}]
-  }
-  return $margins
+proc goal_margins {goal arrival_command} {
+  set arrival [{*}$arrival_command]
+  return [lmap corner {slow fast} {expr {[dict get $goal $corner] - [dict get $arrival $corner]}}]
 }
-set band_chain [grow_chain [root_buffer_of $band_root] clkbuf_band_delay $band_middle_x $band_y \
-  [list band_margins $target $band_offset] every]
 
-# The verdict registers run ahead of the band's mean at both corners, so that their own inputs need
-# no delay cells. Sized at SS alone, the chain left them behind the mean at FF and hold repair put
-# 504 delay cells into the band's west end (top clock tree 3). A lead of 20 ps still left a delay
-# cell on each verdict input at FF, from the derates on the verdict tree's separate branch (top
-# clock tree 8).
-set verdict_lead 45
+# The band's registers are matched to the partitions' registers at both corners, with no offset,
+# since any offset counts inside the 100 ps skew through both levels. The 45 ps that trees 9 and 10
+# gave the band made up for partition views whose clock latency was too low (top routing 4).
+set band_before [band_arrival]
+set partition_before [partition_arrival $internal]
+puts [format "before matching: band registers %s ps, partition registers %s ps at SS and FF, partition pins within %s ps" \
+  [lmap corner {slow fast} {format %.1f [dict get $band_before $corner]}] \
+  [lmap corner {slow fast} {format %.1f [dict get $partition_before $corner]}] [partition_spread]]
+set goal [dict map {corner time} $band_before {expr {max($time, [dict get $partition_before $corner])}}]
+set band_chain [grow_chain [list [root_buffer_of $band_root]] clkbuf_band_delay $middle_x $band_y \
+  [list goal_margins $goal band_arrival] mean]
+set partition_halves [list [$block findInst clkbuf_trunk_partition_0] [$block findInst clkbuf_trunk_partition_1]]
+set partition_chain [grow_chain $partition_halves clkbuf_partition_delay $middle_x $strip_y \
+  [list goal_margins $goal [list partition_arrival $internal]] mean]
+set partition_after [partition_arrival $internal]
+puts [format "partition delay: %d buffers, partition registers %s ps at SS and FF" $partition_chain \
+  [lmap corner {slow fast} {format %.1f [dict get $partition_after $corner]}]]
+
+# The verdict registers run a little ahead of the band's mean at both corners, which saves delay
+# cells on their inputs, whose minimum input delay is 0 from the mean. They are port registers, so
+# the lead stays well inside the 45.5 ps window of the port-register check. At 45 ps, with the
+# registers' own spread, they stood 92.3 ps from the mean (top routing 4).
+set verdict_lead 15
 proc verdict_margins {lead} {
   lassign [::clock_arrival::measure clk_core] name pins means
   set margins {}
@@ -330,11 +367,11 @@ proc verdict_arrival {} {
   return [expr {$sum / [llength $::verdict_clock_pins]}]
 }
 set verdict_chain_y [expr {[[lindex [[$block findRegion verdict] getBoundaries] 0] yMin] - 4 * $dbu}]
-set verdict_chain [grow_chain [root_buffer_of $verdict_root] clkbuf_verdict_delay $spine_x $verdict_chain_y \
-  [list verdict_margins $verdict_lead] any]
-puts [format "band delay: %d buffers, band registers %s ps behind the partitions' registers at SS and FF, partition pins at %s ps plus %s ps inside" \
-  $band_chain [lmap margin [band_margins $target 0] {format %.1f [expr {-$margin}]}] \
-  [lmap corner {slow fast} {format %.1f [dict get $pin_mean $corner]}] [lmap corner {slow fast} {format %.1f [dict get $internal $corner]}]]
+set verdict_chain [grow_chain [list [root_buffer_of $verdict_root]] clkbuf_verdict_delay $spine_x $verdict_chain_y \
+  [list verdict_margins $verdict_lead] mean]
+puts [format "band delay: %d buffers, band registers at %s ps at SS and FF, internal latency of the partitions %s ps" \
+  $band_chain [lmap corner {slow fast} {format %.1f [dict get [band_arrival] $corner]}] \
+  [lmap corner {slow fast} {format %.1f [dict get $internal $corner]}]]
 puts [format "verdict delay: %d buffers, verdict registers at %.1f ps, %s ps ahead of the band's mean at SS and FF" \
   $verdict_chain [verdict_arrival] [lmap margin [verdict_margins 0] {format %.1f $margin}]]
 set cells_clock [llength [$block getInsts]]
