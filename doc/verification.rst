@@ -115,24 +115,32 @@ marker_ends      failing TLPs that end in beat 7 of a flit with the next flit ba
 Tracker entry rounds
 ~~~~~~~~~~~~~~~~~~~~
 
-Each of the 64 rounds (the last 32 repeat the first 32 with every verdict inverted) sends TRACKER_DEPTH + 2 one-beat TLPs to every partition, all of unknown verdict, from
-ingress port (i + round + 3p) mod 32 for the i-th TLP of partition p, in all three classes. The first
-TRACKER_DEPTH fill the tracker and the last two must wait at the crossbar until the verdicts come, 40 cycles
-later. Over the rounds, the TLP that is
-i-th in arrival order comes from every ingress port. A third of the flits fail, and every fourth round fails all
-of them, so that only the marker flits free the entries while two TLPs wait. A round checks that exactly TRACKER_DEPTH
-TLPs were accepted before the verdicts, which also shows an entry lost in an earlier round, that every failing TLP was
-cancelled and every passing one was delivered without a marker, and that the waiting TLPs were discarded or sent
-as their known verdict says. TRACKER_USED must read zero on every partition at the end. The rounds also release
+Each of the 64 rounds sends TRACKER_DEPTH + 2 one-beat TLPs to every partition, in all three classes. The TLPs of a
+partition are all of one ingress flit with an unknown verdict, from ingress port (round + 3p) mod 32 for partition
+p, so the eight partitions use eight different lanes in a round and each partition uses every lane once in the
+first 32 rounds. There the flits of odd ingress ports fail and those of even ones pass, and the last 32 rounds
+repeat the first with every verdict inverted. The first TRACKER_DEPTH TLPs fill the tracker and the last two must
+wait at the crossbar until the verdict comes, 40 cycles later. In a failing round only the marker flit frees the
+entries while the two wait. The verdicts of a round come in three consecutive cycles, that of partition p in cycle
+(p + round) mod 3, and while a lane waits, its fail and sequence pins name its pending flit with the opposite
+result.
+
+A round checks that exactly TRACKER_DEPTH TLPs were accepted before the verdicts and that every ready was low in the
+cycle before them, which also shows an entry lost in an earlier round. It then checks that every failing TLP was
+cancelled and every passing one was delivered without a marker, and that the waiting TLPs were discarded or sent as
+their known verdict says. TRACKER_USED must read zero on every partition at the end. The rounds also release
 ingress credits for every partition, ingress port and class.
 
 TLP ends and marker flits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A marker must go in the first new flit that starts after the flit holding the TLP's last DW. The run marker_ends
-puts that last DW on both sides of a flit boundary, on all eight partitions at once. Each case first sends 0 to 7
-TLPs whose passing verdicts wait, so that the case's failing TLP takes the next tracker entry, and their verdicts
-come once it has. Every partition runs four cases for each number of waiting TLPs:
+puts that last DW on both sides of a flit boundary, on all eight partitions at once. Before the cases,
+TRACKER_DEPTH holders fill the tracker. A holder is a TLP of unknown verdict in an ingress flit of its own. Each case
+gives the oldest holder its passing verdict and waits until every ready is high again, so that the case's failing
+TLP takes the one free entry. Once that TLP is accepted a new holder is offered, which takes the entry when the
+marker frees it. Every case therefore runs with the other seven entries in use. Every partition runs eight cases
+of each kind, one after another:
 
 * Beat 7 cases. A known Completion of 8 DW is offered first, with no Completion credits, then a known Posted TLP
   of 56, 48 or 40 DW and the failing TLP of 1, 10 or 19 DW. The failing TLP is the first to end in beat 7, at flit
@@ -144,8 +152,63 @@ come once it has. Every partition runs four cases for each number of waiting TLP
   must wait for the third flit.
 
 Each case checks at the pins that it took place as planned: the last DW in beat 7 and the marker flit in the next
-cycle, or a second flit that the verdict could have reached. The reference model checks the marker itself.
-MARKER_COUNT and TRACKER_USED are read on every partition at the end.
+cycle, or a second flit that the verdict could have reached. The reference model checks the marker itself. Every
+ready must be low before each case, and the bench fails a holder whose verdict would come 1,024 cycles or more
+after its handshake, the limit of the interface specification. MARKER_COUNT and TRACKER_USED are read on every
+partition at the end.
+
+Tracker fill order
+~~~~~~~~~~~~~~~~~~
+
+The interface specification does not say which free entry a TLP takes, and the bench cannot see it. Both runs
+therefore reach every entry from what the pins show, and they do it in two ways.
+
+* In an entry round the TRACKER_DEPTH TLPs of a partition are all of one ingress flit, so they share the ingress
+  port and the result. Each holds an entry of its own until the verdict, and the readies show that no entry is
+  free. With TRACKER_DEPTH entries, every entry holds one of them, whatever order the entries were filled in. Over
+  the 64 rounds every entry of every partition takes a passing and a failing verdict from every ingress port.
+* In marker_ends the holders first take every entry. From then on exactly one entry is free whenever a TLP is
+  accepted, so a TLP can only take the entry that was freed last. The case's TLP takes the entry of the oldest
+  holder, and the new holder takes that entry back after the marker. The n-th case of each kind therefore runs in
+  the entry that the n-th holder of the fill took, and the eight cases of a kind use all eight entries. The holders
+  pass oldest first, which keeps their verdicts in sequence order on their lane.
+
+We ran tracker and marker_ends, built with Verilator outside the sign-off command, on scratch copies of the RTL in
+which the tracker takes the highest free entry, the first free one after the entry it allocated last, or the first
+free one after a start that an LFSR moves every cycle. Each copy prints every allocation and verdict match. The
+table gives what the two runs reached with the bench before this scheme and with the present one:
+
+============================ ========= ============================== ===================================
+fill order                   bench     tracker: partition, entry,     marker_ends: partition, entry and
+                                       ingress port and result        kind of the failing TLP
+============================ ========= ============================== ===================================
+lowest free (the RTL)        before    4,096 of 4,096                 256 of 256
+highest free                 before    4,096 of 4,096                 256 of 256
+after the last allocated     before    4,096 of 4,096                 160 of 256
+after an LFSR start          before    2,722 of 4,096                 160 of 256
+each of the four             present   4,096 of 4,096                 256 of 256
+============================ ========= ============================== ===================================
+
+A copy of the present bench with the other runs of tracker taken out reached all 4,096 in the entry rounds alone,
+under the last two orders. The other nine runs passed on every copy with the present bench. On the same copies we
+switched six entry mutants on in one entry of every partition at a time: bit 9 of the TLP number stuck at 0,
+bits 5 and 7 of the distance-1 constant inverted, lane 31's select stuck at 1 in the verdict valid, lane 3's fail
+term stuck at 0 and the inverted ended term of the mutants section. The present bench caught all 48 under the
+lowest, the last-allocated and the LFSR order. The bench before missed 5 under the LFSR order (both constant bits
+in entries 1 and 3, the ended term in entry 6) and 6 under the last-allocated order (the ended term in entries 0,
+1, 2, 4, 5 and 6).
+
+The lanes of one round are 3 apart, so a first version of the rounds, which timed each verdict by its lane, gave
+most of a round's verdicts the same cycle. An entry that also takes another lane's valid then rarely saw that
+valid while its own lane carried junk. The partition's mutant check showed it (lane 10's select stuck at 1 in the
+verdict valid of entry 3, caught by resets instead of tracker), and with that select stuck for each lane in each
+entry in turn the version missed 88 of 256 on the scratch copy with the lowest order. With the verdicts timed by
+partition the present bench catches all 256 under the lowest and the LFSR order, as did the bench before.
+
+The new ready checks were seen to fail on a scratch copy of the input port whose ready allows one TLP more than
+the tracker holds (``port 0 round 0: ... xbar_ready 111`` and ``port 0, turn 0, kind 0: xbar_ready 111 with every
+tracker entry held``). The holder's verdict limit was seen to fail on a copy of the bench with the limit set to
+300 cycles.
 
 Cases and the runs that cover them
 ----------------------------------
@@ -204,8 +267,11 @@ marker_placement_errors            markers   0            0
 ================================== ========= ============ =========
 
 The figures are from ``signoff run signoff/egress_repacker.toml -j 4 --only lock,design,bench`` on the RTL with
-TRACKER_DEPTH 8, where all eleven runs passed. Its Verilator build ran the eleven runs in 11.1 s of simulation
-together, after the survivor tests of the mutants section were added (7.7 s before). Every uncontended TLP in every run reached the pins in exactly 7 cycles.
+TRACKER_DEPTH 8, where all eleven runs passed. Every uncontended TLP in every run reached the pins in exactly 7
+cycles. ``signoff run signoff/egress_repacker.toml -j 4 --only bench --out build/h_bench`` took 41 s, of which the
+eleven runs took 8.0 s of simulation together. Before the entry rounds and marker_ends were made independent of the
+fill order the same check took 49 s and 10.1 s, on a machine that was busier. The cycle counts show the change
+better: tracker takes 7,578 cycles (7,534 before) and marker_ends 4,057 (4,002 before).
 The marker and latency checks were seen to fail on a copy of the model with the marker delay set to 9 and the
 latency limit to 6.
 
@@ -240,7 +306,7 @@ passed the assembler:
   line 237). The entry misses the end of its TLP when the TLP is the first to end in the beat that the assembler
   takes, and sees it a cycle later from the registered ended number. That cycle matters only when the beat is
   beat 7 and the next new flit is decided in the cycle after it. The marker then slips one flit and is late. The
-  beat 7 cases with one waiting TLP catch it.
+  beat 7 cases in that entry catch it.
 * ``entry_admitted[e] & ended_held`` inverted in partition 5 (line 283). The entry takes its TLP as ended in the
   first cycle in which the assembler takes no beat, which at an idle egress comes right after the entry is
   allocated. A TLP that spans two flits and fails early then gets its marker in the flit that still holds its last
@@ -294,8 +360,8 @@ all       TLP number bit 9 of tracker entry 2 stuck at 0                  caught
           (``rtl/egr_tracker.sv``, line 323)                              768)
 all       bit 5 of the distance-1 constant in the end compare of entry 2  caught by marker_ends (beat 7 cases)
           (line 237)
-all       ``accept_first & xbar_eop`` stuck at 1 in the ready's tracker   caught by marker_ends (cases with 7
-          space (``rtl/egr_input_port.sv``, line 224)                     waiting TLPs)
+all       ``accept_first & xbar_eop`` stuck at 1 in the ready's tracker   caught by marker_ends (every case
+          space (``rtl/egr_input_port.sv``, line 224)                     with 7 entries held)
 all       ``~in_data[7]`` stuck at 1 in the answer load of the partition  caught by reset_transfer (held write of
           registers (``rtl/egr_partition_regs.sv``, line 127)             partition 7, then a read of the ID)
 control   lane 31 select stuck at 1 in the verdict valid of entry 2       caught by tracker (junk on idle lanes in
@@ -320,24 +386,26 @@ under one of its names after flattening. Neither touches the drop counter.
 
 ``signoff run signoff/egress_partition.toml -j 4 --only mutants --out build/h_mutants`` on the RTL with TRACKER_DEPTH
 8 and the eleven runs then caught 28 of 30 over all modules (93%, with the same 2 proved equivalent) and 17 of 20 in
-control logic (85%), in 4 minutes 3 seconds. Both bars are met. The check itself still failed, only because the row
-``egress_partition:mutants`` in ``signoff/pending`` now covers no failure. The five survivors are those below the
-caught ones in the table. With the same bench, ``signoff run signoff/egress_repacker.toml -j 4 --only mutants --out
+control logic (85%), in 3 minutes 38 seconds, and the check passed. The five survivors are those below the caught
+ones in the table. With the same bench, ``signoff run signoff/egress_repacker.toml -j 4 --only mutants --out
 build/h_mutants_top`` caught 28 of 30 in the top's draw (93%) and 20 of 20 in control logic, with 2 more proved
-equivalent, in 8 minutes 10 seconds. Its two survivors are the release class bit and the answer count bit described
-above.
+equivalent, in 7 minutes 51 seconds. Its two survivors are the release class bit and the answer count bit described
+above. Both runs were made with the entry rounds and marker_ends of the present bench, which do not depend on the
+fill order. The same two runs with the bench before gave the same counts, and every mutant was caught by the same
+run in both, apart from the early free of partition 5's entries in the top's draw, now first reported by
+marker_ends and still caught by tracker.
 
 Checks added for these survivors
 """"""""""""""""""""""""""""""""
 
 * TLP numbers. marker_ends first sends 768 known passing TLPs to each partition, in 48 flits of 16, so that the
-  failing TLPs of its cases have numbers 768 to 959 and every entry in turn holds a number with bits 8 and 9 set.
-  With bit 9 lost in entry 2, the marker of TLP number 795 names number 283, which the model reports as a marker for
+  failing TLPs of its cases have numbers 777 to 886 and every entry in turn holds a number with bits 8 and 9 set.
+  With bit 9 lost in entry 2, the marker of TLP number 785 names number 273, which the model reports as a marker for
   a passing TLP, and the expected marker as missing.
 * Tracker space of the ready. With ``accept_first & xbar_eop`` stuck at 1, the input port reserves an entry for a
   one-beat TLP whenever ``xbar_known`` is low at the pins, so all readies fall with 7 entries in use although one is
-  free. In the marker_ends cases with 7 waiting TLPs the failing TLP then stays at the crossbar until the verdicts
-  free entries, and the case's own check fails.
+  free. Every marker_ends case runs with 7 entries in use, so its failing TLP, which comes with ``xbar_known`` low,
+  stays at the crossbar and the case's own check fails.
 * Answer to a write. With ``~in_data[7]`` stuck at 1, a partition answers a write header as if it were a read (four
   bytes of the addressed register) and answers again after the last data byte. The core takes the access as done
   after the first answer and the second one as stray bytes. In normal operation the next access starts far too late
@@ -357,7 +425,8 @@ Checks added for these survivors
   32 rounds repeat the first with every verdict inverted, so that each entry of each partition takes a passing and
   a failing verdict from each ingress port. With the other changes above and 32 rounds, the top's draw had a new
   survivor (lane 3's fail term of entry 4 in partition 7 stuck at 0), which the replay run had caught by chance
-  before. The inverted rounds catch it in round 42.
+  before. In the present rounds lane 3 fails in the first 32, and on a scratch copy of the RTL with the mutant in
+  entry 4 of partition 7, round 14 caught it.
 * Ack that opens a full window. In the replay run, port 5's window is held full for 100 cycles with data waiting and
   ``link_ready`` high. An Ack of the oldest flit (then of the second oldest) at the pins in x then opens it. The Ack
   acts on the flit whose first beat is at the pins in x+3, so that flit must start in x+3. With the mutant the full
@@ -438,14 +507,15 @@ Limits of the bench
 * Acks are held while a Nak is outstanding, so an Ack that frees a flit of a running replay is not exercised.
 * A release that belongs to a TLP accepted in the first 4 cycles of a core reset may appear or not.
 * The random start state comes from traffic. Random initial register values are left to the gate-level runs.
-* The tracker entry rounds put the TLP of each ingress port into every entry, and marker_ends puts its failing TLP
-  into each entry in turn, only if the tracker fills its free entries in a fixed order from the lowest. The
-  specification does not say which entry a TLP takes.
 * marker_ends ends its failing TLP first in beat 7. A TLP that ends second or third there (distances 2 and 3 of the
   end compare) needs the aligner to run ahead of the flit, which the specification does not fix, so no run aims at
   it. Beat 7 holds at most 3 TLP DWs and the ended bit is read only while no flit runs, so a fault that makes the
   compare miss an end at distances 4 to 8 only delays the bit inside a running flit. From the RTL we expect such a
   fault to show nothing at the pins.
+* In an entry round all TLPs of one partition pass or fail together, so the rounds never give a partition's
+  entries both results in one cycle. The markers, registers and replay runs do, with random traffic and no
+  control of the entry. Every marker_ends case runs with seven entries held, which the rotation needs, so a
+  marker with an emptier tracker comes only from the runs with random traffic.
 * In the held-request cases of reset_transfer, a held write may read back with its old or its new value, because a
   drop that reaches the core before it repeats the access can cancel the repeat. Only the next access is checked
   exactly.

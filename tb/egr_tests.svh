@@ -474,47 +474,44 @@
     expect_true(second.seen && !second.marked && second.known, $sformatf("port %0d: second copy %s not delivered as known", port, second.name()));
   endtask
 
-  // Every tracker entry of every partition holds TLPs of every ingress port in turn. Each round
-  // fills all entries of every partition, keeps two more TLPs waiting at the crossbar and then
-  // presents the verdicts. In the first 32 rounds every fourth round fails all its flits, so that
-  // only marker flits free the entries while the two wait. The second 32 rounds repeat the first
-  // with every verdict inverted, so that each entry takes both results from each ingress port.
-  // The verdicts come in three cycles, each lane in a different one from round to round, and the
-  // idle lanes carry junk that names their pending flits.
+  // Every tracker entry of every partition holds a passing and a failing TLP of every ingress
+  // port. In each round partition p takes TRACKER_DEPTH + 2 one-beat TLPs of one ingress flit on
+  // lane (round + 3p) mod 32, which passes or fails as a whole. The first TRACKER_DEPTH take every
+  // entry, whatever order the tracker fills its free entries in, and the last two wait at the
+  // crossbar until the verdict comes. The second 32 rounds repeat the first with every verdict
+  // inverted. The verdicts come in three cycles, and the idle lanes carry junk that names their
+  // pending flits, so an entry that takes the valid of another lane records the wrong result.
   task automatic tracker_entries();
     verdict_junk_pending = 1;
     for (int round = 0; round < 2 * INGRESS_PORTS; round++) begin
-      egr_ingress_flit flits[INGRESS_PORTS];
+      egr_ingress_flit flits[PARTITIONS];
       egr_tlp held[PARTITIONS][$];
       egr_tlp waiting[PARTITIONS][$];
       longint at;
       longint verdict;
-      bit all_fail;
-      bit inverted;
       at = cycle + 2;
       verdict = at + 40;
-      all_fail = (round % 4) == 3;
-      inverted = round >= INGRESS_PORTS;
-      for (int lane = 0; lane < INGRESS_PORTS; lane++)
-        flits[lane] = null;
-      for (int p = 0; p < PARTITIONS; p++)
+      for (int p = 0; p < PARTITIONS; p++) begin
+        int lane;
+        lane = (round + 3 * p) % INGRESS_PORTS;
+        flits[p] = open_directed(lane);
         for (int i = 0; i < TRACKER_DEPTH + 2; i++) begin
-          int lane;
           egr_tlp tlp;
-          lane = (i + round + 3 * p) % INGRESS_PORTS;
-          if (flits[lane] == null)
-            flits[lane] = open_directed(lane);
-          tlp = send_tlp(p, (i + p + round) % 3, 1 + (i + 3 * round) % 8, flits[lane]);
+          tlp = send_tlp(p, (i + p + round) % 3, 1 + (i + 3 * round) % 8, flits[p]);
           tlp.not_before = at;
           if (i < TRACKER_DEPTH)
             held[p].push_back(tlp);
           else
             waiting[p].push_back(tlp);
         end
-      for (int lane = 0; lane < INGRESS_PORTS; lane++)
-        if (flits[lane] != null)
-          verdict_at(flits[lane], inverted ^ (all_fail || ((lane + round % INGRESS_PORTS) % 3) == 0), verdict + (lane + 2 * round) % 3);
+        // Odd lanes fail in the first 32 rounds and even lanes in the second, so every round
+        // mixes both results on the verdict bus. The cycle of the verdict goes by partition, since
+        // the lanes of one round are 3 apart.
+        verdict_at(flits[p], (lane % 2) ^ (round >= INGRESS_PORTS), verdict + (p + round) % 3);
+      end
       wait_until(verdict - 1);
+
+      // A full tracker drops every ready.
       for (int p = 0; p < PARTITIONS; p++) begin
         int accepted;
         int early;
@@ -526,18 +523,18 @@
         foreach (waiting[p][i])
           if (waiting[p][i].handshake >= 0)
             early++;
-        expect_true(accepted == TRACKER_DEPTH && early == 0,
-                    $sformatf("port %0d round %0d: %0d of %0d TLPs with verdicts outstanding accepted, and %0d beyond the tracker depth",
-                              p, round, accepted, TRACKER_DEPTH, early));
+        expect_true(accepted == TRACKER_DEPTH && early == 0 && ready_last[p] == 3'b000,
+                    $sformatf("port %0d round %0d: %0d of %0d TLPs with verdicts outstanding accepted, %0d beyond the tracker depth, xbar_ready %b",
+                              p, round, accepted, TRACKER_DEPTH, early, ready_last[p]));
       end
       for (int p = 0; p < PARTITIONS; p++)
         wait_port_idle(p, 400);
       for (int p = 0; p < PARTITIONS; p++) begin
         foreach (held[p][i])
           if (held[p][i].flit.fail)
-            expect_true(held[p][i].marked, $sformatf("port %0d round %0d: failing %s in entry order %0d not cancelled", p, round, held[p][i].name(), i));
+            expect_true(held[p][i].marked, $sformatf("port %0d round %0d: failing %s not cancelled", p, round, held[p][i].name()));
           else
-            expect_true(held[p][i].seen && !held[p][i].marked, $sformatf("port %0d round %0d: passing %s in entry order %0d not delivered", p, round, held[p][i].name(), i));
+            expect_true(held[p][i].seen && !held[p][i].marked, $sformatf("port %0d round %0d: passing %s not delivered", p, round, held[p][i].name()));
         foreach (waiting[p][i])
           expect_true(waiting[p][i].flit.fail ? waiting[p][i].known_fail : waiting[p][i].seen,
                       $sformatf("port %0d round %0d: %s held at the crossbar not handled by its known verdict", p, round, waiting[p][i].name()));
@@ -1277,57 +1274,81 @@
   // TLP ENDS AND MARKER FLITS
   // Partition p takes lane p for the flits whose TLPs hold tracker entries, lane 8+p for the
   // failing flits of the cases and lane 16+p for TLPs with known passing verdicts.
-  egr_ingress_flit hold_flit[PARTITIONS];
-  egr_tlp hold_tlps[PARTITIONS][$];
+  egr_tlp holders[PARTITIONS][$];           // oldest first
 
-  // `count` TLPs with outstanding verdicts take tracker entries, so that the next TLP with an
-  // unknown verdict takes entry `count` if free entries are filled from the lowest. They are sent
-  // first, and the egress is idle again when this returns.
-  task automatic ends_hold(int port, int count);
-    hold_tlps[port].delete();
-    hold_flit[port] = null;
-    if (count == 0)
-      return;
-    hold_flit[port] = open_directed(port);
-    for (int i = 0; i < count; i++) begin
-      egr_tlp tlp;
-      tlp = send_tlp(port, CLASS_P, 2 + i, hold_flit[port]);
-      tlp.not_before = cycle + 1;
-      hold_tlps[port].push_back(tlp);
-    end
-    foreach (hold_tlps[port][i]) begin
-      wait_seen(hold_tlps[port][i], 200);
-      expect_true(hold_tlps[port][i].seen, $sformatf("port %0d: %s holding an entry not delivered", port, hold_tlps[port][i].name()));
+  // A holder keeps its tracker entry until the passing verdict of its own flit.
+  function automatic egr_tlp ends_holder(int port);
+    egr_tlp tlp;
+    tlp = send_tlp(port, CLASS_P, 2 + holders[port].size() % 4, open_directed(port));
+    tlp.not_before = cycle + 1;
+    holders[port].push_back(tlp);
+    return tlp;
+  endfunction
+
+  // Holders take every entry before the first case.
+  task automatic ends_fill(int port);
+    for (int i = 0; i < TRACKER_DEPTH; i++)
+      void'(ends_holder(port));
+    foreach (holders[port][i]) begin
+      wait_seen(holders[port][i], 200);
+      expect_true(holders[port][i].seen, $sformatf("port %0d: %s holding an entry not delivered", port, holders[port][i].name()));
     end
     while (cycle <= last_egress_port[port] + 4)
       @(negedge clk_core);
   endtask
 
-  // The held entries are freed by a passing verdict once the case's TLP has taken its entry.
-  task automatic ends_release(int port, egr_tlp target);
+  // Every ready is low while the holders take every entry. The oldest holder then passes, which
+  // leaves its entry as the only free one for the case's TLP.
+  task automatic ends_free(int port, string what);
+    egr_tlp oldest;
+    int waited;
+    oldest = holders[port].pop_front();
+    expect_true(ready_last[port] == 3'b000, $sformatf("port %0d, %s: xbar_ready %b with every tracker entry held", port, what, ready_last[port]));
+    expect_true(cycle + 1 < oldest.handshake + VERDICT_LIMIT,
+                $sformatf("port %0d, %s: %s from %0d would get its verdict after %0d cycles", port, what, oldest.name(), oldest.handshake, VERDICT_LIMIT));
+    verdict_at(oldest.flit, 0, cycle + 1);
+    waited = 0;
+    while (ready_last[port] != 3'b111 && waited < 100) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    expect_true(ready_last[port] == 3'b111, $sformatf("port %0d, %s: xbar_ready %b after a holder passed", port, what, ready_last[port]));
+  endtask
+
+  // Once the case's TLP has its entry, a new holder waits at the crossbar for the entry that the
+  // TLP's marker frees.
+  task automatic ends_take(int port, egr_tlp target, string what);
+    egr_tlp holder;
     int waited;
     waited = 0;
     while (target.handshake < 0 && waited < 200) begin
       @(negedge clk_core);
       waited++;
     end
-    expect_true(target.handshake >= 0, $sformatf("port %0d: %s not accepted", port, target.name()));
-    wait_until(target.handshake + 2);
-    if (hold_flit[port] != null)
-      verdict_at(hold_flit[port], 0, cycle + 1);
+    expect_true(target.handshake >= 0, $sformatf("port %0d, %s: %s not accepted", port, what, target.name()));
+    holder = ends_holder(port);
+    waited = 0;
+    while (!(target.marked && holder.seen && xbar_queue[port].size() == 0 && models[port].pending_count() == 0
+             && cycle > last_egress_port[port] + 4) && waited < 400) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    expect_true(holder.seen, $sformatf("port %0d, %s: new holder %s not delivered", port, what, holder.name()));
   endtask
 
   // The failing TLP is the first to end in beat 7 of a flit, at DW 56, 57 or 58 by `kind`, and the
   // next flit follows back to back. A Completion ahead of it in arrival order waits for credits
   // until the TLP has been read and then fills that next flit. The verdict comes in or after the
   // handshake and at most 8 cycles before the next flit, so the marker must be in that flit.
-  task automatic ends_last_beat(int port, int count, int kind);
+  task automatic ends_last_beat(int port, int turn, int kind);
     egr_tlp follower;
     egr_tlp filler;
     egr_tlp target;
     longint at;
     longint verdict;
-    ends_hold(port, count);
+    string what;
+    what = $sformatf("turn %0d, kind %0d", turn, kind);
+    ends_free(port, what);
     at = cycle + 4;
     follower = directed_tlp(port, 16 + port, CLASS_CPL, 8, 1, 0, at, 0);
     filler = directed_tlp(port, 16 + port, CLASS_P, 56 - 8 * kind, 1, 0, at, 0);
@@ -1336,38 +1357,38 @@
 
     // First beats in at, at+1 and at+8-kind. The filler's flit reaches the pins in at+8 and the
     // next flit in at+16, and the Completion is admitted on a grant at the pins in at+9.
-    verdict = at + 8 - ((count + kind) % (kind + 1));
+    verdict = at + 8 - ((turn + kind) % (kind + 1));
     verdict_at(target.flit, 1, verdict);
     grant_at(port, CLASS_CPL, 1, follower.data_credits, at + 9);
-    ends_release(port, target);
-    wait_port_idle(port, 400);
+    ends_take(port, target, what);
     expect_true(target.marked && target.marker_start == target.last_pins + 1
                 && flit_start_of(port, target.last_pins) == target.last_pins - 7
                 && target.flit.presented >= target.handshake
                 && target.flit.presented + MARKER_DELAY <= target.marker_start,
-                $sformatf("port %0d, %0d entries held, kind %0d: %s with verdict at %0d, last DW at %0d in the flit from %0d, marker flit at %0d; the case needs its last DW in beat 7 and the marker in the next flit",
-                          port, count, kind, target.name(), target.flit.presented, target.last_pins,
+                $sformatf("port %0d, %s: %s with verdict at %0d, last DW at %0d in the flit from %0d, marker flit at %0d; the case needs its last DW in beat 7 and the marker in the next flit",
+                          port, what, target.name(), target.flit.presented, target.last_pins,
                           flit_start_of(port, target.last_pins), target.marker_start));
   endtask
 
   // A TLP of 72 DW arrives at an idle egress and fails soon after its handshake. Its last DW is in
   // the second flit, which starts late enough for the verdict, so the marker must wait for the third.
-  task automatic ends_span(int port, int count);
+  task automatic ends_span(int port, int turn);
     egr_tlp target;
     longint at;
-    ends_hold(port, count);
+    string what;
+    what = $sformatf("turn %0d, span", turn);
+    ends_free(port, what);
     at = cycle + 2;
     target = send_tlp(port, CLASS_P, MAX_TLP_DW, open_directed(8 + port));
     target.not_before = at;
-    verdict_at(target.flit, 1, at + count % 8);
-    ends_release(port, target);
-    wait_port_idle(port, 400);
+    verdict_at(target.flit, 1, at + turn % 8);
+    ends_take(port, target, what);
     expect_true(target.marked && target.last_flit == target.first_flit + 1
                 && flit_start_of(port, target.last_pins) >= target.flit.presented + MARKER_DELAY
                 && target.flit.presented >= target.handshake
                 && target.marker_start > target.last_pins,
-                $sformatf("port %0d, %0d entries held: %s with verdict at %0d, last DW at %0d in the flit from %0d, marker flit at %0d; the case needs a second flit that the verdict could reach",
-                          port, count, target.name(), target.flit.presented, target.last_pins,
+                $sformatf("port %0d, %s: %s with verdict at %0d, last DW at %0d in the flit from %0d, marker flit at %0d; the case needs a second flit that the verdict could reach",
+                          port, what, target.name(), target.flit.presented, target.last_pins,
                           flit_start_of(port, target.last_pins), target.marker_start));
   endtask
 
@@ -1392,14 +1413,27 @@
       @(negedge clk_core);
   endtask
 
+  // Each case frees the oldest holder, so its TLP takes the entry that the holder took, and the
+  // new holder takes that entry back. The holders take the entries in a fixed rotation, so the
+  // cases of one kind visit every entry in turn, whatever order the tracker fills its free
+  // entries in.
   task automatic ends_port(int port);
     credit_hold[port][CLASS_CPL] = 1;
     ends_numbers(port);
-    for (int count = 0; count < TRACKER_DEPTH; count++) begin
-      for (int kind = 0; kind < 3; kind++)
-        ends_last_beat(port, count, kind);
-      ends_span(port, count);
-    end
+    ends_fill(port);
+    for (int kind = 0; kind < 4; kind++)
+      for (int turn = 0; turn < TRACKER_DEPTH; turn++)
+        if (kind < 3)
+          ends_last_beat(port, turn, kind);
+        else
+          ends_span(port, turn);
+
+    // the last holders pass
+    expect_true(ready_last[port] == 3'b000, $sformatf("port %0d: xbar_ready %b with every tracker entry held", port, ready_last[port]));
+    foreach (holders[port][i])
+      verdict_at(holders[port][i].flit, 0, cycle + 1);
+    holders[port].delete();
+    wait_port_idle(port, 400);
   endtask
 
   task automatic test_marker_ends();

@@ -6,6 +6,7 @@ module egress_repacker_tb;
   localparam int REG_TIMEOUT = 32;          // clk_reg cycles out of reset for reg_ack to move
   localparam int CORE_RESET_CYCLES = 16;    // minimum rst_core_n length
   localparam int REG_RESET_CYCLES = 4;      // minimum rst_reg_n length
+  localparam int VERDICT_LIMIT = 1024;      // cycles from a first beat without its verdict to the verdict
 
   // CLOCKS
   logic clk_core = 1'b0;
