@@ -112,16 +112,27 @@ PARTITION_VIEWS := $(PARTITION_DIR)/views
 PARTITION_EARLY_VIEWS := $(PARTITION_DIR)/early_views
 PARTITION_CORNERS := SS TT FF
 
+# The final views are timed on sign-off's own parasitics, extracted by its parasitics check alone
+# into a folder of their own.
+PARTITION_SIGNOFF_SPEF := $(PARTITION_DIR)/signoff_parasitics/parasitics
+
+$(PARTITION_SIGNOFF_SPEF)/SS.spef: $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/final.gds
+	signoff run signoff/egress_partition.toml -j $(NUM_CORES) --only parasitics --out $(PARTITION_DIR)/signoff_parasitics
+	test -f $@
+
+$(PARTITION_SIGNOFF_SPEF)/TT.spef $(PARTITION_SIGNOFF_SPEF)/FF.spef: $(PARTITION_SIGNOFF_SPEF)/SS.spef
+
 # $(call partition_view,SOURCE,VIEWS,PARASITICS,CORNER)
 define partition_view
 	mkdir -p $(PARTITION_DIR)/logs
 	ABSTRACT_SOURCE=$(1) ABSTRACT_VIEWS=$(2) ABSTRACT_PARASITICS=$(3) ABSTRACT_CORNER=$(4) \
+		ABSTRACT_SPEF=$(PARTITION_SIGNOFF_SPEF)/$(4).spef \
 		openroad -no_init -threads $(NUM_CORES) -exit flow/partition/abstract.tcl 2>&1 \
 		| tee $(PARTITION_DIR)/logs/abstract_$(notdir $(2))_$(4).log
 endef
 
-$(PARTITION_VIEWS)/egress_partition_%.lib: $(PARTITION_DIR)/final.odb flow/partition/abstract.tcl $(PARTITION_COMMON)
-	$(call partition_view,$<,$(PARTITION_VIEWS),extracted,$*)
+$(PARTITION_VIEWS)/egress_partition_%.lib: $(PARTITION_DIR)/final.odb $(PARTITION_SIGNOFF_SPEF)/%.spef flow/partition/abstract.tcl $(PARTITION_COMMON)
+	$(call partition_view,$<,$(PARTITION_VIEWS),signoff,$*)
 
 $(PARTITION_EARLY_VIEWS)/egress_partition_%.lib: $(PARTITION_DIR)/placed.odb flow/partition/abstract.tcl $(PARTITION_COMMON)
 	$(call partition_view,$<,$(PARTITION_EARLY_VIEWS),placement,$*)

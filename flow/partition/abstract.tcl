@@ -17,9 +17,12 @@ if {$corner eq "SS"} {
 
 # TIMING VIEW
 # The constraints are read without their driving cell, which write_timing_model would otherwise add
-# into every arc from the clock port. A routed source is timed on its extracted wires with its
-# clock tree propagated, and a globally routed one on its routes' estimates. A placed one is timed
-# on placement estimates with an ideal clock, which serves the top's floorplan only.
+# into every arc from the clock port. The final views are timed on sign-off's own parasitics with
+# the clock tree propagated. OpenROAD's extraction, annotated in the session, gave the timer a
+# fraction of the wire capacitance that its own SPEF holds, and views written so put the clock tree
+# 86 ps early at SS (partition routing 7), so an extracted view reads its SPEF back.
+# A globally routed source is timed on its routes' estimates. A placed one is timed on placement
+# estimates with an ideal clock, which serves the top's floorplan only.
 set ::timing_view_session 1
 set parasitics $::env(ABSTRACT_PARASITICS)
 if {$parasitics ne "placement"} {
@@ -27,9 +30,14 @@ if {$parasitics ne "placement"} {
 }
 read_sdc $::env(PROJECT_ROOT)/constraints/egress_partition.func.sdc
 switch $parasitics {
+  signoff {
+    read_spef $::env(ABSTRACT_SPEF)
+    file copy -force $::env(ABSTRACT_SPEF) $views/egress_partition_$corner.spef
+  }
   extracted {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $views/egress_partition_$corner.spef
+    read_spef $views/egress_partition_$corner.spef
   }
   global {
     set_parasitic_estimates
@@ -40,7 +48,7 @@ switch $parasitics {
     estimate_parasitics -placement
   }
   default {
-    error "ABSTRACT_PARASITICS must be extracted, global or placement, not '$parasitics'"
+    error "ABSTRACT_PARASITICS must be signoff, extracted, global or placement, not '$parasitics'"
   }
 }
 

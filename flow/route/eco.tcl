@@ -45,22 +45,78 @@ proc marker_nets {report} {
   return [dict values $nets]
 }
 
+# The router recomputes pin access around the nets that it routes again, and stopped on a scan
+# enable pin next to the markers whose net had kept its wires (DRT-1231, partition routing 7). Every
+# signal net with a pin within 5 um of a marker is therefore routed again too.
+proc marker_boxes {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  return [regexp -all -inline -line {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+}
+
+proc nets_near {boxes margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach {-> x1 y1 x2 y2} $boxes {
+    set low_x [expr {($x1 - $margin) * $dbu}]
+    set low_y [expr {($y1 - $margin) * $dbu}]
+    set high_x [expr {($x2 + $margin) * $dbu}]
+    set high_y [expr {($y2 + $margin) * $dbu}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $low_x || [$box xMin] > $high_x || [$box yMax] < $low_y || [$box yMin] > $high_y} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 set routed_markers [marker_count $report_dir/route_drc.rpt]
 set markers_rerouted 0
 if {$routed_markers > 0} {
-  set nets [marker_nets $report_dir/route_drc.rpt]
+  set nets [lsort -unique [concat [marker_nets $report_dir/route_drc.rpt] [nets_near [marker_boxes $report_dir/route_drc.rpt] 5.0]]]
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $report_dir/marker_drc.rpt -droute_end_iter 20 -verbose 1
+  # The router can still stop on a pin far from the markers whose access it finds blocked by the
+  # wires kept (DRT-1231 on a scan enable pin 20 um away, partition routing 7). The stage then keeps
+  # the routed database, and its markers stand in the sign-off run.
+  if {[catch {detailed_route -output_drc $report_dir/marker_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+    puts "router markers: $routed_markers, routing [llength $nets] nets again stopped ($message); the routed database is kept"
+    file copy -force $::env(ROUTE_INPUT) $::env(ROUTE_OUTPUT)
+    file mtime $::env(ROUTE_OUTPUT) [clock seconds]
+    exit
+  }
   if {![design_is_routed]} {
     error "the design has unrouted nets after its markers' nets were routed again"
   }
   set markers_rerouted 1
   puts "router markers: $routed_markers before, [marker_count $report_dir/marker_drc.rpt] after routing [llength $nets] nets again"
   write_db $::env(ROUTE_OUTPUT)
+}
+
+# OpenROAD's extraction, annotated in the session, gave the timer about a fifth of the wire
+# capacitance that its own SPEF holds (2.3 fF against 11.5 fF on the partition's clock root wire),
+# and a register's clock arrived 78 ps early at SS (partition routing 7). The SPEF that it writes
+# equals sign-off's, so it is written and read back.
+proc annotate_extraction {} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  set spef $::level_dir/reports/eco_extracted.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc report_slack {title} {
@@ -71,7 +127,7 @@ proc report_slack {title} {
 }
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::rcx_rules
+annotate_extraction
 report_slack "routed, functional mode"
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -81,7 +137,7 @@ set shift_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 read_sdc $::func_sdc
 puts [format "worst slack: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $setup $hold $shift_hold]
 
-# A kept database is copied, because extract_parasitics drops the router's patches from the one in
+# A kept database is copied, because the extraction drops the router's patches from the one in
 # memory.
 if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0} {
   puts "no violation, the routed database is kept"
@@ -124,7 +180,24 @@ read_sdc $::func_sdc
 if {[info procs ::level_before_legalization] ne ""} {
   level_before_legalization
 }
+
+# Cells that the repair left as they were are locked while the new and resized ones are legalized,
+# so that only those move and only their nets lose their wires. Unlocked, the legalizer moved
+# enough cells that the repair round's detailed route did not converge (partition routing 3).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "cells locked during legalization: [llength $locked]"
 
 set touched [dict create]
 foreach inst [$block getInsts] {
@@ -155,7 +228,7 @@ if {![design_is_routed]} {
 }
 write_db $::env(ROUTE_OUTPUT)
 
-extract_parasitics -ext_model_file $::rcx_rules
+annotate_extraction
 report_slack "after the ECO, functional mode"
 read_sdc $::shift_sdc
 report_slack "after the ECO, shift mode"

@@ -33,7 +33,10 @@ read_sdc $::env(TOP_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 unset_case_analysis [get_ports {scan_en scan_mode}]
+# The extraction annotated in the session gives the timer a fraction of the wire capacitance that
+# its SPEF holds, so the SPEF is written and read back.
 extract_parasitics -ext_model_file $::env(TOP_PLATFORM)/rcx_patterns.rules
 write_spef $views/egress_repacker_$corner.spef
+read_spef $views/egress_repacker_$corner.spef
 write_timing_model -library_name egress_repacker_$corner -cell_name egress_repacker \
   $views/egress_repacker_$corner.lib
