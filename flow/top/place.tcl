@@ -48,10 +48,22 @@ foreach blockage [$block getBlockages] {
     set spine $box
   }
 }
+# BAND WEST END
+# The register port, the top's registers and the configuration master gather east of the verdict
+# region, pulled by the west and verdict pins, at 60% of the rows over the first 28 um against 52%
+# in the rest of the band, and a global route left 104 congested gcells there (top clock tree 11).
+# Their cells are padded by two sites on each side, which spreads them east along the band. A
+# blockage of 40% density there made the global placer diverge (GPL-0305).
+# The padding is taken off again after global placement, since the legalizer crashed on the padding
+# of cells that repair_design had removed.
+set padded [get_cells -hierarchical {u_reg_port/* u_top_regs/* u_cfg_master/*}]
+set_placement_padding -left 2 -right 2 -instances $padded
+
 # At the placer's default overflow of 10%, the cells still overlapping were those at the band's
 # west end, pulled there by the verdict and register port pins, and the legalizer found no rows
 # for eight of them (DPL-0036).
 global_placement -timing_driven -density 0.60 -overflow 0.04
+set_placement_padding -left 0 -right 0 -instances $padded
 
 # The verdict region reaches into the spine's top, so the spine's hard blockage stops below it
 # while the region is legalized.
