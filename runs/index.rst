@@ -30,6 +30,9 @@ partition_routing_6       partition global    n/a       n/a        n/a      12  
 top_routing_4             top       clock     -1.6      n/a        +6.5     n/a   n/a     n/a           38,470
 top_routing_4             top       global    -10.0     n/a        +5.0     0     n/a     n/a           n/a
 top_routing_4             top       routed    +4.6      0.0        -23.9    0     3       n/a           37,294
+partition_routing_7       partition clock     -2.0      n/a        -0.3     n/a   n/a     n/a           32,051
+partition_routing_7       partition global    +1.7      0.0        +5.1     0     n/a     n/a           32,075
+partition_routing_7       partition routed    -15.3     n/a        -0.6     0     3       n/a           n/a
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -66,3 +69,6 @@ Records
 * top_routing_3.rst: the clock wire rule on the trunk alone, a clean first route, and the congestion after repair
 * partition_routing_6.rst: the committed global-route stage on the partition, stopped by its full route after repair
 * top_routing_4.rst: tree 10 on partition routing 5's views, the region at 35% fill, and a global route with no overflow
+* partition_routing_7.rst: the clock pin on the south edge with a strong driver, M4 bars over the macro via pads, a
+  rebuild from an empty build folder, and the ECO stage's router stopped by a pin far from the markers
+* parasitics_1.rst: OpenROAD's extraction annotated in its own session against its SPEF read back and sign-off's

@@ -7,10 +7,10 @@ egress_partition,core_area_um2,12737.4
 egress_partition,die_area_um2,13043.3
 egress_partition,excepted_endpoints,0
 egress_partition,exceptions,2
-egress_partition,hold_slack_ns,-0.000302
+egress_partition,hold_slack_ns,-0.000585
 egress_partition,period_ns,0.909
 egress_partition,power_mw,121.137
-egress_partition,setup_slack_ns,-0.033774
+egress_partition,setup_slack_ns,-0.015316
 egress_partition,synth_cells,28593
 egress_partition,timed_endpoints,20698
 egress_partition,wire_length_um,275341
