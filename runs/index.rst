@@ -33,6 +33,9 @@ top_routing_4             top       routed    +4.6      0.0        -23.9    0   
 partition_routing_7       partition clock     -2.0      n/a        -0.3     n/a   n/a     n/a           32,051
 partition_routing_7       partition global    +1.7      0.0        +5.1     0     n/a     n/a           32,075
 partition_routing_7       partition routed    -15.3     n/a        -0.6     0     3       n/a           n/a
+top_routing_5             top       clock     -39.2     n/a        +5.5     n/a   n/a     n/a           37,317
+top_routing_5             top       global    -179.6    -26,919    +1.7     0     n/a     n/a           n/a
+top_routing_5             top       routed    -211.8    n/a        -19.2    0     247     n/a           35,960
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -72,3 +75,5 @@ Records
 * partition_routing_7.rst: the clock pin on the south edge with a strong driver, M4 bars over the macro via pads, a
   rebuild from an empty build folder, and the ECO stage's router stopped by a pin far from the markers
 * parasitics_1.rst: OpenROAD's extraction annotated in its own session against its SPEF read back and sign-off's
+* top_routing_5.rst: the reviewed clock structure (tree 11), the region trials, the band's west end padded, the
+  verdict inputs' hold cells, 247 router markers, and the clock through both levels at 676.6 and 212.1 ps

@@ -8,19 +8,18 @@ Marker and a rollback of the egress credits. It is built on ASAP7 at 1.1 GHz as 
 register port. Each partition uses eight 64x64 1R1W register files for staging and four 256x64 single-port SRAMs
 for replay, 96 macros in all.
 
-![Routed top with its eight partitions, M1 to M7 (top routing 4)](runs/top_routing_4.png)
+![Routed top with its eight partitions, M1 to M7 (top routing 5)](runs/top_routing_5.png)
 
-The design is **not signed off**. Both levels are routed to GDS and their hand-off views are written
-(`make handoff`), and `signoff run` has run in full on both. The partition (partition routing 5) passes 25 checks,
-among them LVS, DRC, routing, equivalence, crossings, the bench on RTL and on both netlists, coverage, mutants and
-power, and fails setup (-21.6 ps at SS), port-register skew (65.0 ps) and VSS drop (0.923% against its 0.6%
-share). The top (top routing 4) meets setup at every corner and passes the bench, gate-level simulation,
-equivalence, coverage and power, and fails hold (-23.9 ps at FF), port-register skew (its verdict registers lead
-by 92.3 ps), clock-pin slew on 39 pins, three router markers with one short to VDD (routing, LVS) and VSS drop
-(2.527% against 2.4%). Flat timing across both levels misses hold by 85.0 ps at FF and setup by 15.6 ps at SS, and
-the clock through both levels has 735.6 ps of insertion and 218.1 ps of skew against 600 and 100 ps: the
-partition's views, written from OpenROAD's extraction, understate its clock latency, so the top's tree was
-balanced against too little. Every miss is in `signoff/pending` with its figure.
+The design is **not signed off**. Both levels were rebuilt from synthesis on an empty build folder this round
+(partition routing 7, top routing 5), with a new clock structure through both levels (the partition's clock pin on
+its south edge, the top's trunk along the south strip to a symmetric tree at its middle) and partition views timed
+on sign-off's parasitics. `signoff run` has run in full on both. The partition passes 21 checks, among them
+equivalence, crossings, the bench on RTL and both netlists, coverage, mutants, power and its static drop (0.562%),
+and fails setup (-15.3 ps at SS), hold (-0.6 ps), port-register skew (70.7 ps), slew on 22 pins, three router
+markers with two shorts to VSS (routing, LVS) and 42 M4 bend markers at its new via pad bars (DRC). The top fails
+setup at its verdict inputs (-211.8 ps at SS, two HB4xp67 hold cells on each), hold (-19.2 ps at FF), 247 router
+markers at the band's west end over the spine, and VSS drop (2.524% against 2.4%). Through both levels the clock now has 676.6 ps of insertion and 212.1 ps of skew at SS against 600 and 100 ps (735.6 and 218.1 ps before), and flat timing misses setup at the verdict inputs (-216.1 ps) and hold by 19.2 ps at FF (-85.0 ps before). Every miss is in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -37,16 +36,16 @@ scripts, on both levels' netlists and sign-off's parasitics.
 | sustained egress rate | 1000 beats per 1000 cycles | 1000 | bench, run `workload` |
 | coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI) |
 | no 128x64 1R1W in any netlist | none | none in both synthesized netlists | `make check-128x64` |
-| setup slack, partition | >= 0 at SS | -21.6 ps (26 tracker endpoints), hop -7.6 ps | partition routing 5, sign-off |
-| hold slack, partition | >= 0 at SS and FF | +2.0 ps | partition routing 5, sign-off |
-| setup and hold, top | >= 0 | setup met at every corner, hold -23.9 ps at FF (308 endpoints) | top routing 4, sign-off |
-| setup and hold through both levels | >= 0 | setup -15.6 ps at SS, hold -85.0 ps at FF | top routing 4, `make flat-timing` |
+| setup slack, partition | >= 0 at SS | -15.3 ps (10 endpoints, reset into a clock gate enable), hop -0.8 ps | partition routing 7, sign-off |
+| hold slack, partition | >= 0 at SS and FF | -0.6 ps at FF (one scan input) | partition routing 7, sign-off |
+| setup and hold, top | >= 0 | setup -211.8 ps at SS (140 endpoints, verdict inputs), hold -19.2 ps at FF (35 endpoints) | top routing 5, sign-off |
+| setup and hold through both levels | >= 0 | setup -216.1 ps at SS (213 endpoints), hold -19.2 ps at FF (884 endpoints), func mode | top routing 5, `make flat-timing` |
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
 | channels between partitions | at most 12 um | 6.43 um | top placement 2 |
-| clock skew, insertion delay | 100 ps, 600 ps through both levels | 218.1 ps, 735.6 ps at SS (170.5 ps, 519.8 ps at FF) | top routing 4, `make clock-report-hierarchy` |
-| SLVT share of cells | at most 35% | partition 23.4%, top 28.4%, block 24.0% (final layouts) | partition routing 5, top routing 4, `make check-slvt` |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition VSS 0.923%, VDD 0.561%; top VSS 2.527% | partition routing 5, top routing 4, sign-off |
-| placed cells | about 22,000 a partition, 15,000 top | 32,161 a partition, 37,294 top, final without fill, decap and taps | partition routing 5, top routing 4, `make check-slvt` |
+| clock skew, insertion delay | 100 ps, 600 ps through both levels | 212.1 ps, 676.6 ps at SS | top routing 5, `make clock-report-hierarchy` |
+| SLVT share of cells | at most 35% | partition 22.1%, top 28.7%, block 22.9% (final layouts) | partition routing 7, top routing 5, `make check-slvt` |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.562% (passes); top VSS 2.524% | partition routing 7, top routing 5, sign-off |
+| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,373 a partition, 35,960 top, 294,944 in all (final layouts as `make check-slvt` counts them) | partition routing 7, top routing 5 |
 
 What is open is listed in `signoff/pending`, one row a miss with its figure.
 
