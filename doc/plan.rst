@@ -337,11 +337,11 @@ instead of missed. The function is neither padded nor cut to move the count.
 cells                             partition       top             source
 ================================= =============== =============== =============================================
 synthesized, macros aside         28,593          28,448          synthesis of the frozen RTL
-port buffers, ties, repair, taps  2,665           about 3,000     placement (partition routing 7, top placement 2)
-clock tree                        682             about 300       the tree stage (partition routing 7)
-setup repair                      25              about 100       the tree stage (partition routing 7)
-hold repair                       2,366           about 1,250     the tree and global-route stages
-planned, with tree and hold       about 32,000    about 37,000    the taps (298 a partition) and fill aside
+port buffers, ties, repair, taps  2,665           8,529           placement (partition routing 7, top routing 5)
+clock tree                        682             340             the tree stage (same runs)
+setup repair                      25              0               the tree stage (same runs)
+hold repair                       2,366           923             the tree stage (same runs)
+planned, with tree and hold       about 32,000    about 37,000    final layouts: 32,373 and 35,960 (``make check-slvt``)
 ================================= =============== =============== =============================================
 
 Most of the partition is the tracker and the DW aligner. At the top, 90% of the synthesized area is the 96

@@ -33,7 +33,7 @@ top_routing_4             top       routed    +4.6      0.0        -23.9    0   
 partition_routing_7       partition clock     -2.0      n/a        -0.3     n/a   n/a     n/a           32,051
 partition_routing_7       partition global    +1.7      0.0        +5.1     0     n/a     n/a           32,075
 partition_routing_7       partition routed    -15.3     n/a        -0.6     0     3       n/a           n/a
-top_routing_5             top       clock     -39.2     n/a        +5.5     n/a   n/a     n/a           37,317
+top_routing_5             top       clock     -39.2     n/a        +5.5     n/a   n/a     n/a           38,240
 top_routing_5             top       global    -179.6    -26,919    +1.7     0     n/a     n/a           n/a
 top_routing_5             top       routed    -211.8    n/a        -19.2    0     247     n/a           35,960
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========

@@ -88,3 +88,7 @@ are new; both were not analysed.
 
 The clock pin's move did not cut the partition's skew: the late registers are now the configuration registers at
 the north-west corner instead of the south zone's link registers.
+
+The routed GDS, M1 to M7 (``runs/partition_routing_7.png``, ``scripts/gds_png.py``):
+
+.. image:: partition_routing_7.png
