@@ -90,8 +90,12 @@ copy of ``7_route.odb``. Fill, GDS and the top's views followed.
 Sign-off
 --------
 
-``signoff run signoff/egress_repacker.toml -j 11`` ran in full; its DRC had not ended when this record was written,
-so the DRC, levels, goals and record checks and the verdict line are not read here. Read so far:
+``signoff run signoff/egress_repacker.toml -j 11`` ran in full (36 minutes): "SIGNOFF FAIL egress_repacker (not
+signed off): 21 passed; failed: electrical, levels, record; open: routing, ir, drc, lvs, slack, clocks". The DRC
+found 48 markers on its sampled windows, all at the band's west end with the router markers (M4.S.1 18, M4.AUX.3 8,
+M4.S.2 8, M5.S.1 4 and 10 more); the 49,331 V6.S and 5,245 M4.W.3 markers of top routing 4 are gone. Levels fails
+because the partition's own run is FAIL, and record because this run moved its figures and no --record run
+followed.
 
 ===================================== ================================ ====================================
 check                                 top routing 4                    this run
@@ -110,7 +114,8 @@ bench, gatesim, equiv, rtl, mutants   pass                             pass
 Through both levels
 -------------------
 
-``make clock-report-hierarchy`` on both levels' final netlists and sign-off's parasitics::
+``make clock-report-hierarchy`` on both levels' final netlists and sign-off's parasitics (func FF: insertion 488.5 ps,
+skew 161.9 ps)::
 
   level          sinks  macro pins  earliest (ps)  latest (ps)
   top             3102           0          489.1        676.6

@@ -18,7 +18,7 @@ equivalence, crossings, the bench on RTL and both netlists, coverage, mutants, p
 and fails setup (-15.3 ps at SS), hold (-0.6 ps), port-register skew (70.7 ps), slew on 22 pins, three router
 markers with two shorts to VSS (routing, LVS) and 42 M4 bend markers at its new via pad bars (DRC). The top fails
 setup at its verdict inputs (-211.8 ps at SS, two HB4xp67 hold cells on each), hold (-19.2 ps at FF), 247 router
-markers at the band's west end over the spine, and VSS drop (2.524% against 2.4%). Through both levels the clock now has 676.6 ps of insertion and 212.1 ps of skew at SS against 600 and 100 ps (735.6 and 218.1 ps before), and flat timing misses setup at the verdict inputs (-216.1 ps) and hold by 19.2 ps at FF (-85.0 ps before). Every miss is in
+markers and 48 DRC markers at the band's west end over the spine (the 54,576 DRC markers of the grid's via stacks and pads are gone), and VSS drop (2.524% against 2.4%). Through both levels the clock now has 676.6 ps of insertion and 212.1 ps of skew at SS against 600 and 100 ps (735.6 and 218.1 ps before), and flat timing misses setup at the verdict inputs (-216.1 ps) and hold by 19.2 ps at FF (-85.0 ps before). Every miss is in
 `signoff/pending` with its figure.
 
 ## Targets and results
