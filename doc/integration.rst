@@ -1,0 +1,463 @@
+Egress repacker integration
+===========================
+
+The egress repacker (``egress_repacker``) is delivered to the chip as one hard block. It holds eight hardened
+partitions (``egress_partition``) in a row, each with twelve SRAM macros, under a band of top-level logic along the
+north edge, 294,944 cells and 96 macros in all. These notes give what chip integration needs to place, connect,
+clock, power and time the block. What is seen at its ports is specified in *Egress repacker interface*, and the
+reasons behind the floorplan, the clock structure and the budgets are in *Egress repacker plan*.
+
+Every figure is from top routing 5, built on the views of partition routing 7, unless another run is named. The block is not signed off. The open items are listed at the end, and several of them change what the chip
+can assume today: the verdict inputs miss their budget, the input ports miss hold at the fast corner, the clock
+through both levels is over its insertion and skew limits, and the GDS still contains shorts, one of them between
+VDD and VSS.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - figure
+     - block (``egress_repacker``)
+     - partition (``egress_partition``)
+   * - outline
+     - 530.091 x 253.26 um
+     - 57.51 x 226.8 um
+   * - aspect
+     - 2.09:1
+     - 3.94:1 (tall)
+   * - area
+     - 134,250.8 um2
+     - 13,043.3 um2
+   * - core
+     - x 1.080 to 528.984 um, y 5.940 to 252.180 um
+     - 0.54 um inside the outline on every side
+   * - signal routing
+     - M1 to M7
+     - M1 to M6
+   * - supply
+     - M1 and M2 rails, M7 straps, M8 and M9 mesh, pins on M9
+     - M1 and M2 rails, M5 and M6 straps, pins on M6
+
+The block is placed R0 as delivered. The partitions stand R0 at x = 20.736 + 63.936p um (p = 0 to 7) and y = 8.64
+to 235.44 um, with 6.426 um channels between them. The clock spine takes the west end (x below about 17.5 um), the
+strip below the partitions carries the clock trunk and the south edge's port buffers, and the band (y 236.52 to
+252.18 um) holds the top's own logic. Both outlines meet their RTL-freeze goals of 134,900 um2 and 13,100 um2 in
+sign-off.
+
+No signal net of the top is routed above M7 and none of a partition above M6 (sign-off routing check). The top's M7
+carries 4,574 um of signal wire besides its straps, and M8 and M9 carry supply only. The LEF obstructs M1 to M9
+over x 0 to 528.984 um and the full height, so the chip routes nothing over the block and connects to it only at
+its pins. Note that the obstruction stops 1.107 um short of the east edge, where the block has only its margin.
+
+Pins
+----
+
+Every signal pin of the block is on the north, south or west edge. Pins are 0.24 um deep. The groups of an egress
+port stand straight above and below its partition, at the same x as the partition's own pins, and bus bits ascend
+from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 10 22 16
+
+   * - edge
+     - ports
+     - layer
+     - place
+     - least pitch
+   * - north, over the spine
+     - ``verdict_`` of all 32 ingress ports (384)
+     - M3, M5, M7
+     - x 1.09 to 17.49 um
+     - 0.072, 0.096 and 0.128 um
+   * - north, above partition p
+     - ``xbar_`` of egress port p (293)
+     - M5
+     - partition x + 4.62 to + 56.17 um
+     - 0.144 um
+   * - north, above partition p
+     - ``credit_release_`` of ingress ports 4p to 4p+3 (144)
+     - M7
+     - partition x + 0.21 to + 57.30 um
+     - 0.384 um
+   * - south, below partition p
+     - ``egress_`` (258) and ``link_`` (36) of egress port p
+     - M5
+     - partition x + 0.97 to + 56.51 um
+     - 0.144 um
+   * - south-west corner
+     - ``clk_core``
+     - M5
+     - x 2.076 um
+     -
+   * - west, along the band
+     - ``reg_`` (83), ``scan_`` (8), ``clk_reg``, ``rst_core_n``, ``rst_reg_n``
+     - M4, M6
+     - y 236.60 to 252.11 um
+     - 0.144 um on M4, 0.128 um on M6
+
+Order along each edge (from west to east on the north and south edges, from south to north on the west edge):
+
+* Over the spine, for ingress port i = 0 to 31 in turn: ``verdict_valid[i]``, ``verdict_fail[i]``,
+  ``verdict_seq[10*i +: 10]``. Each pin is on one of M3, M5 and M7.
+* Above partition p on M5: ``xbar_data[256*p +: 128]``, ``xbar_valid``, ``xbar_sop``, ``xbar_eop``, ``xbar_len``,
+  ``xbar_class``, ``xbar_ready``, ``xbar_data_credits``, ``xbar_ingress_port``, ``xbar_ingress_seq``,
+  ``xbar_known``, ``xbar_fail``, ``xbar_data[256*p + 128 +: 128]``. Each field is the group of port p, for example
+  ``xbar_ready[3*p +: 3]``.
+* Above partition p on M7, for ingress port i = 4p to 4p+3 in turn: ``credit_release_hdr[12*i +: 12]``,
+  ``credit_release_data[24*i +: 24]``.
+* Below partition p: ``egress_data[256*p +: 128]``, ``egress_valid``, ``egress_sof``, ``link_ready``,
+  ``link_credit_valid``, ``link_credit_class``, ``link_credit_hdr``, ``link_credit_data``, ``link_ack_valid``,
+  ``link_ack_nak``, ``link_ack_seq``, ``egress_data[256*p + 128 +: 128]``.
+* West edge: ``rst_reg_n``, ``rst_core_n``, ``clk_reg``, ``scan_out[2:0]``, ``scan_in[2:0]``, ``scan_mode``,
+  ``scan_en``, ``reg_rdata[31:0]``, ``reg_ack``, ``reg_wdata[31:0]``, ``reg_addr[15:0]``, ``reg_write``,
+  ``reg_req``. Here each bus has its top bit at the south end.
+
+The place and layer of every pin is in the pin order of the hand-off. The partition's own pins, which matter only
+to a user of its views, are these:
+
+============ ========================================================================== ==========
+edge         ports                                                                      layer
+============ ========================================================================== ==========
+north        ``xbar_`` (293), ``release_`` (13), ``cfg_`` (18), ``rst``, scan (5)       M5
+south        ``egress_`` (258), ``link_`` (36), ``clk_core`` at x 28.716 um             M5
+west         ``verdict_in_`` (384), y 204.75 to 225.74 um                               M4, M6
+east         ``verdict_out_`` (384), on the rows of ``verdict_in_``                     M4, M6
+supply       ``VDD`` and ``VSS``, 42 horizontal straps each, 0.288 um wide              M6
+============ ========================================================================== ==========
+
+Clocks
+------
+
+``clk_core`` enters at the south-west corner and is driven from the switch's clock spine. The SDC takes a
+BUFx4_ASAP7_75t_R as its driver, which gives 23.6 ps of slew at the pin at SS. Inside, a trunk runs east along
+the strip below the partitions to its middle under the channel between partitions 3 and 4. There a symmetric tree
+drives a buffer below each partition's clock pin, and a wire climbs the channel to the band's tree (*Egress
+repacker plan*, section Clocking). ``clk_reg`` enters on the west edge (M4, y 236.94 um) and clocks the register
+port's front end alone.
+
+Clock arrival through both levels is measured by ``make clock-report-hierarchy`` on both levels' final netlists
+with sign-off's parasitics. Latencies count from the ``clk_core`` pin, with the SDC driver's own delay (8.4 ps at
+SS, 4.7 ps at FF) taken off.
+
+===================================== ================ ================ ==========
+figure                                SS               FF               limit
+===================================== ================ ================ ==========
+earliest register                     464.5 ps         326.6 ps
+mean of all registers                 517.6 ps         365.4 ps
+insertion (latest register)           676.6 ps         488.5 ps         600 ps
+skew                                  212.1 ps         161.9 ps         100 ps
+partitions' registers                 464.5 to 605.7   326.6 to 427.5
+top's registers                       489.1 to 676.6   342.7 to 488.5
+===================================== ================ ================ ==========
+
+The typical corner was not measured. The latest registers are in column 6 of the credit-release sums
+(``u_release_sum/g_column[6]``), behind a clock gate whose leaf has a 171.4 ps transition at SS after a long-wire
+repair buffer (top routing 5).
+
+The port budgets below count from the mean arrival at the top's own registers, which sign-off measures as 488.0 ps
+at SS, 396.2 ps at TT and 348.5 ps at FF for ``clk_core``, and 127.1 ps, 92.7 ps and 74.9 ps for ``clk_reg``.
+The chip is expected to clock the block's neighbours at those times. A neighbour clocked earlier or later moves
+every budget of its ports by the difference.
+
+The timing views carry their own clock tree figures (``min_clock_tree_path`` and ``max_clock_tree_path`` of the
+clock pin, rising edge):
+
+====================== ===================== ===================== =====================
+view                   SS                    TT                    FF
+====================== ===================== ===================== =====================
+``egress_repacker``    218.5 to 640.3 ps     182.6 to 526.4 ps     164.3 to 464.5 ps
+``egress_partition``   199.6 to 318.8 ps     156.6 to 249.4 ps     133.5 to 212.6 ps
+====================== ===================== ===================== =====================
+
+The block view's minimum lies below every register's arrival through both levels, and its maximum at SS is 36.3 ps
+below the measured insertion. Neither difference has been analysed, so clock balancing at the chip should take
+the figures through both levels.
+
+Port budgets
+------------
+
+The top's budgets are the specification's, in the ``func`` mode. Every input is driven by a BUFx4_ASAP7_75t_R and
+every output loaded with 5 fF. The setup uncertainty is 30 ps, the hold uncertainty 8 ps, and the derates are 0.95
+early and 1.05 late. The slacks are those of sign-off, which times the top on the partitions' views (top routing 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 10 17 20 22
+
+   * - ports
+     - dir
+     - clock
+     - max / min delay
+     - setup slack at SS
+     - hold slack at FF
+   * - ``xbar_`` inputs
+     - in
+     - clk_core
+     - 410 / 0 ps
+     - +28.7 ps
+     - -1.2 ps (5 endpoints)
+   * - ``xbar_ready``
+     - out
+     - clk_core
+     - 455 / 0 ps
+     - +195.2 ps
+     - +85.8 ps
+   * - ``verdict_``
+     - in
+     - clk_core
+     - 500 / 0 ps
+     - -211.8 ps (140 endpoints)
+     - +6.6 ps
+   * - ``credit_release_``
+     - out
+     - clk_core
+     - 455 / 0 ps
+     - +217.2 ps
+     - +26.4 ps
+   * - ``egress_``
+     - out
+     - clk_core
+     - 320 / 0 ps
+     - +319.0 ps
+     - +54.9 ps
+   * - ``link_``
+     - in
+     - clk_core
+     - 365 / 0 ps
+     - +112.4 ps
+     - -3.7 ps (5 endpoints)
+   * - ``reg_`` inputs
+     - in
+     - clk_reg
+     - 4,000 / 0 ps
+     - +5,676.9 ps
+     - +31.7 ps
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - clk_reg
+     - 4,000 / 0 ps
+     - +5,798.2 ps
+     - +50.6 ps
+   * - ``rst_core_n``, ``rst_reg_n``
+     - in
+     - none
+     - max delay 909 ps
+     - +856.6 ps
+     - not checked
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - none
+     - max delay 909 ps
+     - +705.7, +26.7 ps
+     - not checked
+
+``xbar_ready`` takes the 455 ps of the other north-edge output, since the specification gives it none. Flat timing
+of both netlists (``make flat-timing``) gives -216.1 ps at the verdict inputs at SS, so as built they need their
+data by 283.9 ps after the reference clock instead of 500 ps. It also gives -15.7 ps of hold at FF at ``link_credit_data[31]``
+and -14.9 ps at ``xbar_data[494]``, so until that is closed the crossbar's and the link layer's outputs must hold
+about 16 ps past the clock at FF.
+
+In the ``shift`` mode both clocks have a 10 ns period. ``scan_in`` and ``scan_out`` take 4 ns against the clock of
+their chain, the register port keeps its 4 ns, and the functional ports keep their functional budgets. Setup passes
+(+583.4 ps at SS), and hold misses by 30.9 ps at FF at ``scan_in[0]``.
+
+The cycle-level contracts with the neighbours are in *Egress repacker interface*, sections Crossbar contract,
+Verdicts, Ingress credit release and Link contract, and are not repeated here.
+
+Resets
+------
+
+============== ========================= ==================== ==============================================
+reset          kind                      minimum low time     after release
+============== ========================= ==================== ==============================================
+``rst_core_n`` asynchronous, active low  16 clk_core cycles   ``xbar_ready`` rises within 8 cycles
+``rst_reg_n``  asynchronous, active low  4 clk_reg cycles     an access may start in the first ``clk_reg``
+                                                              cycle
+============== ========================= ==================== ==============================================
+
+Each reset is asserted at once and released through a synchronizer of its own domain. ``rst_core_n`` then passes
+two registered stages in the band to each partition's synchronous ``rst``. Either reset may be applied alone, and
+what that does to traffic and to a register access in flight is in *Egress repacker interface*, section Resets.
+The crossbar and the link partner must send nothing before the 8th cycle after ``rst_core_n`` rises.
+
+The reset pins carry no clock in the SDC. They are bounded by a 909 ps maximum delay with no hold check, and the
+worst recovery check, at a reset synchronizer, passes with +876.6 ps at SS. In scan mode (``scan_mode`` high) the
+synchronizers are bypassed and the tester drives both resets directly.
+
+Scan
+----
+
+The block has full scan with three chains. The ``shift`` mode holds ``scan_en`` and ``scan_mode`` high and runs
+both clocks at 100 MHz, and every clock gate is open while ``scan_en`` is high. Capture with ``scan_mode`` high is
+not timed as a mode of its own.
+
+======= ========== ==================================== ========= ============================================
+chain   clock      pins                                 flops     order
+======= ========== ==================================== ========= ============================================
+0       clk_core   ``scan_in[0]``, ``scan_out[0]``      18,934    1,550 top flops, then partitions 0 to 7 with
+                                                                  2,173 each
+1       clk_core   ``scan_in[1]``, ``scan_out[1]``      18,934    as chain 0
+2       clk_reg    ``scan_in[2]``, ``scan_out[2]``      84        the register port's ``clk_reg`` flops
+======= ========== ==================================== ========= ============================================
+
+No chain output is inverted at the block pins. The six flops of the reset synchronizers have an asynchronous reset
+and are on no chain. ``make top-scan-sim`` shifted every chain without error on the stitched databases of top
+routing 5 and partition routing 7, before the clock tree and routing. The routed netlists have not been simulated
+in shift.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge in the ``clk_reg`` domain, at 100 MHz and asynchronous
+to ``clk_core``. The handshake, its timing in ``clk_reg`` cycles and the register map are in *Egress repacker
+interface*, section Registers. ``reg_addr[1:0]`` are not read. The crossing into ``clk_core`` is inside the block,
+so the chip sees the port as a plain ``clk_reg`` interface with the 4 ns budgets above.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no power domains. Its supply pins are the top's M9 straps,
+66 for each net, 1.6 um wide and running the core's full height (y 5.931 to 252.189 um). The ``VSS`` straps start
+at x 1.28 um and the ``VDD`` straps at x 3.88 um, each at an 8 um pitch.
+
+Sign-off feeds each rail at bump sites 40 um apart. ``VDD`` sites are at x = 20 + 40i and y = 20 + 40j um, and
+``VSS`` sites are offset by half a pitch in both directions (x = 40 + 40i, y = 40 + 40j), 78 sites a rail. Each site
+stands for a 16 um pad over the M9 straps of its net, modelled as five points on each of the two straps under it.
+The chip's bumps must be at least that dense, and that close to these places, for the drops below to hold.
+
+The specification's static drop of 3% a rail is shared between the levels, because their drops add (*Egress
+repacker plan*, section Power):
+
+======================================== ========= ======================= =======================
+level                                    share     VDD                     VSS
+======================================== ========= ======================= =======================
+partition (partition routing 7)          0.6%      0.554% (3.88 mV)        0.562% (3.93 mV)
+top, feed points to partition pins       2.4%      2.350% (16.4 mV)        2.524% (17.7 mV), over
+sum                                      3%        2.904%                  3.086%, over
+======================================== ========= ======================= =======================
+
+The worst points are a staging register file in the partition, partition 1 for ``VDD`` and partition 7 for
+``VSS`` at the top. Sign-off runs the analysis at the typical corner with the workload's power and states the drop
+as a share of 0.7 V. Against the 0.63 V of the slow corner the plan's shares are 3.8 mV and 15.1 mV, which the
+measured drops of both levels exceed on both rails. Sign-off does not judge that basis.
+
+The power is an estimate, because the macros have typical-only views. Sign-off's power check gives 976.5 mW for the
+block on the workload at TT, 120.6 mW a partition, of which the twelve macros take 104.8 mW. Each 256x64 takes
+8.09 mW and each 64x64 9.05 mW, their Liberty power plus the specification's 5 mW and 3 mW.
+
+Views and corners
+-----------------
+
+=========== ========= =============== ==============================================
+corner      supply    temperature     role
+=========== ========= =============== ==============================================
+SS          0.63 V    100 C           the specification's corner for every target
+TT          0.70 V    25 C            power, IR drop and clock-pin slew
+FF          0.77 V    0 C             hold, as well as SS
+=========== ========= =============== ==============================================
+
+Sign-off times both modes at all three corners with 5% OCV. The kit has one set of RC rules, so the three SPEF files
+of a level hold the same extraction. The partition's views are timed on sign-off's own SPEF, and the top's views on
+OpenROAD's extraction written and read back, which gave the same totals as sign-off's SPEF on the partition nets
+compared in parasitics 1. The timing views hold the arcs of both modes, with ``scan_en`` and ``scan_mode`` left
+free, and are written without driving cells.
+
+Paths through the macros inside a partition rest on typical-only views with a 10% derate, so the partition's
+internal timing, both levels' power and the IR drop are estimates. Every partition output except ``verdict_out_``
+comes from a register and every input reaches a register before any macro (*Egress repacker plan*, section
+Partition pipeline), so the port arcs themselves do not rest on the macros' views.
+
+``make handoff`` delivers, for each level:
+
+* the GDS, with the partitions' GDS inside the block's,
+* the netlist (Verilog) of the final database,
+* the LEF abstract,
+* the Liberty timing view and the SPEF of each corner (SS, TT, FF),
+* the constraints of both modes,
+* the pin order, one line a pin with its edge, order, name, direction, layer and place in um.
+
+The constraints are the project's SDC files as they stand. They read the sign-off command's SDC helper and take
+their reference clock from a register of the block, so they can be read only where that command is installed, and
+they give the intended reference only with the block's netlist and clock tree loaded. The pin order names each supply net once, and the supply straps are given by the LEF. The hand-off
+has not yet been written from top routing 5 and partition routing 7.
+
+Open items
+----------
+
+Every row of the sign-off pending list (``signoff/pending``) stands here with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - figure (run)
+   * - ``egress_repacker:slack``
+     - setup -211.8 ps at SS on 140 endpoints at the verdict inputs, the worst through two HB4xp67 hold cells, and
+       -17.7 ps at TT. Hold -19.2 ps at FF on 35 endpoints and -30.9 ps in ``shift`` at FF at ``scan_in[0]`` (top routing 5)
+   * - ``flat-timing``
+     - ``func`` at SS: setup -216.1 ps on 213 endpoints (the verdict inputs), hold -4.5 ps. ``func`` at FF: hold
+       -19.2 ps on 884 endpoints. ``shift`` at SS: hold -9.3 ps (top routing 5)
+   * - ``clock-hierarchy``
+     - insertion 676.6 ps against 600 ps and skew 212.1 ps against 100 ps at SS through both levels (top routing 5)
+   * - ``egress_repacker:lvs``
+     - 16 shorts at the router markers, among them ``VDD`` to ``VSS`` together with nets ``_065_`` and ``_066_``,
+       and shorts on ``reg_addr[7]``, ``reg_addr[8]`` and ``verdict_seq[13]`` (top routing 5)
+   * - ``egress_repacker:routing``
+     - 247 router markers after 20 iterations, 234 of them at the band's west end over the spine (x 0 to 20 um,
+       y 240 to 260 um), most against the supply via stacks beside the register port's pins. The ECO stage was not
+       run on this database (top routing 5)
+   * - ``egress_repacker:drc``
+     - 48 markers on the sampled windows, all at the band's west end with the router markers (top routing 5)
+   * - ``egress_repacker:ir``
+     - static drop 2.524% on ``VSS`` at partition 7 against the 2.4% share, ``VDD`` passes (top routing 5)
+   * - ``egress_repacker:clocks``
+     - clock-pin slew 67.2 ps at TT against 60 ps on 16 pins of the credit-release sums (top routing 5)
+   * - ``egress_repacker:electrical``
+     - slew over 320 ps on 2 pins at SS, at most 332.6 ps (top routing 5)
+   * - ``egress_repacker:levels``
+     - the partition's own sign-off run of this GDS is FAIL, so the block cannot pass (partition routing 7)
+   * - ``egress_repacker:record``
+     - top routing 5 moved its recorded figures (setup, cell area, wire length) and no recording run followed
+   * - ``egress_partition:slack``
+     - setup -15.3 ps at SS on 10 endpoints (``rst`` to a clock gate enable in the flit assembler), -0.8 ps on one
+       verdict feedthrough hop. Hold -0.6 ps at FF on one scan input (partition routing 7)
+   * - ``egress_partition:clocks``
+     - 3 of 1,716 port registers up to 70.7 ps from the mean at SS against 45.5 ps (partition routing 7)
+   * - ``clock-partition``
+     - the partition's tree skew 108.2 ps at SS against its 70 ps share (partition routing 7)
+   * - ``egress_partition:routing``
+     - 3 router markers on M3 beside ``VSS`` at x 17 to 20 um, y 199 to 201 um, two of them shorts
+       (partition routing 7)
+   * - ``egress_partition:lvs``
+     - the two shorts to ``VSS`` of the routing row (partition routing 7)
+   * - ``egress_partition:drc``
+     - 42 markers of M4.AUX.3 at the M4 bars over the macro grid's via pads (partition routing 7)
+   * - ``egress_partition:electrical``
+     - slew over 320 ps on 22 pins at SS (at most 344.3 ps), 11 at TT and 28 at FF (partition routing 7)
+   * - ``eco-partition``
+     - the ECO stage's route of the marker nets stopped on a pin with no access point, so the routed database is
+       kept. Hold repair on the routed partition was not run (partition routing 7)
+   * - ``top-floorplan``
+     - 217 logic cells of the verdict region stand in the top of the spine, below the 15.66 um band
+       (top routing 4, unchanged in top routing 5)
+   * - ``limits-cells-partition``
+     - the locked size of 44,000 cells a partition is not the planned 32,000 (*Egress repacker plan*, section
+       Size), against which the project counts
+   * - ``limits-cells-top``
+     - the locked size of 30,000 cells at the top is not the planned 37,000, against which the project counts
+
+These points are not rows of the pending list:
+
+* 10 of the 35 hold misses at FF in the top's sign-off are input ports (``link_credit_data``, ``xbar_data``), by
+  at most 3.7 ps, and flat timing puts the worst of them at -15.7 ps. The pending row names only the scan inputs.
+* The DRC deck ran on 281 of the block's 1,404 windows and 36 of the partition's 138. The 465,232 markers of 20 rules
+  at the top and the 30,152 of 14 rules in the partition, which stock blocks break too, are not judged.
+* The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and extracts no device.
+* The shift simulation ran before the clock tree and routing, and capture with ``scan_mode`` high is not timed.
+* The drop shares are judged at 0.7 V, not at the slow corner's 0.63 V (see Power).
+* The hand-off set has not been written from these runs.
