@@ -3,9 +3,9 @@ Egress repacker integration
 
 The egress repacker (``egress_repacker``) is delivered to the chip as one hard block. It holds eight hardened
 partitions (``egress_partition``) in a row, each with twelve SRAM macros, under a band of top-level logic along the
-north edge, 294,944 cells and 96 macros in all. These notes give what chip integration needs to place, connect,
-clock, power and time the block. What is seen at its ports is specified in *Egress repacker interface*, and the
-reasons behind the floorplan, the clock structure and the budgets are in *Egress repacker plan*.
+north edge, 294,944 cells and 96 macros in all. What is seen at its ports is specified in *Egress repacker
+interface*, and the reasons behind the floorplan, the clock structure and the budgets are in *Egress repacker
+plan*. Here we keep to what chip integration needs to place, connect, clock, power and time the block.
 
 Every figure is from top routing 5, built on the views of partition routing 7, unless another run is named. The block is not signed off. The open items are listed at the end, and several of them change what the chip
 can assume today: the verdict inputs miss their budget, the input ports miss hold at the fast corner, the clock
@@ -139,8 +139,8 @@ drives a buffer below each partition's clock pin, and a wire climbs the channel 
 repacker plan*, section Clocking). ``clk_reg`` enters on the west edge (M4, y 236.94 um) and clocks the register
 port's front end alone.
 
-Clock arrival through both levels is measured by ``make clock-report-hierarchy`` on both levels' final netlists
-with sign-off's parasitics. Latencies count from the ``clk_core`` pin, with the SDC driver's own delay (8.4 ps at
+We measure clock arrival through both levels with ``make clock-report-hierarchy`` on both levels' final netlists
+and sign-off's parasitics. Latencies count from the ``clk_core`` pin, with the SDC driver's own delay (8.4 ps at
 SS, 4.7 ps at FF) taken off.
 
 ===================================== ================ ================ ==========
@@ -163,8 +163,8 @@ at SS, 396.2 ps at TT and 348.5 ps at FF for ``clk_core``, and 127.1 ps, 92.7 ps
 The chip is expected to clock the block's neighbours at those times. A neighbour clocked earlier or later moves
 every budget of its ports by the difference.
 
-The timing views carry their own clock tree figures (``min_clock_tree_path`` and ``max_clock_tree_path`` of the
-clock pin, rising edge):
+The timing views carry their own clock tree figures, the ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+the clock pin for a rising edge.
 
 ====================== ===================== ===================== =====================
 view                   SS                    TT                    FF
@@ -174,8 +174,8 @@ view                   SS                    TT                    FF
 ====================== ===================== ===================== =====================
 
 The block view's minimum lies below every register's arrival through both levels, and its maximum at SS is 36.3 ps
-below the measured insertion. Neither difference has been analysed, so clock balancing at the chip should take
-the figures through both levels.
+below the measured insertion. We have not analysed either difference, so clock balancing at the chip should
+take the figures through both levels.
 
 Port budgets
 ------------
@@ -330,7 +330,7 @@ stands for a 16 um pad over the M9 straps of its net, modelled as five points on
 The chip's bumps must be at least that dense, and that close to these places, for the drops below to hold.
 
 The specification's static drop of 3% a rail is shared between the levels, because their drops add (*Egress
-repacker plan*, section Power):
+repacker plan*, section Power).
 
 ======================================== ========= ======================= =======================
 level                                    share     VDD                     VSS
@@ -400,8 +400,8 @@ Every row of the sign-off pending list (``signoff/pending``) stands here with it
      - setup -211.8 ps at SS on 140 endpoints at the verdict inputs, the worst through two HB4xp67 hold cells, and
        -17.7 ps at TT. Hold -19.2 ps at FF on 35 endpoints and -30.9 ps in ``shift`` at FF at ``scan_in[0]`` (top routing 5)
    * - ``flat-timing``
-     - ``func`` at SS: setup -216.1 ps on 213 endpoints (the verdict inputs), hold -4.5 ps. ``func`` at FF: hold
-       -19.2 ps on 884 endpoints. ``shift`` at SS: hold -9.3 ps (top routing 5)
+     - setup -216.1 ps on 213 endpoints (the verdict inputs) and hold -4.5 ps in ``func`` at SS, hold -19.2 ps on
+       884 endpoints in ``func`` at FF, and hold -9.3 ps in ``shift`` at SS (top routing 5)
    * - ``clock-hierarchy``
      - insertion 676.6 ps against 600 ps and skew 212.1 ps against 100 ps at SS through both levels (top routing 5)
    * - ``egress_repacker:lvs``
