@@ -164,7 +164,7 @@ The chip is expected to clock the block's neighbours at those times. A neighbour
 every budget of its ports by the difference.
 
 The timing views carry their own clock tree figures, the ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-the clock pin for a rising edge.
+the clock pin for a rising edge. They come from the abstracts and are estimates.
 
 ====================== ===================== ===================== =====================
 view                   SS                    TT                    FF
@@ -183,6 +183,8 @@ Port budgets
 The top's budgets are the specification's, in the ``func`` mode. Every input is driven by a BUFx4_ASAP7_75t_R and
 every output loaded with 5 fF. The setup uncertainty is 30 ps, the hold uncertainty 8 ps, and the derates are 0.95
 early and 1.05 late. The slacks are those of sign-off, which times the top on the partitions' views (top routing 5).
+For the ports that connect to a partition (``xbar_``, ``egress_`` and ``link_``) they rest on that abstract and are
+estimates. Flat timing of both netlists, given below the table, does not.
 
 .. list-table::
    :header-rows: 1
