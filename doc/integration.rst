@@ -7,10 +7,10 @@ north edge, 294,944 cells and 96 macros in all. What is seen at its ports is spe
 interface*, and the reasons behind the floorplan, the clock structure and the budgets are in *Egress repacker
 plan*. Here we keep to what chip integration needs to place, connect, clock, power and time the block.
 
-Every figure is from top routing 5, built on the views of partition routing 7, unless another run is named. The block is not signed off. The open items are listed at the end, and several of them change what the chip
-can assume today: the verdict inputs miss their budget, the input ports miss hold at the fast corner, the clock
-through both levels is over its insertion and skew limits, and the GDS still contains shorts, one of them between
-VDD and VSS.
+Every figure is from top routing 5, built on the views of partition routing 7, unless another run is named. The
+block is not signed off. The open items are listed at the end, and several of them change what the chip can assume
+today: the verdict inputs miss their budget, the input ports miss hold at the fast corner, the clock through both
+levels is over its insertion and skew limits, and the GDS still contains shorts, one of them between VDD and VSS.
 
 Outline and placement
 ---------------------
@@ -41,10 +41,10 @@ Outline and placement
      - M1 and M2 rails, M7 straps, M8 and M9 mesh, pins on M9
      - M1 and M2 rails, M5 and M6 straps, pins on M6
 
-The block is placed R0 as delivered. The partitions stand R0 at x = 20.736 + 63.936p um (p = 0 to 7) and y = 8.64
-to 235.44 um, with 6.426 um channels between them. The clock spine takes the west end (x below about 17.5 um), the
-strip below the partitions carries the clock trunk and the south edge's port buffers, and the band (y 236.52 to
-252.18 um) holds the top's own logic. Both outlines meet their RTL-freeze goals of 134,900 um2 and 13,100 um2 in
+Every place below is given for the block in R0. The partitions stand R0 at x = 20.736 + 63.936p um (p = 0 to 7)
+and y = 8.64 to 235.44 um, with 6.426 um channels between them. The clock spine takes the west end (x below about
+17.5 um), the strip below the partitions carries the clock trunk and the south edge's port buffers, and the band
+(y 236.52 to 252.18 um) holds the top's own logic. Both outlines meet their RTL-freeze goals of 134,900 um2 and 13,100 um2 in
 sign-off.
 
 No signal net of the top is routed above M7 and none of a partition above M6 (sign-off routing check). The top's M7
@@ -257,9 +257,9 @@ estimates. Flat timing of both netlists, given below the table, does not.
      - +705.7, +26.7 ps
      - not checked
 
-``xbar_ready`` takes the 455 ps of the other north-edge output, since the specification gives it none. Flat timing
-of both netlists (``make flat-timing``) gives -216.1 ps at the verdict inputs at SS, so as built they need their
-data by 283.9 ps after the reference clock instead of 500 ps. It also gives -15.7 ps of hold at FF at ``link_credit_data[31]``
+``xbar_ready`` takes the 455 ps of the other north-edge output, since the specification gives it none. Flat timing of
+both netlists (``make flat-timing``) gives -216.1 ps at the verdict inputs at SS, so as built they need their data by
+283.9 ps after the reference clock instead of 500 ps. It also gives -15.7 ps of hold at FF at ``link_credit_data[31]``
 and -14.9 ps at ``xbar_data[494]``, so until that is closed the crossbar's and the link layer's outputs must hold
 about 16 ps past the clock at FF.
 
@@ -382,10 +382,11 @@ Partition pipeline), so the port arcs themselves do not rest on the macros' view
 * the constraints of both modes,
 * the pin order, one line a pin with its edge, order, name, direction, layer and place in um.
 
-The constraints are the project's SDC files as they stand. They read the sign-off command's SDC helper and take
-their reference clock from a register of the block, so they can be read only where that command is installed, and
-they give the intended reference only with the block's netlist and clock tree loaded. The pin order names each supply net once, and the supply straps are given by the LEF. The hand-off
-has not yet been written from top routing 5 and partition routing 7.
+The constraints are the project's SDC files as they stand. They read the sign-off command's SDC helper and take their
+reference clock from a register of the block, so they can be read only where that command is installed, and they give
+the intended reference only with the block's netlist and clock tree loaded. The pin order names each supply net once,
+and the supply straps are given by the LEF. The hand-off has not yet been written from top routing 5 and partition
+routing 7.
 
 Open items
 ----------
@@ -400,7 +401,8 @@ Every row of the sign-off pending list (``signoff/pending``) stands here with it
      - figure (run)
    * - ``egress_repacker:slack``
      - setup -211.8 ps at SS on 140 endpoints at the verdict inputs, the worst through two HB4xp67 hold cells, and
-       -17.7 ps at TT. Hold -19.2 ps at FF on 35 endpoints and -30.9 ps in ``shift`` at FF at ``scan_in[0]`` (top routing 5)
+       -17.7 ps at TT. Hold -19.2 ps at FF on 35 endpoints and -30.9 ps in ``shift`` at FF at ``scan_in[0]``
+       (top routing 5)
    * - ``flat-timing``
      - setup -216.1 ps on 213 endpoints (the verdict inputs) and hold -4.5 ps in ``func`` at SS, hold -19.2 ps on
        884 endpoints in ``func`` at FF, and hold -9.3 ps in ``shift`` at SS (top routing 5)
