@@ -145,9 +145,55 @@ abstract: $(PARTITION_VIEWS)/egress_partition.lef $(foreach corner,$(PARTITION_C
 early-abstract: $(PARTITION_EARLY_VIEWS)/egress_partition.lef $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_EARLY_VIEWS)/egress_partition_$(corner).lib)
 
 # CHECKS
-.PHONY: check-128x64 check-partition check-partition-floorplan
-check-128x64: $(PARTITION_NETLIST) $(TOP_NETLIST)
-	tclsh scripts/check_no_128x64.tcl $^
+# The withdrawn 128x64 register file must be in no netlist that the flow writes and in no view of
+# the run-time platform copy. The netlists are not built from here: one that is missing fails the
+# check by name. The partition's check in CI runs before the top is synthesized, so it reads the
+# partition's synthesized netlist alone.
+CHECK_128X64_NETLISTS = $(PARTITION_NETLIST) $(TOP_NETLIST) $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v \
+	$(HANDOFF_NETLISTS)
+CHECK_128X64_BAD_DIR := $(PROJECT_ROOT)/build/handoff_bad
+CHECK_128X64_KIT := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: check-128x64 check-128x64-bad check-partition check-partition-floorplan
+check-128x64:
+	tclsh scripts/check_no_128x64.tcl -platform $(PLATFORM_DIR) $(CHECK_128X64_NETLISTS)
+
+check-partition: CHECK_128X64_NETLISTS = $(PARTITION_NETLIST)
+
+# Three bad cases, each of which must fail on the line that names it: a netlist with an instance of
+# the register file, a platform copy whose LEF folder holds the kit's LEF of it, and one with its
+# Liberty compressed under another name. The scratch copies link the other folders of the platform.
+check-128x64-bad:
+	rm -rf $(CHECK_128X64_BAD_DIR)/platform_lef $(CHECK_128X64_BAD_DIR)/platform_lib
+	mkdir -p $(CHECK_128X64_BAD_DIR)/platform_lef $(CHECK_128X64_BAD_DIR)/platform_lib/lib
+	cp -r $(PLATFORM_DIR)/lef $(CHECK_128X64_BAD_DIR)/platform_lef/lef
+	cp $(CHECK_128X64_KIT)/lef/fakeregfile_128x64.lef $(CHECK_128X64_BAD_DIR)/platform_lef/lef/
+	ln -s $(PLATFORM_DIR)/lib $(PLATFORM_DIR)/gds $(PLATFORM_DIR)/verilog $(CHECK_128X64_BAD_DIR)/platform_lef/
+	ln -s $(PLATFORM_DIR)/lef $(PLATFORM_DIR)/gds $(PLATFORM_DIR)/verilog $(CHECK_128X64_BAD_DIR)/platform_lib/
+	ln -s $(PLATFORM_DIR)/lib/NLDM $(CHECK_128X64_BAD_DIR)/platform_lib/lib/NLDM
+	mkdir -p $(CHECK_128X64_BAD_DIR)/platform_lib/lib/extra
+	gzip -c $(CHECK_128X64_KIT)/lib/NLDM/fakeregfile_128x64.lib > $(CHECK_128X64_BAD_DIR)/platform_lib/lib/extra/asap7_extra_views.lib.gz
+	status=0; \
+	for entry in \
+		'tests/cases/check_128x64_regfile.v:instance u_bank is a fakeregfile_128x64$$' \
+		'-platform $(CHECK_128X64_BAD_DIR)/platform_lef:the platform copy holds .*/lef/fakeregfile_128x64.lef$$' \
+		'-platform $(CHECK_128X64_BAD_DIR)/platform_lib:Liberty file .*/asap7_extra_views.lib.gz names fakeregfile_128x64$$'; do \
+		arguments=$${entry%%:*}; \
+		expected=$${entry#*:}; \
+		if tclsh scripts/check_no_128x64.tcl $$arguments > $(CHECK_128X64_BAD_DIR)/check.log 2>&1; then \
+			cat $(CHECK_128X64_BAD_DIR)/check.log; \
+			echo "the check passed on $$arguments"; \
+			status=1; \
+		elif grep -q "^FAIL: .*$$expected" $(CHECK_128X64_BAD_DIR)/check.log; then \
+			grep "^FAIL: .*$$expected" $(CHECK_128X64_BAD_DIR)/check.log; \
+			echo "the check failed as expected on $$arguments"; \
+		else \
+			cat $(CHECK_128X64_BAD_DIR)/check.log; \
+			echo "the check failed on $$arguments, but not with $$expected"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 CHECK_DB_STAGE ?= placed
 
