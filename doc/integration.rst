@@ -56,8 +56,7 @@ Pins
 ----
 
 Every signal pin of the block is on the north, south or west edge. Pins are 0.24 um deep. The groups of an egress
-port stand straight above and below its partition, at the same x as the partition's own pins, and bus bits ascend
-from west to east.
+port stand straight above and below its partition, at the same x as the partition's own pins.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +98,8 @@ from west to east.
      - y 236.60 to 252.11 um
      - 0.144 um on M4, 0.128 um on M6
 
-Order along each edge (from west to east on the north and south edges, from south to north on the west edge):
+The order along each edge is west to east on the north and south edges and north to south on the west edge, as
+the pin order of the hand-off lists it. Bus bits ascend in that direction.
 
 * Over the spine, for ingress port i = 0 to 31 in turn: ``verdict_valid[i]``, ``verdict_fail[i]``,
   ``verdict_seq[10*i +: 10]``. Each pin is on one of M3, M5 and M7.
@@ -112,9 +112,8 @@ Order along each edge (from west to east on the north and south edges, from sout
 * Below partition p: ``egress_data[256*p +: 128]``, ``egress_valid``, ``egress_sof``, ``link_ready``,
   ``link_credit_valid``, ``link_credit_class``, ``link_credit_hdr``, ``link_credit_data``, ``link_ack_valid``,
   ``link_ack_nak``, ``link_ack_seq``, ``egress_data[256*p + 128 +: 128]``.
-* West edge: ``rst_reg_n``, ``rst_core_n``, ``clk_reg``, ``scan_out[2:0]``, ``scan_in[2:0]``, ``scan_mode``,
-  ``scan_en``, ``reg_rdata[31:0]``, ``reg_ack``, ``reg_wdata[31:0]``, ``reg_addr[15:0]``, ``reg_write``,
-  ``reg_req``. Here each bus has its top bit at the south end.
+* West edge: ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``scan_en``,
+  ``scan_mode``, ``scan_in``, ``scan_out``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``.
 
 The place and layer of every pin is in the pin order of the hand-off. The partition's own pins, which matter only
 to a user of its views, are these:
@@ -365,7 +364,7 @@ FF          0.77 V    0 C             hold, as well as SS
 Sign-off times both modes at all three corners with 5% OCV. The kit has one set of RC rules, so the three SPEF files
 of a level hold the same extraction. The partition's views are timed on sign-off's own SPEF, and the top's views on
 OpenROAD's extraction written and read back, which gave the same totals as sign-off's SPEF on the partition nets
-compared in parasitics 1. The timing views hold the arcs of both modes, with ``scan_en`` and ``scan_mode`` left
+compared in parasitics 1. The SPEF of both levels in the hand-off is sign-off's. The timing views hold the arcs of both modes, with ``scan_en`` and ``scan_mode`` left
 free, and are written without driving cells.
 
 Paths through the macros inside a partition rest on typical-only views with a 10% derate, so the partition's
@@ -378,15 +377,21 @@ Partition pipeline), so the port arcs themselves do not rest on the macros' view
 * the GDS, with the partitions' GDS inside the block's,
 * the netlist (Verilog) of the final database,
 * the LEF abstract,
-* the Liberty timing view and the SPEF of each corner (SS, TT, FF),
-* the constraints of both modes,
-* the pin order, one line a pin with its edge, order, name, direction, layer and place in um.
+* the Liberty timing view and sign-off's SPEF of each corner (SS, TT, FF),
+* a standalone SDC of each mode and corner,
+* the pin order, one line a signal pin with its edge, order, name, direction, layer, place in um, and the port,
+  lane or link number of a bus grouped by port,
+* a manifest that names the runs of both layouts and the commit, with the size and SHA-256 of every file.
 
-The constraints are the project's SDC files as they stand. They read the sign-off command's SDC helper and take their
-reference clock from a register of the block, so they can be read only where that command is installed, and they give
-the intended reference only with the block's netlist and clock tree loaded. The pin order names each supply net once,
-and the supply straps are given by the LEF. The hand-off has not yet been written from top routing 5 and partition
-routing 7.
+The project's own SDC files count each port budget from a register of the block near its mean clock arrival, and
+they read the sign-off command's SDC helper to find it. The standalone SDC of a mode and corner replaces that
+register with its clock arrival at that corner, so its port delays count from the ideal edge at the block's clock
+pin and it reads with no helper. Each one is read back in a fresh session on the final database, and its port
+slacks must equal those of the project's SDC within 0.5 ps. The pin order fails where a numbered pin stands out of
+port order along its edge. It lists signal pins only, and the supply straps are given by the LEF.
+
+``make handoff`` builds only views that are missing, and it fails by name on one that is older than its level's
+final database instead of starting a stage again. The hand-off has not yet been written from top routing 5 and partition routing 7.
 
 Open items
 ----------
