@@ -44,8 +44,8 @@ Outline and placement
 Every place below is given for the block in R0. The partitions stand R0 at x = 20.736 + 63.936p um (p = 0 to 7)
 and y = 8.64 to 235.44 um, with 6.426 um channels between them. The clock spine takes the west end (x below about
 17.5 um), the strip below the partitions carries the clock trunk and the south edge's port buffers, and the band
-(y 236.52 to 252.18 um) holds the top's own logic. Both outlines meet their RTL-freeze goals of 134,900 um2 and 13,100 um2 in
-sign-off.
+(y 236.52 to 252.18 um) holds the top's own logic. Both outlines meet their RTL-freeze goals of 134,900 um2 and
+13,100 um2 in sign-off.
 
 No signal net of the top is routed above M7 and none of a partition above M6 (sign-off routing check). The top's M7
 carries 4,574 um of signal wire besides its straps, and M8 and M9 carry supply only. The LEF obstructs M1 to M9
@@ -364,8 +364,8 @@ FF          0.77 V    0 C             hold, as well as SS
 Sign-off times both modes at all three corners with 5% OCV. The kit has one set of RC rules, so the three SPEF files
 of a level hold the same extraction. The partition's views are timed on sign-off's own SPEF, and the top's views on
 OpenROAD's extraction written and read back, which gave the same totals as sign-off's SPEF on the partition nets
-compared in parasitics 1. The SPEF of both levels in the hand-off is sign-off's. The timing views hold the arcs of both modes, with ``scan_en`` and ``scan_mode`` left
-free, and are written without driving cells.
+compared in parasitics 1. The SPEF of both levels in the hand-off is sign-off's. The timing views hold the arcs of
+both modes, with ``scan_en`` and ``scan_mode`` left free, and are written without driving cells.
 
 Paths through the macros inside a partition rest on typical-only views with a 10% derate, so the partition's
 internal timing, both levels' power and the IR drop are estimates. Every partition output except ``verdict_out_``
@@ -390,8 +390,9 @@ pin and it reads with no helper. Each one is read back in a fresh session on the
 slacks must equal those of the project's SDC within 0.5 ps. The pin order fails where a numbered pin stands out of
 port order along its edge. It lists signal pins only, and the supply straps are given by the LEF.
 
-``make handoff`` builds only views that are missing, and it fails by name on one that is older than its level's
-final database instead of starting a stage again. The hand-off has not yet been written from top routing 5 and partition routing 7.
+``make handoff`` builds only views that are missing, and it fails by name on one that is older than its level's final
+database instead of starting a stage again. The hand-off has not yet been written from top routing 5 and partition
+routing 7.
 
 Open items
 ----------
