@@ -356,9 +356,9 @@ Views and corners
 =========== ========= =============== ==============================================
 corner      supply    temperature     role
 =========== ========= =============== ==============================================
-SS          0.63 V    100 C           the specification's corner for every target
+SS          0.63 V    100 C           every target of the specification
 TT          0.70 V    25 C            power, IR drop and clock-pin slew
-FF          0.77 V    0 C             hold, as well as SS
+FF          0.77 V    0 C             hold as well
 =========== ========= =============== ==============================================
 
 Sign-off times both modes at all three corners with 5% OCV. The kit has one set of RC rules, so the three SPEF files
