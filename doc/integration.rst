@@ -157,10 +157,20 @@ The typical corner was not measured. The latest registers are in column 6 of the
 (``u_release_sum/g_column[6]``), behind a clock gate whose leaf has a 171.4 ps transition at SS after a long-wire
 repair buffer (top routing 5).
 
-The port budgets below count from the mean arrival at the top's own registers, which sign-off measures as 488.0 ps
-at SS, 396.2 ps at TT and 348.5 ps at FF for ``clk_core``, and 127.1 ps, 92.7 ps and 74.9 ps for ``clk_reg``.
-The chip is expected to clock the block's neighbours at those times. A neighbour clocked earlier or later moves
-every budget of its ports by the difference.
+The port budgets below count from the clock at one register of the top, the one nearest the mean arrival of the
+top's own registers. The timer takes that register's late arrival for a maximum delay and its early arrival for a
+minimum delay, so the block's neighbours are taken to be clocked at these times after the block's clock pin, as the
+standalone SDC of the hand-off records them:
+
+============ ============================== ============================== ==============================
+clock        SS                             TT                             FF
+============ ============================== ============================== ==============================
+clk_core     522.2 ps late, 453.9 ps early  423.2 ps late, 369.0 ps early  373.2 ps late, 323.8 ps early
+clk_reg      138.5 ps late, 115.7 ps early  99.1 ps late, 86.4 ps early    81.0 ps late, 69.1 ps early
+============ ============================== ============================== ==============================
+
+The midpoints lie within 0.1 ps of sign-off's mean register arrivals (488.0, 396.2 and 348.5 ps for
+``clk_core``). A neighbour clocked earlier or later moves every budget of its ports by the difference.
 
 The timing views carry their own clock tree figures, the ``min_clock_tree_path`` and ``max_clock_tree_path`` of
 the clock pin for a rising edge. They come from the abstracts and are estimates.
