@@ -157,3 +157,4 @@ check-slvt-bad:
 	fi
 	grep -q '^FAIL: egress_partition SLVT share' $(CHECK_SLVT_DIR)/bad_rvt_to_slvt.log
 	echo "the SLVT check failed as expected on the partition's share"
+include flow/routed_bench.mk
