@@ -401,8 +401,10 @@ slacks must equal those of the project's SDC within 0.5 ps. The pin order fails 
 port order along its edge. It lists signal pins only, and the supply straps are given by the LEF.
 
 ``make handoff`` builds only views that are missing, and it fails by name on one that is older than its level's final
-database instead of starting a stage again. The hand-off has not yet been written from top routing 5 and partition
-routing 7.
+database instead of starting a stage again. The hand-off of top routing 5 and partition routing 7 has been written.
+Both pin orders passed their check, and all 12 standalone SDC files read back with port slacks within 0.001 ps of the
+project's SDC. Its manifest names commit 9212be6 with 10 tracked files changed against it, so the set is not tied
+to a clean commit.
 
 Open items
 ----------
@@ -480,4 +482,4 @@ These points are not rows of the pending list:
 * The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and extracts no device.
 * The shift simulation ran before the clock tree and routing, and capture with ``scan_mode`` high is not timed.
 * The drop shares are judged at 0.7 V, not at the slow corner's 0.63 V (see Power).
-* The hand-off set has not been written from these runs.
+* The hand-off set was written from a checkout with changed tracked files (see Views and corners).
