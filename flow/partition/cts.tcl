@@ -158,8 +158,15 @@ dict for {macro pins} $macros {
 # The tree builder leaves some leaves of the tracker's gated clocks 50 to 84 um from their
 # registers, which gave up to 92.5 ps of clock-pin slew at TT against 60 ps (partition routing 3),
 # so clock wires longer than 45 um get a buffer.
+# Only the tree's own buffer is offered, because the repair took a BUFx2 on a gated leaf of the
+# register block, whose registers then stood 70.7 ps after the mean at SS (partition routing 7).
 estimate_parasitics -placement
+set_dont_use {BUF*}
+unset_dont_use $tree_buffer
 repair_clock_nets -max_wire_length 45
+unset_dont_use {BUF*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB*xp67_ASAP7*}
 
 # CLOCK PIN DRIVER
 # The tree's root buffer stands near the sinks' centre, about 100 um north of the clock pin, and

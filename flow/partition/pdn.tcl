@@ -36,6 +36,8 @@ pdngen
 # The macros' M4 bars are 96 nm tall, so each via onto them gets an M4 pad of that height, an even
 # multiple of the 24 nm minimum, which the deck forbids (M4.W.3). The macros' own layouts are empty,
 # so the pad is the only M4 there. A 120 nm bar over each such via makes the shape five widths tall.
+# The bar stands 24 nm beyond the pad at both ends as well: with the two sharing their ends, the
+# deck read a bend at each of the pad's lower corners (M4.AUX.3, 42 markers in partition routing 7).
 set block [ord::get_db_block]
 set padded 0
 foreach net {VDD VSS} {
@@ -50,7 +52,8 @@ foreach net {VDD VSS} {
         set layer [$shape getTechLayer]
         if {[$layer getName] eq "M4" && [$shape yMax] - [$shape yMin] == 96} {
           lassign [$box getViaXY] x y
-          lappend pads [list $layer [expr {$x + [$shape xMin]}] [expr {$y - 60}] [expr {$x + [$shape xMax]}] [expr {$y + 60}]]
+          lappend pads [list $layer [expr {$x + [$shape xMin] - 24}] [expr {$y + [$shape yMin] - 12}] \
+            [expr {$x + [$shape xMax] + 24}] [expr {$y + [$shape yMax] + 12}]]
         }
       }
     }

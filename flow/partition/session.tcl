@@ -24,6 +24,12 @@ set ::top_routing_layer M6
 set ::rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # Inputs held by the functional case analysis, whose buffer trees repair_design passes over
 set ::mode_ports {scan_en}
+# Margins of the repairs on global routes, in percent of the slew limit and in ps. Sign-off read
+# 35 ps less setup slack than the global routes (rst into a clock gate's enable, +20.2 against
+# -15.3 ps at SS) and up to 344 ps of slew against 320 ps where the repair had left none
+# (partition routing 7).
+set ::repair_slew_margin 20
+set ::repair_setup_margin 25
 
 proc set_level_parasitics {} {
   set_parasitic_estimates

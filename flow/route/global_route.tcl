@@ -98,14 +98,19 @@ proc reroute_changes {} {
   estimate_parasitics -global_routing
 }
 
+# Cells that a level sizes itself on the global routes go in ahead of the repairs.
+if {[info procs ::level_before_repair] ne ""} {
+  level_before_repair
+}
+
 # The scan enable's tree was built at placement and its routed wires are longer, so its case
 # analysis is lifted for this repair too (partition routing 3: 344 ps of slew against 320 ps).
 unset_case_analysis [get_ports $::mode_ports]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::repair_slew_margin -cap_margin 10
 set_case_analysis 0 [get_ports $::mode_ports]
 reroute_changes
 
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $::repair_setup_margin
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 reroute_changes
 

@@ -187,7 +187,9 @@ foreach inst $verdict_registers {
 puts "verdict registers: [llength $verdict_registers] on their own tree"
 
 # The tree builder takes the band's net, the nets behind the clock gates and the register port's
-# clock. The names go as one plain string, because the tree builder splits it at spaces and a
+# clock. Its own clustering of the band's registers (30 sinks within 50 um) left 67.2 ps of
+# clock-pin slew at TT on a leaf of the release sums against 60 ps (top routing 5), so leaves are
+# smaller. The names go as one plain string, because the tree builder splits it at spaces and a
 # list's braces around escaped names would stay in them.
 set tree_nets [list [$band_root getName] [$verdict_root getName] [[[$block findBTerm clk_reg] getNet] getName]]
 foreach inst [$block getInsts] {
@@ -204,6 +206,8 @@ clock_tree_synthesis \
   -root_buf $tree_buffer \
   -buf_list $tree_buffer \
   -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 \
   -repair_clock_nets
 puts "clock tree [expr {[clock seconds] - $start}] s"
 set_level_parasitics
@@ -392,7 +396,12 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end -dig
 set start [clock seconds]
 repair_timing -setup -setup_margin 10
 set cells_setup [llength [$block getInsts]]
+# The verdict inputs get their delay cells at global route, sized on its estimates, so hold
+# repair passes over them here (size_verdict_delays).
+set verdict_inputs [get_ports {verdict_valid* verdict_fail* verdict_seq*}]
+set_false_path -hold -from $verdict_inputs
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+unset_path_exceptions -hold -from $verdict_inputs
 
 # Shift mode: the data pins were repaired against the functional setup above, so only the scan
 # inputs and ports are repaired here.

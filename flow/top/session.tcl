@@ -32,6 +32,9 @@ set ::top_routing_layer M7
 set ::rcx_rules $::env(TOP_PLATFORM)/rcx_patterns.rules
 # Inputs held by the functional case analysis, whose buffer trees repair_design passes over
 set ::mode_ports {scan_en scan_mode}
+# Margins of the repairs on global routes, in percent of the slew limit and in ps
+set ::repair_slew_margin 10
+set ::repair_setup_margin 5
 
 # The platform estimates clock wires at 51 ohm/um, but the trunks are routed on M6 and M7.
 proc set_level_parasitics {} {
@@ -53,6 +56,11 @@ foreach flavour {L R SL} {
 # Cells that repair adds inside the verdict region join it before each legalization.
 proc level_before_legalization {} {
   join_verdict_region
+}
+
+# The verdict inputs' delay cells are sized on the global routes (verdict_region.tcl).
+proc level_before_repair {} {
+  size_verdict_delays 10 20
 }
 
 # CLOCK WIRE RULES

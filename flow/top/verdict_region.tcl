@@ -202,3 +202,94 @@ proc join_verdict_region {} {
   }
   puts "verdict region: $joined new cells joined, [llength $candidates] others left to the legalizer"
 }
+
+# VERDICT INPUT DELAYS
+# The verdict pins have a minimum input delay of 0 from the mean clock arrival, so their hold at FF
+# is short by the 5% derates on the clock paths to the reference register and to the verdict
+# register, 30 to 50 ps on global routes. Hold repair answered with an HB4xp67 at the tree stage
+# and a second one at global route on each input, 377 ps at SS where setup allowed about 200 ps,
+# and 573 of them crowded the band's west end, where most router markers stood (top routing 5).
+# Each input instead gets delay cells after its port buffer, at its register, sized on the global
+# routes: the smallest cell, or pair of cells, that leaves the hold margin and keeps the setup
+# margin. The path's cells and nets are then kept from the repairs, and the legalization and
+# incremental route after the next repair take them in.
+proc add_delay_cell {net name master} {
+  lassign [[lindex [verdict_loads $net] 0] getLocation] x y
+  # insert_buffer appends a number to the names that it is given, and its legalizer call crashed
+  # (Opendp::pointOffMacro) until the session had run detailed_placement once.
+  set cell [insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -buffer_name $name \
+    -net_name ${name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+  return [[ord::get_db_block] findInst [get_full_name $cell]]
+}
+
+proc size_verdict_delays {hold_margin setup_margin} {
+  set block [ord::get_db_block]
+  set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  detailed_placement
+  set buffers {}
+  set chains [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![string match verdict_* [$bterm getName]]} {
+      continue
+    }
+    set buffer [lindex [verdict_loads [$bterm getNet]] 0]
+    lappend buffers $buffer
+    dict set chains $buffer [list [add_delay_cell [output_net $buffer] verdict_hold [lindex $sizes 0]]]
+  }
+
+  # Each round moves the last cell of every chain still short of the hold margin one size up, or
+  # adds a second cell once the first is the largest. A size step that takes setup below its margin
+  # is undone, and that chain stays.
+  set open $buffers
+  while {[llength $open]} {
+    set next {}
+    foreach buffer $open {
+      set cells [dict get $chains $buffer]
+      set pin [get_pins [[lindex $cells 0] getName]/A]
+      if {[get_property $pin slack_min] >= $hold_margin} {
+        continue
+      }
+      set last [lindex $cells end]
+      set size [lsearch $sizes [[$last getMaster] getName]]
+      if {$size < [llength $sizes] - 1} {
+        replace_cell [get_cells [$last getName]] [lindex $sizes [expr {$size + 1}]]
+        if {[get_property $pin slack_max] < $setup_margin} {
+          replace_cell [get_cells [$last getName]] [lindex $sizes $size]
+          continue
+        }
+      } elseif {[llength $cells] == 1} {
+        # A second cell stays even where setup then falls below its margin, and it is counted.
+        dict lappend chains $buffer [add_delay_cell [output_net $last] verdict_hold [lindex $sizes 0]]
+        if {[get_property $pin slack_max] < $setup_margin} {
+          continue
+        }
+      } else {
+        continue
+      }
+      lappend next $buffer
+    }
+    set open $next
+  }
+
+  set counts [dict create]
+  set short 0
+  set tight 0
+  dict for {buffer cells} $chains {
+    set pin [get_pins [[lindex $cells 0] getName]/A]
+    if {[get_property $pin slack_min] < $hold_margin} {
+      incr short
+    }
+    if {[get_property $pin slack_max] < $setup_margin} {
+      incr tight
+    }
+    [[$buffer findITerm A] getNet] setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    [output_net $buffer] setDoNotTouch 1
+    foreach cell $cells {
+      dict incr counts [[$cell getMaster] getName]
+      $cell setDoNotTouch 1
+      [output_net $cell] setDoNotTouch 1
+    }
+  }
+  puts "verdict input delays: [dict size $chains] inputs, [join [lmap {master count} $counts {format "%d %s" $count $master}] {, }]; $short short of the $hold_margin ps hold margin, $tight below the $setup_margin ps setup margin"
+}
