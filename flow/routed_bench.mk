@@ -26,8 +26,10 @@ routed-bench:
 #  - the partition's hold buffer on xbar_data[37] with its input tied high, so the bit is stuck at 1,
 #  - partition 5's rst tied low in the top's netlist, so that partition is never reset,
 #  - a zero start, as in an RTL run, which the start-state check rejects,
-#  - a time limit of 1 s a run on the good model.
-# The netlist cases are edited copies under the build folder, each built once.
+#  - a time limit of 1 s a run on the good model,
+#  - functional scan flop models with D and SI swapped, which the comparison with the kit's
+#    models must reject before the model is built.
+# The netlist and model cases are edited copies under the build folder.
 ROUTED_BENCH_BAD := $(ROUTED_BENCH_DIR)/bad
 ROUTED_BENCH_STUCK_PATTERN := \.A(xbar_data\[37\])
 ROUTED_BENCH_NO_RESET_PATTERN := \.rst(\\g_partition\[5\]\.partition_rst )
@@ -50,10 +52,13 @@ routed-bench-bad:
 	sed 's/$(ROUTED_BENCH_STUCK_PATTERN)/.A(1'\''b1)/' $(ROUTED_BENCH_PARTITION_NETLIST) > $(ROUTED_BENCH_BAD)/partition_stuck.v
 	test "$$(grep -c '$(ROUTED_BENCH_NO_RESET_PATTERN)' $(ROUTED_BENCH_TOP_NETLIST))" -eq 1
 	sed 's/$(ROUTED_BENCH_NO_RESET_PATTERN)/.rst(1'\''b0)/' $(ROUTED_BENCH_TOP_NETLIST) > $(ROUTED_BENCH_BAD)/top_no_reset.v
+	test "$$(grep -c 'state <= SE ? SI : D;' tb/cells/asap7_sequential_cells.v)" -eq 1
+	sed 's/state <= SE ? SI : D;/state <= SE ? D : SI;/' tb/cells/asap7_sequential_cells.v > $(ROUTED_BENCH_BAD)/swapped_scan_cells.v
 	status=0; \
 	$(call routed_bench_bad_case,missing_netlist,,$(ROUTED_BENCH_BAD)/missing_netlist,$(ROUTED_BENCH_BAD)/none/final.v,$(ROUTED_BENCH_PARTITION_NETLIST),'^routed bench: no netlist '); \
 	$(call routed_bench_bad_case,stuck_data,ROUTED_BENCH_STARTS=random:1,$(ROUTED_BENCH_BAD)/stuck_data,$(ROUTED_BENCH_TOP_NETLIST),$(ROUTED_BENCH_BAD)/partition_stuck.v,': FAIL .BENCH FAIL'); \
 	$(call routed_bench_bad_case,no_reset,ROUTED_BENCH_STARTS=random:1,$(ROUTED_BENCH_BAD)/no_reset,$(ROUTED_BENCH_BAD)/top_no_reset.v,$(ROUTED_BENCH_PARTITION_NETLIST),'START-STATE FAIL: core outputs not at their reset values'); \
 	$(call routed_bench_bad_case,zero_start,ROUTED_BENCH_STARTS=zeros,$(ROUTED_BENCH_DIR)/routed,$(ROUTED_BENCH_TOP_NETLIST),$(ROUTED_BENCH_PARTITION_NETLIST),'START-STATE FAIL: every core output was at its reset value'); \
 	$(call routed_bench_bad_case,time_limit,ROUTED_BENCH_STARTS=ones ROUTED_BENCH_TIMEOUT=1,$(ROUTED_BENCH_DIR)/routed,$(ROUTED_BENCH_TOP_NETLIST),$(ROUTED_BENCH_PARTITION_NETLIST),'timed out after 1 s'); \
+	$(call routed_bench_bad_case,swapped_scan_model,ROUTED_BENCH_CELL_MODELS=$(ROUTED_BENCH_BAD)/swapped_scan_cells.v,$(ROUTED_BENCH_BAD)/swapped_scan_model,$(ROUTED_BENCH_TOP_NETLIST),$(ROUTED_BENCH_PARTITION_NETLIST),'^routed bench: CELL MISMATCH'); \
 	exit $$status

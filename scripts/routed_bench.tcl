@@ -89,6 +89,7 @@ puts "routed bench: $instances instances of egress_partition in the top's netlis
 # The kit's sequential models are tables that Verilator cannot build, so clock gates, scan flops and
 # the set/reset flop take the functional models under tb/cells.
 set cells $platform/verilog/stdcell
+set sequential_models [setting ROUTED_BENCH_CELL_MODELS tb/cells/asap7_sequential_cells.v]
 set cell_files {}
 foreach family {AO INVBUF OA SIMPLE} {
   set found [glob -nocomplain $cells/asap7sc7p5t_${family}_RVT_TT_*.v]
@@ -97,12 +98,40 @@ foreach family {AO INVBUF OA SIMPLE} {
   }
   lappend cell_files [lindex $found 0]
 }
-foreach path [list $cells/empty.v tb/cells/asap7_sequential_cells.v] {
+foreach path [list $cells/empty.v $sequential_models] {
   if {![file isfile $path]} {
     fail "no cell model $path"
   }
   lappend cell_files $path
 }
+
+# The functional models are first compared with the kit's table models in Icarus, on a copy of the
+# kit's file whose modules take the prefix kit_. Icarus skips the kit's ifnone edge paths, which
+# hold only delays.
+set kit_sequential [glob -nocomplain $cells/asap7sc7p5t_SEQ_RVT_TT_*.v]
+if {[llength $kit_sequential] != 1} {
+  fail "no single sequential cell model in $cells"
+}
+file mkdir $work/cells
+regsub -all -line {^module (\w+_ASAP7_75t_R)\M} [read_file [lindex $kit_sequential 0]] {module kit_\1} text
+write_file $work/cells/kit_sequential.v $text
+set compare_files [list tb/cells/asap7_sequential_cells_tb.sv $sequential_models $work/cells/kit_sequential.v]
+if {[catch {exec iverilog -g2012 -o $work/cells/compare.vvp -s asap7_sequential_cells_tb {*}$compare_files >& $work/cells/compare_build.log}]
+    || ![file exists $work/cells/compare.vvp]} {
+  puts [read_file $work/cells/compare_build.log]
+  fail "the cell model comparison did not build"
+}
+catch {exec timeout 300 vvp -n $work/cells/compare.vvp >& $work/cells/compare.log}
+set output [read_file $work/cells/compare.log]
+foreach line [lrange [regexp -all -inline -line {^CELL MISMATCH.*$} $output] 0 4] {
+  puts "routed bench: $line"
+}
+set lines [lsearch -all -inline -not -regexp [split [string trimright $output \n] \n] {\$finish called}]
+if {[lindex $lines end] ne "CELL-MODELS PASS"} {
+  puts "routed bench: [lindex $lines end-1]"
+  fail "the functional models in $sequential_models differ from the kit's table models"
+}
+puts "routed bench: [lindex $lines end-1] against the kit's models"
 
 # BUILD
 # The C++ compiler runs at Verilator's own optimization (-Os). A model built from the same netlists,
