@@ -1,7 +1,7 @@
 # ROUTED-NETLIST TESTBENCH
-# The bench's runs on the routed netlists of both levels together, the top's final netlist with the
-# partition's in all eight places, built by Verilator with the kit's cell models, our own functional
-# models of its sequential cells and the memory models, each run from random and all-ones states.
+# Every run of the bench on the routed netlists of both levels together (the top's final netlist with
+# the partition's in all eight places), built by Verilator with the kit's cell models, our functional
+# models of its sequential cells and the memory models, from random and all-ones start states.
 ROUTED_BENCH_TOP_NETLIST ?= $(PROJECT_ROOT)/build/top/final.v
 ROUTED_BENCH_PARTITION_NETLIST ?= $(PROJECT_ROOT)/build/partition/final.v
 ROUTED_BENCH_STARTS ?= random:1 random:2 random:3 ones
