@@ -393,12 +393,12 @@ Partition pipeline), so the port arcs themselves do not rest on the macros' view
   lane or link number of a bus grouped by port,
 * a manifest that names the runs of both layouts and the commit, with the size and SHA-256 of every file.
 
-The project's own SDC files count each port budget from a register of the block near its mean clock arrival, and
-they read the sign-off command's SDC helper to find it. The standalone SDC of a mode and corner replaces that
-register with its clock arrival at that corner, so its port delays count from the ideal edge at the block's clock
-pin and it reads with no helper. Each one is read back in a fresh session on the final database, and its port
-slacks must equal those of the project's SDC within 0.5 ps. The pin order fails where a numbered pin stands out of
-port order along its edge. It lists signal pins only, and the supply straps are given by the LEF.
+The project's own SDC files count each port budget from a register of the block near its mean clock arrival, and they
+source the sign-off command's own SDC procedures to find it. The standalone SDC of a mode and corner replaces that
+register with its clock arrival at that corner, so its port delays count from the ideal edge at the block's clock pin
+and it sources nothing. Each one is read back in a fresh session on the final database, and its port slacks must equal
+those of the project's SDC within 0.5 ps. The pin order fails where a numbered pin stands out of port order along its
+edge. It lists signal pins only, and the supply straps are given by the LEF.
 
 ``make handoff`` builds only views that are missing, and it fails by name on one that is older than its level's final
 database instead of starting a stage again. The hand-off of top routing 5 and partition routing 7 has been written.
