@@ -160,11 +160,13 @@ dict for {macro pins} $macros {
 # so clock wires longer than 45 um get a buffer.
 # Only the tree's own buffer is offered, because the repair took a BUFx2 on a gated leaf of the
 # register block, whose registers then stood 70.7 ps after the mean at SS (partition routing 7).
+# The delay cells are barred too: with only the other buffers barred, it took HB1xp67 on the
+# clock pin's wire.
 estimate_parasitics -placement
-set_dont_use {BUF*}
+set_dont_use {BUF* HB*}
 unset_dont_use $tree_buffer
 repair_clock_nets -max_wire_length 45
-unset_dont_use {BUF*}
+unset_dont_use {BUF* HB*}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7*}
 

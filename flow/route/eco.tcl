@@ -80,19 +80,80 @@ proc nets_near {boxes margin} {
   return [dict values $nets]
 }
 
-set routed_markers [marker_count $report_dir/route_drc.rpt]
-set markers_rerouted 0
-if {$routed_markers > 0} {
-  set nets [lsort -unique [concat [marker_nets $report_dir/route_drc.rpt] [nets_near [marker_boxes $report_dir/route_drc.rpt] 5.0]]]
+# PIN ACCESS RETRIES
+# The router recomputes pin access for every pin of the nets that it routes again, and it can stop
+# on a pin far from the changes whose access the kept wires block (DRT-1231 on a scan enable pin
+# 20 um from the markers, partition routing 7). The net of that pin then loses its wires too, and
+# the stage starts again in a fresh session, at most four times. The nets so found are listed in
+# a file of the stage's own.
+set access_file $report_dir/eco_access_nets.txt
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+if {$attempt == 1} {
+  file delete -force $access_file
+}
+proc access_nets {} {
+  if {![file exists $::access_file]} {
+    return {}
+  }
+  set file [open $::access_file]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  set nets {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "$::access_file names a net that the database does not hold: $name"
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc route_changed_nets {drc_report arguments} {
+  set log $::level_dir/reports/eco_route.log
+  if {![catch {tee -file $log [list detailed_route -output_drc $drc_report {*}$arguments]} message]} {
+    return
+  }
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} {
+    error "detailed route stopped: $message"
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+    error "detailed route stopped on a pin that the database does not hold: $inst_name/$pin_name"
+  }
+  if {$::attempt >= 4} {
+    return -code error "detailed route stopped on $inst_name/$pin_name without an access point after $::attempt attempts"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  set file [open $::access_file a]
+  puts $file [$net getName]
+  close $file
+  puts "pin $inst_name/$pin_name has no access point: its net [$net getName] is routed again too, attempt [expr {$::attempt + 1}]"
+  set ::env(ECO_ATTEMPT) [expr {$::attempt + 1}]
+  exec openroad -no_init -threads $::env(NUM_CORES) -exit [info script] >@ stdout 2>@ stderr
+  exit
+}
+
+proc destroy_wires {nets} {
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  # The router can still stop on a pin far from the markers whose access it finds blocked by the
-  # wires kept (DRT-1231 on a scan enable pin 20 um away, partition routing 7). The stage then keeps
-  # the routed database, and its markers stand in the sign-off run.
-  if {[catch {detailed_route -output_drc $report_dir/marker_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+}
+
+set routed_markers [marker_count $report_dir/route_drc.rpt]
+set markers_rerouted 0
+if {$routed_markers > 0} {
+  set nets [lsort -unique [concat [marker_nets $report_dir/route_drc.rpt] \
+    [nets_near [marker_boxes $report_dir/route_drc.rpt] 5.0] [access_nets]]]
+  destroy_wires $nets
+  # When the router stops on anything but a pin's access, the stage keeps the routed database, and
+  # its markers stand in the sign-off run.
+  if {[catch {route_changed_nets $report_dir/marker_drc.rpt {-droute_end_iter 20 -verbose 1}} message]} {
     puts "router markers: $routed_markers, routing [llength $nets] nets again stopped ($message); the routed database is kept"
     file copy -force $::env(ROUTE_INPUT) $::env(ROUTE_OUTPUT)
     file mtime $::env(ROUTE_OUTPUT) [clock seconds]
@@ -169,6 +230,9 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+if {[info procs ::level_eco_repair] ne ""} {
+  level_eco_repair
+}
 repair_timing -setup -setup_margin 2
 repair_timing -hold -hold_margin 2 -max_buffer_percent 5
 read_sdc $::shift_sdc
@@ -212,17 +276,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+destroy_wires [lsort -unique [concat [dict values $touched] [access_nets]]]
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
 
 filler_placement $::fill_cells
 global_connect
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+route_changed_nets $report_dir/eco_drc.rpt {-verbose 1}
 if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
 }

@@ -58,9 +58,14 @@ proc level_before_legalization {} {
   join_verdict_region
 }
 
-# The verdict inputs' delay cells are sized on the global routes (verdict_region.tcl).
+# The verdict inputs' delay cells are sized on the global routes, and grown again on extracted
+# wires in the ECO stage (verdict_region.tcl).
 proc level_before_repair {} {
   size_verdict_delays 10 20
+}
+proc level_eco_repair {} {
+  detailed_placement
+  resize_verdict_delays 5 10
 }
 
 # CLOCK WIRE RULES

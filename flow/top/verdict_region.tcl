@@ -222,25 +222,13 @@ proc add_delay_cell {net name master} {
   return [[ord::get_db_block] findInst [get_full_name $cell]]
 }
 
-proc size_verdict_delays {hold_margin setup_margin} {
-  set block [ord::get_db_block]
+# Each round moves the last cell of every chain still short of the hold margin one size up, or adds
+# a second cell once the first is the largest. A size step that takes setup below its margin is
+# undone, and that chain stays. A second cell stays even where setup then falls below its margin,
+# and it is counted.
+proc grow_verdict_delays {chains hold_margin setup_margin} {
   set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-  detailed_placement
-  set buffers {}
-  set chains [dict create]
-  foreach bterm [$block getBTerms] {
-    if {![string match verdict_* [$bterm getName]]} {
-      continue
-    }
-    set buffer [lindex [verdict_loads [$bterm getNet]] 0]
-    lappend buffers $buffer
-    dict set chains $buffer [list [add_delay_cell [output_net $buffer] verdict_hold [lindex $sizes 0]]]
-  }
-
-  # Each round moves the last cell of every chain still short of the hold margin one size up, or
-  # adds a second cell once the first is the largest. A size step that takes setup below its margin
-  # is undone, and that chain stays.
-  set open $buffers
+  set open [dict keys $chains]
   while {[llength $open]} {
     set next {}
     foreach buffer $open {
@@ -258,7 +246,6 @@ proc size_verdict_delays {hold_margin setup_margin} {
           continue
         }
       } elseif {[llength $cells] == 1} {
-        # A second cell stays even where setup then falls below its margin, and it is counted.
         dict lappend chains $buffer [add_delay_cell [output_net $last] verdict_hold [lindex $sizes 0]]
         if {[get_property $pin slack_max] < $setup_margin} {
           continue
@@ -270,7 +257,11 @@ proc size_verdict_delays {hold_margin setup_margin} {
     }
     set open $next
   }
+  return $chains
+}
 
+# The chains' cells and nets are kept from the repairs, and the chains are counted.
+proc keep_verdict_delays {chains hold_margin setup_margin} {
   set counts [dict create]
   set short 0
   set tight 0
@@ -292,4 +283,46 @@ proc size_verdict_delays {hold_margin setup_margin} {
     }
   }
   puts "verdict input delays: [dict size $chains] inputs, [join [lmap {master count} $counts {format "%d %s" $count $master}] {, }]; $short short of the $hold_margin ps hold margin, $tight below the $setup_margin ps setup margin"
+}
+
+proc size_verdict_delays {hold_margin setup_margin} {
+  set block [ord::get_db_block]
+  detailed_placement
+  set chains [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![string match verdict_* [$bterm getName]]} {
+      continue
+    }
+    set buffer [lindex [verdict_loads [$bterm getNet]] 0]
+    dict set chains $buffer [list [add_delay_cell [output_net $buffer] verdict_hold HB1xp67_ASAP7_75t_R]]
+  }
+  keep_verdict_delays [grow_verdict_delays $chains $hold_margin $setup_margin] $hold_margin $setup_margin
+}
+
+# On the routed database the chains are found again, freed for their own sizing, and grown on
+# extracted wires where hold still falls short.
+proc resize_verdict_delays {hold_margin setup_margin} {
+  set block [ord::get_db_block]
+  set chains [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![string match verdict_* [$bterm getName]]} {
+      continue
+    }
+    set buffer [lindex [verdict_loads [$bterm getNet]] 0]
+    set cells {}
+    set net [output_net $buffer]
+    while {[llength [set loads [verdict_loads $net]]] == 1 && [string match verdict_hold* [[lindex $loads 0] getName]]} {
+      set cell [lindex $loads 0]
+      $cell setDoNotTouch 0
+      $net setDoNotTouch 0
+      lappend cells $cell
+      set net [output_net $cell]
+    }
+    $net setDoNotTouch 0
+    if {![llength $cells]} {
+      error "verdict input [$bterm getName] has no delay cell"
+    }
+    dict set chains $buffer $cells
+  }
+  keep_verdict_delays [grow_verdict_delays $chains $hold_margin $setup_margin] $hold_margin $setup_margin
 }
