@@ -9,8 +9,9 @@ plan*. Here we keep to what chip integration needs to place, connect, clock, pow
 
 Every figure is from top routing 5, built on the views of partition routing 7, unless another run is named. The
 block is not signed off. The open items are listed at the end, and several of them change what the chip can assume
-today: the verdict inputs miss their budget, the input ports miss hold at the fast corner, the clock through both
-levels is over its insertion and skew limits, and the GDS still contains shorts, one of them between VDD and VSS.
+today: the verdict inputs miss their budget, the input ports miss hold at the fast corner, the block's timing view
+is up to 55 ps more optimistic than flat timing, the clock through both levels is over its insertion and skew
+limits, and the GDS still contains shorts, one of them between VDD and VSS.
 
 Outline and placement
 ---------------------
@@ -377,6 +378,26 @@ OpenROAD's extraction written and read back, which gave the same totals as sign-
 compared in parasitics 1. The SPEF of both levels in the hand-off is sign-off's. The timing views hold the arcs of
 both modes, with ``scan_en`` and ``scan_mode`` left free, and are written without driving cells.
 
+The block's Liberty view is more optimistic than flat timing. ``make handoff-abstract-check`` times nine port paths
+with the view and flat on both levels' sign-off netlists and parasitics, with the hand-off SDC on both sides. On top
+routing 5 and partition routing 7 it fails, because the view is more than 5 ps more optimistic on 47 of its 54
+figures. The largest amounts over the three corners are these:
+
+============================== =============== ===============
+port path                      setup           hold
+============================== =============== ===============
+``verdict_`` inputs            54.9 ps         41.4 ps
+``link_`` inputs               36.2 ps         33.7 ps
+``xbar_`` inputs               35.9 ps         30.2 ps
+``egress_`` outputs            7.9 ps          19.9 ps
+``credit_release_`` outputs    6.0 ps          18.8 ps
+``reg_`` inputs                16.6 ps         7.3 ps
+``reg_`` outputs               8.2 ps          7.9 ps
+============================== =============== ===============
+
+Until the views are corrected, chip timing on the view must allow these amounts, or time the block flat from its
+netlists and SPEF.
+
 Paths through the macros inside a partition rest on typical-only views with a 10% derate, so the partition's
 internal timing, both levels' power and the IR drop are estimates. Every partition output except ``verdict_out_``
 comes from a register and every input reaches a register before any macro (*Egress repacker plan*, section
@@ -482,4 +503,6 @@ These points are not rows of the pending list:
 * The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and extracts no device.
 * The shift simulation ran before the clock tree and routing, and capture with ``scan_mode`` high is not timed.
 * The drop shares are judged at 0.7 V, not at the slow corner's 0.63 V (see Power).
+* The block's Liberty view is up to 54.9 ps more optimistic than flat timing on its port paths, and
+  ``make handoff-abstract-check`` fails on it (see Views and corners).
 * The hand-off set was written from a checkout with changed tracked files (see Views and corners).
