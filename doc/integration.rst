@@ -9,9 +9,9 @@ plan*. Here we keep to what chip integration needs to place, connect, clock, pow
 
 Every figure is from top routing 5, built on the views of partition routing 7, unless another run is named. The
 block is not signed off. The open items are listed at the end, and several of them change what the chip can assume
-today: the verdict inputs miss their budget, the input ports miss hold at the fast corner, the block's timing view
-is up to 55 ps more optimistic than flat timing, the clock through both levels is over its insertion and skew
-limits, and the GDS still contains shorts, one of them between VDD and VSS.
+today: the verdict inputs miss their budget, some crossbar and link inputs miss hold at the fast corner, the block's
+timing view is up to 55 ps more optimistic than flat timing, the clock through both levels is over its insertion
+and skew limits, and the GDS still contains shorts, one of them between VDD and VSS.
 
 Outline and placement
 ---------------------
@@ -271,7 +271,7 @@ estimates. Flat timing of both netlists, given below the table, does not.
 both netlists (``make flat-timing``) gives -216.1 ps at the verdict inputs at SS, so as built they need their data by
 283.9 ps after the reference clock instead of 500 ps. It also gives -15.7 ps of hold at FF at ``link_credit_data[31]``
 and -14.9 ps at ``xbar_data[494]``, so until that is closed the crossbar's and the link layer's outputs must hold
-about 16 ps past the clock at FF.
+about 16 ps past the reference clock at FF.
 
 In the ``shift`` mode both clocks have a 10 ns period. ``scan_in`` and ``scan_out`` take 4 ns against the clock of
 their chain, the register port keeps its 4 ns, and the functional ports keep their functional budgets. Setup passes
