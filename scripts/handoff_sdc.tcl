@@ -21,7 +21,7 @@ foreach {key pin} [array get ::clock_arrival::chosen] {
   set early [get_property $pin arrival_min_rise]
   foreach value [list $late $early] {
     if {![string is double -strict $value] || abs($value) > 1e20} {
-      stop "clk $clock has no arrival at its reference register $name"
+      stop "$clock has no arrival at its reference register $name"
     }
   }
   dict set references $name [list $clock $late $early [mean_clock_arrival $clock]]
@@ -51,11 +51,14 @@ dict for {name reference} $references {
     $clock $late $early $mean]
 }
 
+# The timer's own title block goes, with the rules around it.
+set title [lsearch -glob $lines "# Created by write_sdc*"]
+if {$title > 0} {
+  set lines [lreplace $lines [expr {$title - 1}] [expr {$title + 1}]]
+}
+
 set replaced 0
 foreach line $lines {
-  if {[string match "# Created by write_sdc*" $line]} {
-    continue
-  }
   if {[string first -reference_pin $line] < 0} {
     lappend text $line
     continue
