@@ -475,6 +475,11 @@ timing through both levels judges those paths.
 
 * The partition's verdict registers hang on the feedthrough buffers' outputs, each behind a delay cell of its own,
   and the feedthrough buffers stand next to their west pins.
+* The top's verdict pins have a minimum input delay of 0 from the mean clock arrival. Their hold at FF is short by
+  the derates on the clock paths to the reference register and to the verdict register, 30 to 50 ps on global
+  routes, so each input gets a delay cell, or a pair, at its register, sized on the global routes to leave 10 ps of
+  hold and 20 ps of setup, and kept from the later repairs. Hold repair had put two HB4xp67 cells on each input
+  instead, 377 ps at SS where setup allowed about 200 ps (top routing 5).
 * Port registers must lie within 45.5 ps (5% of the period) of the mean clock arrival at their level.
 * Clock-pin slew is held to 60 ps at the typical corner, and the tree is built to meet it at SS.
 

@@ -275,6 +275,33 @@ better: tracker takes 7,578 cycles (7,534 before) and marker_ends 4,057 (4,002 b
 The marker and latency checks were seen to fail on a copy of the model with the marker delay set to 9 and the
 latency limit to 6.
 
+Routed netlists
+---------------
+
+``make routed-bench`` runs all eleven runs on the routed netlists of both levels together: the top's final netlist
+with the partition's final netlist in all eight places, the kit's cell models, the memory models and functional
+models of the clock gate, scan flop and set/reset flop (``tb/cells``), whose table models Verilator cannot build.
+Those functional models are compared with the kit's own in Icarus under random inputs before each build. The
+simulation has no delays. Each run starts from three random states and from all ones, and a monitor at the pins
+fails a run whose start state never reaches them or whose core outputs are not at their reset values by cycle 16,
+where the bench first judges them. The target fails on a BENCH FAIL, a missing BENCH PASS or FIGURE line, a
+simulator error or a time-out. ``make routed-bench-bad`` shows it failing on a missing netlist, a stuck data bit, an
+unreset partition, a zero start, a 1 s time limit and swapped scan model inputs.
+
+On top routing 5 with partition routing 7 all 44 runs passed, with the same figures from every start:
+
+================================== =========== ============ =========
+figure                             run         measured     goal
+================================== =========== ============ =========
+egress_beats_per_kcycle            workload    1000         >= 1000
+first_beat_latency_cycles          latency     7            <= 8
+marker_placement_errors            markers     0            0
+================================== =========== ============ =========
+
+The build took 445 s on 4 threads and the 44 runs 132 s. The traffic is the same in every start (the bench's seed 1),
+scan mode is not exercised, and the netlists carry none of the layout's shorts. The sign-off command's ``gatesim``
+check is a different run, each level's netlist beside the other's RTL.
+
 Coverage
 --------
 

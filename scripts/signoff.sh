@@ -4,20 +4,25 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-steps
 
+# The hand-off names the commit that this run builds, and it comes before the 128x64 check, which
+# reads its netlists too.
+run="make signoff at commit $(git rev-parse --short HEAD)"
 steps=(
   "partition layout:partition-gds abstract"
   "partition sign-off:signoff-partition"
   "top layout:top-gds"
   "top sign-off:signoff-top"
+  "hand-off views:handoff HANDOFF_RUN='$run'"
   "no 128x64 in any netlist:check-128x64"
+  "view against flat timing:handoff-abstract-check"
   "partition floorplan:check-partition-floorplan"
   "top floorplan:check-top-floorplan TOP_CHECK_DB=build/top/3_place.odb"
   "partition scan shift:scan-sim"
   "top scan shift:top-scan-sim"
   "reset simulation:reset-sim"
+  "bench on routed netlists:routed-bench"
   "flat timing:flat-timing"
   "clock through both levels:clock-report-hierarchy"
-  "hand-off views:handoff"
   "SLVT share:check-slvt"
 )
 
@@ -28,7 +33,7 @@ for step in "${steps[@]}"; do
   targets=${step#*:}
   log="build/signoff-steps/$(echo "$name" | tr ' ,' '__').log"
   start=$(date +%s)
-  if make $targets > "$log" 2>&1; then
+  if eval make $targets > "$log" 2>&1; then
     status=PASS
   else
     status=FAIL
