@@ -46,8 +46,10 @@ proc marker_nets {report} {
 }
 
 # The router recomputes pin access around the nets that it routes again, and stopped on a scan
-# enable pin next to the markers whose net had kept its wires (DRT-1231, partition routing 7). Every
-# signal net with a pin within 5 um of a marker is therefore routed again too.
+# enable pin next to the markers whose net had kept its wires (DRT-1231, partition routing 7), so
+# every signal net with a pin within 1 um of a marker is routed again too. Within 5 um that was
+# 1,192 nets for three markers, whose first pass took 17 minutes and 12 GB on 4 threads. A pin
+# farther out that the router still cannot reach is taken in by the retries below.
 proc marker_boxes {report} {
   set file [open $report]
   set text [read $file]
@@ -149,7 +151,7 @@ set routed_markers [marker_count $report_dir/route_drc.rpt]
 set markers_rerouted 0
 if {$routed_markers > 0} {
   set nets [lsort -unique [concat [marker_nets $report_dir/route_drc.rpt] \
-    [nets_near [marker_boxes $report_dir/route_drc.rpt] 5.0] [access_nets]]]
+    [nets_near [marker_boxes $report_dir/route_drc.rpt] 1.0] [access_nets]]]
   destroy_wires $nets
   # When the router stops on anything but a pin's access, the stage keeps the routed database, and
   # its markers stand in the sign-off run.
