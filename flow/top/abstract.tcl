@@ -17,8 +17,27 @@ read_liberty $::env(TOP_PARTITION_VIEWS)/egress_partition_$corner.lib
 read_db $::env(ABSTRACT_SOURCE)
 
 # LEF ABSTRACT
+# The obstructions that write_abstract_lef gives end at the last shape, 1.107 um short of the east
+# edge, so they are widened to the whole outline, which chip integration takes as the block's.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/egress_repacker.lef
+  set lef $views/egress_repacker.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set die [[ord::get_db_block] getDieArea]
+  set width [ord::dbu_to_microns [$die xMax]]
+  set height [ord::dbu_to_microns [$die yMax]]
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set start [string first "\n  OBS" $text]
+  set obstructions [string range $text $start end]
+  set widened [regsub -all {RECT\s+0 0 [0-9.]+ [0-9.]+ ;} $obstructions "RECT  0 0 $width $height ;" obstructions]
+  if {$start < 0 || $widened == 0} {
+    error "$lef has no obstruction over the whole block to widen"
+  }
+  set file [open $lef w]
+  puts -nonewline $file [string range $text 0 [expr {$start - 1}]]$obstructions
+  close $file
+  puts "LEF obstructions widened to the outline on $widened layers"
 }
 
 # TIMING VIEW
