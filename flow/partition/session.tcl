@@ -30,6 +30,8 @@ set ::mode_ports {scan_en}
 # (partition routing 7).
 set ::repair_slew_margin 20
 set ::repair_setup_margin 25
+# Last iteration of the detailed route. Partition routing 7 kept 3 markers at its 20th.
+set ::droute_end_iter 20
 
 proc set_level_parasitics {} {
   set_parasitic_estimates

@@ -15,12 +15,10 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-# The guides of global routing are in the database.
-# The top's run kept 8 markers from its 13th to its 16th iteration, at about 2 minutes an iteration,
-# while the partition's reached none at its 8th. The router stops at its 20th, and the ECO stage
-# routes the nets of any marker left again (top routing 4).
+# The guides of global routing are in the database. The router stops at the level's last iteration
+# (session file), and the ECO stage routes the nets of any marker left again.
 set route_arguments [list -output_drc $report_dir/route_drc.rpt -output_maze $::level_dir/maze.log \
-  -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1]
+  -drc_report_iter_step 5 -droute_end_iter $::droute_end_iter -verbose 1]
 set start [clock seconds]
 detailed_route {*}$route_arguments
 puts "detailed route [expr {[clock seconds] - $start}] s"
