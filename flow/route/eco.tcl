@@ -155,7 +155,7 @@ if {$routed_markers > 0} {
   destroy_wires $nets
   # When the router stops on anything but a pin's access, the stage keeps the routed database, and
   # its markers stand in the sign-off run.
-  if {[catch {route_changed_nets $report_dir/marker_drc.rpt {-droute_end_iter 20 -verbose 1}} message]} {
+  if {[catch {route_changed_nets $report_dir/marker_drc.rpt [list -droute_end_iter $::droute_end_iter -verbose 1]} message]} {
     puts "router markers: $routed_markers, routing [llength $nets] nets again stopped ($message); the routed database is kept"
     file copy -force $::env(ROUTE_INPUT) $::env(ROUTE_OUTPUT)
     file mtime $::env(ROUTE_OUTPUT) [clock seconds]
@@ -284,7 +284,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 
 filler_placement $::fill_cells
 global_connect
-route_changed_nets $report_dir/eco_drc.rpt {-verbose 1}
+route_changed_nets $report_dir/eco_drc.rpt [list -droute_end_iter $::droute_end_iter -verbose 1]
 if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
 }
