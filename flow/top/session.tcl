@@ -35,10 +35,11 @@ set ::mode_ports {scan_en scan_mode}
 # Margins of the repairs on global routes, in percent of the slew limit and in ps
 set ::repair_slew_margin 10
 set ::repair_setup_margin 5
-# Last iteration of the detailed route. The markers stood at 64 from the 5th to the 7th iteration,
-# and the 8th, the first on stubborn tiles, grew to 37.5 GB and was ended by the kernel's
-# out-of-memory killer (top routing 6). Top routing 4 had kept 8 markers from its 13th to its 16th.
-set ::droute_end_iter 8
+# Last iteration of the detailed route, counted from 0. The markers stood at 64 from the 5th to the
+# 7th iteration, and the 8th, the first on stubborn tiles, grew to 37.8 GB and was ended by the
+# kernel's out-of-memory killer twice (top routing 6). Top routing 4 had kept 8 markers from its
+# 13th to its 16th.
+set ::droute_end_iter 7
 
 # The platform estimates clock wires at 51 ohm/um, but the trunks are routed on M6 and M7.
 proc set_level_parasitics {} {
