@@ -260,8 +260,11 @@ proc grow_verdict_delays {chains hold_margin setup_margin} {
   return $chains
 }
 
-# The chains' cells and nets are kept from the repairs, and the chains are counted.
+# The chains' cells and nets are kept from the repairs, and the chains are counted. Their supply pins
+# are connected first, because global_connect passes over cells marked dont_touch (1,520 supply pins
+# on no net in top routing 6's sign-off).
 proc keep_verdict_delays {chains hold_margin setup_margin} {
+  global_connect
   set counts [dict create]
   set short 0
   set tight 0
