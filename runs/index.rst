@@ -36,6 +36,12 @@ partition_routing_7       partition routed    -15.3     n/a        -0.6     0   
 top_routing_5             top       clock     -39.2     n/a        +5.5     n/a   n/a     n/a           38,240
 top_routing_5             top       global    -179.6    -26,919    +1.7     0     n/a     n/a           n/a
 top_routing_5             top       routed    -211.8    n/a        -19.2    0     247     n/a           35,960
+partition_routing_8       partition clock     -2.1      n/a        -0.8     n/a   n/a     n/a           n/a
+partition_routing_8       partition global    -20.1     -38.8      +5.3     0     n/a     n/a           n/a
+partition_routing_8       partition routed    -22.7     n/a        -0.7     0     1       n/a           32,295
+top_routing_6             top       clock     +5.6      n/a        -41.6    n/a   n/a     n/a           n/a
+top_routing_6             top       global    -24.9     n/a        -2.9     0     n/a     n/a           n/a
+top_routing_6             top       routed    +1.4      n/a        -36.7    0     67      n/a           36,119
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -77,3 +83,8 @@ Records
 * parasitics_1.rst: OpenROAD's extraction annotated in its own session against its SPEF read back and sign-off's
 * top_routing_5.rst: the reviewed clock structure (tree 11), the region trials, the band's west end padded, the
   verdict inputs' hold cells, 247 router markers, and the clock through both levels at 676.6 and 212.1 ps
+* partition_routing_8.rst: via bars clear of the pads' ends, strong clock-wire repair buffers and wider repair
+  margins; LVS, slew and the clock checks pass, and the bars' bend markers are traced to the macros' LEF pins
+* top_routing_6.rst: delay chains at the verdict inputs sized on global routes, smaller band leaves, two detailed
+  routes ended by the out-of-memory killer, setup passing at every corner and the hold misses on the release sums'
+  scan inputs

@@ -8,46 +8,75 @@ Marker and a rollback of the egress credits. It is built on ASAP7 at 1.1 GHz as 
 register port. Each partition uses eight 64x64 1R1W register files for staging and four 256x64 single-port SRAMs
 for replay, 96 macros in all.
 
-![Routed top with its eight partitions, M1 to M7 (top routing 5)](runs/top_routing_5.png)
+![Routed top with its eight partitions, M1 to M7 (top routing 6)](runs/top_routing_6.png)
 
-The design is **not signed off**. Both levels were rebuilt from synthesis on an empty build folder this round
-(partition routing 7, top routing 5), with a new clock structure through both levels (the partition's clock pin on
-its south edge, the top's trunk along the south strip to a symmetric tree at its middle) and partition views timed
-on sign-off's parasitics. `signoff run` has run in full on both. The partition passes 21 checks, among them
-equivalence, crossings, the bench on RTL and both netlists, coverage, mutants, power and its static drop (0.562%),
-and fails setup (-15.3 ps at SS), hold (-0.6 ps), port-register skew (70.7 ps), slew on 22 pins, three router
-markers with two shorts to VSS (routing, LVS) and 42 M4 bend markers at its new via pad bars (DRC). The top fails
-setup at its verdict inputs (-211.8 ps at SS, two HB4xp67 hold cells on each), hold (-19.2 ps at FF), 247 router
-markers and 48 DRC markers at the band's west end over the spine (the 54,576 DRC markers of the grid's via stacks and pads are gone), and VSS drop (2.524% against 2.4%). Through both levels the clock now has 676.6 ps of insertion and 212.1 ps of skew at SS against 600 and 100 ps (735.6 and 218.1 ps before), and flat timing misses setup at the verdict inputs (-216.1 ps) and hold by 19.2 ps at FF (-85.0 ps before). Every miss is in
-`signoff/pending` with its figure.
+The design is **not signed off**, and release 1.0 has not been made: `make signoff` has not yet run from a clean
+checkout to its end, and both levels still have misses. The latest layouts are top routing 6, built on the views
+and GDS of partition routing 7, and partition routing 8, a newer partition routed beside it and signed off on its
+own. Every miss stands in `signoff/pending` with its figure and cause, and the hand-off goes out from top routing
+6 (`make handoff`).
+
+What is closed:
+
+* Function at both levels: the bench on RTL, on each level's netlist beside the other's RTL (`signoff run`'s
+  gatesim) and on both routed netlists together (`make routed-bench`), equivalence, crossings, coverage, mutants.
+* The requirement-4 latencies and the sustained rate, on RTL and on the routed netlists.
+* Setup at every corner at the top (+1.4 ps at SS in `signoff run`), the top's port-register skew, clock-pin slew
+  and slew, the verdict bus through both levels in flat timing, the partition's port-register skew, clock-pin slew,
+  slew and LVS (partition routing 8), SLVT share, utilization, channel width, outline goals and no 128x64 1R1W in
+  any netlist.
+
+What is open, with its best figure:
+
+* Clock through both levels: 677.8 ps of insertion and 213.3 ps of skew at SS against 600 and 100 ps; the latest
+  registers are behind one clock gate of the credit-release sums, whose branch the tree does not balance.
+* Hold at FF: -36.7 ps at the top on 35 scan inputs of the credit-release sums (flat timing -36.7 ps on 889
+  endpoints); flat setup -7.8 ps at SS on the crossbar class inputs, which the timing views, written without the
+  SDC's derates, show as passing.
+* Partition setup -22.7 ps at SS on 4 verdict paths into the tracker (partition routing 8).
+* Routing and LVS: 67 router markers at the top, most on M3 against the grid's via-stack pads along the band, and
+  two nets that reach partition pins from inside the partitions' outline; 1 marker in the partition.
+* DRC: 42 M4 bend markers in the partition where its via bars cross the register files' supply pins; at the top 2 M7 spacing markers over partition 3 on the sampled windows (48 in top routing 5).
+* Static drop: the top's check could not count the current of its 760 verdict delay cells, whose supply pins the
+  flow left unconnected (fixed in the flow, not rebuilt); 2.524% on VSS in top routing 5 against its 2.4% share.
 
 ## Targets and results
 
-Each figure names the run behind it (runs/index.rst). Bench figures are from the RTL, and the same runs pass at
-gate level on both levels' netlists in `signoff run`. Timing of each level is `signoff run`'s, on its extracted
-wires with the partition's views at the top. Flat timing and the clock through both levels are the project's own
-scripts, on both levels' netlists and sign-off's parasitics.
+Each figure names the run behind it (runs/index.rst) and the commit of the scripts that built it. Bench figures are
+from the RTL and from the routed netlists of both levels together. Timing of each level is `signoff run`'s, on its
+extracted wires with the partition's views at the top. Flat timing and the clock through both levels are the
+project's own scripts, on both levels' netlists and sign-off's parasitics.
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| first beat at the egress pins | within 8 cycles | 7 cycles | bench, run `latency` |
-| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors | bench, runs `markers`, `marker_ends` |
-| credit rollback | counted in the next credit check | held | bench, run `markers` |
-| sustained egress rate | 1000 beats per 1000 cycles | 1000 | bench, run `workload` |
+| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` on top routing 6, 539d34b |
+| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors (RTL and routed netlists) | bench runs `markers`, `marker_ends`; `make routed-bench` |
+| credit rollback | counted in the next credit check | held | bench run `markers` |
+| sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench` |
 | coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI) |
-| no 128x64 1R1W in any netlist | none | none in both synthesized netlists | `make check-128x64` |
-| setup slack, partition | >= 0 at SS | -15.3 ps (10 endpoints, reset into a clock gate enable), hop -0.8 ps | partition routing 7, sign-off |
-| hold slack, partition | >= 0 at SS and FF | -0.6 ps at FF (one scan input) | partition routing 7, sign-off |
-| setup and hold, top | >= 0 | setup -211.8 ps at SS (140 endpoints, verdict inputs), hold -19.2 ps at FF (35 endpoints) | top routing 5, sign-off |
-| setup and hold through both levels | >= 0 | setup -216.1 ps at SS (213 endpoints), hold -19.2 ps at FF (884 endpoints), func mode | top routing 5, `make flat-timing` |
+| no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, top routing 6 |
+| setup slack, partition | >= 0 at SS | -22.7 ps (4 verdict paths into the tracker), hop -2.1 ps | partition routing 8, 539d34b, sign-off |
+| hold slack, partition | >= 0 at SS and FF | -0.7 ps at FF (one crossbar data input) | partition routing 8, sign-off |
+| setup and hold, top | >= 0 | setup passes at SS, TT and FF; hold -36.7 ps at FF (35 scan inputs), -38.9 ps in shift mode | top routing 6, 539d34b, sign-off |
+| setup and hold through both levels | >= 0 | setup -7.8 ps at SS (40 endpoints, crossbar class inputs), hold -36.7 ps at FF (889 endpoints), func mode | top routing 6 on partition routing 7, `make flat-timing` |
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
 | channels between partitions | at most 12 um | 6.43 um | top placement 2 |
-| clock skew, insertion delay | 100 ps, 600 ps through both levels | 212.1 ps, 676.6 ps at SS | top routing 5, `make clock-report-hierarchy` |
-| SLVT share of cells | at most 35% | partition 22.1%, top 28.7%, block 22.9% (final layouts) | partition routing 7, top routing 5, `make check-slvt` |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.562% (passes); top VSS 2.524% | partition routing 7, top routing 5, sign-off |
-| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,373 a partition, 35,960 top, 294,944 in all (final layouts as `make check-slvt` counts them) | partition routing 7, top routing 5 |
+| clock skew, insertion delay | 100 ps, 600 ps through both levels | 213.3 ps, 677.8 ps at SS (488.8 ps, 162.2 ps at FF) | top routing 6 on partition routing 7, `make clock-report-hierarchy` |
+| SLVT share of cells | at most 35% | partition 22.1%, top 28.6%, block 22.9% of 295,103 cells (final layouts) | partition routing 7, top routing 6, `make check-slvt` |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.561% (passes); top not measured (see above), 2.524% on VSS in top routing 5 | partition routing 8, top routing 5, sign-off |
+| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,295 a partition, 36,119 top | partition routing 8, top routing 6 |
 
 What is open is listed in `signoff/pending`, one row a miss with its figure.
+
+## Hand-off
+
+`make handoff HANDOFF_RUN="..."` writes, for the partition and the top, the GDS, the LEF, the netlist, Liberty
+timing views and sign-off's SPEF at SS, TT and FF, a standalone SDC of each mode and corner (every reference arrival
+written as a number, read back against the project's SDC), the pin order of each edge in port order, and a manifest
+of every file with its checksum, commit and run. The current hand-off is from top routing 6 and partition routing
+7; chip integration's notes are in doc/integration.rst. The top's views are estimates wherever they rest on the
+partition's view or the typical-only SRAM models, and they leave out the SDC's derates (`make
+handoff-abstract-check` fails, see `signoff/pending`).
 
 ## RTL freeze
 
