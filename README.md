@@ -95,10 +95,11 @@ The test command is `make ci`. It runs, side by side: the bench and coverage und
 and of the top through its power grid on the partition's early views, with the project's floorplan checks, the
 128x64 check and `signoff run --early` at both levels.
 
-`make signoff` rebuilds both levels to GDS, writes the hand-off views, runs `signoff run` on the partition and then
-on the top, and runs the project's own checks (scan shift at both levels, reset simulation, flat timing, the clock
-through both levels, SLVT share, floorplan checks on the final layout, no 128x64), each to its end, and prints a
-table of results. It takes hours and runs outside CI.
+`make signoff` rebuilds both levels to GDS, runs `signoff run` on the partition and then on the top, writes the
+hand-off, and runs the project's own checks (no 128x64 in any netlist, the top's view against flat timing, floorplan
+checks on the final layout, scan shift at both levels, reset simulation, the bench on the routed netlists, flat
+timing, the clock through both levels, SLVT share), each to its end, and prints a table of results. It takes hours
+and runs outside CI.
 
 | command | what it does |
 | --- | --- |
@@ -108,7 +109,9 @@ table of results. It takes hours and runs outside CI.
 | `make partition-grt`, `partition-route`, `partition-eco`, `partition-final`, `partition-gds` | routing, ECO stage and GDS (`flow/route/`, shared by both levels) |
 | `make abstract` | LEF, and Liberty and SPEF for each corner, of the final partition, one session a corner |
 | `make top-place`, `top-scan`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds`, `top-abstract` | the top's stages (`flow/top/`) |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC and pin order of both levels |
+| `make handoff HANDOFF_RUN="..."` | GDS, LEF, Liberty and SPEF per corner, netlist, standalone SDC of each mode and corner, pin order and manifest of both levels |
+| `make handoff-abstract-check` | the top's Liberty view against flat timing of both levels on port paths at each corner |
+| `make routed-bench`, `make routed-bench-bad` | the bench's eleven runs on both routed netlists together from random and all-ones starts, and its bad cases |
 | `make scan-sim`, `make top-scan-sim` | shift simulation through every chain; `SCAN_SIM_CUT` / `TOP_SCAN_SIM_CUT` cut one to see it fail |
 | `make reset-sim`, `make reset-sim-bad` | four-state reset simulation on RTL and netlists, and its bad case |
 | `make flat-timing`, `make clock-report-hierarchy` | timing and clock insertion and skew through both levels on the final netlists and SPEF |
@@ -126,10 +129,10 @@ Each check of the project's own has a `-bad` target or a variable that makes it 
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module a file; `rtl/macros/` holds the project's simulation models of the two memories |
-| `tb/`, `model/` | the self-checking testbench and the reference model; `model/murphi/` the protocol models |
+| `tb/`, `model/` | the self-checking testbench and the reference model; `tb/cells/` functional models of the kit's sequential cells for the routed-netlist bench; `model/murphi/` the protocol models |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | synthesis settings, the platform copy and the stage scripts of both levels |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | the plan, the interface specification, the design review and the verification notes |
+| `doc/` | the plan, the interface specification, the design review, the verification notes and the integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and layout pictures |
 | `scripts/` | the project's own checks and the CI driver |
