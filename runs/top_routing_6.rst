@@ -122,7 +122,8 @@ The verdict inputs now pass setup with their delay chains, and the band's west e
 Two faults of the new chains showed in sign-off. ``global_connect`` passes over cells marked dont_touch, so the
 760 delay cells' supply pins stayed on no net; the cells stand on the row rails, but the grid check fails and the
 IR check cannot count their current. The flow now connects them before it marks them (``keep_verdict_delays``);
-this database was not rebuilt. And the hold misses at FF doubled on the scan inputs of the release sums, where a
+a rerun of the global-route stage from this run's tree database, outside the build folder, gave the same 760 cells
+with every supply pin connected, but this routed database was not rebuilt. And the hold misses at FF doubled on the scan inputs of the release sums, where a
 chain hop runs from a register on the band tree to one behind a column's clock gate, whose branch the tree builder
 does not balance: the global route's repair had left them at +5 ps.
 
