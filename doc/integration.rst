@@ -3,15 +3,19 @@ Egress repacker integration
 
 The egress repacker (``egress_repacker``) is delivered to the chip as one hard block. It holds eight hardened
 partitions (``egress_partition``) in a row, each with twelve SRAM macros, under a band of top-level logic along the
-north edge, 294,944 cells and 96 macros in all. What is seen at its ports is specified in *Egress repacker
+north edge, 295,103 cells and 96 macros in all. What is seen at its ports is specified in *Egress repacker
 interface*, and the reasons behind the floorplan, the clock structure and the budgets are in *Egress repacker
 plan*. Here we keep to what chip integration needs to place, connect, clock, power and time the block.
 
-Every figure is from top routing 5, built on the views of partition routing 7, unless another run is named. The
-block is not signed off. The open items are listed at the end, and several of them change what the chip can assume
-today: the verdict inputs miss their budget, some crossbar and link inputs miss hold at the fast corner, the block's
-timing view is up to 55 ps more optimistic than flat timing, the clock through both levels is over its insertion
-and skew limits, and the GDS still contains shorts, one of them between VDD and VSS.
+Every figure is from top routing 6, built on the views of partition routing 7, unless another run is named. Top
+routing 6 is the top of top routing 5 built again from its scanned database through the clock tree, routing and
+views, with a delay cell or a pair sized on the global routes at each verdict input and smaller leaves in the band's
+clock tree. Partition routing 8 is a newer partition, routed beside it, and is not inside this block. The block is
+not signed off. The open items are listed at the end, and several of them change what the chip can assume today: in
+flat timing some crossbar class inputs miss setup by up to 7.8 ps and some crossbar and link inputs miss hold at the
+fast corner, the block's timing view is up to 36 ps more optimistic than flat timing, the clock through both levels
+is over its insertion and skew limits, the GDS still contains shorts to both supplies, one of them on a clock net of
+the band, and the top's static drop could not be measured on this layout.
 
 Outline and placement
 ---------------------
@@ -49,9 +53,8 @@ and y = 8.64 to 235.44 um, with 6.426 um channels between them. The clock spine 
 13,100 um2 in sign-off.
 
 No signal net of the top is routed above M7 and none of a partition above M6 (sign-off routing check). The top's M7
-carries 4,574 um of signal wire besides its straps, and M8 and M9 carry supply only. The LEF obstructs M1 to M9
-over x 0 to 528.984 um and the full height, so the chip routes nothing over the block and connects to it only at
-its pins. Note that the obstruction stops 1.107 um short of the east edge, where the block has only its margin.
+carries 2,269 um of signal wire besides its straps, and M8 and M9 carry supply only. The LEF obstructs M1 to M9
+over the whole outline, so the chip routes nothing over the block and connects to it only at its pins.
 
 Pins
 ----
@@ -147,16 +150,18 @@ SS, 4.7 ps at FF) taken off.
 figure                                SS               FF               limit
 ===================================== ================ ================ ==========
 earliest register                     464.5 ps         326.6 ps
-mean of all registers                 517.6 ps         365.4 ps
-insertion (latest register)           676.6 ps         488.5 ps         600 ps
-skew                                  212.1 ps         161.9 ps         100 ps
+mean of all registers                 518.3 ps         365.9 ps
+insertion (latest register)           677.8 ps         488.8 ps         600 ps
+skew                                  213.3 ps         162.2 ps         100 ps
 partitions' registers                 464.5 to 605.7   326.6 to 427.5
-top's registers                       489.1 to 676.6   342.7 to 488.5
+top's registers                       496.6 to 677.8   344.5 to 488.8
 ===================================== ================ ================ ==========
 
-The typical corner was not measured. The latest registers are in column 6 of the credit-release sums
-(``u_release_sum/g_column[6]``), behind a clock gate whose leaf has a 171.4 ps transition at SS after a long-wire
-repair buffer (top routing 5).
+The typical corner was not measured. The partitions' registers arrive as in top routing 5. The latest registers
+are still in column 6 of the credit-release sums (``u_release_sum/g_column[6]``), behind a clock gate whose clock
+wire has a 166.8 ps transition at SS at the input of its long-wire repair buffer. The top's registers now arrive
+7.5 ps later at the earliest and 1.2 ps later at the latest than in top routing 5, so insertion and skew through
+both levels are 1.2 ps higher.
 
 The port budgets below count from the clock at one register of the top, the one nearest the mean arrival of the
 top's own registers. The timer takes that register's late arrival for a maximum delay and its early arrival for a
@@ -166,11 +171,11 @@ standalone SDC of the hand-off records them:
 ============ ============================== ============================== ==============================
 clock        SS                             TT                             FF
 ============ ============================== ============================== ==============================
-clk_core     522.2 ps late, 453.9 ps early  423.2 ps late, 369.0 ps early  373.2 ps late, 323.8 ps early
-clk_reg      138.5 ps late, 115.7 ps early  99.1 ps late, 86.4 ps early    81.0 ps late, 69.1 ps early
+clk_core     530.4 ps late, 461.9 ps early  430.3 ps late, 374.2 ps early  377.4 ps late, 329.8 ps early
+clk_reg      136.5 ps late, 114.1 ps early  99.4 ps late, 83.9 ps early    80.2 ps late, 68.4 ps early
 ============ ============================== ============================== ==============================
 
-The midpoints lie within 0.1 ps of sign-off's mean register arrivals (488.0, 396.2 and 348.5 ps for
+The midpoints lie within 0.1 ps of sign-off's mean register arrivals (496.2, 402.3 and 353.6 ps for
 ``clk_core``). A neighbour clocked earlier or later moves every budget of its ports by the difference.
 
 The timing views carry their own clock tree figures, the ``min_clock_tree_path`` and ``max_clock_tree_path`` of
@@ -179,11 +184,11 @@ the clock pin for a rising edge. They come from the abstracts and are estimates.
 ====================== ===================== ===================== =====================
 view                   SS                    TT                    FF
 ====================== ===================== ===================== =====================
-``egress_repacker``    218.5 to 640.3 ps     182.6 to 526.4 ps     164.3 to 464.5 ps
+``egress_repacker``    218.5 to 641.6 ps     182.6 to 526.9 ps     164.3 to 464.7 ps
 ``egress_partition``   199.6 to 318.8 ps     156.6 to 249.4 ps     133.5 to 212.6 ps
 ====================== ===================== ===================== =====================
 
-The block view's minimum lies below every register's arrival through both levels, and its maximum at SS is 36.3 ps
+The block view's minimum lies below every register's arrival through both levels, and its maximum at SS is 36.2 ps
 below the measured insertion. We have not analysed either difference, so clock balancing at the chip should
 take the figures through both levels.
 
@@ -192,7 +197,7 @@ Port budgets
 
 The top's budgets are the specification's, in the ``func`` mode. Every input is driven by a BUFx4_ASAP7_75t_R and
 every output loaded with 5 fF. The setup uncertainty is 30 ps, the hold uncertainty 8 ps, and the derates are 0.95
-early and 1.05 late. The slacks are those of sign-off, which times the top on the partitions' views (top routing 5).
+early and 1.05 late. The slacks are those of sign-off, which times the top on the partitions' views (top routing 6).
 For the ports that connect to a partition (``xbar_``, ``egress_`` and ``link_``) they rest on that abstract and are
 estimates. Flat timing of both netlists, given below the table, does not.
 
@@ -210,72 +215,74 @@ estimates. Flat timing of both netlists, given below the table, does not.
      - in
      - clk_core
      - 410 / 0 ps
-     - +28.7 ps
-     - -1.2 ps (5 endpoints)
+     - +20.5 ps
+     - +2.5 ps
    * - ``xbar_ready``
      - out
      - clk_core
      - 455 / 0 ps
-     - +195.2 ps
-     - +85.8 ps
+     - +201.2 ps
+     - +79.6 ps
    * - ``verdict_``
      - in
      - clk_core
      - 500 / 0 ps
-     - -211.8 ps (140 endpoints)
-     - +6.6 ps
+     - +56.4 ps
+     - +2.8 ps
    * - ``credit_release_``
      - out
      - clk_core
      - 455 / 0 ps
-     - +217.2 ps
-     - +26.4 ps
+     - +245.7 ps
+     - +26.9 ps
    * - ``egress_``
      - out
      - clk_core
      - 320 / 0 ps
-     - +319.0 ps
-     - +54.9 ps
+     - +327.2 ps
+     - +48.9 ps
    * - ``link_``
      - in
      - clk_core
      - 365 / 0 ps
-     - +112.4 ps
-     - -3.7 ps (5 endpoints)
+     - +104.1 ps
+     - +2.4 ps
    * - ``reg_`` inputs
      - in
      - clk_reg
      - 4,000 / 0 ps
-     - +5,676.9 ps
-     - +31.7 ps
+     - +5,695.8 ps
+     - +23.0 ps
    * - ``reg_ack``, ``reg_rdata``
      - out
      - clk_reg
      - 4,000 / 0 ps
-     - +5,798.2 ps
-     - +50.6 ps
+     - +5,820.3 ps
+     - +48.1 ps
    * - ``rst_core_n``, ``rst_reg_n``
      - in
      - none
      - max delay 909 ps
-     - +856.6 ps
+     - +859.6 ps
      - not checked
    * - ``scan_in``, ``scan_out``
      - in, out
      - none
      - max delay 909 ps
-     - +705.7, +26.7 ps
+     - +704.6, +1.4 ps
      - not checked
 
 ``xbar_ready`` takes the 455 ps of the other north-edge output, since the specification gives it none. Flat timing of
-both netlists (``make flat-timing``) gives -216.1 ps at the verdict inputs at SS, so as built they need their data by
-283.9 ps after the reference clock instead of 500 ps. It also gives -15.7 ps of hold at FF at ``link_credit_data[31]``
-and -14.9 ps at ``xbar_data[494]``, so until that is closed the crossbar's and the link layer's outputs must hold
-about 16 ps past the reference clock at FF.
+both netlists (``make flat-timing``) passes the verdict inputs. It gives -7.8 ps of setup at SS at ``xbar_class[14]``,
+into the class ready register of partition 7, and misses at the class inputs of partitions 4 to 7, so as built
+``xbar_class`` must be valid by about 402 ps after the reference clock instead of 410 ps. It also gives -15.0 ps of
+hold at FF at ``link_credit_data[31]`` and ``xbar_valid[2]`` and -14.0 ps at ``xbar_data[494]``, so until that is
+closed the crossbar's and the link layer's outputs must hold about 15 ps past the reference clock at FF. The +1.4 ps
+at ``scan_out`` comes from the partition's view, and flat timing gives +272.9 ps there.
 
 In the ``shift`` mode both clocks have a 10 ns period. ``scan_in`` and ``scan_out`` take 4 ns against the clock of
 their chain, the register port keeps its 4 ns, and the functional ports keep their functional budgets. Setup passes
-(+583.4 ps at SS), and hold misses by 30.9 ps at FF at ``scan_in[0]``.
+(+593.6 ps at SS), and hold misses by 38.9 ps at FF at ``scan_in[0]``.
 
 The cycle-level contracts with the neighbours are in *Egress repacker interface*, sections Crossbar contract,
 Verdicts, Ingress credit release and Link contract, and are not repeated here.
@@ -297,7 +304,7 @@ what that does to traffic and to a register access in flight is in *Egress repac
 The crossbar and the link partner must send nothing before the 8th cycle after ``rst_core_n`` rises.
 
 The reset pins carry no clock in the SDC. They are bounded by a 909 ps maximum delay with no hold check, and the
-worst recovery check, at a reset synchronizer, passes with +876.6 ps at SS. In scan mode (``scan_mode`` high) the
+worst recovery check, at a reset synchronizer, passes with +879.4 ps at SS. In scan mode (``scan_mode`` high) the
 synchronizers are bypassed and the tester drives both resets directly.
 
 Scan
@@ -318,8 +325,8 @@ chain   clock      pins                                 flops     order
 
 No chain output is inverted at the block pins. The six flops of the reset synchronizers have an asynchronous reset
 and are on no chain. ``make top-scan-sim`` shifted every chain without error on the stitched databases of top
-routing 5 and partition routing 7, before the clock tree and routing. The routed netlists have not been simulated
-in shift.
+routing 5 and partition routing 7, before the clock tree and routing. Top routing 6 was built from the same stitched
+database of the top. The routed netlists have not been simulated in shift.
 
 Register port
 -------------
@@ -344,20 +351,25 @@ The chip's bumps must be at least that dense, and that close to these places, fo
 The specification's static drop of 3% a rail is shared between the levels, because their drops add (*Egress
 repacker plan*, section Power).
 
-======================================== ========= ======================= =======================
-level                                    share     VDD                     VSS
-======================================== ========= ======================= =======================
-partition (partition routing 7)          0.6%      0.554% (3.88 mV)        0.562% (3.93 mV)
-top, feed points to partition pins       2.4%      2.350% (16.4 mV)        2.524% (17.7 mV), over
-sum                                      3%        2.904%                  3.086%, over
-======================================== ========= ======================= =======================
+Sign-off could not analyse the top of top routing 6. The supply pins of its 760 verdict delay cells are on no net
+in the final database (1,520 pins), so their current cannot be counted, and the analysis stops with an error. The
+top's row below is therefore still that of top routing 5, on the same grid, and it is not a figure of the delivered
+layout.
+
+================================================ ========= ======================= =======================
+level                                            share     VDD                     VSS
+================================================ ========= ======================= =======================
+partition (partition routing 7)                  0.6%      0.554% (3.88 mV)        0.562% (3.93 mV)
+top routing 5, feed points to partition pins     2.4%      2.350% (16.4 mV)        2.524% (17.7 mV), over
+sum                                              3%        2.904%                  3.086%, over
+================================================ ========= ======================= =======================
 
 The worst points are a staging register file in the partition, partition 1 for ``VDD`` and partition 7 for
 ``VSS`` at the top. Sign-off runs the analysis at the typical corner with the workload's power and states the drop
 as a share of 0.7 V. Against the 0.63 V of the slow corner the plan's shares are 3.8 mV and 15.1 mV, which the
 measured drops of both levels exceed on both rails. Sign-off does not judge that basis.
 
-The power is an estimate, because the macros have typical-only views. Sign-off's power check gives 976.5 mW for the
+The power is an estimate, because the macros have typical-only views. Sign-off's power check gives 976.8 mW for the
 block on the workload at TT, 120.6 mW a partition, of which the twelve macros take 104.8 mW. Each 256x64 takes
 8.09 mW and each 64x64 9.05 mW, their Liberty power plus the specification's 5 mW and 3 mW.
 
@@ -380,19 +392,19 @@ both modes, with ``scan_en`` and ``scan_mode`` left free, and are written withou
 
 The block's Liberty view is more optimistic than flat timing. ``make handoff-abstract-check`` times nine port paths
 with the view and flat on both levels' sign-off netlists and parasitics, with the hand-off SDC on both sides. On top
-routing 5 and partition routing 7 it fails, because the view is more than 5 ps more optimistic on 47 of its 54
-figures. The largest amounts over the three corners are these:
+routing 6 and partition routing 7 it still fails, because the view is more than 5 ps more optimistic on 47 of its
+54 figures. The largest amounts over the three corners are these:
 
 ============================== =============== ===============
 port path                      setup           hold
 ============================== =============== ===============
-``verdict_`` inputs            54.9 ps         41.4 ps
+``verdict_`` inputs            32.7 ps         32.2 ps
 ``link_`` inputs               36.2 ps         33.7 ps
-``xbar_`` inputs               35.9 ps         30.2 ps
+``xbar_`` inputs               35.9 ps         30.6 ps
 ``egress_`` outputs            7.9 ps          19.9 ps
-``credit_release_`` outputs    6.0 ps          18.8 ps
-``reg_`` inputs                16.6 ps         7.3 ps
-``reg_`` outputs               8.2 ps          7.9 ps
+``credit_release_`` outputs    6.0 ps          18.6 ps
+``reg_`` inputs                14.1 ps         8.3 ps
+``reg_`` outputs               6.9 ps          9.1 ps
 ============================== =============== ===============
 
 Until the views are corrected, chip timing on the view must allow these amounts, or time the block flat from its
@@ -422,15 +434,19 @@ those of the project's SDC within 0.5 ps. The pin order fails where a numbered p
 edge. It lists signal pins only, and the supply straps are given by the LEF.
 
 ``make handoff`` builds only views that are missing, and it fails by name on one that is older than its level's final
-database instead of starting a stage again. The hand-off of top routing 5 and partition routing 7 has been written.
-Both pin orders passed their check, and all 12 standalone SDC files read back with port slacks within 0.001 ps of the
-project's SDC. Its manifest names commit 9212be6 with 10 tracked files changed against it, so the set is not tied
-to a clean commit.
+database instead of starting a stage again. The hand-off of top routing 6 and partition routing 7 has been written
+(``make handoff HANDOFF_RUN="top routing 6, partition routing 7"``). Both pin orders passed their check, and all 12
+standalone SDC files read back with port slacks within 0.001 ps of the project's SDC. Its manifest names commit
+983a891 with no tracked file changed. The partition's files are those of partition routing 7, byte for byte the
+same as in the hand-off of top routing 5. ``make check-128x64`` then found no 128x64 1R1W memory in the hand-off's
+two netlists, in the synthesized and final netlists of both levels, or in the platform copy.
 
 Open items
 ----------
 
-Every row of the sign-off pending list (``signoff/pending``) stands here with its figure.
+Every row of the sign-off pending list (``signoff/pending``) stands here with its figure. The partition's rows name
+partition routing 8, which is not inside this block. The misses of partition routing 7, the partition that is
+delivered, follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -439,70 +455,87 @@ Every row of the sign-off pending list (``signoff/pending``) stands here with it
    * - item
      - figure (run)
    * - ``egress_repacker:slack``
-     - setup -211.8 ps at SS on 140 endpoints at the verdict inputs, the worst through two HB4xp67 hold cells, and
-       -17.7 ps at TT. Hold -19.2 ps at FF on 35 endpoints and -30.9 ps in ``shift`` at FF at ``scan_in[0]``
-       (top routing 5)
+     - hold -36.7 ps at FF on 35 endpoints, the scan inputs of the credit-release sums where a chain hop runs from
+       a register on the band's tree to one behind a column's clock gate, -15.3 ps at TT and -1.3 ps at SS on the
+       same. Hold -38.9 ps in ``shift`` at FF at ``scan_in[0]``. Setup passes at every corner (top routing 6)
    * - ``flat-timing``
-     - setup -216.1 ps on 213 endpoints (the verdict inputs) and hold -4.5 ps in ``func`` at SS, hold -19.2 ps on
-       884 endpoints in ``func`` at FF, and hold -9.3 ps in ``shift`` at SS (top routing 5)
+     - setup -7.8 ps on 40 endpoints (the crossbar class inputs of partitions 4 to 7, and paths inside the
+       partitions) and hold -4.8 ps in ``func`` at SS, hold -36.7 ps on 889 endpoints in ``func`` at FF, and hold
+       -32.5 ps in ``shift`` at SS and -45.8 ps at FF (top routing 6 on partition routing 7)
    * - ``clock-hierarchy``
-     - insertion 676.6 ps against 600 ps and skew 212.1 ps against 100 ps at SS through both levels (top routing 5)
+     - insertion 677.8 ps against 600 ps and skew 213.3 ps against 100 ps at SS through both levels (top routing 6
+       on partition routing 7)
    * - ``egress_repacker:lvs``
-     - 16 shorts at the router markers, among them ``VDD`` to ``VSS`` together with nets ``_065_`` and ``_066_``,
-       and shorts on ``reg_addr[7]``, ``reg_addr[8]`` and ``verdict_seq[13]`` (top routing 5)
+     - 2 shorts, ``VDD`` to ``net2485``, ``net2755`` and ``net3805``, and ``VSS`` to the band's clock net
+       ``clknet_leaf_111_clknet_band_root_regs``, ``net497`` and ``net626`` (top routing 6)
    * - ``egress_repacker:routing``
-     - 247 router markers after 20 iterations, 234 of them at the band's west end over the spine (x 0 to 20 um,
-       y 240 to 260 um), most against the supply via stacks beside the register port's pins. The ECO stage was not
-       run on this database (top routing 5)
-   * - ``egress_repacker:drc``
-     - 48 markers on the sampled windows, all at the band's west end with the router markers (top routing 5)
+     - 67 router markers after the detailed route's iterations 0 to 7, 57 of them on M3 along the band beside the
+       M3 pads of the grid's M2-to-M7 via stacks, and 10 on M6 and M7 where two nets reach the north pins of
+       partitions 2 and 3 from 4 um inside their outline. The ECO stage was not run on this database (top routing 6)
+   * - ``egress_repacker:grid``
+     - 1,520 supply pins of the 760 verdict delay cells on no net. The flow now connects them, and this database was
+       not rebuilt (top routing 6)
    * - ``egress_repacker:ir``
-     - static drop 2.524% on ``VSS`` at partition 7 against the 2.4% share, ``VDD`` passes (top routing 5)
-   * - ``egress_repacker:clocks``
-     - clock-pin slew 67.2 ps at TT against 60 ps on 16 pins of the credit-release sums (top routing 5)
-   * - ``egress_repacker:electrical``
-     - slew over 320 ps on 2 pins at SS, at most 332.6 ps (top routing 5)
+     - the current of the 760 verdict delay cells could not be counted (see the grid row). Top routing 5 read
+       2.524% on ``VSS`` at partition 7 against the 2.4% share (top routing 6)
+   * - ``egress_repacker:drc``
+     - 2 markers of M7.S.1 on the sampled windows, over partition 3 where ``net2755`` reaches its pin (top
+       routing 6)
    * - ``egress_repacker:levels``
-     - the partition's own sign-off run of this GDS is FAIL, so the block cannot pass (partition routing 7)
-   * - ``egress_repacker:record``
-     - top routing 5 moved its recorded figures (setup, cell area, wire length) and no recording run followed
+     - the partition inside this block is partition routing 7, whose own sign-off run is FAIL, so the block cannot
+       pass. Partition routing 8 is FAIL on routing, DRC and slack (top routing 6, partition routing 8)
+   * - ``handoff-abstract``
+     - the timing views leave out the 5% derates of the SDC, so the top's view is 6 to 55 ps more optimistic than
+       flat timing of both levels on 47 of 54 port figures, and the partition's view carries the same loss into
+       the top's sign-off run (top routing 5 and partition routing 7). On top routing 6 the check fails on 47
+       figures too, by at most 36.2 ps
    * - ``egress_partition:slack``
-     - setup -15.3 ps at SS on 10 endpoints (``rst`` to a clock gate enable in the flit assembler), -0.8 ps on one
-       verdict feedthrough hop. Hold -0.6 ps at FF on one scan input (partition routing 7)
-   * - ``egress_partition:clocks``
-     - 3 of 1,716 port registers up to 70.7 ps from the mean at SS against 45.5 ps (partition routing 7)
+     - setup -22.7 ps at SS on 4 endpoints (a verdict input into the tracker), -2.1 ps on 3 verdict feedthrough
+       hops. Hold -0.7 ps at FF on one crossbar input (partition routing 8)
    * - ``clock-partition``
-     - the partition's tree skew 108.2 ps at SS against its 70 ps share (partition routing 7)
+     - the partition's tree skew 90.4 ps at SS against its 70 ps share, 108.2 ps in partition routing 7
+       (partition routing 8)
    * - ``egress_partition:routing``
-     - 3 router markers on M3 beside ``VSS`` at x 17 to 20 um, y 199 to 201 um, two of them shorts
-       (partition routing 7)
-   * - ``egress_partition:lvs``
-     - the two shorts to ``VSS`` of the routing row (partition routing 7)
+     - 1 router marker on M3, spacing to ``VDD`` at x 17.2 um, y 201.1 um, where partition routing 7 left its
+       three (partition routing 8)
    * - ``egress_partition:drc``
-     - 42 markers of M4.AUX.3 at the M4 bars over the macro grid's via pads (partition routing 7)
-   * - ``egress_partition:electrical``
-     - slew over 320 ps on 22 pins at SS (at most 344.3 ps), 11 at TT and 28 at FF (partition routing 7)
+     - 42 markers of M4.AUX.3 at the M4 bars over the macro grid's via pads (partition routing 8)
    * - ``eco-partition``
-     - the ECO stage's route of the marker nets stopped on a pin with no access point, so the routed database is
-       kept. Hold repair on the routed partition was not run (partition routing 7)
+     - the ECO stage's route of the marker nets did not converge in time and was stopped, so the routed database is
+       kept. Hold repair on the routed partition was not run (partition routing 8)
    * - ``top-floorplan``
      - 217 logic cells of the verdict region stand in the top of the spine, below the 15.66 um band
-       (top routing 4, unchanged in top routing 5)
+       (top routing 4, unchanged in top routing 6)
    * - ``limits-cells-partition``
      - the locked size of 44,000 cells a partition is not the planned 32,000 (*Egress repacker plan*, section
        Size), against which the project counts
    * - ``limits-cells-top``
      - the locked size of 30,000 cells at the top is not the planned 37,000, against which the project counts
 
+The partition inside the block is partition routing 7. Its own sign-off run is FAIL, and these of its misses are
+no longer rows of the pending list, because partition routing 8 passes them or has other figures:
+
+* setup -15.3 ps at SS on 10 endpoints (``rst`` to a clock gate enable in the flit assembler), -0.8 ps on one
+  verdict feedthrough hop, and hold -0.6 ps at FF on one scan input,
+* 3 of 1,716 port registers up to 70.7 ps from the mean clock arrival at SS against 45.5 ps, and a tree skew of
+  108.2 ps at SS against the 70 ps share,
+* 3 router markers on M3 beside ``VSS`` at x 17 to 20 um, y 199 to 201 um, two of them shorts to ``VSS``, which
+  LVS reports, so every partition in the block's GDS holds these two shorts,
+* 42 DRC markers of M4.AUX.3 at the M4 bars over the macro grid's via pads,
+* slew over 320 ps on 22 pins at SS (at most 344.3 ps), 11 at TT and 28 at FF.
+
 These points are not rows of the pending list:
 
-* 10 of the 35 hold misses at FF in the top's sign-off are input ports (``link_credit_data``, ``xbar_data``), by
-  at most 3.7 ps, and flat timing puts the worst of them at -15.7 ps. The pending row names only the scan inputs.
-* The DRC deck ran on 281 of the block's 1,404 windows and 36 of the partition's 138. The 465,232 markers of 20 rules
+* Sign-off's record check fails on top routing 6 (cell area 4,613.8 um2 against the recorded 4,735.6 um2), and the
+  pending list has no row for it.
+* Sign-off's slack of the top passes at every port, because it times the partitions' views. Flat timing misses
+  setup at SS at the crossbar class inputs (-7.8 ps) and hold at FF at the crossbar and link inputs (-15.0 ps),
+  within the figures of the flat timing row.
+* The DRC deck ran on 281 of the block's 1,404 windows and 36 of the partition's 138. The 456,115 markers of 19 rules
   at the top and the 30,152 of 14 rules in the partition, which stock blocks break too, are not judged.
 * The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and extracts no device.
 * The shift simulation ran before the clock tree and routing, and capture with ``scan_mode`` high is not timed.
 * The drop shares are judged at 0.7 V, not at the slow corner's 0.63 V (see Power).
-* The block's Liberty view is up to 54.9 ps more optimistic than flat timing on its port paths, and
-  ``make handoff-abstract-check`` fails on it (see Views and corners).
-* The hand-off set was written from a checkout with changed tracked files (see Views and corners).
+* The block's Liberty view is up to 36.2 ps more optimistic than flat timing on its port paths, and
+  ``make handoff-abstract-check`` fails on it (see Views and corners). The pending row still gives the figures of
+  top routing 5.
