@@ -158,6 +158,13 @@ through the hierarchy and the hold misses above.
 and all ones, with 1000 beats per 1000 cycles, a 7-cycle first beat and 0 marker errors from every start.
 ``make check-slvt``: partition 22.1%, top 28.6%, block 22.9% of 295,103 cells.
 
+``make handoff HANDOFF_RUN="top routing 6, partition routing 7"`` (commit 983a891) wrote both levels' views: both
+pin orders pass their port-order check, the 12 standalone SDC files read back within 0.001 ps of the project's SDC,
+and ``make check-128x64`` passes on 6 netlists and the platform copy. ``make handoff-abstract-check`` fails: 47 of 54
+figures of the top's view are more than 5 ps more optimistic than flat timing, by up to 36.2 ps (54.9 ps in top
+routing 5). The worst setup of the top's own sign-off, +1.4 ps at ``scan_out[1]``, comes from the partition's view;
+flat timing gives +272.9 ps there, which was not looked into.
+
 The routed GDS, M1 to M7 (``runs/top_routing_6.png``, ``scripts/gds_png.py``):
 
 .. image:: top_routing_6.png
