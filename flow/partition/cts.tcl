@@ -306,7 +306,9 @@ puts "setup repair [expr {[clock seconds] - $start}] s"
 # repair_timing gives up there (RSZ-0064) and leaves the endpoints behind it unrepaired. Each
 # such net first gets a delay cell of its own in front of its register data pins, which takes
 # the registers' hold off the hop and leaves repair a net of their own. The cell is made in
-# odb, because insert_buffer crashes on a single load pin.
+# odb, because insert_buffer crashes on a single load pin. It is the smallest delay cell, and repair
+# adds to it where hold needs more. An HB2xp67 there took 113.6 ps at SS and left 4 registers 22.7 ps
+# short of setup with 59.5 ps of hold to spare at FF (partition routing 8).
 proc register_data_pins {net} {
   set data_pins {}
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -317,7 +319,7 @@ proc register_data_pins {net} {
   }
   return $data_pins
 }
-set delay_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 set split 0
 foreach net [get_nets -quiet {verdict_in_* verdict_out_*}] {
   set data_pins [register_data_pins $net]

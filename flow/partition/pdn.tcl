@@ -32,37 +32,49 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# MACRO VIA PADS
-# The macros' M4 bars are 96 nm tall, so each via onto them gets an M4 pad of that height, an even
-# multiple of the 24 nm minimum, which the deck forbids (M4.W.3). The macros' own layouts are empty,
-# so the pad is the only M4 there. A 120 nm bar over each such via makes the shape five widths tall.
-# The bar stands 24 nm beyond the pad at both ends as well: with the two sharing their ends, the
-# deck read a bend at each of the pad's lower corners (M4.AUX.3, 42 markers in partition routing 7).
+# MACRO SUPPLY PINS
+# The macros' supply pins are M4 bars 96 nm tall, an even multiple of the 24 nm minimum, which the
+# deck forbids (M4.W.3), and the deck reads them from the macros' abstracts as layout. Each pin is
+# covered along its whole length by a bar 120 nm tall, so that pin, bar and the grid's via pads
+# merge into one rectangle five widths tall. Bars over the via pads alone crossed the pins and left
+# a bend at each corner (M4.AUX.3, 42 markers in partition routing 8).
 set block [ord::get_db_block]
-set padded 0
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    set pads {}
-    foreach box [$swire getWires] {
-      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
-        continue
-      }
-      set via [$box getBlockVia]
-      foreach shape [$via getBoxes] {
+set covered 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  foreach net {VDD VSS} {
+    set swire [lindex [[$block findNet $net] getSWires] 0]
+    foreach mpin [[$master findMTerm $net] getMPins] {
+      foreach shape [$mpin getGeometry] {
         set layer [$shape getTechLayer]
-        if {[$layer getName] eq "M4" && [$shape yMax] - [$shape yMin] == 96} {
-          lassign [$box getViaXY] x y
-          lappend pads [list $layer [expr {$x + [$shape xMin] - 24}] [expr {$y + [$shape yMin] - 12}] \
-            [expr {$x + [$shape xMax] + 24}] [expr {$y + [$shape yMax] + 12}]]
+        if {$layer eq "NULL" || [$layer getName] ne "M4" || [$shape yMax] - [$shape yMin] != 96} {
+          continue
         }
+        if {$orient in {R0 MX}} {
+          set x1 [expr {[$box xMin] + [$shape xMin]}]
+          set x2 [expr {[$box xMin] + [$shape xMax]}]
+        } else {
+          set x1 [expr {[$box xMax] - [$shape xMax]}]
+          set x2 [expr {[$box xMax] - [$shape xMin]}]
+        }
+        if {$orient in {R0 MY}} {
+          set y1 [expr {[$box yMin] + [$shape yMin]}]
+          set y2 [expr {[$box yMin] + [$shape yMax]}]
+        } else {
+          set y1 [expr {[$box yMax] - [$shape yMax]}]
+          set y2 [expr {[$box yMax] - [$shape yMin]}]
+        }
+        odb::dbSBox_create $swire $layer $x1 [expr {$y1 - 12}] $x2 [expr {$y2 + 12}] STRIPE
+        incr covered
       }
-    }
-    foreach pad $pads {
-      odb::dbSBox_create $swire {*}$pad STRIPE
-      incr padded
     }
   }
 }
-puts "M4 via pads widened to 120 nm: $padded"
+puts "macro supply pins covered by 120 nm bars: $covered"
 
 write_db $::env(PARTITION_DIR)/pdn.odb

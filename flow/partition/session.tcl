@@ -30,6 +30,10 @@ set ::mode_ports {scan_en}
 # (partition routing 7).
 set ::repair_slew_margin 20
 set ::repair_setup_margin 25
+# Hold margin on global routes, in ps. With 5 ps sign-off read -0.7 ps at FF (xbar_data[232] into
+# the staging write data, partition routing 8), and a partition's hold reads 4 to 6 ps worse within
+# the top than alone.
+set ::repair_hold_margin 10
 # Last iteration of the detailed route. Partition routing 7 kept 3 markers at its 20th.
 set ::droute_end_iter 20
 

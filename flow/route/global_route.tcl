@@ -111,7 +111,7 @@ set_case_analysis 0 [get_ports $::mode_ports]
 reroute_changes
 
 repair_timing -setup -setup_margin $::repair_setup_margin
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin $::repair_hold_margin -max_buffer_percent 20
 reroute_changes
 
 # Shift mode: the data pins were repaired against the functional setup above, so only the scan
@@ -120,7 +120,7 @@ read_sdc $::shift_sdc
 set data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 set_false_path -hold -to $data_pins
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin $::repair_hold_margin -max_buffer_percent 20
 unset_path_exceptions -hold -to $data_pins
 read_sdc $::func_sdc
 reroute_changes

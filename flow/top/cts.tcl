@@ -140,8 +140,8 @@ foreach net [concat $trunk_nets $partition_nets] {
 }
 
 # BAND TREE
-# The band's registers and clock gates hang on a net of their own, fed from the band's feed through
-# a delay chain that is sized below, once their latency is known.
+# The band's registers hang on a net of their own, fed from the band's feed through a delay chain
+# that is sized below, once their latency is known.
 set band_root [place_clock_buffer $tree_buffer clkbuf_band_root $middle_x $band_y $band_feed]
 foreach iterm $sinks {
   if {[$iterm getNet] eq $clock_net && [$iterm getInst] ne [$block findInst clkbuf_trunk_root]} {
@@ -149,6 +149,24 @@ foreach iterm $sinks {
     $iterm connect $band_root
   }
 }
+
+# CLOCK GATES
+# The band's clock gates take their clock from the band's feed on a net of their own, ahead of the
+# band's delay chain, because a gated register sees the gate's delay and a tree of its own on top
+# of the band's. On the band's net, the tree builder clustered the gates in groups of up to 4 within
+# 454 um and repair put long-wire buffers ahead of them: the registers behind the release sums' gate
+# of column 6 came 164 ps after the band's other registers at FF, 35 scan inputs there missed hold
+# by up to 36.7 ps, and they were the latest sinks through both levels (top routing 6).
+set gate_root [place_clock_buffer $tree_buffer clkbuf_band_gates $middle_x $band_y $band_feed]
+set gates 0
+foreach iterm [$band_root getITerms] {
+  if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm disconnect
+    $iterm connect $gate_root
+    incr gates
+  }
+}
+puts "band clock gates on their own net: $gates"
 
 # VERDICT REGISTERS
 # The verdict pins have a minimum input delay of 0 from the mean clock arrival, and their registers
@@ -191,7 +209,7 @@ puts "verdict registers: [llength $verdict_registers] on their own tree"
 # clock-pin slew at TT on a leaf of the release sums against 60 ps (top routing 5), so leaves are
 # smaller. The names go as one plain string, because the tree builder splits it at spaces and a
 # list's braces around escaped names would stay in them.
-set tree_nets [list [$band_root getName] [$verdict_root getName] [[[$block findBTerm clk_reg] getNet] getName]]
+set tree_nets [list [$band_root getName] [$gate_root getName] [$verdict_root getName] [[[$block findBTerm clk_reg] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set output [[$inst findITerm GCLK] getNet]
@@ -208,6 +226,8 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 30 \
+  -macro_clustering_size 2 \
+  -macro_clustering_max_diameter 30 \
   -repair_clock_nets
 puts "clock tree [expr {[clock seconds] - $start}] s"
 set_level_parasitics
@@ -261,14 +281,45 @@ proc partition_spread {} {
   }
   return $spread
 }
-proc band_arrival {} {
+# A register's clock pin is gated when a clock gate drives its branch of the tree, found by walking
+# up through the tree's buffers.
+proc behind_gate {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "no clock gate or clock port within 50 stages above [get_full_name $pin]"
+}
+proc band_arrival {{group all}} {
   lassign [::clock_arrival::measure clk_core] name pins means
+  if {![info exists ::band_groups]} {
+    set ::band_groups [dict create]
+    dict for {pin corners} $pins {
+      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      if {$pin in $::verdict_clock_pins || [$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      dict set ::band_groups $pin [expr {[behind_gate $pin] ? "gated" : "ungated"}]
+    }
+  }
   set arrival [dict create]
   foreach corner {slow fast} {
     set sum 0.0
     set count 0
     dict for {pin corners} $pins {
-      if {$pin ni $::verdict_clock_pins} {
+      if {[dict exists $::band_groups $pin] && ($group eq "all" || [dict get $::band_groups $pin] eq $group)} {
         set sum [expr {$sum + [dict get $corners $corner]}]
         incr count
       }
@@ -330,14 +381,21 @@ proc goal_margins {goal arrival_command} {
 # The band's registers are matched to the partitions' registers at both corners, with no offset,
 # since any offset counts inside the 100 ps skew through both levels. The 45 ps that trees 9 and 10
 # gave the band made up for partition views whose clock latency was too low (top routing 4).
-set band_before [band_arrival]
+# The gated registers are matched as a group of their own, with a chain ahead of the gates' net.
+set band_before [band_arrival ungated]
+set gated_before [band_arrival gated]
 set partition_before [partition_arrival $internal]
-puts [format "before matching: band registers %s ps, partition registers %s ps at SS and FF, partition pins within %s ps" \
+puts [format "before matching: band registers %s ps, gated %s ps, partition registers %s ps at SS and FF, partition pins within %s ps" \
   [lmap corner {slow fast} {format %.1f [dict get $band_before $corner]}] \
+  [lmap corner {slow fast} {format %.1f [dict get $gated_before $corner]}] \
   [lmap corner {slow fast} {format %.1f [dict get $partition_before $corner]}] [partition_spread]]
-set goal [dict map {corner time} $band_before {expr {max($time, [dict get $partition_before $corner])}}]
+set goal [dict map {corner time} $band_before {
+  expr {max($time, [dict get $gated_before $corner], [dict get $partition_before $corner])}
+}]
 set band_chain [grow_chain [list [root_buffer_of $band_root]] clkbuf_band_delay $middle_x $band_y \
-  [list goal_margins $goal band_arrival] mean]
+  [list goal_margins $goal {band_arrival ungated}] mean]
+set gate_chain [grow_chain [list [root_buffer_of $gate_root]] clkbuf_gate_delay $middle_x $band_y \
+  [list goal_margins $goal {band_arrival gated}] mean]
 set partition_halves [list [$block findInst clkbuf_trunk_partition_0] [$block findInst clkbuf_trunk_partition_1]]
 set partition_chain [grow_chain $partition_halves clkbuf_partition_delay $middle_x $strip_y \
   [list goal_margins $goal [list partition_arrival $internal]] mean]
@@ -373,8 +431,10 @@ proc verdict_arrival {} {
 set verdict_chain_y [expr {[[lindex [[$block findRegion verdict] getBoundaries] 0] yMin] - 4 * $dbu}]
 set verdict_chain [grow_chain [list [root_buffer_of $verdict_root]] clkbuf_verdict_delay $spine_x $verdict_chain_y \
   [list verdict_margins $verdict_lead] mean]
+puts [format "gate delay: %d buffers, gated registers at %s ps at SS and FF" \
+  $gate_chain [lmap corner {slow fast} {format %.1f [dict get [band_arrival gated] $corner]}]]
 puts [format "band delay: %d buffers, band registers at %s ps at SS and FF, internal latency of the partitions %s ps" \
-  $band_chain [lmap corner {slow fast} {format %.1f [dict get [band_arrival] $corner]}] \
+  $band_chain [lmap corner {slow fast} {format %.1f [dict get [band_arrival ungated] $corner]}] \
   [lmap corner {slow fast} {format %.1f [dict get $internal $corner]}]]
 puts [format "verdict delay: %d buffers, verdict registers at %.1f ps, %s ps ahead of the band's mean at SS and FF" \
   $verdict_chain [verdict_arrival] [lmap margin [verdict_margins 0] {format %.1f $margin}]]

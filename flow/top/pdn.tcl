@@ -17,8 +17,10 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 1.
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 # The stack's V6 arrays stand 34 nm apart by default, where the deck wants 45 (V6.S, 49,331 markers
-# in top routing 4), so its cuts are spread as over the partitions.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# in top routing 4), so its cuts are spread as over the partitions. Each stack is two cuts wide. As
+# wide as the M7 strap, its M3 pad blocked 14 tracks across each rail, and 57 router markers stood
+# beside such pads (top routing 6).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 # Default V8 arrays stand too close for the deck, so the cuts are spread.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -35,6 +35,7 @@ set ::mode_ports {scan_en scan_mode}
 # Margins of the repairs on global routes, in percent of the slew limit and in ps
 set ::repair_slew_margin 10
 set ::repair_setup_margin 5
+set ::repair_hold_margin 5
 # Last iteration of the detailed route, counted from 0. The markers stood at 64 from the 5th to the
 # 7th iteration, and the 8th, the first on stubborn tiles, grew to 37.8 GB and was ended by the
 # kernel's out-of-memory killer twice (top routing 6). Top routing 4 had kept 8 markers from its
@@ -88,4 +89,16 @@ proc level_before_global_route {} {
     }
   }
   puts "clock wire rule taken off $dropped nets outside the trunk"
+
+  # The partitions' abstracts block M1 to M6, and M7 over them is kept for the grid. Two nets came
+  # down from M7 onto partitions' north pins 4 um inside their outlines and shorted to their M6
+  # straps (top routings 4 and 6).
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M7]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
 }
