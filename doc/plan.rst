@@ -446,6 +446,11 @@ The second structure shortens the far paths and shares the trunk between the lev
 * The band and the partitions are matched at SS and FF by one chain of buffers ahead of whichever branch is early,
   the band's root or the partition tree's two halves. The partitions' internal latency is read from their views,
   which carry sign-off's parasitics.
+* The band's clock gates (the release sums' columns, the register port's read data and the top's registers) take
+  their clock from the band's feed on a tree of their own, ahead of the band's chain, with a chain of their own
+  that matches the gated registers to the same goal. Hung on the band's root with the other registers, the gates
+  were clustered four at a time over up to 454 um, and the registers behind column 6's gate came 164 ps after the
+  band's others at FF (top routing 6).
 * There is no planned offset between the band, the verdict registers and the partitions, since any offset counts
   inside the 100 ps. The verdict registers run 15 ps ahead of the band's mean, which is inside their port window.
   A path that needs more time gets it from placement, repeaters, sizing or the RTL.

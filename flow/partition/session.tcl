@@ -36,6 +36,12 @@ set ::repair_setup_margin 25
 set ::repair_hold_margin 10
 # Last iteration of the detailed route. Partition routing 7 kept 3 markers at its 20th.
 set ::droute_end_iter 20
+# The ECO stage's repair round (eco.tcl)
+set ::eco_repair 0
+
+proc read_shift_sdc {} {
+  read_sdc $::shift_sdc
+}
 
 proc set_level_parasitics {} {
   set_parasitic_estimates

@@ -194,7 +194,7 @@ annotate_extraction
 report_slack "routed, functional mode"
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-read_sdc $::shift_sdc
+read_shift_sdc
 report_slack "routed, shift mode"
 set shift_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 read_sdc $::func_sdc
@@ -212,10 +212,12 @@ if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0} {
 }
 
 # On the partition the repair round's detailed route did not converge (1.1 million markers in its
-# first pass, partition routing 3), so the repair runs only when ECO_REPAIR is 1, and the routed
-# database is otherwise kept with its misses.
-if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "1"} {
-  puts "ECO repair not run (ECO_REPAIR is not 1), the routed database is kept with its misses"
+# first pass, partition routing 3), so each level says whether the repair runs (::eco_repair), and
+# ECO_REPAIR set to 1 or 0 overrides it. Without the repair the routed database is kept with its
+# misses.
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) eq "1" : $::eco_repair}]
+if {!$eco_repair} {
+  puts "ECO repair not run, the routed database is kept with its misses"
   if {!$markers_rerouted} {
     file copy -force $::env(ROUTE_INPUT) $::env(ROUTE_OUTPUT)
     file mtime $::env(ROUTE_OUTPUT) [clock seconds]
@@ -237,7 +239,7 @@ if {[info procs ::level_eco_repair] ne ""} {
 }
 repair_timing -setup -setup_margin 2
 repair_timing -hold -hold_margin 2 -max_buffer_percent 5
-read_sdc $::shift_sdc
+read_shift_sdc
 set data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 set_false_path -hold -to $data_pins
 repair_timing -hold -hold_margin 2 -max_buffer_percent 5
@@ -292,5 +294,5 @@ write_db $::env(ROUTE_OUTPUT)
 
 annotate_extraction
 report_slack "after the ECO, functional mode"
-read_sdc $::shift_sdc
+read_shift_sdc
 report_slack "after the ECO, shift mode"

@@ -26,7 +26,10 @@ if {[info procs ::level_before_global_route] ne ""} {
   level_before_global_route
 }
 pin_access
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+# The worst 2% of nets by slack keep their routes through the congestion iterations. Rerouted
+# around the partition's north zone, a verdict feedthrough net took 27 fF and missed its hop by
+# 26.9 ps on global routes (partition routing 9, first global route).
+global_route -congestion_iterations 50 -allow_congestion -verbose -critical_nets_percentage 2 \
   -congestion_report_file $report_dir/congestion.rpt
 
 # Overflow is reported as a list of markers, one a congested area. At the top, a partition's edge
@@ -116,13 +119,20 @@ reroute_changes
 
 # Shift mode: the data pins were repaired against the functional setup above, so only the scan
 # inputs and ports are repaired here.
-read_sdc $::shift_sdc
+read_shift_sdc
 set data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 set_false_path -hold -to $data_pins
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::repair_hold_margin -max_buffer_percent 20
 unset_path_exceptions -hold -to $data_pins
 read_sdc $::func_sdc
+reroute_changes
+
+# The incremental routes of the repairs lengthen some nets again, which left 14 pins up to 402 ps
+# of slew against 320 ps (partition routing 9, first global route), so slew is repaired once more.
+unset_case_analysis [get_ports $::mode_ports]
+repair_design -slew_margin $::repair_slew_margin -cap_margin 10
+set_case_analysis 0 [get_ports $::mode_ports]
 reroute_changes
 
 # ANTENNAS
@@ -145,7 +155,7 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end -dig
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-read_sdc $::shift_sdc
+read_shift_sdc
 puts "shift mode"
 foreach scene {slow fast} {
   report_checks -path_delay min_max -scenes $scene -format slack_only -digits 1

@@ -465,7 +465,7 @@ unset_path_exceptions -hold -from $verdict_inputs
 
 # Shift mode: the data pins were repaired against the functional setup above, so only the scan
 # inputs and ports are repaired here.
-read_sdc $::shift_sdc
+read_shift_sdc
 set data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 set_false_path -hold -to $data_pins
 estimate_parasitics -placement

@@ -41,6 +41,20 @@ set ::repair_hold_margin 5
 # kernel's out-of-memory killer twice (top routing 6). Top routing 4 had kept 8 markers from its
 # 13th to its 16th.
 set ::droute_end_iter 7
+# Hold is repaired on the routed database's extracted wires, where sign-off read 24 gated registers'
+# data inputs up to 9.8 ps short at FF that the global routes' estimates had passed (top routing 7's
+# trial). The top's detailed route converged from 7,547 markers to none in 29 minutes.
+set ::eco_repair 1
+
+# read_sdc adds to the constraints in place, so the functional mode's exceptions on the scan ports
+# (no hold check, a bound of one core period) stayed when the shift constraints were read over them.
+# The flow's shift-mode repairs then never saw the scan inputs' hold, which sign-off read at -39.4 ps
+# at FF on scan_in[0] (top routing 7's trial).
+proc read_shift_sdc {} {
+  read_sdc $::shift_sdc
+  unset_path_exceptions -from [get_ports scan_in*]
+  unset_path_exceptions -to [get_ports scan_out*]
+}
 
 # The platform estimates clock wires at 51 ohm/um, but the trunks are routed on M6 and M7.
 proc set_level_parasitics {} {
