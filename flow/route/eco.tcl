@@ -1,5 +1,8 @@
 source $::env(ROUTE_SESSION)
-read_db $::env(ROUTE_INPUT)
+# The repair round runs in a session of its own, on the database that the first session routed
+# and the SPEF that it extracted (REPAIR below).
+set repair_session [info exists ::env(ECO_REPAIR_SOURCE)]
+read_db [expr {$repair_session ? $::env(ECO_REPAIR_SOURCE) : $::env(ROUTE_INPUT)}]
 
 set ::clock_tree_built 1
 read_sdc $::func_sdc
@@ -149,7 +152,7 @@ proc destroy_wires {nets} {
 
 set routed_markers [marker_count $report_dir/route_drc.rpt]
 set markers_rerouted 0
-if {$routed_markers > 0} {
+if {$routed_markers > 0 && !$repair_session} {
   set nets [lsort -unique [concat [marker_nets $report_dir/route_drc.rpt] \
     [nets_near [marker_boxes $report_dir/route_drc.rpt] 1.0] [access_nets]]]
   destroy_wires $nets
@@ -190,7 +193,13 @@ proc report_slack {title} {
 }
 
 # TIMING ON EXTRACTED WIRES
-annotate_extraction
+if {$repair_session} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_REPAIR_SPEF)
+  }
+} else {
+  annotate_extraction
+}
 report_slack "routed, functional mode"
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -202,7 +211,7 @@ puts [format "worst slack: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $set
 
 # A kept database is copied, because the extraction drops the router's patches from the one in
 # memory.
-if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0} {
+if {!$repair_session && $setup >= 0 && $hold >= 0 && $shift_hold >= 0} {
   puts "no violation, the routed database is kept"
   if {!$markers_rerouted} {
     file copy -force $::env(ROUTE_INPUT) $::env(ROUTE_OUTPUT)
@@ -222,6 +231,16 @@ if {!$eco_repair} {
     file copy -force $::env(ROUTE_INPUT) $::env(ROUTE_OUTPUT)
     file mtime $::env(ROUTE_OUTPUT) [clock seconds]
   }
+  exit
+}
+
+# The extraction dropped the router's patches from the database in memory, and a repair round
+# routed on it started from 706,984 markers (top routing 7). The round starts again in a fresh
+# session on the database as written, with this session's SPEF.
+if {!$repair_session} {
+  set ::env(ECO_REPAIR_SOURCE) [expr {$markers_rerouted ? $::env(ROUTE_OUTPUT) : $::env(ROUTE_INPUT)}]
+  set ::env(ECO_REPAIR_SPEF) $::level_dir/reports/eco_extracted.spef
+  exec openroad -no_init -threads $::env(NUM_CORES) -exit [info script] >@ stdout 2>@ stderr
   exit
 }
 
