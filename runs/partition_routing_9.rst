@@ -72,5 +72,10 @@ internal clock latency (view), SS / FF    n/a                     238.0 / 166.7 
 
 Both remaining misses sit on long routes: the verdict feedthrough nets that the router detours through the north
 zone, and tracker nets that grew after the last slew repair on the global routes. The ECO stage's repair on
-extracted wires would reach both, and the partition's was not run (see top routing 7 for the repair session that
-made it route).
+extracted wires would reach both. It is off for the partition. Run by hand on a copy of the routed database with
+ECO_REPAIR=1 and the fresh repair session of top routing 7, it stopped in setup repair::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_tracker/place3901/Y' and net
+  'u_tracker/net3900' at grid (56145, 205485): found route to 1 pins, expected 31
+
+so this database went on without it.
