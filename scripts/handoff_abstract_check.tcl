@@ -21,6 +21,7 @@ proc stop {reason} {
   puts "HANDOFF-ABSTRACT FAIL: $reason"
   exit 1
 }
+source $::env(PROJECT_ROOT)/scripts/parasitic_annotation.tcl
 
 set side [setting HANDOFF_ABSTRACT_SIDE]
 set work_dir [setting HANDOFF_ABSTRACT_WORK]
@@ -138,34 +139,9 @@ if {$side eq "flat"} {
     read_spef -path [get_full_name $partition] $partition_spef
   }
 
-  # A driver that loads nothing needs no parasitics, but every other driver must be annotated in full.
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] && $partial > 0} {
+  lassign [unannotated_drivers] unannotated partial
+  if {$partial > 0} {
     stop "$partial drivers are annotated in part"
-  }
-  set unannotated 0
-  foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-      continue
-    }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      incr unannotated
-      continue
-    }
-    foreach vertex [$pin vertices] {
-      set edges [$vertex out_edge_iterator]
-      while {[$edges has_next]} {
-        if {[[$edges next] role] eq "wire"} {
-          incr unannotated
-          break
-        }
-      }
-      $edges finish
-    }
   }
   if {$unannotated} {
     stop "$unannotated loaded drivers have no parasitics"

@@ -2,6 +2,7 @@
 # One corner a session. The top reads the partition's timing view of the same corner.
 source $::env(PROJECT_ROOT)/flow/partition/libraries.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(PROJECT_ROOT)/scripts/parasitic_annotation.tcl
 suppress_msg 1010
 
 proc stop {reason} {
@@ -63,36 +64,11 @@ if {[[ord::get_db_block] getName] ne $level} {
 }
 
 # PARASITICS
-# Sign-off's SPEF of the corner. A driver that loads nothing needs none, such as a tie cell or an
-# unused input, but every other driver must be annotated in full.
+# Sign-off's SPEF of the corner, with every loaded driver annotated in full.
 read_spef $::env(HANDOFF_SPEF)
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] && $partial > 0} {
+lassign [unannotated_drivers] unannotated partial
+if {$partial > 0} {
   stop "$partial drivers are annotated in part by $::env(HANDOFF_SPEF)"
-}
-set unannotated 0
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
-    continue
-  }
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    incr unannotated
-    continue
-  }
-  foreach vertex [$pin vertices] {
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      if {[[$edges next] role] eq "wire"} {
-        incr unannotated
-        break
-      }
-    }
-    $edges finish
-  }
 }
 if {$unannotated} {
   stop "$unannotated loaded drivers have no parasitics in $::env(HANDOFF_SPEF)"
