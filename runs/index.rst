@@ -42,6 +42,10 @@ partition_routing_8       partition routed    -22.7     n/a        -0.7     0   
 top_routing_6             top       clock     +5.6      n/a        -41.6    n/a   n/a     n/a           n/a
 top_routing_6             top       global    -24.9     n/a        -2.9     0     n/a     n/a           n/a
 top_routing_6             top       routed    +1.4      n/a        -36.7    0     67      n/a           36,119
+partition_routing_9       partition global    -14.8     -32.0      +6.0     0     n/a     n/a           n/a
+partition_routing_9       partition routed    -16.9     n/a        +5.4     0     0       n/a           32,455
+top_routing_7             top       global    n/a       n/a        n/a      0     n/a     n/a           n/a
+top_routing_7             top       routed    +30.5     n/a        -8.5     0     0       n/a           36,126
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -88,3 +92,8 @@ Records
 * top_routing_6.rst: delay chains at the verdict inputs sized on global routes, smaller band leaves, two detailed
   routes ended by the out-of-memory killer, setup passing at every corner and the hold misses on the release sums'
   scan inputs
+* partition_routing_9.rst: the macro supply pins covered along their length, three global-route attempts, no router
+  or judged drc marker, hold passing, and setup and slew misses on detoured long routes
+* top_routing_7.rst: the band's clock gates on a tree of their own, two-cut via stacks and M7 kept off the
+  partitions (no router marker, LVS passes), the scan ports' exceptions in shift mode, the ECO stage's repair in a
+  fresh session, and the clock through both levels at 562.9 ps and 116.3 ps

@@ -65,9 +65,11 @@ feedthrough hop at SS                     -2.1 ps (3)             -8.8 ps (3)
 hold at FF                                -0.7 ps                 +5.4 ps (passes)
 slew at SS                                passes                  328.3 ps on 10 pins
 port-register skew at SS                  40.7 ps                 38.6 ps
+clock skew at SS (sign-off figure)        90.4 ps                 89.9 ps
 clock-pin slew at TT                      passes                  49.8 ps
 static drop, VSS                          0.561%                  0.495%
 internal clock latency (view), SS / FF    n/a                     238.0 / 166.7 ps
+placed cells                              32,295                  32,455
 ========================================= ======================= =======================
 
 Both remaining misses sit on long routes: the verdict feedthrough nets that the router detours through the north

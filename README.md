@@ -8,37 +8,36 @@ Marker and a rollback of the egress credits. It is built on ASAP7 at 1.1 GHz as 
 register port. Each partition uses eight 64x64 1R1W register files for staging and four 256x64 single-port SRAMs
 for replay, 96 macros in all.
 
-![Routed top with its eight partitions, M1 to M7 (top routing 6)](runs/top_routing_6.png)
+![Routed top with its eight partitions, M1 to M7 (top routing 7)](runs/top_routing_7.png)
 
 The design is **not signed off**, and release 1.0 has not been made: `make signoff` has not yet run from a clean
-checkout to its end, and both levels still have misses. The latest layouts are top routing 6, built on the views
-and GDS of partition routing 7, and partition routing 8, a newer partition routed beside it and signed off on its
-own. Every miss stands in `signoff/pending` with its figure and cause, and the hand-off goes out from top routing
-6 (`make handoff`).
+checkout to its end, and both levels still have misses. The latest layouts are top routing 7 with partition
+routing 9 inside it; the top's tree was matched to the internal latency of partition routing 7's views, which came
+before partition routing 9's. Every miss stands in `signoff/pending` with its figure and cause, and the hand-off
+goes out from these two runs (`make handoff`).
 
 What is closed:
 
 * Function at both levels: the bench on RTL, on each level's netlist beside the other's RTL (`signoff run`'s
   gatesim) and on both routed netlists together (`make routed-bench`), equivalence, crossings, coverage, mutants.
 * The requirement-4 latencies and the sustained rate, on RTL and on the routed netlists.
-* Setup at every corner at the top (+1.4 ps at SS in `signoff run`), the top's port-register skew, clock-pin slew
-  and slew, the verdict bus through both levels in flat timing, the partition's port-register skew, clock-pin slew,
-  slew and LVS (partition routing 8), SLVT share, utilization, channel width, outline goals and no 128x64 1R1W in
-  any netlist.
+* At the top: setup at every corner (+30.5 ps at SS), functional-mode hold at every corner, routing with no marker,
+  LVS, the grid, slew, port-register skew. In the partition: hold, routing with no marker, drc on the judged rules,
+  LVS, the grid and static drop (0.495%), clock-pin slew and port-register skew.
+* Insertion delay through both levels (562.9 ps at SS against 600 ps), flat timing at SS in functional mode, SLVT
+  share, utilization, channel width, outline goals and no 128x64 1R1W in any netlist.
 
 What is open, with its best figure:
 
-* Clock through both levels: 677.8 ps of insertion and 213.3 ps of skew at SS against 600 and 100 ps; the latest
-  registers are behind one clock gate of the credit-release sums, whose branch the tree does not balance.
-* Hold at FF: -36.7 ps at the top on 35 scan inputs of the credit-release sums (flat timing -36.7 ps on 889
-  endpoints); flat setup -7.8 ps at SS on the crossbar class inputs, which the timing views, written without the
-  SDC's derates, show as passing.
-* Partition setup -22.7 ps at SS on 4 verdict paths into the tracker (partition routing 8).
-* Routing and LVS: 67 router markers at the top, most on M3 against the grid's via-stack pads along the band, and
-  two nets that reach partition pins from inside the partitions' outline; 1 marker in the partition.
-* DRC: 42 M4 bend markers in the partition where its via bars cross the register files' supply pins; at the top 2 M7 spacing markers over partition 3 on the sampled windows (48 in top routing 5).
-* Static drop: the top's check could not count the current of its 760 verdict delay cells, whose supply pins the
-  flow left unconnected (fixed in the flow, not rebuilt); 2.524% on VSS in top routing 5 against its 2.4% share.
+* Clock skew through both levels: 116.3 ps at SS against 100 ps (89.2 ps at FF passes); the partition's own spread
+  (89.9 ps) is most of it.
+* Partition setup -16.9 ps at SS on 9 verdict paths into the tracker and -8.8 ps on 3 feedthrough hops, and slew
+  328.3 ps against 320 ps on 10 pins, all on routes that the router detoured.
+* Top hold -7.8 ps in shift mode on one scan input of the register port's chain; flat hold -8.2 ps at FF on the
+  south edge's link inputs into the partitions.
+* DRC: 200 M4 spacing markers on the top's sampled windows, at the ends of the partitions' new macro supply bars.
+* Clock-pin slew at the top: 61.1 ps at TT against 60 ps on 5 pins.
+* Static drop at the top: 2.526% on VSS at partition 7 against its 2.4% share.
 
 ## Targets and results
 
@@ -55,16 +54,16 @@ project's own scripts, on both levels' netlists and sign-off's parasitics.
 | sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench` |
 | coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI) |
 | no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, top routing 6 |
-| setup slack, partition | >= 0 at SS | -22.7 ps (4 verdict paths into the tracker), hop -2.1 ps | partition routing 8, 539d34b, sign-off |
-| hold slack, partition | >= 0 at SS and FF | -0.7 ps at FF (one crossbar data input) | partition routing 8, sign-off |
-| setup and hold, top | >= 0 | setup passes at SS, TT and FF; hold -36.7 ps at FF (35 scan inputs), -38.9 ps in shift mode | top routing 6, 539d34b, sign-off |
-| setup and hold through both levels | >= 0 | setup -7.8 ps at SS (40 endpoints, crossbar class inputs), hold -36.7 ps at FF (889 endpoints), func mode | top routing 6 on partition routing 7, `make flat-timing` |
+| setup slack, partition | >= 0 at SS | -16.9 ps (9 verdict paths into the tracker), hop -8.8 ps | partition routing 9, 26b778c, sign-off |
+| hold slack, partition | >= 0 at SS and FF | passes (+5.4 ps at FF) | partition routing 9, sign-off |
+| setup and hold, top | >= 0 | setup passes (+30.5 ps at SS), functional hold passes at SS, TT and FF; shift-mode hold -7.8 ps on one scan input | top routing 7, 51c5e65, sign-off |
+| setup and hold through both levels | >= 0 | func SS passes; hold -8.2 ps at FF (135 endpoints, link inputs), shift -7.8 ps at SS and -8.2 ps at FF | top routing 7 on partition routing 9, `make flat-timing` |
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
 | channels between partitions | at most 12 um | 6.43 um | top placement 2 |
-| clock skew, insertion delay | 100 ps, 600 ps through both levels | 213.3 ps, 677.8 ps at SS (488.8 ps, 162.2 ps at FF) | top routing 6 on partition routing 7, `make clock-report-hierarchy` |
-| SLVT share of cells | at most 35% | partition 22.1%, top 28.6%, block 22.9% of 295,103 cells (final layouts) | partition routing 7, top routing 6, `make check-slvt` |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.561% (passes); top not measured (see above), 2.524% on VSS in top routing 5 | partition routing 8, top routing 5, sign-off |
-| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,295 a partition, 36,119 top | partition routing 8, top routing 6 |
+| clock skew, insertion delay | 100 ps, 600 ps through both levels | 116.3 ps, 562.9 ps at SS (89.2 ps, 409.0 ps at FF) | top routing 7 on partition routing 9, `make clock-report-hierarchy` |
+| SLVT share of cells | at most 35% | partition 22.14%, top 28.67%, block 22.94% of 295,766 cells (final layouts) | partition routing 9, top routing 7, `make check-slvt` |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.495% (passes); top 2.526% on VSS at partition 7 | partition routing 9, top routing 7, sign-off |
+| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,455 a partition, 36,126 top | partition routing 9, top routing 7 |
 
 What is open is listed in `signoff/pending`, one row a miss with its figure.
 
@@ -73,8 +72,8 @@ What is open is listed in `signoff/pending`, one row a miss with its figure.
 `make handoff HANDOFF_RUN="..."` writes, for the partition and the top, the GDS, the LEF, the netlist, Liberty
 timing views and sign-off's SPEF at SS, TT and FF, a standalone SDC of each mode and corner (every reference arrival
 written as a number, read back against the project's SDC), the pin order of each edge in port order, and a manifest
-of every file with its checksum, commit and run. The current hand-off is from top routing 6 and partition routing
-7; chip integration's notes are in doc/integration.rst. The top's views are estimates wherever they rest on the
+of every file with its checksum, commit and run. The current hand-off is from top routing 7 and partition routing
+9; chip integration's notes are in doc/integration.rst, whose figures are still those of top routing 6. The top's views are estimates wherever they rest on the
 partition's view or the typical-only SRAM models, and they leave out the SDC's derates (`make
 handoff-abstract-check` fails, see `signoff/pending`).
 
