@@ -3,19 +3,18 @@ Egress repacker integration
 
 The egress repacker (``egress_repacker``) is delivered to the chip as one hard block. It holds eight hardened
 partitions (``egress_partition``) in a row, each with twelve SRAM macros, under a band of top-level logic along the
-north edge, 295,103 cells and 96 macros in all. What is seen at its ports is specified in *Egress repacker
+north edge, 295,766 cells and 96 macros in all. What is seen at its ports is specified in *Egress repacker
 interface*, and the reasons behind the floorplan, the clock structure and the budgets are in *Egress repacker
 plan*. Here we keep to what chip integration needs to place, connect, clock, power and time the block.
 
-Every figure is from top routing 6, built on the views of partition routing 7, unless another run is named. Top
-routing 6 is the top of top routing 5 built again from its scanned database through the clock tree, routing and
-views, with a delay cell or a pair sized on the global routes at each verdict input and smaller leaves in the band's
-clock tree. Partition routing 8 is a newer partition, routed beside it, and is not inside this block. The block is
-not signed off. The open items are listed at the end, and several of them change what the chip can assume today: in
-flat timing some crossbar class inputs miss setup by up to 7.8 ps and some crossbar and link inputs miss hold at the
-fast corner, the block's timing view is up to 36 ps more optimistic than flat timing, the clock through both levels
-is over its insertion and skew limits, the GDS still contains shorts to both supplies, one of them on a clock net of
-the band, and the top's static drop could not be measured on this layout.
+Every figure is from top routing 7 with partition routing 9 inside it, unless another run is named. Top routing 7
+is the top rebuilt from its floorplan with the band's clock gates on a tree of their own, narrower grid via stacks
+and no top routing on M7 over the partitions, and its ECO stage repaired hold on extracted wires. Its tree was
+matched to the internal latency of partition routing 7's views, 21 ps above partition routing 9's at SS. The block
+is not signed off. The open items are listed at the end, and several of them change what the chip can assume today:
+the clock skew through both levels is 116.3 ps at SS against 100 ps, flat timing misses hold at FF by up to 8.2 ps
+at the link inputs, the GDS holds 200 M4 spacing markers inside the partitions, and the top's static drop on
+``VSS`` is over its share.
 
 Outline and placement
 ---------------------
@@ -149,19 +148,18 @@ SS, 4.7 ps at FF) taken off.
 ===================================== ================ ================ ==========
 figure                                SS               FF               limit
 ===================================== ================ ================ ==========
-earliest register                     464.5 ps         326.6 ps
-mean of all registers                 518.3 ps         365.9 ps
-insertion (latest register)           677.8 ps         488.8 ps         600 ps
-skew                                  213.3 ps         162.2 ps         100 ps
-partitions' registers                 464.5 to 605.7   326.6 to 427.5
-top's registers                       496.6 to 677.8   344.5 to 488.8
+earliest register                     446.6 ps         319.8 ps
+mean of all registers                 494.7 ps         354.3 ps
+insertion (latest register)           562.9 ps         409.0 ps         600 ps
+skew                                  116.3 ps         89.2 ps          100 ps
+partitions' registers                 446.6 to 562.9   319.8 to 409.0
+top's registers                       486.7 to 551.5   332.0 to 391.5
 ===================================== ================ ================ ==========
 
-The typical corner was not measured. The partitions' registers arrive as in top routing 5. The latest registers
-are still in column 6 of the credit-release sums (``u_release_sum/g_column[6]``), behind a clock gate whose clock
-wire has a 166.8 ps transition at SS at the input of its long-wire repair buffer. The top's registers now arrive
-7.5 ps later at the earliest and 1.2 ps later at the latest than in top routing 5, so insertion and skew through
-both levels are 1.2 ps higher.
+The typical corner was not measured. The partitions' own spread, about 97 ps at SS, is most of the skew, and
+partitions 2 and 3 hold the latest registers. The band's clock gates now sit on a tree of their own from the band's
+feed, so the gated registers of the credit-release sums no longer trail the band (they were the latest sinks, at
+677.8 ps, in top routing 6).
 
 The port budgets below count from the clock at one register of the top, the one nearest the mean arrival of the
 top's own registers. The timer takes that register's late arrival for a maximum delay and its early arrival for a
@@ -171,12 +169,12 @@ standalone SDC of the hand-off records them:
 ============ ============================== ============================== ==============================
 clock        SS                             TT                             FF
 ============ ============================== ============================== ==============================
-clk_core     530.4 ps late, 461.9 ps early  430.3 ps late, 374.2 ps early  377.4 ps late, 329.8 ps early
-clk_reg      136.5 ps late, 114.1 ps early  99.4 ps late, 83.9 ps early    80.2 ps late, 68.4 ps early
+clk_core     517.5 ps late, 450.0 ps early  418.0 ps late, 364.5 ps early  366.8 ps late, 320.3 ps early
+clk_reg      135.5 ps late, 113.2 ps early  98.6 ps late, 83.2 ps early    79.5 ps late, 67.8 ps early
 ============ ============================== ============================== ==============================
 
-The midpoints lie within 0.1 ps of sign-off's mean register arrivals (496.2, 402.3 and 353.6 ps for
-``clk_core``). A neighbour clocked earlier or later moves every budget of its ports by the difference.
+The midpoints lie within 0.1 ps of the mean register arrivals that the standalone SDC records (483.8, 391.3 and
+343.5 ps for ``clk_core``). A neighbour clocked earlier or later moves every budget of its ports by the difference.
 
 The timing views carry their own clock tree figures, the ``min_clock_tree_path`` and ``max_clock_tree_path`` of
 the clock pin for a rising edge. They come from the abstracts and are estimates.
@@ -184,20 +182,20 @@ the clock pin for a rising edge. They come from the abstracts and are estimates.
 ====================== ===================== ===================== =====================
 view                   SS                    TT                    FF
 ====================== ===================== ===================== =====================
-``egress_repacker``    218.5 to 641.6 ps     182.6 to 526.9 ps     164.3 to 464.7 ps
-``egress_partition``   199.6 to 318.8 ps     156.6 to 249.4 ps     133.5 to 212.6 ps
+``egress_repacker``    215.5 to 241.7 ps     179.7 to 203.8 ps     161.6 to 184.2 ps
+``egress_partition``   187.8 to 288.2 ps     150.0 to 232.2 ps     130.1 to 203.2 ps
 ====================== ===================== ===================== =====================
 
-The block view's minimum lies below every register's arrival through both levels, and its maximum at SS is 36.2 ps
-below the measured insertion. We have not analysed either difference, so clock balancing at the chip should
-take the figures through both levels.
+Both figures of the block's view lie far below every register's arrival through both levels (446.6 to 562.9 ps at
+SS). We have not analysed the difference, so clock balancing at the chip should take the figures through both
+levels.
 
 Port budgets
 ------------
 
 The top's budgets are the specification's, in the ``func`` mode. Every input is driven by a BUFx4_ASAP7_75t_R and
 every output loaded with 5 fF. The setup uncertainty is 30 ps, the hold uncertainty 8 ps, and the derates are 0.95
-early and 1.05 late. The slacks are those of sign-off, which times the top on the partitions' views (top routing 6).
+early and 1.05 late. The slacks are those of sign-off, which times the top on the partitions' views (top routing 7).
 For the ports that connect to a partition (``xbar_``, ``egress_`` and ``link_``) they rest on that abstract and are
 estimates. Flat timing of both netlists, given below the table, does not.
 
@@ -351,26 +349,21 @@ The chip's bumps must be at least that dense, and that close to these places, fo
 The specification's static drop of 3% a rail is shared between the levels, because their drops add (*Egress
 repacker plan*, section Power).
 
-Sign-off could not analyse the top of top routing 6. The supply pins of its 760 verdict delay cells are on no net
-in the final database (1,520 pins), so their current cannot be counted, and the analysis stops with an error. The
-top's row below is therefore still that of top routing 5, on the same grid, and it is not a figure of the delivered
-layout.
-
 ================================================ ========= ======================= =======================
 level                                            share     VDD                     VSS
 ================================================ ========= ======================= =======================
-partition (partition routing 7)                  0.6%      0.554% (3.88 mV)        0.562% (3.93 mV)
-top routing 5, feed points to partition pins     2.4%      2.350% (16.4 mV)        2.524% (17.7 mV), over
-sum                                              3%        2.904%                  3.086%, over
+partition (partition routing 9)                  0.6%      0.488% (3.42 mV)        0.495% (3.46 mV)
+top, feed points to partition pins               2.4%      2.351% (16.5 mV)        2.526% (17.7 mV), over
+sum                                              3%        2.839%                  3.021%, over
 ================================================ ========= ======================= =======================
 
-The worst points are a staging register file in the partition, partition 1 for ``VDD`` and partition 7 for
-``VSS`` at the top. Sign-off runs the analysis at the typical corner with the workload's power and states the drop
+The worst points are a staging register file and a macro clock buffer in the partition, and partition 1 for
+``VDD`` and partition 7 for ``VSS`` at the top. Sign-off runs the analysis at the typical corner with the workload's power and states the drop
 as a share of 0.7 V. Against the 0.63 V of the slow corner the plan's shares are 3.8 mV and 15.1 mV, which the
-measured drops of both levels exceed on both rails. Sign-off does not judge that basis.
+partition's drops stay within and the top's exceed on both rails. Sign-off does not judge that basis.
 
-The power is an estimate, because the macros have typical-only views. Sign-off's power check gives 976.8 mW for the
-block on the workload at TT, 120.6 mW a partition, of which the twelve macros take 104.8 mW. Each 256x64 takes
+The power is an estimate, because the macros have typical-only views. Sign-off's power check gives 977.4 mW for the
+block on the workload at TT, 120.7 mW a partition, of which the twelve macros take 104.8 mW. Each 256x64 takes
 8.09 mW and each 64x64 9.05 mW, their Liberty power plus the specification's 5 mW and 3 mW.
 
 Views and corners
@@ -434,19 +427,17 @@ those of the project's SDC within 0.5 ps. The pin order fails where a numbered p
 edge. It lists signal pins only, and the supply straps are given by the LEF.
 
 ``make handoff`` builds only views that are missing, and it fails by name on one that is older than its level's final
-database instead of starting a stage again. The hand-off of top routing 6 and partition routing 7 has been written
-(``make handoff HANDOFF_RUN="top routing 6, partition routing 7"``). Both pin orders passed their check, and all 12
-standalone SDC files read back with port slacks within 0.001 ps of the project's SDC. Its manifest names commit
-983a891 with no tracked file changed. The partition's files are those of partition routing 7, byte for byte the
-same as in the hand-off of top routing 5. ``make check-128x64`` then found no 128x64 1R1W memory in the hand-off's
-two netlists, in the synthesized and final netlists of both levels, or in the platform copy.
+database instead of starting a stage again. The hand-off of top routing 7 and partition routing 9 has been written
+(``make handoff HANDOFF_RUN="top routing 7 on partition routing 9, flow of commit 370ed26"``). Both pin orders passed
+their check, and all 12 standalone SDC files read back with port slacks within 0.001 ps of the project's SDC. It
+was written from a second checkout at commit 0b4b68c holding the flow of commit 370ed26 as changed files, so its
+manifest names 0b4b68c with 11 tracked files changed. ``make check-128x64`` then found no 128x64 1R1W memory in the
+hand-off's two netlists, in the synthesized and final netlists of both levels, or in the platform copy.
 
 Open items
 ----------
 
-Every row of the sign-off pending list (``signoff/pending``) stands here with its figure. The partition's rows name
-partition routing 8, which is not inside this block. The misses of partition routing 7, the partition that is
-delivered, follow the table.
+Every row of the sign-off pending list (``signoff/pending``) stands here with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -455,87 +446,57 @@ delivered, follow the table.
    * - item
      - figure (run)
    * - ``egress_repacker:slack``
-     - hold -36.7 ps at FF on 35 endpoints, the scan inputs of the credit-release sums where a chain hop runs from
-       a register on the band's tree to one behind a column's clock gate, -15.3 ps at TT and -1.3 ps at SS on the
-       same. Hold -38.9 ps in ``shift`` at FF at ``scan_in[0]``. Setup passes at every corner (top routing 6)
+     - hold -7.8 ps in ``shift`` at SS, TT and FF on one scan input of the register port's chain (``scan_in[2]`` to
+       ``u_reg_port/hold_wdata[21]``), after the ECO stage's repair. ``func`` passes setup and hold at every corner
+       (top routing 7)
    * - ``flat-timing``
-     - setup -7.8 ps on 40 endpoints (the crossbar class inputs of partitions 4 to 7, and paths inside the
-       partitions) and hold -4.8 ps in ``func`` at SS, hold -36.7 ps on 889 endpoints in ``func`` at FF, and hold
-       -32.5 ps in ``shift`` at SS and -45.8 ps at FF (top routing 6 on partition routing 7)
+     - ``func`` at SS passes. Hold -8.2 ps on 135 endpoints in ``func`` at FF, the ``link_`` inputs into the
+       partitions, which the partition's view passes; hold -7.8 ps on one endpoint in ``shift`` at SS and -8.2 ps on
+       136 at FF (top routing 7 on partition routing 9)
    * - ``clock-hierarchy``
-     - insertion 677.8 ps against 600 ps and skew 213.3 ps against 100 ps at SS through both levels (top routing 6
-       on partition routing 7)
-   * - ``egress_repacker:lvs``
-     - 2 shorts, ``VDD`` to ``net2485``, ``net2755`` and ``net3805``, and ``VSS`` to the band's clock net
-       ``clknet_leaf_111_clknet_band_root_regs``, ``net497`` and ``net626`` (top routing 6)
-   * - ``egress_repacker:routing``
-     - 67 router markers after the detailed route's iterations 0 to 7, 57 of them on M3 along the band beside the
-       M3 pads of the grid's M2-to-M7 via stacks, and 10 on M6 and M7 where two nets reach the north pins of
-       partitions 2 and 3 from 4 um inside their outline. The ECO stage was not run on this database (top routing 6)
-   * - ``egress_repacker:grid``
-     - 1,520 supply pins of the 760 verdict delay cells on no net. The flow now connects them, and this database was
-       not rebuilt (top routing 6)
+     - skew 116.3 ps against 100 ps at SS through both levels, with insertion 562.9 ps within its 600 ps; FF passes
+       (top routing 7 on partition routing 9)
+   * - ``egress_repacker:clocks``
+     - clock-pin slew 61.1 ps at TT against 60 ps on 5 pins of one leaf of the credit-release sums (top routing 7)
    * - ``egress_repacker:ir``
-     - the current of the 760 verdict delay cells could not be counted (see the grid row). Top routing 5 read
-       2.524% on ``VSS`` at partition 7 against the 2.4% share (top routing 6)
+     - 2.526% on ``VSS`` at partition 7 against the 2.4% share (top routing 7)
    * - ``egress_repacker:drc``
-     - 2 markers of M7.S.1 on the sampled windows, over partition 3 where ``net2755`` reaches its pin (top
-       routing 6)
+     - 200 markers of M4.S.2 on the sampled windows, inside the partitions at the inner ends of the register files'
+       supply pins, where partition routing 9's M4 bars end with the pins and the grid's via pads run past them (top
+       routing 7)
    * - ``egress_repacker:levels``
-     - the partition inside this block is partition routing 7, whose own sign-off run is FAIL, so the block cannot
-       pass. Partition routing 8 is FAIL on routing, DRC and slack (top routing 6, partition routing 8)
+     - the partition inside this block is partition routing 9, whose own sign-off run is FAIL on slack and slew, so
+       the block cannot pass (partition routing 9)
    * - ``handoff-abstract``
-     - the timing views leave out the 5% derates of the SDC, so the top's view is 6 to 55 ps more optimistic than
-       flat timing of both levels on 47 of 54 port figures, and the partition's view carries the same loss into
-       the top's sign-off run (top routing 5 and partition routing 7). On top routing 6 the check fails on 47
-       figures too, by at most 36.2 ps
+     - the timing views leave out the 5% derates of the SDC, so the top's view is more optimistic than flat timing of
+       both levels on its port paths (top routing 6 on partition routing 7: up to 36.2 ps)
    * - ``egress_partition:slack``
-     - setup -22.7 ps at SS on 4 endpoints (a verdict input into the tracker), -2.1 ps on 3 verdict feedthrough
-       hops. Hold -0.7 ps at FF on one crossbar input (partition routing 8)
+     - setup -16.9 ps at SS on 9 endpoints (a verdict input into the tracker), -8.8 ps on 3 verdict feedthrough hops,
+       on feedthrough nets that the router detoured. Hold passes (partition routing 9)
+   * - ``egress_partition:electrical``
+     - slew 328.3 ps against 320 ps at SS on 10 pins of the tracker (partition routing 9)
    * - ``clock-partition``
-     - the partition's tree skew 90.4 ps at SS against its 70 ps share, 108.2 ps in partition routing 7
-       (partition routing 8)
-   * - ``egress_partition:routing``
-     - 1 router marker on M3, spacing to ``VDD`` at x 17.2 um, y 201.1 um, where partition routing 7 left its
-       three (partition routing 8)
-   * - ``egress_partition:drc``
-     - 42 markers of M4.AUX.3 at the M4 bars over the macro grid's via pads (partition routing 8)
+     - the partition's tree skew 89.9 ps at SS against its 70 ps share (partition routing 9)
    * - ``eco-partition``
-     - the ECO stage's route of the marker nets did not converge in time and was stopped, so the routed database is
-       kept. Hold repair on the routed partition was not run (partition routing 8)
+     - the ECO stage's repair is off for the partition; tried on partition routing 9, it stopped in setup repair with
+       RSZ-0074 (partition routing 9)
    * - ``top-floorplan``
-     - 217 logic cells of the verdict region stand in the top of the spine, below the 15.66 um band
-       (top routing 4, unchanged in top routing 6)
+     - 217 logic cells of the verdict region stand in the top of the spine, below the 15.66 um band (top routing 4,
+       unchanged since)
    * - ``limits-cells-partition``
-     - the locked size of 44,000 cells a partition is not the planned 32,000 (*Egress repacker plan*, section
-       Size), against which the project counts
+     - the locked size of 44,000 cells a partition is not the planned 32,000 (*Egress repacker plan*, section Size),
+       against which the project counts
    * - ``limits-cells-top``
      - the locked size of 30,000 cells at the top is not the planned 37,000, against which the project counts
 
-The partition inside the block is partition routing 7. Its own sign-off run is FAIL, and these of its misses are
-no longer rows of the pending list, because partition routing 8 passes them or has other figures:
-
-* setup -15.3 ps at SS on 10 endpoints (``rst`` to a clock gate enable in the flit assembler), -0.8 ps on one
-  verdict feedthrough hop, and hold -0.6 ps at FF on one scan input,
-* 3 of 1,716 port registers up to 70.7 ps from the mean clock arrival at SS against 45.5 ps, and a tree skew of
-  108.2 ps at SS against the 70 ps share,
-* 3 router markers on M3 beside ``VSS`` at x 17 to 20 um, y 199 to 201 um, two of them shorts to ``VSS``, which
-  LVS reports, so every partition in the block's GDS holds these two shorts,
-* 42 DRC markers of M4.AUX.3 at the M4 bars over the macro grid's via pads,
-* slew over 320 ps on 22 pins at SS (at most 344.3 ps), 11 at TT and 28 at FF.
-
 These points are not rows of the pending list:
 
-* Sign-off's record check fails on top routing 6 (cell area 4,613.8 um2 against the recorded 4,735.6 um2), and the
-  pending list has no row for it.
-* Sign-off's slack of the top passes at every port, because it times the partitions' views. Flat timing misses
-  setup at SS at the crossbar class inputs (-7.8 ps) and hold at FF at the crossbar and link inputs (-15.0 ps),
-  within the figures of the flat timing row.
-* The DRC deck ran on 281 of the block's 1,404 windows and 36 of the partition's 138. The 456,115 markers of 19 rules
-  at the top and the 30,152 of 14 rules in the partition, which stock blocks break too, are not judged.
+* Sign-off's slack of the top passes in ``func`` at every port, because it times the partitions' views. Flat timing
+  misses hold at FF at the link inputs, within the figures of the flat timing row.
+* The top's tree was matched to partition routing 7's internal latency. Partition routing 9, inside the block,
+  stands about 21 ps earlier at SS and 6 ps earlier at FF.
+* The DRC deck ran on 281 of the block's 1,404 windows and 36 of the partition's 138. The markers of rules that stock
+  blocks break too are not judged.
 * The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and extracts no device.
 * The shift simulation ran before the clock tree and routing, and capture with ``scan_mode`` high is not timed.
 * The drop shares are judged at 0.7 V, not at the slow corner's 0.63 V (see Power).
-* The block's Liberty view is up to 36.2 ps more optimistic than flat timing on its port paths, and
-  ``make handoff-abstract-check`` fails on it (see Views and corners). The pending row still gives the figures of
-  top routing 5.

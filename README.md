@@ -73,7 +73,7 @@ What is open is listed in `signoff/pending`, one row a miss with its figure.
 timing views and sign-off's SPEF at SS, TT and FF, a standalone SDC of each mode and corner (every reference arrival
 written as a number, read back against the project's SDC), the pin order of each edge in port order, and a manifest
 of every file with its checksum, commit and run. The current hand-off is from top routing 7 and partition routing
-9; chip integration's notes are in doc/integration.rst, whose figures are still those of top routing 6. The top's views are estimates wherever they rest on the
+9; chip integration's notes are in doc/integration.rst, on the same runs. The top's views are estimates wherever they rest on the
 partition's view or the typical-only SRAM models, and they leave out the SDC's derates (`make
 handoff-abstract-check` fails, see `signoff/pending`).
 
