@@ -385,19 +385,19 @@ both modes, with ``scan_en`` and ``scan_mode`` left free, and are written withou
 
 The block's Liberty view is more optimistic than flat timing. ``make handoff-abstract-check`` times nine port paths
 with the view and flat on both levels' sign-off netlists and parasitics, with the hand-off SDC on both sides. On top
-routing 6 and partition routing 7 it still fails, because the view is more than 5 ps more optimistic on 47 of its
+routing 7 and partition routing 9 it still fails, because the view is more than 5 ps more optimistic on 47 of its
 54 figures. The largest amounts over the three corners are these:
 
 ============================== =============== ===============
 port path                      setup           hold
 ============================== =============== ===============
-``verdict_`` inputs            32.7 ps         32.2 ps
-``link_`` inputs               36.2 ps         33.7 ps
-``xbar_`` inputs               35.9 ps         30.6 ps
-``egress_`` outputs            7.9 ps          19.9 ps
-``credit_release_`` outputs    6.0 ps          18.6 ps
-``reg_`` inputs                14.1 ps         8.3 ps
-``reg_`` outputs               6.9 ps          9.1 ps
+``verdict_`` inputs            34.5 ps         33.3 ps
+``link_`` inputs               34.6 ps         31.7 ps
+``xbar_`` inputs               41.9 ps         30.1 ps
+``egress_`` outputs            7.9 ps          19.6 ps
+``credit_release_`` outputs    6.2 ps          18.3 ps
+``reg_`` inputs                13.7 ps         8.7 ps
+``reg_`` outputs               7.2 ps          8.9 ps
 ============================== =============== ===============
 
 Until the views are corrected, chip timing on the view must allow these amounts, or time the block flat from its
@@ -469,7 +469,7 @@ Every row of the sign-off pending list (``signoff/pending``) stands here with it
        the block cannot pass (partition routing 9)
    * - ``handoff-abstract``
      - the timing views leave out the 5% derates of the SDC, so the top's view is more optimistic than flat timing of
-       both levels on its port paths (top routing 6 on partition routing 7: up to 36.2 ps)
+       both levels on 47 of 54 port figures, by up to 41.9 ps (top routing 7 on partition routing 9)
    * - ``egress_partition:slack``
      - setup -16.9 ps at SS on 9 endpoints (a verdict input into the tracker), -8.8 ps on 3 verdict feedthrough hops,
        on feedthrough nets that the router detoured. Hold passes (partition routing 9)
