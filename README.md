@@ -48,12 +48,12 @@ project's own scripts, on both levels' netlists and sign-off's parasitics.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` on top routing 6, 539d34b |
+| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` on top routing 7 and partition routing 9, 51c5e65 |
 | Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors (RTL and routed netlists) | bench runs `markers`, `marker_ends`; `make routed-bench` |
 | credit rollback | counted in the next credit check | held | bench run `markers` |
 | sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench` |
 | coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI) |
-| no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, top routing 6 |
+| no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, top routing 7 and partition routing 9 |
 | setup slack, partition | >= 0 at SS | -16.9 ps (9 verdict paths into the tracker), hop -8.8 ps | partition routing 9, 26b778c, sign-off |
 | hold slack, partition | >= 0 at SS and FF | passes (+5.4 ps at FF) | partition routing 9, sign-off |
 | setup and hold, top | >= 0 | setup passes (+30.5 ps at SS), functional hold passes at SS, TT and FF; shift-mode hold -7.8 ps on one scan input | top routing 7, 51c5e65, sign-off |
