@@ -461,8 +461,7 @@ Every row of the sign-off pending list (``signoff/pending``) stands here with it
    * - ``egress_repacker:ir``
      - 2.526% on ``VSS`` at partition 7 against the 2.4% share (top routing 7)
    * - ``egress_repacker:drc``
-     - 200 markers of M4.S.2 on the sampled windows, inside the partitions at the inner ends of the register files'
-       supply pins, where partition routing 9's M4 bars end with the pins and the grid's via pads run past them (top
+     - 200 markers of M4.S.2 on the sampled windows, inside the partitions at the SRAMs' pin edge, where partition routing 9's 120 nm bars now draw the supply pins in the GDS and the router's M4 wires to the signal pins beside them (addr_in[1] is 24 nm from a VSS pin in the macro's LEF) end 36 nm away (top
        routing 7)
    * - ``egress_repacker:levels``
      - the partition inside this block is partition routing 9, whose own sign-off run is FAIL on slack and slew, so

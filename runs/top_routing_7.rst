@@ -100,11 +100,14 @@ clock-pin slew, TT                    58.9 ps                          61.1 ps o
 bench, gatesim, equiv, rtl, mutants   pass                             pass
 ===================================== ================================ ====================================
 
-The 200 ``M4.S.2`` markers (40 nm spacing on M4) are edge pairs 36 nm apart and 24 nm tall, inside the
-partitions at the inner ends of the register files' supply pins (x 20.7 and 43.7 um in the partition), where the
-new 120 nm bars of partition routing 9 end with the pins and the grid's via pads there run on past them. The
-trial, with partition routing 7 inside, had none, and the partition's own run did not sample those windows. The
-bars should span the pads' ends too.
+The 200 ``M4.S.2`` markers (40 nm horizontal spacing on M4) are edge pairs 36 nm apart and 24 nm tall inside the
+partitions, at the pin edge of the SRAMs (for example 12 and 48 nm from the west edge of partition 1's replay SRAM of
+lane 3). The macro's LEF puts signal pins 24 nm from its supply pins (``addr_in[1]`` at x 0 to 0.024 um beside
+``VSS`` from 0.048 um), and the router's M4 wires to the signal pins end 36 nm from the supply pins. Partition routing
+9's 120 nm bars now draw the supply pins in the partition's GDS, which the top's deck reads; with partition routing 7
+inside, the trial had no such marker. The partition's own run, which takes the macros' LEF pins as layout, did not
+sample those windows. A bar that stops short of the pin edge would leave a step against the LEF pin, which the
+partition's deck reads as a bend (M4.AUX.3), so the fix is still to be found.
 
 The shift-mode miss on ``scan_in[2]`` came with the ECO stage: a sign-off run of the same layout before it (stopped
 in its drc check) read no miss there. The stage's own shift-mode figure for ``clk_reg`` after its repair was

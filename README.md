@@ -35,7 +35,8 @@ What is open, with its best figure:
   328.3 ps against 320 ps on 10 pins, all on routes that the router detoured.
 * Top hold -7.8 ps in shift mode on one scan input of the register port's chain; flat hold -8.2 ps at FF on the
   south edge's link inputs into the partitions.
-* DRC: 200 M4 spacing markers on the top's sampled windows, at the ends of the partitions' new macro supply bars.
+* DRC: 200 M4 spacing markers on the top's sampled windows, between the router's wires to the SRAMs' signal pins
+  and the supply pins that the partition's new M4 bars now draw in its GDS.
 * Clock-pin slew at the top: 61.1 ps at TT against 60 ps on 5 pins.
 * Static drop at the top: 2.526% on VSS at partition 7 against its 2.4% share.
 
