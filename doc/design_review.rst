@@ -234,10 +234,11 @@ Both levels have been routed, signed off in full and timed flat.
        the 725 ps arrival leaves setup for at SS, so hold repair stopped there (RSZ-0064).
      - serious
      - A 30 ps minimum arrival for the bus, held by the top, a delay cell ahead of each verdict register, and the
-       registers behind the feedthrough buffer. In flat timing of top routing 6 on partition routing 7 the bus from
-       the top's registers into the trackers has +60.6 ps of setup at SS and +18.2 ps of hold at FF; the partition's
-       own run still misses setup into its second verdict register by 22.7 ps (partition routing 8).
-     - partition clock tree 2, partition routing 3, ``make flat-timing`` (top routing 6), partition routing 8
+       registers behind the feedthrough buffer. In flat timing of top routing 7 on partition routing 9 the bus from
+       the top's registers into the trackers has +7.3 ps of setup at SS (+60.6 ps in top routing 6 on partition
+       routing 7) and +23.6 ps of hold at FF; the partition's own run still misses setup into its second verdict
+       register by 16.9 ps, on detoured feedthrough nets (partition routing 9).
+     - partition clock tree 2, partition routing 3, ``make flat-timing`` (top routing 7), partition routing 9
    * - L8
      - The top's band cannot carry its west end: the register port, the verdict register and the verdict bus's turn
        into the spine left 795 congested gcells in the top's first global route.

@@ -288,8 +288,8 @@ where the bench first judges them. The target fails on a BENCH FAIL, a missing B
 simulator error or a time-out. ``make routed-bench-bad`` shows it failing on a missing netlist, a stuck data bit, an
 unreset partition, a zero start, a 1 s time limit and swapped scan model inputs.
 
-On top routing 5 with partition routing 7, and again on top routing 6 with partition routing 7, all 44 runs
-passed, with the same figures from every start:
+On top routing 5 with partition routing 7, on top routing 6 with partition routing 7, and on top routing 7 with
+partition routing 9, all 44 runs passed, with the same figures from every start:
 
 ================================== =========== ============ =========
 figure                             run         measured     goal
