@@ -97,3 +97,5 @@ Records
 * top_routing_7.rst: the band's clock gates on a tree of their own, two-cut via stacks and M7 kept off the
   partitions (no router marker, LVS passes), the scan ports' exceptions in shift mode, the ECO stage's repair in a
   fresh session, and the clock through both levels at 562.9 ps and 116.3 ps
+* partition_hop_1.rst: one verdict feedthrough hop of partition routing 9 taken apart (78.8 ps, of which 53.4 ps
+  in a 115.5 um detoured wire) against one repeater over 57.5 um of M6 (39.2 ps), with per-layer R and C

@@ -1,0 +1,90 @@
+Partition hop 1
+===============
+
+What one verdict feedthrough hop of partition routing 9 is made of, against one repeater over the hop's width of
+M6 at the same corner. The figures come from ``make hop-report`` on partition routing 9's final database and the
+SS SPEF of its sign-off run, and from that run's setup report. No layout was changed for this record.
+
+The worst hop
+-------------
+
+Sign-off's worst feedthrough output at SS in ``func`` (partition routing 9, -8.8 ps against the 70 ps hop)::
+
+  Fanout  Cap     Slew    Delay   Time
+       1   1.9421 0.0175  0.0045  0.9829 ^ verdict_in_seq[165] (in)
+       2  29.2594 0.0554  0.0210  1.0039 ^ _201_/Y (BUFx6f_ASAP7_75t_SL)
+                  0.1625  0.0534  1.0572 ^ verdict_out_seq[165] (out)
+
+The hop is 78.8 ps: 4.5 ps of wire to the buffer, 21.0 ps in the buffer and 53.4 ps in the wire from the buffer to
+the east pin. The buffer stands at the west edge (x = 1.8 um), beside its input pin, and its output net also feeds
+the delay cell ahead of the verdict register (``verdict_hold_104`` at x = 5.0 um). The west and east pins are at
+the same height, yet the router drew 115.5 um of wire::
+
+  net                    length  M2    M3    M4    M5    M6    C (fF)  R (ohm)
+  verdict_out_seq[165]   115.5   9.5   30.7  17.2  22.3  35.7  23.95   3481
+  verdict_out_fail[20]    97.6   1.5   16.2  32.0  25.4  22.5  20.01   2837
+  verdict_out_seq[130]    93.1   3.7   17.4  45.1  10.3  16.6  21.47   2958
+  verdict_out_seq[218]    92.7   4.1   34.0  50.6   3.0   1.0  19.89   3462
+  verdict_out_fail[0]     56.4   1.2   1.3   31.5   1.6   20.8  12.42   1278
+
+The horizontal wire (M2, M4 and M6) of ``verdict_out_seq[165]`` adds up to 62.4 um, about the straight distance.
+The other 53.0 um are vertical (M3 and M5), a detour of about 26 um south and back, and 40 um of the net lie on M2
+and M3, which have about twice the resistance of M4 per um and four times that of M6. ``verdict_out_seq[218]`` is
+the output of the setup miss's feedthrough net (-16.9 ps to ``u_tracker/verdict_seq[1][58]``).
+
+Over all 384 outputs the length is 62.6 um on average and 58 nets are longer than 70 um. The long ones are spread
+over the whole height of the pin column (204 to 226 um), more often on M4 pins (42 of 222) than on M6 pins (16 of
+162).
+
+Per-layer resistance and capacitance
+------------------------------------
+
+Fitted by least squares on the 768 feedthrough nets (inputs and outputs), each net's total from sign-off's SPEF
+against its routed length on each layer:
+
+===== ======== =========
+layer fF/um    ohm/um
+===== ======== =========
+M2    0.202    52.5
+M3    0.163    57.6
+M4    0.236    26.6
+M5    0.149    30.8
+M6    0.264    14.5
+===== ======== =========
+
+The fit leaves 0.5 fF and 122 ohm of error per net (root mean square), which is small beside the long nets' totals.
+
+One repeater over 57.5 um of M6
+-------------------------------
+
+The reference is one BUFx6f_ASAP7_75t_SL driving 57.5 um of M6 (the partition's width and the channel) as 20
+equal segments, 836 ohm and 15.2 fF, into the SDC's 5 fF output load, with the SDC's input driver and 5% late
+derate, at SS::
+
+  Cap   Slew  Delay   Time
+   1.2  15.4    2.6    2.6 ^ verdict_in (in)
+  20.2  42.5   26.3   28.9 ^ repeater/Y (BUFx6f_ASAP7_75t_SL)
+        51.0   10.3   39.2 ^ verdict_out (out)
+
+===================================== ============= ============ ===========
+hop                                   buffer (ps)   wire (ps)    total (ps)
+===================================== ============= ============ ===========
+``verdict_out_seq[165]``, routed      21.0          53.4         78.8
+one repeater over 57.5 um of M6       26.3          10.3         39.2
+===================================== ============= ============ ===========
+
+A straight hop on M6 takes about half the 70 ps budget, so the misses come from the route, not from the number of
+buffers or their size. The delay cell's tap near the west pin adds little (its input is under 1 fF).
+
+Cause and next step
+-------------------
+
+The floorplan puts the feedthrough pins on every second track of M4 and M6 in 22 um of height (222 on M4, 162 on
+M6), so the straight feedthrough wires alone take half of those tracks across the north zone, and the grid's M6
+straps, the verdict register, its delay cells and the input register route there too. The likely cause is that a
+feedthrough net whose straight track is taken at some point is sent south on M3 or M5 to a free track and back,
+which is what the long nets' vertical wire shows. This was read from the routed lengths only, and the global
+router's congestion in the zone was not measured for this record. The fixes to try keep each feedthrough net on
+one straight track: pins only on tracks that the grid leaves free, priority for the feedthrough nets in the global
+route, or the column spread over a taller zone. None of these was built, and the hop misses stand as in partition
+routing 9.

@@ -116,6 +116,7 @@ and runs outside CI.
 | `make reset-sim`, `make reset-sim-bad` | four-state reset simulation on RTL and netlists, and its bad case |
 | `make flat-timing`, `make clock-report-hierarchy` | timing and clock insertion and skew through both levels on the final netlists and SPEF |
 | `make check-slvt`, `make check-128x64`, `make clock-report` | SLVT share, the withdrawn macro, the partition's own clock |
+| `make hop-report` | what one verdict feedthrough hop of the routed partition is made of, against one repeater over M6 |
 | `make check-partition`, `make check-top-floorplan` | the project's floorplan and scan checks |
 | `make early-partition`, `make early-top` | `signoff run --early` on the placed databases |
 | `make signoff-partition`, `make signoff-top`, `make signoff` | full sign-off runs, and the whole sign-off with the project's checks |
