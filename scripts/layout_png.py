@@ -10,6 +10,11 @@ parser.add_argument("dump_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=600)
 parser.add_argument("--block", help="placement dump of the hardened block, drawn inside each of its instances")
+parser.add_argument("--clock-width", type=float, default=0.0,
+                    help="draws the dump's clock nets as lines of this width in um from each driver to its sinks, "
+                         "and the leaf nets to the registers at a third of it")
+parser.add_argument("--block-clock-width", type=float, default=0.0,
+                    help="the same for the clock nets of the hardened block's dump")
 arguments = parser.parse_args()
 
 # UNITS AND COLOURS
@@ -37,6 +42,10 @@ die_layer = layout.layer(1, 0)
 macro_layer = layout.layer(2, 0)
 other_layer = layout.layer(3, 0)
 unit_layers = [layout.layer(10 + index, 0) for index in range(len(units))]
+clock_layer = layout.layer(4, 0)
+leaf_layer = layout.layer(5, 0)
+clock_colour = 0x000000
+leaf_colour = 0x505050
 
 
 def to_box(values):
@@ -44,6 +53,17 @@ def to_box(values):
     return db.Box(int(x0 * 1000), int(y0 * 1000), int(x1 * 1000), int(y1 * 1000))
 
 
+
+
+def draw_clock(cell, fields, width):
+    if width <= 0:
+        return
+    x0, y0, x1, y1 = (int(float(value) * 1000) for value in fields[2:6])
+    if fields[1] == "leaf":
+        layer, width = leaf_layer, width / 3
+    else:
+        layer = clock_layer
+    cell.shapes(layer).insert(db.Path([db.Point(x0, y0), db.Point(x1, y1)], int(width * 1000)))
 
 
 def unit_layer(name):
@@ -63,6 +83,9 @@ if arguments.block:
             fields = line.split()
             if fields[0] == "DIE":
                 continue
+            if fields[0] == "CLOCK":
+                draw_clock(block_cell, fields, arguments.block_clock_width)
+                continue
             name, master, kind = fields[0], fields[1], fields[2]
             box = to_box(fields[3:7])
             if kind.startswith("BLOCK"):
@@ -76,6 +99,9 @@ with open(arguments.dump_file) as dump:
         fields = line.split()
         if fields[0] == "DIE":
             top.shapes(die_layer).insert(to_box(fields[1:5]))
+            continue
+        if fields[0] == "CLOCK":
+            draw_clock(top, fields, arguments.clock_width)
             continue
         name, master, kind = fields[0], fields[1], fields[2]
         box = to_box(fields[3:7])
@@ -115,6 +141,8 @@ add_layer(other_layer, other_colour, 0)
 for layer_index, (_, colour) in zip(unit_layers, units):
     add_layer(layer_index, colour, 0)
 add_layer(macro_layer, macro_colour, 2)
+add_layer(leaf_layer, leaf_colour, 0)
+add_layer(clock_layer, clock_colour, 0)
 view.zoom_fit()
 
 box = top.dbbox()
