@@ -161,17 +161,21 @@ include flow/routed_bench.mk
 
 # VERDICT HOP
 # What one feedthrough hop of the routed partition is made of: each feedthrough net's length by
-# layer, per-layer resistance and capacitance fitted on sign-off's SPEF at SS, and the timing of one
-# repeater over the hop's width of M6 for comparison. It reports and judges nothing.
+# layer, per-layer resistance and capacitance fitted on sign-off's SPEF at SS, the global route's
+# horizontal guides across the pin column, and the timing of one repeater over the hop's width of M6
+# for comparison. It reports and judges nothing.
 HOP_DIR := $(PROJECT_ROOT)/build/hop
 HOP_ODB ?= $(PARTITION_DIR)/final.odb
+HOP_GRT_ODB ?= $(PARTITION_DIR)/grt.odb
 HOP_SPEF ?= $(SIGNOFF_PARTITION_OUT)/parasitics/SS.spef
 
 .PHONY: hop-report
 hop-report:
 	mkdir -p $(HOP_DIR)
 	HOP_ODB=$(HOP_ODB) openroad -no_init -exit scripts/hop_lengths.tcl > $(HOP_DIR)/lengths.log 2>&1
+	HOP_GRT_ODB=$(HOP_GRT_ODB) openroad -no_init -exit scripts/hop_guides.tcl > $(HOP_DIR)/guides.log 2>&1
 	$(PYTHON_EXE) scripts/hop_report.py $(HOP_DIR)/lengths.log $(HOP_SPEF) $(HOP_DIR)/reference.spef \
+		--guides $(HOP_DIR)/guides.log \
 		| tee $(HOP_DIR)/hop_report.txt
 	HOP_REFERENCE_SPEF=$(HOP_DIR)/reference.spef sta -no_init -exit scripts/hop_reference.tcl 2>&1 \
 		| tee -a $(HOP_DIR)/hop_report.txt

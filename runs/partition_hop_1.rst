@@ -76,15 +76,37 @@ one repeater over 57.5 um of M6       26.3          10.3         39.2
 A straight hop on M6 takes about half the 70 ps budget, so the misses come from the route, not from the number of
 buffers or their size. The delay cell's tap near the west pin adds little (its input is under 1 fF).
 
+Congestion in the north zone
+----------------------------
+
+The global route already holds the detour: ``verdict_out_seq[165]``'s guides in partition routing 9's global-route
+database step down on M3 from 217 um to 203 um near the west pin, run east on M6 and M4 between 192 and 198 um,
+below the zone, and climb back on M3 beside the east pin. ``make hop-report`` counts the horizontal guides that
+cross the partition's middle (x = 28 um) in each gcell row (0.57 um) of the pin column, apart for the feedthrough
+nets and the others. A row has 15.8 tracks on M2, 11.9 on M4 and 8.9 on M6, before the router's adjustments (0.40
+on M2, 0.10 above M3) and the grid's M6 straps::
+
+  row (um)   M2 other/feed  M4 other/feed  M6 other/feed
+  206.34     16 / 0          5 / 3          0 / 2     M6 straps
+  209.19      5 / 0          7 / 2          0 / 8
+  214.32      8 / 0          6 / 3          0 / 9
+  218.31      9 / 3          7 / 7          1 / 8
+  224.58      8 / 3          0 / 12         0 / 9
+
+M6 is full across most of the column (8 to 9 feedthrough guides a row), and M4 is at or near its adjusted capacity
+of about 10.7 in many rows. The grid's M6 straps (a VSS and a VDD strap 288 nm wide every 5.4 um) take about half of
+M6 in the gcell rows they cross (206.34, 211.47, 217.17 and 222.30 um), where the feedthrough guides on M6 drop to
+one or two and those on M4 rise. A few M6 pin slots lie on tracks that a strap covers from x = 0.54 um on, so those
+nets must leave their track at once.
+
 Cause and next step
 -------------------
 
 The floorplan puts the feedthrough pins on every second track of M4 and M6 in 22 um of height (222 on M4, 162 on
-M6), so the straight feedthrough wires alone take half of those tracks across the north zone, and the grid's M6
-straps, the verdict register, its delay cells and the input register route there too. The likely cause is that a
-feedthrough net whose straight track is taken at some point is sent south on M3 or M5 to a free track and back,
-which is what the long nets' vertical wire shows. This was read from the routed lengths only, and the global
-router's congestion in the zone was not measured for this record. The fixes to try keep each feedthrough net on
-one straight track: pins only on tracks that the grid leaves free, priority for the feedthrough nets in the global
-route, or the column spread over a taller zone. None of these was built, and the hop misses stand as in partition
+M6), so the straight feedthrough wires alone take half of those tracks, and with the grid's M6 straps and the zone's
+own nets (the verdict register, its delay cells and the input register) the column's horizontal capacity is used up.
+A feedthrough net that finds its row full is sent south on M3 or M5 to free tracks below the zone and back, which is
+what the long nets' vertical wire shows. The fixes to try keep each feedthrough net on one straight track: pin slots
+only on tracks and in gcell rows that the grid's straps leave free, fewer of the zone's own nets across the column,
+or the column spread over a taller zone. None of these was built, and the hop misses stand as in partition
 routing 9.

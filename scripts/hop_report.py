@@ -12,6 +12,9 @@ parser.add_argument("spef")
 parser.add_argument("reference_spef")
 parser.add_argument("--width", type=float, default=57.5, help="hop width in um, partition and channel")
 parser.add_argument("--segments", type=int, default=20)
+parser.add_argument("--guides", help="guide dump of the global-route database, for the rows of the pin column")
+parser.add_argument("--cut", type=float, default=28.0, help="x in um at which the guides are counted")
+parser.add_argument("--rows", default="204:226", help="y range in um of the pin column")
 arguments = parser.parse_args()
 
 LAYERS = ["M2", "M3", "M4", "M5", "M6"]
@@ -100,6 +103,33 @@ print("longest outputs: net, length um, M2 M3 M4 M5 M6 um, C fF, R ohm")
 for name in sorted(outputs, key=lambda name: -totals[name])[:5]:
     layers = " ".join(f"{lengths[name].get(layer, 0.0):5.1f}" for layer in LAYERS)
     print(f"{name} {totals[name]:6.1f} {layers} {capacitance[name]:6.2f} {resistance[name]:6.0f}")
+
+# GUIDES ACROSS THE PIN COLUMN
+# A horizontal guide one gcell tall that spans the cut counts once in its row.
+if arguments.guides:
+    bottom, top = (float(value) for value in arguments.rows.split(":"))
+    rows = {}
+    ended = False
+    for line in open(arguments.guides):
+        if line.strip() == "END":
+            ended = True
+        if not line.startswith("GUIDE"):
+            continue
+        _, feedthrough, layer, x0, y0, x1, y1 = line.split()
+        x0, y0, x1, y1 = (float(value) for value in (x0, y0, x1, y1))
+        if y0 < bottom or y1 > top + 1 or not x0 < arguments.cut < x1 or x1 - x0 < y1 - y0:
+            continue
+        row = rows.setdefault(round(y0, 2), {})
+        key = (layer, feedthrough)
+        row[key] = row.get(key, 0) + 1
+    if not ended or not rows:
+        sys.exit("HOP-REPORT FAIL: the guide dump ended early or has no guide across the pin column")
+    horizontal = sorted({layer for row in rows.values() for layer, _ in row})
+    print(f"horizontal guides across x = {arguments.cut} um, other / feedthrough, by gcell row:")
+    print("row (um) " + " ".join(f"{layer:>9s}" for layer in horizontal))
+    for y in sorted(rows):
+        counts = " ".join(f"{rows[y].get((layer, '0'), 0):4d}/{rows[y].get((layer, '1'), 0):<4d}" for layer in horizontal)
+        print(f"{y:8.2f} {counts}")
 
 # REFERENCE NET
 # One repeater drives the hop's width of M6 as a ladder of equal segments.
