@@ -96,17 +96,46 @@ on M2, 0.10 above M3) and the grid's M6 straps::
 M6 is full across most of the column (8 to 9 feedthrough guides a row), and M4 is at or near its adjusted capacity
 of about 10.7 in many rows. The grid's M6 straps (a VSS and a VDD strap 288 nm wide every 5.4 um) take about half of
 M6 in the gcell rows they cross (206.34, 211.47, 217.17 and 222.30 um), where the feedthrough guides on M6 drop to
-one or two and those on M4 rise. A few M6 pin slots lie on tracks that a strap covers from x = 0.54 um on, so those
-nets must leave their track at once.
+one or two and those on M4 rise.
+
+The other guides across the middle of the column are nearly all the tracker's. By the module of each net's driver,
+the horizontal guides across x = 28 um between 204 and 226 um are 471 of the tracker, 423 of the feedthrough nets,
+125 of cells at the partition's own level (the verdict delay cells among them) and 5 of the input port. The tracker's
+verdict registers and the match logic of its entries sit in and below the zone, and their wiring crosses the
+partition east to west.
+
+Trial: pins spread over the whole zone
+--------------------------------------
+
+To test whether the pin column's density alone sends the nets round, partition routing 9's flow was run to its
+global route from a second checkout with the verdict pins placed in the grid stage instead of the floorplan, on
+every second free track of M4 and M6 (clear of the straps and of the via pads at every rail) and spread evenly over
+the whole north zone: 384 pins on 445 free tracks from 225.74 to 194.32 um (206 on M4, 178 on M6), on 4 threads.
+No layout was kept.
+
+========================================= ======================= =======================
+figure on global routes                   partition routing 9     pins spread
+========================================= ======================= =======================
+overflow                                  0                       0
+setup at SS                               -14.8 ps                -2.2 ps
+hold at FF                                +4.6 ps                 -12.2 ps (136 hold cells
+                                                                  could not repair it)
+feedthrough outputs: mean guide length    62.8 um                 63.7 um
+feedthrough outputs over 70 um            58                      80
+guides across x = 28 um, 194 to 226 um    tracker 931, feed 449   tracker 1,068, feed 361
+========================================= ======================= =======================
+
+The detours did not shrink: the tracker's wiring spread over the taller column with the pins. Setup on global
+routes improved, and that was not traced further. Hold at the tracker's second verdict stage
+(``u_tracker/verdict_seq[1][*]``) got worse with the new placement and tree. The trial was not taken further.
 
 Cause and next step
 -------------------
 
-The floorplan puts the feedthrough pins on every second track of M4 and M6 in 22 um of height (222 on M4, 162 on
-M6), so the straight feedthrough wires alone take half of those tracks, and with the grid's M6 straps and the zone's
-own nets (the verdict register, its delay cells and the input register) the column's horizontal capacity is used up.
-A feedthrough net that finds its row full is sent south on M3 or M5 to free tracks below the zone and back, which is
-what the long nets' vertical wire shows. The fixes to try keep each feedthrough net on one straight track: pin slots
-only on tracks and in gcell rows that the grid's straps leave free, fewer of the zone's own nets across the column,
-or the column spread over a taller zone. None of these was built, and the hop misses stand as in partition
-routing 9.
+The feedthrough nets lose their straight tracks to the tracker's own wiring across the north zone, where the
+feedthrough wires, the grid's M6 straps and the tracker's verdict registers and match logic fill the horizontal
+tracks, and the global router sends a feedthrough net that finds its row full below the zone and back. Spreading the
+pins does not help, since the tracker spreads with them. What remains to try keeps the feedthrough nets ahead of the
+tracker's: routing the 384 feedthrough nets first on their own tracks (straight M4 and M6 wires fixed before the
+global route), or placing the tracker's match logic so that its wiring runs north to south. None of these was built,
+and the hop misses stand as in partition routing 9.

@@ -109,19 +109,21 @@ for name in sorted(outputs, key=lambda name: -totals[name])[:5]:
 if arguments.guides:
     bottom, top = (float(value) for value in arguments.rows.split(":"))
     rows = {}
+    groups = {}
     ended = False
     for line in open(arguments.guides):
         if line.strip() == "END":
             ended = True
         if not line.startswith("GUIDE"):
             continue
-        _, feedthrough, layer, x0, y0, x1, y1 = line.split()
+        _, group, layer, x0, y0, x1, y1 = line.split()
         x0, y0, x1, y1 = (float(value) for value in (x0, y0, x1, y1))
         if y0 < bottom or y1 > top + 1 or not x0 < arguments.cut < x1 or x1 - x0 < y1 - y0:
             continue
+        feedthrough = "1" if group == "feedthrough" else "0"
         row = rows.setdefault(round(y0, 2), {})
-        key = (layer, feedthrough)
-        row[key] = row.get(key, 0) + 1
+        row[(layer, feedthrough)] = row.get((layer, feedthrough), 0) + 1
+        groups[group] = groups.get(group, 0) + 1
     if not ended or not rows:
         sys.exit("HOP-REPORT FAIL: the guide dump ended early or has no guide across the pin column")
     horizontal = sorted({layer for row in rows.values() for layer, _ in row})
@@ -130,6 +132,8 @@ if arguments.guides:
     for y in sorted(rows):
         counts = " ".join(f"{rows[y].get((layer, '0'), 0):4d}/{rows[y].get((layer, '1'), 0):<4d}" for layer in horizontal)
         print(f"{y:8.2f} {counts}")
+    print("the same guides by the driver's module: " +
+          ", ".join(f"{group} {count}" for group, count in sorted(groups.items(), key=lambda item: -item[1])))
 
 # REFERENCE NET
 # One repeater drives the hop's width of M6 as a ladder of equal segments.
