@@ -129,13 +129,42 @@ The detours did not shrink: the tracker's wiring spread over the taller column w
 routes improved, and that was not traced further. Hold at the tracker's second verdict stage
 (``u_tracker/verdict_seq[1][*]``) got worse with the new placement and tree. The trial was not taken further.
 
+Trials: the feedthrough nets through the global-route stage
+-----------------------------------------------------------
+
+Three more runs of the global-route stage from partition routing 9's clock-tree database, with a probe that sums
+each feedthrough output's guides after the first route and after each incremental route of the repairs (not kept
+in the flow):
+
+========================================= ============ =================== =====================
+outputs over 70 um of guides              first route  after slew repair   after timing repairs
+========================================= ============ =================== =====================
+stage as committed (3 threads)            21           30                  60
+outputs loaded with 200 fF for the first  24           37                  62
+route, to put them among the critical nets
+feedthrough nets and buffers dont_touch   21           30                  stopped (ODB-0372)
+during the repairs
+========================================= ============ =================== =====================
+
+The committed stage gives the same figures as partition routing 9 (setup -14.8 ps, total -32.0 ps), so the global
+route is the same at 3 and 8 threads. Most detours come with the repairs' incremental routes, which reroute a
+feedthrough net that a repair touched among the routes already laid, and only a third with the first route. Making
+the nets critical for the first route changed nothing. With the nets held the setup repair stopped at once::
+
+  [ERROR ODB-0372] Attempt to disconnect iterm u_tracker/_08164_/B of dont_touch net verdict_out_valid[26]
+
+since tracker logic reads the feedthrough nets directly (the valid bits), and the repair rewires such loads.
+
 Cause and next step
 -------------------
 
 The feedthrough nets lose their straight tracks to the tracker's own wiring across the north zone, where the
 feedthrough wires, the grid's M6 straps and the tracker's verdict registers and match logic fill the horizontal
-tracks, and the global router sends a feedthrough net that finds its row full below the zone and back. Spreading the
+tracks. A feedthrough net that is routed or rerouted once its row is full is sent below the zone and back, and
+most are rerouted by the repairs on the global routes. Spreading the
 pins does not help, since the tracker spreads with them. What remains to try keeps the feedthrough nets ahead of the
-tracker's: routing the 384 feedthrough nets first on their own tracks (straight M4 and M6 wires fixed before the
-global route), or placing the tracker's match logic so that its wiring runs north to south. None of these was built,
+tracker's and out of the repairs' reroutes: the tracker's loads moved off the feedthrough nets behind their own
+delay cells (as the verdict registers already are), so that the nets can be held through the repairs, straight M4
+and M6 wires fixed for the 384 feedthrough nets before the global route, or the tracker's match logic placed so
+that its wiring runs north to south. None of these was built,
 and the hop misses stand as in partition routing 9.
