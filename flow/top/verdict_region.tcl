@@ -260,9 +260,11 @@ proc grow_verdict_delays {chains hold_margin setup_margin} {
   return $chains
 }
 
-# The chains' cells and nets are kept from the repairs, and the chains are counted. Their supply pins
-# are connected first, because global_connect passes over cells marked dont_touch (1,520 supply pins
-# on no net in top routing 6's sign-off).
+# The chains' cells and the nets between them are kept from the repairs, and the chains are counted.
+# Their supply pins are connected first, because global_connect passes over cells marked dont_touch
+# (1,520 supply pins on no net in top routing 6's sign-off). The net from a chain's last cell to its
+# loads stays free: setup repair swaps the inputs of the gates on it, and on a dont_touch net it
+# stopped the top's global-route stage (ODB-0372, on partition routing 9's views).
 proc keep_verdict_delays {chains hold_margin setup_margin} {
   global_connect
   set counts [dict create]
@@ -282,6 +284,8 @@ proc keep_verdict_delays {chains hold_margin setup_margin} {
     foreach cell $cells {
       dict incr counts [[$cell getMaster] getName]
       $cell setDoNotTouch 1
+    }
+    foreach cell [lrange $cells 0 end-1] {
       [output_net $cell] setDoNotTouch 1
     }
   }
