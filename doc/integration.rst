@@ -7,14 +7,20 @@ north edge, 295,766 cells and 96 macros in all. What is seen at its ports is spe
 interface*, and the reasons behind the floorplan, the clock structure and the budgets are in *Egress repacker
 plan*. Here we keep to what chip integration needs to place, connect, clock, power and time the block.
 
-Every figure is from top routing 7 with partition routing 9 inside it, unless another run is named. Top routing 7
-is the top rebuilt from its floorplan with the band's clock gates on a tree of their own, narrower grid via stacks
-and no top routing on M7 over the partitions, and its ECO stage repaired hold on extracted wires. Its tree was
-matched to the internal latency of partition routing 7's views, 21 ps above partition routing 9's at SS. The block
-is not signed off. The open items are listed at the end, and several of them change what the chip can assume today:
-the clock skew through both levels is 116.3 ps at SS against 100 ps, flat timing misses hold at FF by up to 8.2 ps
-at the link inputs, the GDS holds 200 M4 spacing markers inside the partitions, and the top's static drop on
-``VSS`` is over its share.
+The hand-off files are those of release 1.0 (commit 7bb1b9b), whose partition is partition routing 9 built again
+and whose top was rebuilt from its placement on that partition's views. The block is not signed off. Release 1.0
+changes these figures from the ones below: the clock through both levels reaches 596.2 ps of insertion and 110.8 ps
+of skew at SS (437.1 ps and 85.6 ps at FF), the top's setup at SS is -67.3 ps on the crossbar class inputs of
+partitions 0 to 3, flat timing misses setup by 103.2 ps on the verdict bus and hold at FF by up to 5.8 ps, and the
+GDS holds 230 M4 spacing markers on the sampled windows. Its outline, pins, layers, grid, feed points and static
+drop (2.526% on ``VSS`` at partition 7) are those below.
+
+The other figures in these notes, the clock latencies of each corner, the port slacks and the views' comparison
+with flat timing among them, are from top routing 7 with partition routing 9 inside it and were not measured
+again on release 1.0. Top routing 7 is the top rebuilt from its floorplan with the band's clock gates on a tree of
+their own, narrower grid via stacks and no top routing on M7 over the partitions, and its ECO stage repaired hold on
+extracted wires. Its tree was matched to the internal latency of partition routing 7's views, 21 ps above partition
+routing 9's at SS. The open items are listed at the end.
 
 Outline and placement
 ---------------------
@@ -427,12 +433,10 @@ those of the project's SDC within 0.5 ps. The pin order fails where a numbered p
 edge. It lists signal pins only, and the supply straps are given by the LEF.
 
 ``make handoff`` builds only views that are missing, and it fails by name on one that is older than its level's final
-database instead of starting a stage again. The hand-off of top routing 7 and partition routing 9 has been written
-(``make handoff HANDOFF_RUN="top routing 7 on partition routing 9, flow of commit 370ed26"``). Both pin orders passed
-their check, and all 12 standalone SDC files read back with port slacks within 0.001 ps of the project's SDC. It
-was written from a second checkout at commit 0b4b68c holding the flow of commit 370ed26 as changed files, so its
-manifest names 0b4b68c with 11 tracked files changed. ``make check-128x64`` then found no 128x64 1R1W memory in the
-hand-off's two netlists, in the synthesized and final netlists of both levels, or in the platform copy.
+database instead of starting a stage again. The hand-off of release 1.0 was written by its ``make signoff`` at
+commit 7bb1b9b, and its manifest names that commit with no tracked file changed. Both pin orders passed their check,
+and all 12 standalone SDC files read back with the project's SDC. ``make check-128x64`` then found no 128x64 1R1W
+memory in the hand-off's two netlists, in the synthesized and final netlists of both levels, or in the platform copy.
 
 Open items
 ----------
@@ -446,32 +450,30 @@ Every row of the sign-off pending list (``signoff/pending``) stands here with it
    * - item
      - figure (run)
    * - ``egress_repacker:slack``
-     - hold -7.8 ps in ``shift`` at SS, TT and FF on one scan input of the register port's chain (``scan_in[2]`` to
-       ``u_reg_port/hold_wdata[21]``), after the ECO stage's repair. ``func`` passes setup and hold at every corner
-       (top routing 7)
+     - setup -67.3 ps at SS on 8 endpoints, the crossbar class inputs of partitions 0 to 3 behind hold cells that the
+       ECO stage added, and hold -12.4 ps in ``shift`` at SS (-8.5 ps at FF) on ``scan_in[2]`` to
+       ``u_reg_port/hold_wdata[28]``. ``func`` hold passes at every corner (release 1.0)
    * - ``flat-timing``
-     - ``func`` at SS passes. Hold -8.2 ps on 135 endpoints in ``func`` at FF, the ``link_`` inputs into the
-       partitions, which the partition's view passes; hold -7.8 ps on one endpoint in ``shift`` at SS and -8.2 ps on
-       136 at FF (top routing 7 on partition routing 9)
+     - setup -103.2 ps on 161 endpoints in ``func`` at SS, the verdict bus into partition 7; hold -5.8 ps on 283
+       endpoints in ``func`` at FF, the ``link_`` and ``xbar_`` inputs into the partitions; hold -12.4 ps on one
+       endpoint in ``shift`` at SS and -8.5 ps on 284 at FF (release 1.0)
    * - ``clock-hierarchy``
-     - skew 116.3 ps against 100 ps at SS through both levels, with insertion 562.9 ps within its 600 ps; FF passes
-       (top routing 7 on partition routing 9)
-   * - ``egress_repacker:clocks``
-     - clock-pin slew 61.1 ps at TT against 60 ps on 5 pins of one leaf of the credit-release sums (top routing 7)
+     - skew 110.8 ps against 100 ps at SS through both levels, with insertion 596.2 ps within its 600 ps; FF passes
+       (release 1.0)
    * - ``egress_repacker:ir``
-     - 2.526% on ``VSS`` at partition 7 against the 2.4% share (top routing 7)
+     - 2.526% on ``VSS`` at partition 7 against the 2.4% share (release 1.0)
    * - ``egress_repacker:drc``
-     - 200 markers of M4.S.2 on the sampled windows, inside the partitions at the SRAMs' pin edge, where partition routing 9's 120 nm bars now draw the supply pins in the GDS and the router's M4 wires to the signal pins beside them (addr_in[1] is 24 nm from a VSS pin in the macro's LEF) end 36 nm away (top
-       routing 7)
+     - 230 markers of M4.S.2 on the sampled windows, inside the partitions at the SRAMs' pin edge, where the
+       partition's 120 nm bars draw the supply pins in the GDS and the router's M4 wires to the signal pins beside
+       them (addr_in[1] is 24 nm from a VSS pin in the macro's LEF) end 36 nm away (release 1.0)
    * - ``egress_repacker:levels``
-     - the partition inside this block is partition routing 9, whose own sign-off run is FAIL on slack and slew, so
-       the block cannot pass (partition routing 9)
+     - the partition's own sign-off run is OPEN on slack and slew, so the block cannot pass (release 1.0)
    * - ``handoff-abstract``
      - the timing views leave out the 5% derates of the SDC, so the top's view is more optimistic than flat timing of
-       both levels on 47 of 54 port figures, by up to 41.9 ps (top routing 7 on partition routing 9)
+       both levels on 47 of 54 port figures, by up to 42.2 ps (release 1.0)
    * - ``egress_partition:slack``
      - setup -16.9 ps at SS on 9 endpoints (a verdict input into the tracker), -8.8 ps on 3 verdict feedthrough hops,
-       on feedthrough nets that the router detoured. Hold passes (partition routing 9)
+       on feedthrough nets that the global route's repairs sent round the north zone. Hold passes (release 1.0)
    * - ``egress_partition:electrical``
      - slew 328.3 ps against 320 ps at SS on 10 pins of the tracker (partition routing 9)
    * - ``clock-partition``
@@ -480,8 +482,7 @@ Every row of the sign-off pending list (``signoff/pending``) stands here with it
      - the ECO stage's repair is off for the partition; tried on partition routing 9, it stopped in setup repair with
        RSZ-0074 (partition routing 9)
    * - ``top-floorplan``
-     - 217 logic cells of the verdict region stand in the top of the spine, below the 15.66 um band (top routing 4,
-       unchanged since)
+     - 189 logic cells of the verdict region stand in the top of the spine, below the 15.66 um band (release 1.0)
    * - ``limits-cells-partition``
      - the locked size of 44,000 cells a partition is not the planned 32,000 (*Egress repacker plan*, section Size),
        against which the project counts
@@ -490,8 +491,8 @@ Every row of the sign-off pending list (``signoff/pending``) stands here with it
 
 These points are not rows of the pending list:
 
-* Sign-off's slack of the top passes in ``func`` at every port, because it times the partitions' views. Flat timing
-  misses hold at FF at the link inputs, within the figures of the flat timing row.
+* Sign-off's slack of the top times the partitions' views. Flat timing misses setup on the verdict bus and hold at
+  FF at the link and crossbar inputs, within the figures of the flat timing row.
 * The top's tree was matched to partition routing 7's internal latency. Partition routing 9, inside the block,
   stands about 21 ps earlier at SS and 6 ps earlier at FF.
 * The DRC deck ran on 281 of the block's 1,404 windows and 36 of the partition's 138. The markers of rules that stock

@@ -46,6 +46,9 @@ partition_routing_9       partition global    -14.8     -32.0      +6.0     0   
 partition_routing_9       partition routed    -16.9     n/a        +5.4     0     0       n/a           32,455
 top_routing_7             top       global    n/a       n/a        n/a      0     n/a     n/a           n/a
 top_routing_7             top       routed    +30.5     n/a        -8.5     0     0       n/a           36,126
+release_1_0               partition routed    -16.9     n/a        +5.4     0     0       n/a           32,455
+release_1_0               top       global    -23.7     n/a        +5.4     0     n/a     n/a           n/a
+release_1_0               top       routed    -67.3     n/a        -12.4    0     0       n/a           36,156
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -54,7 +57,9 @@ with propagated clocks; partition routings 3 and 5 and the routed row of top rou
 at FF) and the router's marker count (top routing 4: after the ECO stage). Partition routing 6 counts the gcells of its full route after repair. Partition routing 1 counts congested gcells of a short probe route, routing 2
 those of the full one; top routing 2 those of a five-iteration probe, and top routing 3 those of the full route
 after repair, with its setup and hold on global-route estimates after repair. Cells count every instance but fill, taps and
-decap, and grow with the tree and repair buffers from stage to stage.
+decap, and grow with the tree and repair buffers from stage to stage. The routed rows of release 1.0 give
+``signoff run``'s worst setup at SS and worst hold over all corners and both modes (the top's is in shift mode; its
+functional hold is +2.1 ps at FF), and the router's marker count after the ECO stage.
 
 Records
 -------
@@ -97,5 +102,8 @@ Records
 * top_routing_7.rst: the band's clock gates on a tree of their own, two-cut via stacks and M7 kept off the
   partitions (no router marker, LVS passes), the scan ports' exceptions in shift mode, the ECO stage's repair in a
   fresh session, and the clock through both levels at 562.9 ps and 116.3 ps
+* release_1_0.rst: ``make signoff`` from a clean checkout, stopped at the top's global route by a held net, and run
+  again to its end at commit 7bb1b9b with the release bars at both levels, with the clock trees drawn over both
+  placements
 * partition_hop_1.rst: one verdict feedthrough hop of partition routing 9 taken apart (78.8 ps, of which 53.4 ps
   in a 115.5 um detoured wire) against one repeater over 57.5 um of M6 (39.2 ps), with per-layer R and C

@@ -8,63 +8,66 @@ Marker and a rollback of the egress credits. It is built on ASAP7 at 1.1 GHz as 
 register port. Each partition uses eight 64x64 1R1W register files for staging and four 256x64 single-port SRAMs
 for replay, 96 macros in all.
 
-![Routed top with its eight partitions, M1 to M7 (top routing 7)](runs/top_routing_7.png)
+![Routed top with its eight partitions, M1 to M7 (release 1.0)](runs/release_1_0.png)
 
-The design is **not signed off**, and release 1.0 has not been made: `make signoff` has not yet run from a clean
-checkout to its end, and both levels still have misses. The latest layouts are top routing 7 with partition
-routing 9 inside it; the top's tree was matched to the internal latency of partition routing 7's views, which came
-before partition routing 9's. Every miss stands in `signoff/pending` with its figure and cause, and the hand-off
-goes out from these two runs (`make handoff`).
+The design is **not signed off**. Release 1.0 is commit 7bb1b9b: `SIGNOFF_RELEASE=1 make signoff` ran from a clean
+checkout at 417837f, stopped at the top's global route on a held net, and ran to its end at 7bb1b9b in the same
+build folder, where the partition's stages were already up to date (runs/release_1_0.rst). Both levels fail the
+release bars (`signoff run --release`), and 7 of the 19 steps of `make signoff` fail. Every miss stands in
+`signoff/pending` with its figure and cause, and the hand-off goes out from release 1.0's layouts.
 
 What is closed:
 
 * Function at both levels: the bench on RTL, on each level's netlist beside the other's RTL (`signoff run`'s
   gatesim) and on both routed netlists together (`make routed-bench`), equivalence, crossings, coverage, mutants.
 * The requirement-4 latencies and the sustained rate, on RTL and on the routed netlists.
-* At the top: setup at every corner (+30.5 ps at SS), functional-mode hold at every corner, routing with no marker,
-  LVS, the grid, slew, port-register skew. In the partition: hold, routing with no marker, drc on the judged rules,
-  LVS, the grid and static drop (0.495%), clock-pin slew and port-register skew.
-* Insertion delay through both levels (562.9 ps at SS against 600 ps), flat timing at SS in functional mode, SLVT
-  share, utilization, channel width, outline goals and no 128x64 1R1W in any netlist.
+* At the top: functional-mode hold at every corner, routing with no marker, LVS, the grid, slew, clock-pin slew and
+  port-register skew. In the partition: hold, routing with no marker, drc on the judged rules, LVS, the grid and
+  static drop (0.495%), clock-pin slew and port-register skew.
+* Insertion delay through both levels (596.2 ps at SS against 600 ps), scan shift at both levels, the reset
+  simulation, SLVT share, channel width, outline goals and no 128x64 1R1W in any netlist.
 
 What is open, with its best figure:
 
-* Clock skew through both levels: 116.3 ps at SS against 100 ps (89.2 ps at FF passes); the partition's own spread
-  (89.9 ps) is most of it.
+* Clock skew through both levels: 110.8 ps at SS against 100 ps (85.6 ps at FF passes); the partition's own spread
+  (about 97 ps) is most of it.
 * Partition setup -16.9 ps at SS on 9 verdict paths into the tracker and -8.8 ps on 3 feedthrough hops, and slew
-  328.3 ps against 320 ps on 10 pins, all on routes that the router detoured.
-* Top hold -7.8 ps in shift mode on one scan input of the register port's chain; flat hold -8.2 ps at FF on the
-  south edge's link inputs into the partitions.
-* DRC: 200 M4 spacing markers on the top's sampled windows, between the router's wires to the SRAMs' signal pins
-  and the supply pins that the partition's new M4 bars now draw in its GDS.
-* Clock-pin slew at the top: 61.1 ps at TT against 60 ps on 5 pins.
+  328.3 ps against 320 ps on 10 pins, on routes that the global route's repairs sent round the north zone
+  (runs/partition_hop_1.rst).
+* Top setup -67.3 ps at SS on the crossbar class inputs of partitions 0 to 3, behind hold cells that the ECO stage
+  added; top routing 7 passed setup by 30.5 ps. Top hold -12.4 ps in shift mode on one scan input.
+* Flat timing: setup -103.2 ps at SS on the verdict bus into partition 7 (top routing 7 passed it), hold -5.8 ps at
+  FF on the south edge's inputs into the partitions.
+* DRC: 230 M4 spacing markers on the top's sampled windows, between the router's wires to the SRAMs' signal pins and
+  the supply pins that the partition's M4 bars draw in its GDS.
 * Static drop at the top: 2.526% on VSS at partition 7 against its 2.4% share.
+* 189 logic cells of the verdict region stand in the spine below the band.
 
 ## Targets and results
 
 Each figure names the run behind it (runs/index.rst) and the commit of the scripts that built it. Bench figures are
 from the RTL and from the routed netlists of both levels together. Timing of each level is `signoff run`'s, on its
 extracted wires with the partition's views at the top. Flat timing and the clock through both levels are the
-project's own scripts, on both levels' netlists and sign-off's parasitics.
+project's own scripts, on both levels' netlists and sign-off's parasitics. Release 1.0 is commit 7bb1b9b.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` on top routing 7 and partition routing 9, 51c5e65 |
-| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors (RTL and routed netlists) | bench runs `markers`, `marker_ends`; `make routed-bench` |
+| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` in release 1.0, 7bb1b9b |
+| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors (RTL and routed netlists) | bench runs `markers`, `marker_ends`; `make routed-bench`, release 1.0 |
 | credit rollback | counted in the next credit check | held | bench run `markers` |
-| sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench` |
-| coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI) |
-| no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, top routing 7 and partition routing 9 |
-| setup slack, partition | >= 0 at SS | -16.9 ps (9 verdict paths into the tracker), hop -8.8 ps | partition routing 9, 26b778c, sign-off |
-| hold slack, partition | >= 0 at SS and FF | passes (+5.4 ps at FF) | partition routing 9, sign-off |
-| setup and hold, top | >= 0 | setup passes (+30.5 ps at SS), functional hold passes at SS, TT and FF; shift-mode hold -7.8 ps on one scan input | top routing 7, 51c5e65, sign-off |
-| setup and hold through both levels | >= 0 | func SS passes; hold -8.2 ps at FF (135 endpoints, link inputs), shift -7.8 ps at SS and -8.2 ps at FF | top routing 7 on partition routing 9, `make flat-timing` |
+| sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench`, release 1.0 |
+| coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI); release 1.0 |
+| no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, release 1.0 |
+| setup slack, partition | >= 0 at SS | -16.9 ps (9 verdict paths into the tracker), hop -8.8 ps | release 1.0 (partition routing 9 built again), sign-off |
+| hold slack, partition | >= 0 at SS and FF | passes (+5.4 ps at FF) | release 1.0, sign-off |
+| setup and hold, top | >= 0 | setup -67.3 ps at SS (8 endpoints), functional hold passes at SS, TT and FF; shift-mode hold -12.4 ps on one scan input | release 1.0, 7bb1b9b, sign-off |
+| setup and hold through both levels | >= 0 | func SS setup -103.2 ps (verdict bus); hold -5.8 ps at FF (283 endpoints), shift -12.4 ps at SS and -8.5 ps at FF | release 1.0, `make flat-timing` |
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
-| channels between partitions | at most 12 um | 6.43 um | top placement 2 |
-| clock skew, insertion delay | 100 ps, 600 ps through both levels | 116.3 ps, 562.9 ps at SS (89.2 ps, 409.0 ps at FF) | top routing 7 on partition routing 9, `make clock-report-hierarchy` |
-| SLVT share of cells | at most 35% | partition 22.14%, top 28.67%, block 22.94% of 295,766 cells (final layouts) | partition routing 9, top routing 7, `make check-slvt` |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.495% (passes); top 2.526% on VSS at partition 7 | partition routing 9, top routing 7, sign-off |
-| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,455 a partition, 36,126 top | partition routing 9, top routing 7 |
+| channels between partitions | at most 12 um | 6.43 um | release 1.0, `make check-top-floorplan` |
+| clock skew, insertion delay | 100 ps, 600 ps through both levels | 110.8 ps, 596.2 ps at SS (85.6 ps, 437.1 ps at FF) | release 1.0, `make clock-report-hierarchy` |
+| SLVT share of cells | at most 35% | partition 22.14%, top 28.58%, block 22.93% of 295,796 cells (final layouts) | release 1.0, `make check-slvt` |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.495% (passes); top 2.526% on VSS at partition 7 | release 1.0, sign-off |
+| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,455 a partition, 36,156 top | release 1.0 |
 
 What is open is listed in `signoff/pending`, one row a miss with its figure.
 
@@ -73,8 +76,8 @@ What is open is listed in `signoff/pending`, one row a miss with its figure.
 `make handoff HANDOFF_RUN="..."` writes, for the partition and the top, the GDS, the LEF, the netlist, Liberty
 timing views and sign-off's SPEF at SS, TT and FF, a standalone SDC of each mode and corner (every reference arrival
 written as a number, read back against the project's SDC), the pin order of each edge in port order, and a manifest
-of every file with its checksum, commit and run. The current hand-off is from top routing 7 and partition routing
-9; chip integration's notes are in doc/integration.rst, on the same runs. The top's views are estimates wherever they rest on the
+of every file with its checksum, commit and run. The current hand-off is from release 1.0 (commit 7bb1b9b, written
+by its `make signoff`); chip integration's notes are in doc/integration.rst. The top's views are estimates wherever they rest on the
 partition's view or the typical-only SRAM models, and they leave out the SDC's derates (`make
 handoff-abstract-check` fails, see `signoff/pending`).
 
@@ -98,8 +101,12 @@ and of the top through its power grid on the partition's early views, with the p
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the partition and then on the top, writes the
 hand-off, and runs the project's own checks (no 128x64 in any netlist, the top's view against flat timing, floorplan
 checks on the final layout, scan shift at both levels, reset simulation, the bench on the routed netlists, flat
-timing, the clock through both levels, SLVT share), each to its end, and prints a table of results. It takes hours
-and runs outside CI.
+timing, the clock through both levels, SLVT share), each to its end, and prints a table of results. Steps that do
+not depend on each other run side by side (the top's layout beside the partition's sign-off, the top's sign-off
+beside the light checks, the hand-off beside flat timing). Layouts are built on 8 threads, a fixed count because the
+router's result depends on it. With `SIGNOFF_RELEASE=1` each level also gets a run with the release bars
+(`signoff run --release`) in a folder of its own. A whole run takes about four hours (release 1.0: 1 h 10 min for
+the partition's layout, then 2 h 54 min for the rest), so it runs outside CI.
 
 | command | what it does |
 | --- | --- |
