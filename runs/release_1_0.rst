@@ -23,7 +23,7 @@ The verdict inputs' delay chains are held from the repairs, and so was the net f
 loads. The setup repair swaps the inputs of a gate on that net, which the database refuses on a held net. Top
 routing 7 had not met it, with its tree on partition routing 7's views. Commit 7bb1b9b leaves that last net free and
 holds the chain's cells and the nets between them. The global-route stage with the change, run by hand on the
-first run's tree database, passed the point. The first run was then stopped.
+first run's tree database, passed its setup repair. The first run was then stopped.
 
 Second run, commit 7bb1b9b
 --------------------------
@@ -184,3 +184,5 @@ Not run or not met
 * The release bars fail at both levels, so release 1.0 is not signed off.
 * The first run's partition layout and sign-off were kept, not built again at 7bb1b9b.
 * The ECO stage's hold repair took setup to -67.3 ps on the class inputs; the stage was not run again with a fix.
+* The top's ``record`` check failed on setup and wire length. ``signoff run --only slack,routing --record`` on
+  release 1.0's top then wrote its setup, hold and wire length to ``runs/signoff.csv``.
