@@ -50,7 +50,7 @@ synth-top: $(TOP_NETLIST)
 # Each stage is one OpenROAD session that reads the last database and writes its own.
 PARTITION_DIR := $(PROJECT_ROOT)/build/partition
 export PARTITION_DIR
-PARTITION_COMMON := flow/partition/libraries.tcl constraints/egress_partition.func.sdc
+PARTITION_COMMON := flow/partition/libraries.tcl flow/clock_gate_liberty.tcl constraints/egress_partition.func.sdc
 
 define openroad_stage
 	mkdir -p $(PARTITION_DIR)/logs

@@ -65,25 +65,9 @@ puts "constraints        $sdc $extra_sdc"
 
 # LIBRARIES
 # The SRAM macros have a typical view only, which the list gives at every corner.
-# OpenSTA passes no rising edge through an ICG whose enable or test enable is held at 1, as
-# scan_en is in shift mode, and the gated registers then go untimed. The flops' libraries are
-# read from copies without the condition on the gate's falling clock arc.
-set liberty_dir $work_dir/liberty
-file mkdir $liberty_dir
-foreach file [liberty_files $corner] {
-  if {[string match *_SEQ_* [file tail $file]]} {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    set arcs [regsub -all {(timing_type : combinational_fall;\s*\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} \
-      $text {\1} text]
-    set file $liberty_dir/[file tail $file]
-    set channel [open $file.[pid] w]
-    puts -nonewline $channel $text
-    close $channel
-    file rename -force $file.[pid] $file
-    puts "clock gate arcs    $arcs made unconditional in [file tail $file]"
-  }
+# The flops' libraries are read from copies whose clock gates pass their clock in shift mode
+# (clock_gate_liberty.tcl), or the registers behind them would go untimed.
+foreach file [shift_liberty_files $corner $work_dir/liberty] {
   read_liberty $file
 }
 

@@ -32,27 +32,12 @@ foreach file $inputs {
   }
 }
 
-# OpenSTA passes no rising edge through an ICG whose test enable is held at 1, as scan_en is in
-# shift mode, and the gated registers would go untimed. The flops' libraries are read from copies
-# without the condition on the gate's falling clock arc, as in flat timing.
-set liberty_dir $::env(HANDOFF_WORK)/liberty
-file mkdir $liberty_dir
-foreach file [liberty_files $corner] {
-  if {[string match *_SEQ_* [file tail $file]]} {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    set arcs [regsub -all {(timing_type : combinational_fall;\s*\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} \
-      $text {\1} text]
-    if {!$arcs} {
-      stop "no conditional clock gate arc in $file"
-    }
-    set file $liberty_dir/[file tail $file]
-    set channel [open $file.[pid] w]
-    puts -nonewline $channel $text
-    close $channel
-    file rename -force $file.[pid] $file
-  }
+# The flops' libraries are read from copies whose clock gates pass their clock in shift mode
+# (clock_gate_liberty.tcl), as in flat timing, or the registers behind them would go untimed.
+if {[catch {shift_liberty_files $corner $::env(HANDOFF_WORK)/liberty} files]} {
+  stop $files
+}
+foreach file $files {
   read_liberty $file
 }
 if {$level eq "egress_repacker"} {

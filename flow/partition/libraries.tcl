@@ -15,6 +15,14 @@ proc liberty_files {corner} {
   return $files
 }
 
+source [file join [file dirname [info script]] .. clock_gate_liberty.tcl]
+
+# The same list with the flops' libraries taken from copies in DIRECTORY whose clock gates pass
+# their clock in shift mode (clock_gate_liberty.tcl), for the sessions that time shift mode.
+proc shift_liberty_files {corner directory} {
+  return [lmap file [liberty_files $corner] {ungated_liberty $file $directory}]
+}
+
 proc read_libraries {corner} {
   foreach file [liberty_files $corner] {
     read_liberty $file

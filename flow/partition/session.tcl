@@ -8,7 +8,7 @@ if {[info exists ::env(NUM_CORES)]} {
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners slow fast
 foreach corner {slow fast} tag {SS FF} {
-  foreach file [liberty_files $tag] {
+  foreach file [shift_liberty_files $tag $::env(PARTITION_DIR)/liberty] {
     read_liberty -corner $corner $file
   }
 }

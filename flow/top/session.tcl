@@ -3,7 +3,9 @@ if {[info exists ::env(NUM_CORES)]} {
 }
 
 # CORNERS
-# Slow and fast corners, each with the partition's view of that corner.
+# Slow and fast corners, each with the partition's view of that corner. The flops' libraries are
+# read as copies whose clock gates pass their clock in shift mode (clock_gate_liberty.tcl).
+source $::env(PROJECT_ROOT)/flow/clock_gate_liberty.tcl
 source $::env(TOP_PLATFORM)/liberty_suppressions.tcl
 set libraries $::env(TOP_PLATFORM)/lib/NLDM
 define_corners slow fast
@@ -12,7 +14,7 @@ foreach corner {slow fast} corner_tag {SS FF} {
     foreach file [list AO_${flavour}_${corner_tag}_nldm_211120.lib.gz INVBUF_${flavour}_${corner_tag}_nldm_220122.lib.gz \
                     OA_${flavour}_${corner_tag}_nldm_211120.lib.gz SIMPLE_${flavour}_${corner_tag}_nldm_211120.lib.gz \
                     SEQ_${flavour}_${corner_tag}_nldm_220123.lib] {
-      read_liberty -corner $corner $libraries/asap7sc7p5t_$file
+      read_liberty -corner $corner [ungated_liberty $libraries/asap7sc7p5t_$file $::env(TOP_RESULTS)/liberty]
     }
   }
 }

@@ -79,7 +79,7 @@ include flow/top/scan.mk
 # TOP CLOCK TREE AND ROUTING
 # The stages after placement read the partition's views from its final database.
 TOP_SESSION := flow/top/session.tcl
-TOP_SESSION_FILES := $(TOP_SESSION) flow/top/verdict_region.tcl
+TOP_SESSION_FILES := $(TOP_SESSION) flow/top/verdict_region.tcl flow/clock_gate_liberty.tcl
 TOP_LOGS := $(TOP_DIR)/logs
 TOP_CTS_INPUT ?= $(TOP_DIR)/4_scan.odb
 
