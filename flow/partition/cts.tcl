@@ -223,10 +223,11 @@ puts "clock pin driver [$pin_driver getName] drives [llength $pin_loads] pins"
 
 # PROPAGATED CLOCKS
 # With the tree built, the SDC gives the port budgets against the mean clock arrival at the
-# registers, as a reference pin.
+# registers, as a reference pin, which it takes from the arrivals at the time it is read: so the
+# tree's wires are estimated first.
 set ::clock_tree_built 1
-read_sdc $sdc
 estimate_parasitics -placement
+read_sdc $sdc
 
 # LEAF BALANCE
 # Three quarters of the registers sit behind clock gates, and the ungated leaves next to the clock

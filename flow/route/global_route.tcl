@@ -80,6 +80,12 @@ if {$outside > 0} {
 }
 
 estimate_parasitics -global_routing
+# The constraints take each port's reference register from the clock arrivals at the time they are
+# read (at_mean_arrival). Read above on no wires, they are read again on the global routes. On
+# partition routing 9's final database with sign-off's SPEF, the reference taken on no wires gave
+# u_tracker/verdict_seq[1][58] a setup slack of -8.9 ps at SS, the one taken on that SPEF -16.9 ps,
+# which is sign-off's figure (release 1.0).
+read_sdc $::func_sdc
 puts "after global route"
 foreach scene {slow fast} {
   report_checks -path_delay min_max -scenes $scene -format slack_only -digits 1

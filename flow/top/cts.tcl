@@ -441,9 +441,11 @@ puts [format "verdict delay: %d buffers, verdict registers at %.1f ps, %s ps ahe
 set cells_clock [llength [$block getInsts]]
 
 # PROPAGATED CLOCKS
+# The SDC takes its reference registers from the clock arrivals at the time it is read, so the
+# tree's wires are estimated first.
 set ::clock_tree_built 1
-read_sdc $::func_sdc
 estimate_parasitics -placement
+read_sdc $::func_sdc
 puts "after the tree"
 foreach scene {slow fast} {
   report_checks -path_delay min_max -scenes $scene -format slack_only -digits 1
