@@ -43,6 +43,11 @@ proc read_shift_sdc {} {
   read_sdc $::shift_sdc
 }
 
+# The functional constraints set every port's delays again over the shift mode's.
+proc read_func_sdc {} {
+  read_sdc $::func_sdc
+}
+
 proc set_level_parasitics {} {
   set_parasitic_estimates
 }

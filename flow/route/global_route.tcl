@@ -131,7 +131,7 @@ set_false_path -hold -to $data_pins
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::repair_hold_margin -max_buffer_percent 20
 unset_path_exceptions -hold -to $data_pins
-read_sdc $::func_sdc
+read_func_sdc
 reroute_changes
 
 # The incremental routes of the repairs lengthen some nets again, which left 14 pins up to 402 ps

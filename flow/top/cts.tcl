@@ -473,7 +473,7 @@ set_false_path -hold -to $data_pins
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 unset_path_exceptions -hold -to $data_pins
-read_sdc $::func_sdc
+read_func_sdc
 set cells_hold [llength [$block getInsts]]
 puts "repair [expr {[clock seconds] - $start}] s"
 

@@ -58,6 +58,22 @@ proc read_shift_sdc {} {
   unset_path_exceptions -to [get_ports scan_out*]
 }
 
+# The functional constraints bound the scan ports but give them no delays, so the shift mode's
+# delays stayed on them when the functional constraints were read back: scan_out kept its 4000 ps
+# output delay under the 909 ps bound and read -3,974 ps, and the ECO stage's setup repair spent
+# itself on that path (86 cells resized on the scan_out chain of release 1.0's top, while
+# verdict_fail_q[29] kept its -22.8 ps). An input delay with a reference pin can only be replaced
+# (sdc.tcl), and a removed output delay took the port out of the functional bound, so the scan
+# ports' delays become 0 ps on the same clocks, which under the bound's -ignore_clock_latency times
+# them as the functional constraints alone do.
+proc read_func_sdc {} {
+  set_input_delay 0 -clock [get_clocks clk_core] [get_ports {scan_in[0] scan_in[1]}]
+  set_input_delay 0 -clock [get_clocks clk_reg] [get_ports {scan_in[2]}]
+  set_output_delay 0 -clock [get_clocks clk_core] [get_ports {scan_out[0] scan_out[1]}]
+  set_output_delay 0 -clock [get_clocks clk_reg] [get_ports {scan_out[2]}]
+  read_sdc $::func_sdc
+}
+
 # The platform estimates clock wires at 51 ohm/um, but the trunks are routed on M6 and M7.
 proc set_level_parasitics {} {
   source $::env(TOP_PLATFORM)/setRC.tcl
