@@ -4,8 +4,8 @@ source $::env(ROUTE_SESSION)
 set repair_session [info exists ::env(ECO_REPAIR_SOURCE)]
 read_db [expr {$repair_session ? $::env(ECO_REPAIR_SOURCE) : $::env(ROUTE_INPUT)}]
 
+# The constraints are read once the extracted wires are annotated (TIMING ON EXTRACTED WIRES).
 set ::clock_tree_built 1
-read_sdc $::func_sdc
 set_level_parasitics
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -170,15 +170,18 @@ if {$routed_markers > 0 && !$repair_session} {
   set markers_rerouted 1
   puts "router markers: $routed_markers before, [marker_count $report_dir/marker_drc.rpt] after routing [llength $nets] nets again"
   write_db $::env(ROUTE_OUTPUT)
+  # Kept apart too, with the SPEF extracted from it, so that the repair round (REPAIR below) can
+  # be run again on its own: ECO_REPAIR_SOURCE and ECO_REPAIR_SPEF name the two.
+  file copy -force $::env(ROUTE_OUTPUT) $::level_dir/eco_markers.odb
 }
 
 # OpenROAD's extraction, annotated in the session, gave the timer about a fifth of the wire
 # capacitance that its own SPEF holds (2.3 fF against 11.5 fF on the partition's clock root wire),
 # and a register's clock arrived 78 ps early at SS (partition routing 7). The SPEF that it writes
 # equals sign-off's, so it is written and read back.
-proc annotate_extraction {} {
+proc annotate_extraction {name} {
   extract_parasitics -ext_model_file $::rcx_rules
-  set spef $::level_dir/reports/eco_extracted.spef
+  set spef $::level_dir/reports/$name.spef
   write_spef $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
@@ -193,20 +196,27 @@ proc report_slack {title} {
 }
 
 # TIMING ON EXTRACTED WIRES
+# The constraints take each port's reference register from the clock arrivals at the time they are
+# read (at_mean_arrival), so they are read on the extracted wires, as sign-off reads them. Read
+# before, on no wires, they took clk_core's reference at a release sum register whose clock
+# arrives 13 ps earlier at SS than the one they take on the extracted wires, and every input's
+# setup read that much better than in sign-off: verdict_fail_q[29] -9.7 ps, against -23.3 ps read
+# on the extracted wires and -22.8 ps in sign-off (release 1.0's routed top).
 if {$repair_session} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_REPAIR_SPEF)
   }
 } else {
-  annotate_extraction
+  annotate_extraction eco_extracted
 }
+read_sdc $::func_sdc
 report_slack "routed, functional mode"
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 read_shift_sdc
 report_slack "routed, shift mode"
 set shift_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-read_sdc $::func_sdc
+read_func_sdc
 puts [format "worst slack: setup %.1f ps, hold %.1f ps, shift hold %.1f ps" $setup $hold $shift_hold]
 
 # A kept database is copied, because the extraction drops the router's patches from the one in
@@ -238,7 +248,7 @@ if {!$eco_repair} {
 # routed on it started from 706,984 markers (top routing 7). The round starts again in a fresh
 # session on the database as written, with this session's SPEF.
 if {!$repair_session} {
-  set ::env(ECO_REPAIR_SOURCE) [expr {$markers_rerouted ? $::env(ROUTE_OUTPUT) : $::env(ROUTE_INPUT)}]
+  set ::env(ECO_REPAIR_SOURCE) [expr {$markers_rerouted ? "$::level_dir/eco_markers.odb" : $::env(ROUTE_INPUT)}]
   set ::env(ECO_REPAIR_SPEF) $::level_dir/reports/eco_extracted.spef
   exec openroad -no_init -threads $::env(NUM_CORES) -exit [info script] >@ stdout 2>@ stderr
   exit
@@ -257,13 +267,22 @@ if {[info procs ::level_eco_repair] ne ""} {
   level_eco_repair
 }
 repair_timing -setup -setup_margin 2
+# The hold repair's setup guard takes the delay it adds to be the hold miss it repairs, but the
+# delay cell it places adds its own delay at SS. The shift-mode pass put HB4xp67 on the crossbar
+# class inputs of partitions 0 to 3, a few ps short of hold at FF, where it added 48.9 ps at FF and
+# 122.7 ps at SS and turned 55.0 ps of functional setup slack into -67.7 ps (this stage on release
+# 1.0's routed top; -67.3 ps in that release's sign-off, -103.2 ps in its flat timing). The pass is
+# told by the cells' names, which count up in order of insertion. Both passes take no delay cell
+# larger than HB1xp67 (32.7 ps at SS), and a longer miss gets several.
+set_dont_use {HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 repair_timing -hold -hold_margin 2 -max_buffer_percent 5
 read_shift_sdc
 set data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 set_false_path -hold -to $data_pins
 repair_timing -hold -hold_margin 2 -max_buffer_percent 5
 unset_path_exceptions -hold -to $data_pins
-read_sdc $::func_sdc
+unset_dont_use {HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+read_func_sdc
 if {[info procs ::level_before_legalization] ne ""} {
   level_before_legalization
 }
@@ -311,7 +330,7 @@ if {![design_is_routed]} {
 }
 write_db $::env(ROUTE_OUTPUT)
 
-annotate_extraction
+annotate_extraction eco_repaired
 report_slack "after the ECO, functional mode"
 read_shift_sdc
 report_slack "after the ECO, shift mode"
