@@ -107,3 +107,7 @@ Records
   placements
 * partition_hop_1.rst: one verdict feedthrough hop of partition routing 9 taken apart (78.8 ps, of which 53.4 ps
   in a 115.5 um detoured wire) against one repeater over 57.5 um of M6 (39.2 ps), with per-layer R and C
+* timing_agreement_1.rst: the flow's timing against sign-off's on release 1.0's layouts (reference registers read on
+  no wires, gated registers untimed in shift mode, shift delays left on the scan ports, HB4xp67 hold cells on the
+  crossbar inputs), the flow changes, and trials of the top's ECO stage and of the partition's clock tree and
+  global route
