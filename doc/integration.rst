@@ -7,12 +7,13 @@ north edge, 295,766 cells and 96 macros in all. What is seen at its ports is spe
 interface*, and the reasons behind the floorplan, the clock structure and the budgets are in *Egress repacker
 plan*. Here we keep to what chip integration needs to place, connect, clock, power and time the block.
 
-The hand-off files are those of release 1.0 (commit 7bb1b9b), whose partition is partition routing 9 built again
-and whose top was rebuilt from its placement on that partition's views. The block is not signed off. Release 1.0
-changes these figures from the ones below: the clock through both levels reaches 596.2 ps of insertion and 110.8 ps
-of skew at SS (437.1 ps and 85.6 ps at FF), the top's setup at SS is -67.3 ps on the crossbar class inputs of
-partitions 0 to 3, flat timing misses setup by 103.2 ps on the verdict bus and hold at FF by up to 5.8 ps, and the
-GDS holds 230 M4 spacing markers on the sampled windows. Its outline, pins, layers, grid, feed points and static
+The hand-off files are those of release 1.0 (commit 2f7f018, built by ``make signoff`` from an empty build folder),
+whose partition is partition routing 9 built again and whose top was built on that partition's views. The block is
+not signed off. Release 1.0 changes these figures from the ones below: the clock through both levels reaches
+596.2 ps of insertion and 110.7 ps of skew at SS (437.0 ps and 85.2 ps at FF), the top's setup at SS is -72.5 ps on
+the crossbar class inputs of partitions 0 to 3, flat timing misses setup by 108.2 ps on the same inputs and by
+17.4 ps on the verdict bus, and hold at FF by up to 5.6 ps, and the GDS holds 230 M4 spacing markers on the sampled
+windows. Its outline, pins, layers, grid, feed points and static
 drop (2.526% on ``VSS`` at partition 7) are those below.
 
 The other figures in these notes, the clock latencies of each corner, the port slacks and the views' comparison
@@ -434,7 +435,7 @@ edge. It lists signal pins only, and the supply straps are given by the LEF.
 
 ``make handoff`` builds only views that are missing, and it fails by name on one that is older than its level's final
 database instead of starting a stage again. The hand-off of release 1.0 was written by its ``make signoff`` at
-commit 7bb1b9b, and its manifest names that commit with no tracked file changed. Both pin orders passed their check,
+commit 2f7f018, and its manifest names that commit with no tracked file changed. Both pin orders passed their check,
 and all 12 standalone SDC files read back with the project's SDC. ``make check-128x64`` then found no 128x64 1R1W
 memory in the hand-off's two netlists, in the synthesized and final netlists of both levels, or in the platform copy.
 
@@ -450,15 +451,16 @@ Every row of the sign-off pending list (``signoff/pending``) stands here with it
    * - item
      - figure (run)
    * - ``egress_repacker:slack``
-     - setup -67.3 ps at SS on 8 endpoints, the crossbar class inputs of partitions 0 to 3 behind hold cells that the
-       ECO stage added, and hold -12.4 ps in ``shift`` at SS (-8.5 ps at FF) on ``scan_in[2]`` to
+     - setup -72.5 ps at SS on 10 endpoints, the crossbar class inputs of partitions 0 to 3 behind hold cells that
+       the ECO stage added, and hold -13.3 ps in ``shift`` at SS (-9.0 ps at FF) on ``scan_in[2]`` to
        ``u_reg_port/hold_wdata[28]``. ``func`` hold passes at every corner (release 1.0)
    * - ``flat-timing``
-     - setup -103.2 ps on 161 endpoints in ``func`` at SS, the verdict bus into partition 7; hold -5.8 ps on 283
-       endpoints in ``func`` at FF, the ``link_`` and ``xbar_`` inputs into the partitions; hold -12.4 ps on one
-       endpoint in ``shift`` at SS and -8.5 ps on 284 at FF (release 1.0)
+     - setup -108.2 ps on 160 endpoints in ``func`` at SS, the crossbar class inputs into partitions 0 to 3 behind
+       the same hold cells, and -17.4 ps on the verdict bus into partition 7; hold -5.6 ps on 267 endpoints in
+       ``func`` at FF, the ``link_`` and ``xbar_`` inputs into the partitions; hold -13.3 ps on one endpoint in
+       ``shift`` at SS and -9.0 ps on 268 at FF (release 1.0)
    * - ``clock-hierarchy``
-     - skew 110.8 ps against 100 ps at SS through both levels, with insertion 596.2 ps within its 600 ps; FF passes
+     - skew 110.7 ps against 100 ps at SS through both levels, with insertion 596.2 ps within its 600 ps; FF passes
        (release 1.0)
    * - ``egress_repacker:ir``
      - 2.526% on ``VSS`` at partition 7 against the 2.4% share (release 1.0)
@@ -470,7 +472,7 @@ Every row of the sign-off pending list (``signoff/pending``) stands here with it
      - the partition's own sign-off run is OPEN on slack and slew, so the block cannot pass (release 1.0)
    * - ``handoff-abstract``
      - the timing views leave out the 5% derates of the SDC, so the top's view is more optimistic than flat timing of
-       both levels on 47 of 54 port figures, by up to 42.2 ps (release 1.0)
+       both levels on 47 of 54 port figures, by up to 42.0 ps (release 1.0)
    * - ``egress_partition:slack``
      - setup -16.9 ps at SS on 9 endpoints (a verdict input into the tracker), -8.8 ps on 3 verdict feedthrough hops,
        on feedthrough nets that the global route's repairs sent round the north zone. Hold passes (release 1.0)
@@ -491,8 +493,8 @@ Every row of the sign-off pending list (``signoff/pending``) stands here with it
 
 These points are not rows of the pending list:
 
-* Sign-off's slack of the top times the partitions' views. Flat timing misses setup on the verdict bus and hold at
-  FF at the link and crossbar inputs, within the figures of the flat timing row.
+* Sign-off's slack of the top times the partitions' views. Flat timing misses setup at the crossbar class inputs
+  and on the verdict bus, and hold at FF at the link and crossbar inputs, within the figures of the flat timing row.
 * The top's tree was matched to partition routing 7's internal latency. Partition routing 9, inside the block,
   stands about 21 ps earlier at SS and 6 ps earlier at FF.
 * The DRC deck ran on 281 of the block's 1,404 windows and 36 of the partition's 138. The markers of rules that stock

@@ -46,9 +46,15 @@ partition_routing_9       partition global    -14.8     -32.0      +6.0     0   
 partition_routing_9       partition routed    -16.9     n/a        +5.4     0     0       n/a           32,455
 top_routing_7             top       global    n/a       n/a        n/a      0     n/a     n/a           n/a
 top_routing_7             top       routed    +30.5     n/a        -8.5     0     0       n/a           36,126
-release_1_0               partition routed    -16.9     n/a        +5.4     0     0       n/a           32,455
-release_1_0               top       global    -23.7     n/a        +5.4     0     n/a     n/a           n/a
-release_1_0               top       routed    -67.3     n/a        -12.4    0     0       n/a           36,156
+release_1_0 (7bb1b9b)     partition routed    -16.9     n/a        +5.4     0     0       n/a           32,455
+release_1_0 (7bb1b9b)     top       global    -23.7     n/a        +5.4     0     n/a     n/a           n/a
+release_1_0 (7bb1b9b)     top       routed    -67.3     n/a        -12.4    0     0       n/a           36,156
+release_1_0 (2f7f018)     partition routed    -16.9     n/a        +5.4     0     0       n/a           32,455
+release_1_0 (2f7f018)     top       global    -20.7     n/a        +5.4     0     n/a     n/a           n/a
+release_1_0 (2f7f018)     top       routed    -72.5     n/a        -13.3    0     0       n/a           36,168
+timing_agreement_1        partition global    -5.4      -6.5       +8.2     0     n/a     n/a           n/a
+timing_agreement_1        top       global    -9.8      -24.6      +5.4     0     n/a     n/a           n/a
+timing_agreement_1        top       routed    -22.4     n/a        +1.9     0     17      n/a           n/a
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -59,7 +65,10 @@ those of the full one; top routing 2 those of a five-iteration probe, and top ro
 after repair, with its setup and hold on global-route estimates after repair. Cells count every instance but fill, taps and
 decap, and grow with the tree and repair buffers from stage to stage. The routed rows of release 1.0 give
 ``signoff run``'s worst setup at SS and worst hold over all corners and both modes (the top's is in shift mode; its
-functional hold is +2.1 ps at FF), and the router's marker count after the ECO stage.
+functional hold is +2.1 ps at FF at 7bb1b9b and +1.9 ps at 2f7f018, the release), and the router's marker count
+after the ECO stage. The rows of timing agreement 1 are trials on copies of release 1.0's databases at 3 or 4
+threads, with the flow's own figures: the global-route rows at the stage's end, the top's routed row after its ECO
+stage's repair round on extracted wires (its hold is the worse of both modes).
 
 Records
 -------
@@ -102,9 +111,9 @@ Records
 * top_routing_7.rst: the band's clock gates on a tree of their own, two-cut via stacks and M7 kept off the
   partitions (no router marker, LVS passes), the scan ports' exceptions in shift mode, the ECO stage's repair in a
   fresh session, and the clock through both levels at 562.9 ps and 116.3 ps
-* release_1_0.rst: ``make signoff`` from a clean checkout, stopped at the top's global route by a held net, and run
-  again to its end at commit 7bb1b9b with the release bars at both levels, with the clock trees drawn over both
-  placements
+* release_1_0.rst: ``make signoff`` from an empty build folder to its end at commit 2f7f018, the release, with the
+  release bars at both levels; the two runs before it (stopped at the top's global route by a held net at 417837f,
+  and run to its end at 7bb1b9b in that folder), and the clock trees drawn over both placements
 * partition_hop_1.rst: one verdict feedthrough hop of partition routing 9 taken apart (78.8 ps, of which 53.4 ps
   in a 115.5 um detoured wire) against one repeater over 57.5 um of M6 (39.2 ps), with per-layer R and C
 * timing_agreement_1.rst: the flow's timing against sign-off's on release 1.0's layouts (reference registers read on

@@ -118,6 +118,25 @@ and the stage ended 9.4 ps better on the same reference. The worst endpoints lef
 ended by the out-of-memory killer at the 11th stubborn-tiles iteration with 1 marker, after 2 hours 8 minutes on 4
 threads, so the routed figure was not reached.
 
+A trial of the top's clock-tree and global-route stages
+-------------------------------------------------------
+
+The top's clock-tree and global-route stages ran with all four changes on release 1.0's scanned top (``4_scan.odb``)
+at 4 threads, to see them through the top's flow before a full run. Both ran to their end (277 s and 501 s) with
+no overflow. Against the clean run of release 1.0 at commit 2f7f018 (8 threads):
+
+====================================== ======================= =======================
+top                                    release 1.0, 2f7f018    trial
+====================================== ======================= =======================
+clock tree: hold buffers               492                     493
+clock tree, end: path-delay group      -3,978.7 ps             +21.3 ps
+global route, end: setup at SS         -20.7 ps                -9.8 ps
+global route, end: hold at FF          +5.4 ps                 +5.4 ps
+global route, end: setup TNS           -22,596.8 ps            -24.6 ps
+====================================== ======================= =======================
+
+The clean run's path-delay group and TNS carry the scan ports' shift delays of the section above.
+
 Memory
 ------
 

@@ -10,11 +10,12 @@ for replay, 96 macros in all.
 
 ![Routed top with its eight partitions, M1 to M7 (release 1.0)](runs/release_1_0.png)
 
-The design is **not signed off**. Release 1.0 is commit 7bb1b9b: `SIGNOFF_RELEASE=1 make signoff` ran from a clean
-checkout at 417837f, stopped at the top's global route on a held net, and ran to its end at 7bb1b9b in the same
-build folder, where the partition's stages were already up to date (runs/release_1_0.rst). Both levels fail the
-release bars (`signoff run --release`), and 7 of the 19 steps of `make signoff` fail. Every miss stands in
-`signoff/pending` with its figure and cause, and the hand-off goes out from release 1.0's layouts.
+The design is **not signed off**. Release 1.0 is commit 2f7f018: `SIGNOFF_RELEASE=1 make signoff` ran there from a
+clean checkout, with `build/` linked to an empty folder, to its end in 4 h 10 min (runs/release_1_0.rst). Both
+levels fail the release bars (`signoff run --release`), and 6 of the 19 steps of `make signoff` fail. Every miss
+stands in `signoff/pending` with its figure and cause, and the hand-off goes out from release 1.0's layouts. The
+commits after it change the flow where its own timing read better than sign-off's (runs/timing_agreement_1.rst);
+no full layout has been built with those changes yet.
 
 What is closed:
 
@@ -29,15 +30,16 @@ What is closed:
 
 What is open, with its best figure:
 
-* Clock skew through both levels: 110.8 ps at SS against 100 ps (85.6 ps at FF passes); the partition's own spread
+* Clock skew through both levels: 110.7 ps at SS against 100 ps (85.2 ps at FF passes); the partition's own spread
   (about 97 ps) is most of it.
 * Partition setup -16.9 ps at SS on 9 verdict paths into the tracker and -8.8 ps on 3 feedthrough hops, and slew
   328.3 ps against 320 ps on 10 pins, on routes that the global route's repairs sent round the north zone
   (runs/partition_hop_1.rst).
-* Top setup -67.3 ps at SS on the crossbar class inputs of partitions 0 to 3, behind hold cells that the ECO stage
-  added; top routing 7 passed setup by 30.5 ps. Top hold -12.4 ps in shift mode on one scan input.
-* Flat timing: setup -103.2 ps at SS on the verdict bus into partition 7 (top routing 7 passed it), hold -5.8 ps at
-  FF on the south edge's inputs into the partitions.
+* Top setup -72.5 ps at SS on the crossbar class inputs of partitions 0 to 3, behind HB4xp67 cells that the ECO
+  stage's shift-mode hold repair added (a trial of the changed stage ended at -22.4 ps); top routing 7 passed setup
+  by 30.5 ps. Top hold -13.3 ps in shift mode on one scan input, behind a clock gate the flow did not time.
+* Flat timing: setup -108.2 ps at SS on the same crossbar class inputs and -17.4 ps on the verdict bus into
+  partition 7, hold -5.6 ps at FF on the south edge's inputs into the partitions.
 * DRC: 230 M4 spacing markers on the top's sampled windows, between the router's wires to the SRAMs' signal pins and
   the supply pins that the partition's M4 bars draw in its GDS.
 * Static drop at the top: 2.526% on VSS at partition 7 against its 2.4% share.
@@ -48,11 +50,11 @@ What is open, with its best figure:
 Each figure names the run behind it (runs/index.rst) and the commit of the scripts that built it. Bench figures are
 from the RTL and from the routed netlists of both levels together. Timing of each level is `signoff run`'s, on its
 extracted wires with the partition's views at the top. Flat timing and the clock through both levels are the
-project's own scripts, on both levels' netlists and sign-off's parasitics. Release 1.0 is commit 7bb1b9b.
+project's own scripts, on both levels' netlists and sign-off's parasitics. Release 1.0 is commit 2f7f018.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` in release 1.0, 7bb1b9b |
+| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` in release 1.0, 2f7f018 |
 | Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors (RTL and routed netlists) | bench runs `markers`, `marker_ends`; `make routed-bench`, release 1.0 |
 | credit rollback | counted in the next credit check | held | bench run `markers` |
 | sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench`, release 1.0 |
@@ -60,14 +62,14 @@ project's own scripts, on both levels' netlists and sign-off's parasitics. Relea
 | no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, release 1.0 |
 | setup slack, partition | >= 0 at SS | -16.9 ps (9 verdict paths into the tracker), hop -8.8 ps | release 1.0 (partition routing 9 built again), sign-off |
 | hold slack, partition | >= 0 at SS and FF | passes (+5.4 ps at FF) | release 1.0, sign-off |
-| setup and hold, top | >= 0 | setup -67.3 ps at SS (8 endpoints), functional hold passes at SS, TT and FF; shift-mode hold -12.4 ps on one scan input | release 1.0, 7bb1b9b, sign-off |
-| setup and hold through both levels | >= 0 | func SS setup -103.2 ps (verdict bus); hold -5.8 ps at FF (283 endpoints), shift -12.4 ps at SS and -8.5 ps at FF | release 1.0, `make flat-timing` |
+| setup and hold, top | >= 0 | setup -72.5 ps at SS (10 endpoints), functional hold passes at SS, TT and FF; shift-mode hold -13.3 ps on one scan input | release 1.0, 2f7f018, sign-off |
+| setup and hold through both levels | >= 0 | func SS setup -108.2 ps (crossbar class inputs), -17.4 ps on the verdict bus; hold -5.6 ps at FF (267 endpoints), shift -13.3 ps at SS and -9.0 ps at FF | release 1.0, `make flat-timing` |
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
 | channels between partitions | at most 12 um | 6.43 um | release 1.0, `make check-top-floorplan` |
-| clock skew, insertion delay | 100 ps, 600 ps through both levels | 110.8 ps, 596.2 ps at SS (85.6 ps, 437.1 ps at FF) | release 1.0, `make clock-report-hierarchy` |
-| SLVT share of cells | at most 35% | partition 22.14%, top 28.58%, block 22.93% of 295,796 cells (final layouts) | release 1.0, `make check-slvt` |
+| clock skew, insertion delay | 100 ps, 600 ps through both levels | 110.7 ps, 596.2 ps at SS (85.2 ps, 437.0 ps at FF) | release 1.0, `make clock-report-hierarchy` |
+| SLVT share of cells | at most 35% | partition 22.14%, top 28.57%, block 22.93% of 295,808 cells (final layouts) | release 1.0, `make check-slvt` |
 | static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.495% (passes); top 2.526% on VSS at partition 7 | release 1.0, sign-off |
-| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,455 a partition, 36,156 top | release 1.0 |
+| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,455 a partition, 36,168 top | release 1.0 |
 
 What is open is listed in `signoff/pending`, one row a miss with its figure.
 
@@ -76,7 +78,7 @@ What is open is listed in `signoff/pending`, one row a miss with its figure.
 `make handoff HANDOFF_RUN="..."` writes, for the partition and the top, the GDS, the LEF, the netlist, Liberty
 timing views and sign-off's SPEF at SS, TT and FF, a standalone SDC of each mode and corner (every reference arrival
 written as a number, read back against the project's SDC), the pin order of each edge in port order, and a manifest
-of every file with its checksum, commit and run. The current hand-off is from release 1.0 (commit 7bb1b9b, written
+of every file with its checksum, commit and run. The current hand-off is from release 1.0 (commit 2f7f018, written
 by its `make signoff`); chip integration's notes are in doc/integration.rst. The top's views are estimates wherever they rest on the
 partition's view or the typical-only SRAM models, and they leave out the SDC's derates (`make
 handoff-abstract-check` fails, see `signoff/pending`).
@@ -105,8 +107,8 @@ timing, the clock through both levels, SLVT share), each to its end, and prints 
 not depend on each other run side by side (the top's layout beside the partition's sign-off, the top's sign-off
 beside the light checks, the hand-off beside flat timing). Layouts are built on 8 threads, a fixed count because the
 router's result depends on it. With `SIGNOFF_RELEASE=1` each level also gets a run with the release bars
-(`signoff run --release`) in a folder of its own. A whole run takes about four hours (release 1.0: 1 h 10 min for
-the partition's layout, then 2 h 54 min for the rest), so it runs outside CI.
+(`signoff run --release`) in a folder of its own. A whole run takes about four hours (release 1.0: 4 h 10 min from an empty
+folder, 1 h 13 min of it the partition's layout), so it runs outside CI.
 
 | command | what it does |
 | --- | --- |
