@@ -53,6 +53,7 @@ release_1_0 (2f7f018)     partition routed    -16.9     n/a        +5.4     0   
 release_1_0 (2f7f018)     top       global    -20.7     n/a        +5.4     0     n/a     n/a           n/a
 release_1_0 (2f7f018)     top       routed    -72.5     n/a        -13.3    0     0       n/a           36,168
 timing_agreement_1        partition global    -5.4      -6.5       +8.2     0     n/a     n/a           n/a
+timing_agreement_1        partition routed    -8.6      -15.2      +4.4     0     0       n/a           n/a
 timing_agreement_1        top       global    -9.8      -24.6      +5.4     0     n/a     n/a           n/a
 timing_agreement_1        top       routed    -22.4     n/a        +1.9     0     17      n/a           n/a
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
@@ -67,8 +68,9 @@ decap, and grow with the tree and repair buffers from stage to stage. The routed
 ``signoff run``'s worst setup at SS and worst hold over all corners and both modes (the top's is in shift mode; its
 functional hold is +2.1 ps at FF at 7bb1b9b and +1.9 ps at 2f7f018, the release), and the router's marker count
 after the ECO stage. The rows of timing agreement 1 are trials on copies of release 1.0's databases at 3 or 4
-threads, with the flow's own figures: the global-route rows at the stage's end, the top's routed row after its ECO
-stage's repair round on extracted wires (its hold is the worse of both modes).
+threads, with the flow's own figures: the global-route rows at the stage's end, the partition's routed row on its extracted wires after the detailed
+route, the top's routed row after its ECO stage's repair round on extracted wires (its hold is the worse of both
+modes).
 
 Records
 -------

@@ -114,9 +114,25 @@ global route, end: worst endpoint   verdict_out_seq[195]    verdict_out_fail[12]
 =================================== ======================= =======================
 
 With the reference taken on the global routes the repairs saw the verdict inputs 25 ps worse after the first route,
-and the stage ended 9.4 ps better on the same reference. The worst endpoints left are hops. Its detailed route was
-ended by the out-of-memory killer at the 11th stubborn-tiles iteration with 1 marker, after 2 hours 8 minutes on 4
-threads, so the routed figure was not reached.
+and the stage ended 9.4 ps better on the same reference. The worst endpoints left are hops. A first detailed route
+of it, on 4 threads, was ended by the out-of-memory killer at the 11th stubborn-tiles iteration with 1 marker. A
+second one on 8 threads, with the machine otherwise idle, ended with no marker in 3,402 s. Its wires, extracted in
+an OpenROAD session, written as SPEF and read back, with the constraints read after them, give at SS (release 1.0's
+sign-off figures beside them):
+
+=================================== ======================= =======================
+routed partition                    release 1.0, sign-off   trial, flow's session
+=================================== ======================= =======================
+setup at SS                         -16.9 ps (9 endpoints)  -8.6 ps
+setup TNS at SS                     -31.1 ps                -15.2 ps
+worst endpoint                      verdict_seq[1][58]      verdict_out_fail[20]
+                                    (-16.9), hop -8.8 ps    (hop), verdict_fail[7]
+                                                            -3.5 ps
+hold at FF                          +5.4 ps                 +4.4 ps
+=================================== ======================= =======================
+
+The trial's figures are the flow's own, on the extraction that equals sign-off's SPEF, and not sign-off's run;
+slew was not read. The hops still miss, on feedthrough nets as in ``runs/partition_hop_1.rst``.
 
 A trial of the top's clock-tree and global-route stages
 -------------------------------------------------------
