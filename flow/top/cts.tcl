@@ -207,7 +207,11 @@ puts "verdict registers: [llength $verdict_registers] on their own tree"
 # The tree builder takes the band's net, the nets behind the clock gates and the register port's
 # clock. Its own clustering of the band's registers (30 sinks within 50 um) left 67.2 ps of
 # clock-pin slew at TT on a leaf of the release sums against 60 ps (top routing 5), so leaves are
-# smaller. The names go as one plain string, because the tree builder splits it at spaces and a
+# smaller. The diameter is not held in the band, which is 15.66 um tall: at 20 sinks a leaf
+# (clknet_leaf_42) spanned 137 um along it and left 68.8 ps at TT on 4 of its pins in sign-off
+# (closure run 1). At 10 sinks the longest leaf of the same placement spans 100 um, with 292 leaf
+# buffers on the band's net against 146 (this stage alone on closure run 1's scanned database).
+# The names go as one plain string, because the tree builder splits it at spaces and a
 # list's braces around escaped names would stay in them.
 set tree_nets [list [$band_root getName] [$gate_root getName] [$verdict_root getName] [[[$block findBTerm clk_reg] getNet] getName]]
 foreach inst [$block getInsts] {
@@ -224,7 +228,7 @@ clock_tree_synthesis \
   -root_buf $tree_buffer \
   -buf_list $tree_buffer \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
+  -sink_clustering_size 10 \
   -sink_clustering_max_diameter 30 \
   -macro_clustering_size 2 \
   -macro_clustering_max_diameter 30 \
