@@ -56,6 +56,10 @@ timing_agreement_1        partition global    -5.4      -6.5       +8.2     0   
 timing_agreement_1        partition routed    -8.6      -15.2      +4.4     0     0       n/a           n/a
 timing_agreement_1        top       global    -9.8      -24.6      +5.4     0     n/a     n/a           n/a
 timing_agreement_1        top       routed    -22.4     n/a        +1.9     0     17      n/a           n/a
+closure_run_1 (ce95693)   partition global    -5.4      -6.5       +8.2     0     n/a     n/a           n/a
+closure_run_1 (ce95693)   partition routed    -8.6      -17.3      +4.4     0     0       n/a           32,438
+closure_run_1 (ce95693)   top       global    -10.2     -133.0     +5.6     0     n/a     n/a           n/a
+closure_run_1 (ce95693)   top       routed    +29.6     0.0        +2.1     0     0       n/a           36,114
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -70,7 +74,9 @@ functional hold is +2.1 ps at FF at 7bb1b9b and +1.9 ps at 2f7f018, the release)
 after the ECO stage. The rows of timing agreement 1 are trials on copies of release 1.0's databases at 3 or 4
 threads, with the flow's own figures: the global-route rows at the stage's end, the partition's routed row on its extracted wires after the detailed
 route, the top's routed row after its ECO stage's repair round on extracted wires (its hold is the worse of both
-modes).
+modes). The routed rows of closure run 1 give ``signoff run``'s worst setup at SS (the partition's TNS over its two
+failing endpoints, hop and register) and worst hold, and its global-route rows the flow's figures at the stage's
+end.
 
 Records
 -------
@@ -122,3 +128,7 @@ Records
   no wires, gated registers untimed in shift mode, shift delays left on the scan ports, HB4xp67 hold cells on the
   crossbar inputs), the flow changes, and trials of the top's ECO stage and of the partition's clock tree and
   global route
+* closure_run_1.rst: ``make signoff`` from an empty build folder to its end at commit ce95693, the first full build
+  with those changes (top setup +29.6 ps and hold +2.1 ps in sign-off, no router marker at the top; partition setup
+  -8.6 ps on one hop and one register), the causes of the M4.S.2 markers and of the clock-pin slew, the static drop
+  read at the partitions' centres, and trials of the ECO stage at both levels

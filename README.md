@@ -8,68 +8,68 @@ Marker and a rollback of the egress credits. It is built on ASAP7 at 1.1 GHz as 
 register port. Each partition uses eight 64x64 1R1W register files for staging and four 256x64 single-port SRAMs
 for replay, 96 macros in all.
 
-![Routed top with its eight partitions, M1 to M7 (release 1.0)](runs/release_1_0.png)
+![Routed top with its eight partitions, M1 to M7 (closure run 1)](runs/closure_run_1.png)
 
-The design is **not signed off**. Release 1.0 is commit 2f7f018: `SIGNOFF_RELEASE=1 make signoff` ran there from a
-clean checkout, with `build/` linked to an empty folder, to its end in 4 h 10 min (runs/release_1_0.rst). Both
-levels fail the release bars (`signoff run --release`), and 6 of the 19 steps of `make signoff` fail. Every miss
-stands in `signoff/pending` with its figure and cause, and the hand-off goes out from release 1.0's layouts. The
-commits after it change the flow where its own timing read better than sign-off's (runs/timing_agreement_1.rst);
-no full layout has been built with those changes yet.
+The design is **not signed off**. The latest full run is closure run 1 (runs/closure_run_1.rst): `SIGNOFF_RELEASE=1
+make signoff` at commit ce95693 from a clean checkout, with `build/` linked to an empty folder, to its end in 3 h 20
+min, the first with the flow changes of runs/timing_agreement_1.rst. 8 of its 19 steps fail: the partition's sign-off only on a row of
+`signoff/pending` for a check that the run closed, and the top's sign-off also on such a row and on its record of
+figures, which the run moved (rows removed and record renewed since). Release 1.0 (commit 2f7f018, runs/release_1_0.rst) stays the last release and the hand-off of record.
+Every miss stands in `signoff/pending` with its figure and cause. The commits after ce95693 change the flow for the
+M4.S.2 markers and the top's clock-pin slew (runs/closure_run_1.rst); no full layout has been built with them yet.
 
 What is closed:
 
 * Function at both levels: the bench on RTL, on each level's netlist beside the other's RTL (`signoff run`'s
   gatesim) and on both routed netlists together (`make routed-bench`), equivalence, crossings, coverage, mutants.
 * The requirement-4 latencies and the sustained rate, on RTL and on the routed netlists.
-* At the top: functional-mode hold at every corner, routing with no marker, LVS, the grid, slew, clock-pin slew and
-  port-register skew. In the partition: hold, routing with no marker, drc on the judged rules, LVS, the grid and
-  static drop (0.495%), clock-pin slew and port-register skew.
-* Insertion delay through both levels (596.2 ps at SS against 600 ps), scan shift at both levels, the reset
-  simulation, SLVT share, channel width, outline goals and no 128x64 1R1W in any netlist.
+* At the top: setup (+29.6 ps at SS) and hold (+2.1 ps at FF) in both modes at every corner, routing with no marker
+  (none left by the detailed route itself), LVS, the grid, electrical checks and port-register skew. In the
+  partition: hold, slew and the other electrical checks, routing with no marker, drc on the judged rules, LVS, the
+  grid and static drop (0.494%), clock-pin slew and port-register skew.
+* Insertion delay through both levels (567.6 ps at SS against 600 ps), skew through both levels at FF, scan shift at
+  both levels, the reset simulation, SLVT share, channel width, outline goals and no 128x64 1R1W in any netlist.
 
 What is open, with its best figure:
 
-* Clock skew through both levels: 110.7 ps at SS against 100 ps (85.2 ps at FF passes); the partition's own spread
-  (about 97 ps) is most of it.
-* Partition setup -16.9 ps at SS on 9 verdict paths into the tracker and -8.8 ps on 3 feedthrough hops, and slew
-  328.3 ps against 320 ps on 10 pins, on routes that the global route's repairs sent round the north zone
-  (runs/partition_hop_1.rst).
-* Top setup -72.5 ps at SS on the crossbar class inputs of partitions 0 to 3, behind HB4xp67 cells that the ECO
-  stage's shift-mode hold repair added (a trial of the changed stage ended at -22.4 ps); top routing 7 passed setup
-  by 30.5 ps. Top hold -13.3 ps in shift mode on one scan input, behind a clock gate the flow did not time.
-* Flat timing: setup -108.2 ps at SS on the same crossbar class inputs and -17.4 ps on the verdict bus into
-  partition 7, hold -5.6 ps at FF on the south edge's inputs into the partitions.
-* DRC: 230 M4 spacing markers on the top's sampled windows, between the router's wires to the SRAMs' signal pins and
-  the supply pins that the partition's M4 bars draw in its GDS.
-* Static drop at the top: 2.526% on VSS at partition 7 against its 2.4% share.
-* 189 logic cells of the verdict region stand in the spine below the band.
+* Clock skew through both levels: 123.8 ps at SS against 100 ps; the west half of the partition trunk arrives 25 ps
+  after the east half on sign-off's wires, and the partition's own spread is about 97 ps.
+* Partition setup -8.6 ps at SS on one feedthrough hop whose net the router detoured (`verdict_out_fail[20]`), and
+  -4.5 ps on one tracker register behind its split cell (runs/partition_hop_1.rst, runs/closure_run_1.rst).
+* Flat timing: setup -103.2 ps at SS on that same detoured lane of the verdict bus into partitions 7 and 6 (89 ps a
+  hop in every partition); hold -10.9 ps at FF on crossbar data into partitions 1 to 3, which the partition's views
+  leave 13 ps optimistic since they carry no derate (`make handoff-abstract-check` fails by up to 35.1 ps).
+* Top clock-pin slew 68.8 ps at TT on 4 pins of one band leaf spanning 137 um (leaves of 10 sinks since 93637d9).
+* DRC: 200 M4 spacing markers on the top's sampled windows, between the router's wires to the SRAMs' signal pins and
+  the partition's M4 bars over their supply pins (bars start 96 nm from the pin edge since df4cf7d).
+* Static drop at the top: 2.526% on VSS at partition 7 against its 2.4% share, read at the partition's centre.
+* 217 logic cells of the verdict region stand in the spine below the band.
 
 ## Targets and results
 
 Each figure names the run behind it (runs/index.rst) and the commit of the scripts that built it. Bench figures are
 from the RTL and from the routed netlists of both levels together. Timing of each level is `signoff run`'s, on its
 extracted wires with the partition's views at the top. Flat timing and the clock through both levels are the
-project's own scripts, on both levels' netlists and sign-off's parasitics. Release 1.0 is commit 2f7f018.
+project's own scripts, on both levels' netlists and sign-off's parasitics. Closure run 1 is commit ce95693.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` in release 1.0, 2f7f018 |
-| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors (RTL and routed netlists) | bench runs `markers`, `marker_ends`; `make routed-bench`, release 1.0 |
+| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` in closure run 1, ce95693 |
+| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors (RTL and routed netlists) | bench runs `markers`, `marker_ends`; `make routed-bench`, closure run 1 |
 | credit rollback | counted in the next credit check | held | bench run `markers` |
-| sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench`, release 1.0 |
-| coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI); release 1.0 |
-| no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, release 1.0 |
-| setup slack, partition | >= 0 at SS | -16.9 ps (9 verdict paths into the tracker), hop -8.8 ps | release 1.0 (partition routing 9 built again), sign-off |
-| hold slack, partition | >= 0 at SS and FF | passes (+5.4 ps at FF) | release 1.0, sign-off |
-| setup and hold, top | >= 0 | setup -72.5 ps at SS (10 endpoints), functional hold passes at SS, TT and FF; shift-mode hold -13.3 ps on one scan input | release 1.0, 2f7f018, sign-off |
-| setup and hold through both levels | >= 0 | func SS setup -108.2 ps (crossbar class inputs), -17.4 ps on the verdict bus; hold -5.6 ps at FF (267 endpoints), shift -13.3 ps at SS and -9.0 ps at FF | release 1.0, `make flat-timing` |
+| sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench`, closure run 1 |
+| coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI); closure run 1 |
+| no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, closure run 1 |
+| setup slack, partition | >= 0 at SS | -8.6 ps (one feedthrough hop), -4.5 ps (one tracker register) | closure run 1, sign-off |
+| hold slack, partition | >= 0 at SS and FF | passes (+4.4 ps at FF) | closure run 1, sign-off |
+| setup and hold, top | >= 0 | passes: setup +29.6 ps at SS, hold +2.1 ps at FF, both modes | closure run 1, ce95693, sign-off |
+| setup and hold through both levels | >= 0 | func SS setup -103.2 ps (one verdict lane into partitions 7 and 6); hold -10.9 ps at FF (555 endpoints, crossbar data into partitions 1 to 3), shift passes at SS and misses by 10.9 ps at FF | closure run 1, `make flat-timing` |
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
-| channels between partitions | at most 12 um | 6.43 um | release 1.0, `make check-top-floorplan` |
-| clock skew, insertion delay | 100 ps, 600 ps through both levels | 110.7 ps, 596.2 ps at SS (85.2 ps, 437.0 ps at FF) | release 1.0, `make clock-report-hierarchy` |
-| SLVT share of cells | at most 35% | partition 22.14%, top 28.57%, block 22.93% of 295,808 cells (final layouts) | release 1.0, `make check-slvt` |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.495% (passes); top 2.526% on VSS at partition 7 | release 1.0, sign-off |
-| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,455 a partition, 36,168 top | release 1.0 |
+| channels between partitions | at most 12 um | 6.43 um | closure run 1, `make check-top-floorplan` |
+| clock skew, insertion delay | 100 ps, 600 ps through both levels | 123.8 ps, 567.6 ps at SS (95.0 ps, 412.2 ps at FF) | closure run 1, `make clock-report-hierarchy` |
+| SLVT share of cells | at most 35% | partition 22.07%, top 28.60%, block 22.87% of 295,618 cells (final layouts) | closure run 1, `make check-slvt` |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.494% (passes); top 2.526% on VSS at partition 7 | closure run 1, sign-off |
+| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,438 a partition, 36,114 top | closure run 1 |
 
 What is open is listed in `signoff/pending`, one row a miss with its figure.
 
@@ -78,8 +78,9 @@ What is open is listed in `signoff/pending`, one row a miss with its figure.
 `make handoff HANDOFF_RUN="..."` writes, for the partition and the top, the GDS, the LEF, the netlist, Liberty
 timing views and sign-off's SPEF at SS, TT and FF, a standalone SDC of each mode and corner (every reference arrival
 written as a number, read back against the project's SDC), the pin order of each edge in port order, and a manifest
-of every file with its checksum, commit and run. The current hand-off is from release 1.0 (commit 2f7f018, written
-by its `make signoff`); chip integration's notes are in doc/integration.rst. The top's views are estimates wherever they rest on the
+of every file with its checksum, commit and run. The hand-off of record is release 1.0's (commit 2f7f018, written
+by its `make signoff`); closure run 1 wrote one of its own in its build folder (hand-off step PASS, manifest naming
+ce95693), which is not a release. Chip integration's notes are in doc/integration.rst. The top's views are estimates wherever they rest on the
 partition's view or the typical-only SRAM models, and they leave out the SDC's derates (`make
 handoff-abstract-check` fails, see `signoff/pending`).
 
@@ -107,8 +108,8 @@ timing, the clock through both levels, SLVT share), each to its end, and prints 
 not depend on each other run side by side (the top's layout beside the partition's sign-off, the top's sign-off
 beside the light checks, the hand-off beside flat timing). Layouts are built on 8 threads, a fixed count because the
 router's result depends on it. With `SIGNOFF_RELEASE=1` each level also gets a run with the release bars
-(`signoff run --release`) in a folder of its own. A whole run takes about four hours (release 1.0: 4 h 10 min from an empty
-folder, 1 h 13 min of it the partition's layout), so it runs outside CI.
+(`signoff run --release`) in a folder of its own. A whole run takes three to four hours (closure run 1: 3 h 20 min from an
+empty folder, 1 h 9 min of it the partition's layout; release 1.0: 4 h 10 min), so it runs outside CI.
 
 | command | what it does |
 | --- | --- |
