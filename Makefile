@@ -131,10 +131,10 @@ define partition_view
 		| tee $(PARTITION_DIR)/logs/abstract_$(notdir $(2))_$(4).log
 endef
 
-$(PARTITION_VIEWS)/egress_partition_%.lib: $(PARTITION_DIR)/final.odb $(PARTITION_SIGNOFF_SPEF)/%.spef flow/partition/abstract.tcl $(PARTITION_COMMON)
+$(PARTITION_VIEWS)/egress_partition_%.lib: $(PARTITION_DIR)/final.odb $(PARTITION_SIGNOFF_SPEF)/%.spef flow/partition/abstract.tcl flow/derated_view.tcl $(PARTITION_COMMON)
 	$(call partition_view,$<,$(PARTITION_VIEWS),signoff,$*)
 
-$(PARTITION_EARLY_VIEWS)/egress_partition_%.lib: $(PARTITION_DIR)/placed.odb flow/partition/abstract.tcl $(PARTITION_COMMON)
+$(PARTITION_EARLY_VIEWS)/egress_partition_%.lib: $(PARTITION_DIR)/placed.odb flow/partition/abstract.tcl flow/derated_view.tcl $(PARTITION_COMMON)
 	$(call partition_view,$<,$(PARTITION_EARLY_VIEWS),placement,$*)
 
 $(PARTITION_VIEWS)/egress_partition.lef: $(PARTITION_VIEWS)/egress_partition_SS.lib

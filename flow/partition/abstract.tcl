@@ -55,5 +55,14 @@ switch $parasitics {
 # The functional SDC holds the scan enable low, which would leave the scan pins without arcs. The
 # case is lifted, so that the view serves the top's shift mode too.
 unset_case_analysis [get_ports scan_en]
+
 write_timing_model -library_name egress_partition_$corner -cell_name egress_partition \
   $views/egress_partition_$corner.lib
+
+# DERATES (flow/derated_view.tcl)
+# Measured once the view is written, since the measurement changes the ports' delays, and reading
+# the SDC again changed the view's clock-to-output arcs by 8.4 ps at SS (its reference registers
+# were then taken on the extracted wires).
+source $::env(PROJECT_ROOT)/flow/derated_view.tcl
+add_derates_to_view $views/egress_partition_$corner.lib [derate_additions [list clk_core [all_inputs -no_clocks]]] \
+  $views/egress_partition_$corner.derates

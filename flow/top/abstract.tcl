@@ -57,5 +57,22 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 extract_parasitics -ext_model_file $::env(TOP_PLATFORM)/rcx_patterns.rules
 write_spef $views/egress_repacker_$corner.spef
 read_spef $views/egress_repacker_$corner.spef
+
 write_timing_model -library_name egress_repacker_$corner -cell_name egress_repacker \
   $views/egress_repacker_$corner.lib
+
+# DERATES (flow/derated_view.tcl)
+# Measured once the view is written, since the measurement changes the ports' delays. The register
+# port's inputs arrive on clk_reg, the others on clk_core; scan_en and scan_mode, which have arcs to
+# both clocks, take clk_core's addition on both. The partitions' views carry their own share.
+source $::env(PROJECT_ROOT)/flow/derated_view.tcl
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set register_names [lmap port $register_inputs {get_full_name $port}]
+set core_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni $register_names} {
+    lappend core_inputs $port
+  }
+}
+add_derates_to_view $views/egress_repacker_$corner.lib \
+  [derate_additions [list clk_reg $register_inputs clk_core $core_inputs]] $views/egress_repacker_$corner.derates

@@ -116,7 +116,7 @@ top-gds: $(TOP_DIR)/final.gds
 # One session a corner, written from the final database for the chip's integration.
 TOP_VIEWS := $(TOP_DIR)/views
 
-$(TOP_VIEWS)/egress_repacker_%.lib: $(TOP_DIR)/final.odb flow/top/abstract.tcl $(TOP_PARTITION_VIEWS)/egress_partition_%.lib
+$(TOP_VIEWS)/egress_repacker_%.lib: $(TOP_DIR)/final.odb flow/top/abstract.tcl flow/derated_view.tcl $(TOP_PARTITION_VIEWS)/egress_partition_%.lib
 	mkdir -p $(TOP_LOGS)
 	$(TOP_SETTINGS) TOP_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) ABSTRACT_SOURCE=$< ABSTRACT_VIEWS=$(TOP_VIEWS) ABSTRACT_CORNER=$* \
 		openroad -no_init -threads $(NUM_CORES) -exit flow/top/abstract.tcl 2>&1 | tee $(TOP_LOGS)/abstract_$*.log
