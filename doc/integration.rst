@@ -410,6 +410,12 @@ port path                      setup           hold
 Until the views are corrected, chip timing on the view must allow these amounts, or time the block flat from its
 netlists and SPEF.
 
+Since commit 0be0ad2 the views of both levels carry the SDC's derates on their setup and hold arcs
+(``flow/derated_view.tcl``); no hand-off has yet been written with them. Views rebuilt so on closure run 1's
+databases (runs/closure_run_1.rst) put every input figure of the check within 4.2 ps of flat timing. The outputs'
+clock-to-output arcs are unchanged, one value for the earliest and the latest arrival, and stay up to 7.9 ps (setup)
+and 19.4 ps (hold) more optimistic than flat timing in that comparison.
+
 Paths through the macros inside a partition rest on typical-only views with a 10% derate, so the partition's
 internal timing, both levels' power and the IR drop are estimates. Every partition output except ``verdict_out_``
 comes from a register and every input reaches a register before any macro (*Egress repacker plan*, section

@@ -160,5 +160,58 @@ On copies, at 2 to 4 threads and a lower priority, each with the OOM killer's sc
   where hold allows, a repeater halfway along each failing hop) it read setup -24.8 ps: the repeater made the hop
   ``verdict_out_seq[194]`` -24.8 ps (from -0.7) and the tracker register behind that net's split cell, near the
   west pins, -18.0 ps, since the repeater stood 14 um east of it; the released split cells left their registers
-  passing. A run with the split cells alone is recorded below if it ended in time.
+  passing. With the split cells alone, below.
 * **Band leaves of 10 sinks** (above): the tree stage alone.
+
+Derated timing views
+--------------------
+
+``write_timing_model`` leaves out the SDC's derates, so each view's setup and hold arcs held the paths inside its
+level underated, and a level above, which derates the view's delay arcs itself, timed the inputs too optimistically:
+flat hold at FF on crossbar data into partitions 1 to 3 read -10.9 ps where the top's sign-off on the partition's
+views read +2.1 ps. Since commit 0be0ad2 each level's view session, once the view is written, times every input at
+0 ps on its clock's ideal edge with the outputs' paths false, with the derates and without, and adds the difference
+in slack to the input's setup and hold arcs, each edge apart (``flow/derated_view.tcl``). A constrained input without
+a measured addition stops the stage (seen to fail on a made-up addition list).
+
+On closure run 1's partition (sign-off's SPEF) the additions are 5 to 16 ps on the data inputs at FF
+(``xbar_data[0]``: hold 10.9 and 11.3 ps, setup 10.7 and 11.1 ps), 99 ps on ``scan_en``'s setup. The top's views,
+rebuilt on those partition views, gave ``make handoff-abstract-check`` (hand-off of closure run 1 with the three top
+views replaced)::
+
+  crossbar input, partition 0      SS     setup      216.6      212.4        4.2
+  crossbar input, partition 0      FF     hold         3.1        3.1        0.1
+  verdict input, lane 0            SS     setup       67.2       65.8        1.4
+  link input, partition 0          SS     setup      228.4      225.7        2.8
+  egress output, partition 0       SS     hold       142.5      123.0       19.4  OPTIMISTIC
+  HANDOFF-ABSTRACT FAIL: 16 figures of the abstract are more than 5 ps more optimistic than flat timing
+
+against 46 figures and up to 35.1 ps in the run. Every input figure now lies within 4.2 ps; the outputs are as they
+were, since a clock-to-output arc is one value for the earliest and the latest arrival. A first version measured
+before ``write_timing_model`` and read the SDC again after; that moved the reference registers onto the extracted
+wires and the views' clock-to-output arcs by 8.4 ps (partition) and 23 ps (top) at SS, and left 12 output figures up
+to 40.9 ps optimistic, so the measurement now comes after the view is written and the arcs it writes are as before.
+``signoff run --only slack`` on closure run 1's top with those partition views in place of the run's read setup
++6.9 ps at SS (+29.6 ps on the run's views) and hold -3.8 ps at FF on 43 endpoints, ``xbar_data[678]`` to
+``g_partition[2].u_partition/xbar_data[166]``, the path on which flat timing reads -10.9 ps (against +2.1 ps on the
+run's views). The next layout's top will repair hold against these views.
+
+The partition's ECO stage with its own edits
+--------------------------------------------
+
+On closure run 1's routed partition (a copy, 4 threads), the ECO stage's repair round with the partition's own edits
+(``level_eco_repair`` in ``flow/partition/session.tcl``), no setup repair (it stops with RSZ-0074 there) and a full
+global route in place of the incremental one (GRT-0703 above). The edit took out the split cells of the two
+registers short of setup whose hold slack exceeds the cell's own delay at FF by 20 ps (``verdict_hold_29`` before
+``u_tracker/verdict_fail[7]``, ``verdict_hold_12`` before ``u_tracker/verdict_fail[20]``); 2 nets were routed
+again, and the detailed route converged to no marker. The flow then read setup -0.7 ps at SS and hold +4.7 ps at
+FF, and ``signoff run`` on the copy (finish and GDS built by ``make partition-gds``)::
+
+  OPEN  slack        35 of 36 items passed
+        fail output_setup/func/SS: -0.000725 ns (at least 0), verdict_in_seq[194] to verdict_out_seq[194]; 1 of 669
+        endpoints miss
+  SIGNOFF OPEN egress_partition (not signed off): 27 passed; open: slack
+
+Both registers pass, and so does the hop ``verdict_out_fail[20]`` (-8.6 ps in the run), whose net the round routed
+again without its detour once its split cell was gone. The miss left is the hop ``verdict_out_seq[194]``: 21.6 ps in
+its BUFx6f feedthrough buffer driving 24 fF and 44.8 ps in the wire, against 70 ps.
