@@ -36,8 +36,12 @@ set ::repair_setup_margin 25
 set ::repair_hold_margin 10
 # Last iteration of the detailed route. Partition routing 7 kept 3 markers at its 20th.
 set ::droute_end_iter 20
-# The ECO stage's repair round (eco.tcl)
-set ::eco_repair 0
+# The ECO stage's repair round (eco.tcl). Its setup repair stops in its first move on the
+# partition (RSZ-0074), so the round makes only the partition's own edits (level_eco_repair) and
+# repairs hold.
+set ::eco_repair 1
+set ::eco_setup_repair 0
+set ::eco_global_route full
 
 proc read_shift_sdc {} {
   read_sdc $::shift_sdc
@@ -60,4 +64,44 @@ foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend ::fill_cells ${cell}_ASAP7_75t_$flavour
   }
+}
+
+# ECO EDITS
+# A tracker register behind its split cell (cts.tcl) was left short of setup on the routed
+# partition: u_tracker/verdict_fail[7] at -3.5 ps behind an HB1xp67 of 36.7 ps at SS, with 54.7 ps
+# of hold slack at FF against the cell's 22.6 ps there (timing agreement 1's partition trial,
+# extracted wires; -4.5 ps in closure run 1's sign-off). A split cell on a failing path whose hold
+# slack exceeds its own delay at FF by twice the hold margin of the global routes is taken out,
+# and its loads go back onto the feedthrough net. remove_buffers keeps the timer in step; it is
+# given at least one name, since with none it would take out every buffer.
+# A repeater halfway along each failing hop was tried too, and taken out: on closure run 1's
+# partition the hop verdict_in_seq[194] to verdict_out_seq[194] went from -0.7 to -24.8 ps, and
+# the tracker register behind that net's split cell, near the west pins, to -18.0 ps, since the
+# repeater stood 14 um east of it. With the split cells out, the one miss left was the hop
+# verdict_in_seq[194] to verdict_out_seq[194] at -0.7 ps behind a BUFx6f; a BUFx12f there, tried too,
+# gave -0.8 ps, its larger input taking on the input wire what it saved on the output.
+proc level_eco_repair {} {
+  set released {}
+  foreach cell [get_cells -quiet verdict_hold_*] {
+    set name [get_full_name $cell]
+    set output [get_pins $name/Y]
+    set input [get_pins $name/A]
+    if {[get_property $output slack_max] >= 0} {
+      continue
+    }
+    set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                         [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    if {[get_property $output slack_min] - $delay >= 2 * $::repair_hold_margin} {
+      lappend released $name
+      lappend ::eco_changed_nets [get_full_name [get_nets -of_objects $input]]
+    }
+  }
+  if {[llength $released]} {
+    remove_buffers {*}[get_cells $released]
+    set left [llength [get_cells -quiet $released]]
+    if {$left} {
+      error "remove_buffers kept $left of the [llength $released] split cells given to it"
+    }
+  }
+  puts "split cells taken out: [llength $released] ([join $released {, }])"
 }

@@ -262,11 +262,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
-global_route -start_incremental
+# On the partition's routed database the incremental global route stops as it starts, reading the
+# detailed wires back (GRT-0703, no segment reaches a pin's position; partition routing 9 and
+# this stage's trial on it). There the round routes every net globally once its edits are made
+# (::eco_global_route full), which gives the changed nets their guides; the other nets keep their
+# detailed wires.
+if {$::eco_global_route eq "incremental"} {
+  global_route -start_incremental
+}
+# A level's own edits come first. Nets whose loads they change without moving or resizing a cell
+# are named in ::eco_changed_nets, so that they are routed again too.
+set ::eco_changed_nets {}
 if {[info procs ::level_eco_repair] ne ""} {
   level_eco_repair
 }
-repair_timing -setup -setup_margin 2
+# The partition's setup repair stops in its first move in this session (RSZ-0074; eco-partition in
+# the pending list), so a level can leave it out (::eco_setup_repair) and make its own edits above.
+if {$::eco_setup_repair} {
+  repair_timing -setup -setup_margin 2
+}
 # The hold repair's setup guard takes the delay it adds to be the hold miss it repairs, but the
 # delay cell it places adds its own delay at SS. The shift-mode pass put HB4xp67 on the crossbar
 # class inputs of partitions 0 to 3, a few ps short of hold at FF, where it added 48.9 ps at FF and
@@ -318,9 +332,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $::eco_changed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "the level's edits name a net that the database does not hold: $name"
+  }
+  dict set touched $name $net
+}
 destroy_wires [lsort -unique [concat [dict values $touched] [access_nets]]]
 puts "nets routed again: [dict size $touched]"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
+if {$::eco_global_route eq "incremental"} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
+} else {
+  global_route -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
+}
 
 filler_placement $::fill_cells
 global_connect

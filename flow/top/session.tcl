@@ -47,6 +47,8 @@ set ::droute_end_iter 7
 # data inputs up to 9.8 ps short at FF that the global routes' estimates had passed (top routing 7's
 # trial). The top's detailed route converged from 7,547 markers to none in 29 minutes.
 set ::eco_repair 1
+set ::eco_setup_repair 1
+set ::eco_global_route incremental
 
 # read_sdc adds to the constraints in place, so the functional mode's exceptions on the scan ports
 # (no hold check, a bound of one core period) stayed when the shift constraints were read over them.
