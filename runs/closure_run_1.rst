@@ -215,3 +215,9 @@ FF, and ``signoff run`` on the copy (finish and GDS built by ``make partition-gd
 Both registers pass, and so does the hop ``verdict_out_fail[20]`` (-8.6 ps in the run), whose net the round routed
 again without its detour once its split cell was gone. The miss left is the hop ``verdict_out_seq[194]``: 21.6 ps in
 its BUFx6f feedthrough buffer driving 24 fF and 44.8 ps in the wire, against 70 ps.
+
+A second round on the same copy with a BUFx12f in place of the BUFx6f on that hop read -0.8 ps in the flow: the
+buffer took 22.3 ps and the wire 40.6 ps, but its larger input (3.6 fF against 1.9 fF) slowed the input wire from 4.1
+to 7.9 ps. Left out. Commit afb0482 turns the partition's ECO stage on with the split-cell edit alone, as run above;
+it adds about 50 minutes on 4 threads to the partition's layout (most of it the detailed route's first iterations
+over the whole block).

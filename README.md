@@ -16,7 +16,8 @@ min, the first with the flow changes of runs/timing_agreement_1.rst. 8 of its 19
 `signoff/pending` for a check that the run closed, and the top's sign-off also on such a row and on its record of
 figures, which the run moved (rows removed and record renewed since). Release 1.0 (commit 2f7f018, runs/release_1_0.rst) stays the last release and the hand-off of record.
 Every miss stands in `signoff/pending` with its figure and cause. The commits after ce95693 change the flow for the
-M4.S.2 markers and the top's clock-pin slew (runs/closure_run_1.rst); no full layout has been built with them yet.
+M4.S.2 markers, the top's clock-pin slew, the timing views' derates and the partition's ECO stage
+(runs/closure_run_1.rst); no full layout has been built with them yet.
 
 What is closed:
 
@@ -35,7 +36,9 @@ What is open, with its best figure:
 * Clock skew through both levels: 123.8 ps at SS against 100 ps; the west half of the partition trunk arrives 25 ps
   after the east half on sign-off's wires, and the partition's own spread is about 97 ps.
 * Partition setup -8.6 ps at SS on one feedthrough hop whose net the router detoured (`verdict_out_fail[20]`), and
-  -4.5 ps on one tracker register behind its split cell (runs/partition_hop_1.rst, runs/closure_run_1.rst).
+  -4.5 ps on one tracker register behind its split cell (runs/partition_hop_1.rst, runs/closure_run_1.rst). The ECO
+  stage now takes out such split cells (afb0482): on the run's routed partition that left one hop at -0.7 ps as
+  sign-off's only miss there (a trial, not yet in a full run).
 * Flat timing: setup -103.2 ps at SS on that same detoured lane of the verdict bus into partitions 7 and 6 (89 ps a
   hop in every partition); hold -10.9 ps at FF on crossbar data into partitions 1 to 3, which the partition's views
   leave 13 ps optimistic since they carry no derate (`make handoff-abstract-check` fails by up to 35.1 ps).
