@@ -60,6 +60,7 @@ closure_run_1 (ce95693)   partition global    -5.4      -6.5       +8.2     0   
 closure_run_1 (ce95693)   partition routed    -8.6      -17.3      +4.4     0     0       n/a           32,438
 closure_run_1 (ce95693)   top       global    -10.2     -133.0     +5.6     0     n/a     n/a           n/a
 closure_run_1 (ce95693)   top       routed    +29.6     0.0        +2.1     0     0       n/a           36,114
+closure_run_1 ECO trial   partition routed    -0.7      -0.7       +4.7     0     0       n/a           n/a
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -76,7 +77,8 @@ threads, with the flow's own figures: the global-route rows at the stage's end, 
 route, the top's routed row after its ECO stage's repair round on extracted wires (its hold is the worse of both
 modes). The routed rows of closure run 1 give ``signoff run``'s worst setup at SS (the partition's TNS over its two
 failing endpoints, hop and register) and worst hold, and its global-route rows the flow's figures at the stage's
-end.
+end. Its ECO trial row is ``signoff run`` on a copy of the run's routed partition after the ECO stage's round with
+the split-cell edit (commit afb0482).
 
 Records
 -------
