@@ -345,12 +345,12 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, and no power domains. Its supply pins are the top's M9 straps,
-66 for each net, 1.6 um wide and running the core's full height (y 5.931 to 252.189 um). The ``VSS`` straps start
-at x 1.28 um and the ``VDD`` straps at x 3.88 um, each at an 8 um pitch.
+88 for each net, 2 um wide and running the core's full height (y 5.931 to 252.189 um). The ``VSS`` straps start
+at x 1.08 um and the ``VDD`` straps at x 4.08 um, each at a 6 um pitch.
 
 Sign-off feeds each rail at bump sites 40 um apart. ``VDD`` sites are at x = 20 + 40i and y = 20 + 40j um, and
 ``VSS`` sites are offset by half a pitch in both directions (x = 40 + 40i, y = 40 + 40j), 78 sites a rail. Each site
-stands for a 16 um pad over the M9 straps of its net, modelled as five points on each of the two straps under it.
+stands for a 16 um pad over the M9 straps of its net, modelled as five points on each of the two or three straps under it.
 The chip's bumps must be at least that dense, and that close to these places, for the drops below to hold.
 
 The specification's static drop of 3% a rail is shared between the levels, because their drops add (*Egress

@@ -506,7 +506,8 @@ Power
   (3.8 mV at 0.63 V) and 2.4% from the feed points to the partition pins (15.1 mV).
 * Strap widths and pitches are set by the grid script from the IR runs. The partition has 0.216 um M5 straps at
   2.7 um pitch and 0.288 um M6 straps at 5.4 um (0.12 um M5 straps dropped 0.906% at the register files in partition
-  routing 4). The top has 0.544 um M7 straps at 5.12 um and 1.6 um M8/M9 straps at 8 um.
+  routing 4). The top has 0.544 um M7 straps at 5.12 um and M8/M9 straps at their 2 um maximum width and 6 um
+  pitch (1.6 um at 8 um dropped 2.526% at partition 7's centre in closure run 1).
 
 Partition port budgets
 ----------------------

@@ -13,8 +13,11 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.12 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 1.0
+# M8 and M9 are at their widest (2 um) and 6 um apart. At 1.6 um and 8 um, VSS dropped 2.526% at
+# partition 7's centre, where sign-off puts each partition's power, against the top's 2.4% share
+# (closure run 1); the same layout with this mesh read 1.81% (closure run 1, grid trial).
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 # The stack's V6 arrays stand 34 nm apart by default, where the deck wants 45 (V6.S, 49,331 markers
 # in top routing 4), so its cuts are spread as over the partitions. Each stack is two cuts wide. As
