@@ -96,7 +96,13 @@ proc mean_x {pins} {
 }
 set middle_x [mean_x $partition_pins]
 
-create_ndr -name clock_trunk -spacing {M6 0.16 M7 0.16} -width {M6 0.16 M7 0.16}
+# With the rule on M6 and M7 alone, the router took M4 at its default width and spacing for every
+# trunk net in the strip, and the trunk's forward and return nets ran on neighbouring tracks in its
+# west half. On sign-off's wires the west half of the partition tree then came 25 ps after the east half,
+# where the tree stage matched them within 1 ps (closure run 1). M4 and M5 take three times the
+# default spacing. Their first wide width (0.12 um) as well matched the halves within 7 ps, but its
+# capacitance made the partition pins 15 to 35 ps later (closure run 2, trunk trials).
+create_ndr -name clock_trunk -spacing {M4 0.072 M5 0.072 M6 0.16 M7 0.16} -width {M6 0.16 M7 0.16}
 set input [place_clock_buffer $trunk_buffer clkbuf_trunk_root $spine_x $strip_y $clock_net]
 set trunk_nets [list $input]
 set index 0
