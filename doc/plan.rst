@@ -454,7 +454,10 @@ The second structure shortens the far paths and shares the trunk between the lev
 * There is no planned offset between the band, the verdict registers and the partitions, since any offset counts
   inside the 100 ps. The verdict registers run 15 ps ahead of the band's mean, which is inside their port window.
   A path that needs more time gets it from placement, repeaters, sizing or the RTL.
-* Trunks take double width and spacing on M6 and M7 with BUFx16f buffers at most 120 um apart.
+* Trunks take double width and spacing on M6 and M7, and three times the default spacing on M4 and M5, with BUFx16f
+  buffers at most 120 um apart. The router puts the trunk in the strip on M4, where the forward and return nets run
+  side by side in the west half. With their default spacing the west half of the partition tree came 25 ps after
+  the east half on sign-off's parasitics (closure run 1).
 
 =========================================== =========== ======== ===================================================
 budget at SS                                insertion   skew     basis
