@@ -102,37 +102,57 @@ proc create_verdict_region {block spine} {
 
 # The global placer does not take the region: with it, it sets the region's density below zero
 # (GPL-0302) and diverges (GPL-0305). The members are placed without it, then drawn into the region
-# with their order kept in both directions, for the legalizer to settle.
+# with their order kept in both directions, spread evenly by rank so that the region fills evenly.
+# Drawn in by position instead, the members of closure run 2's first top layout filled the region's
+# west third to 82% and its east third to 12%.
+proc rank_positions {values low span} {
+  set order [lsort -integer -indices $values]
+  set count [llength $values]
+  set positions [lrepeat $count 0]
+  set rank 0
+  foreach index $order {
+    lset positions $index [expr {$low + int(double($rank) / max(1, $count - 1) * $span)}]
+    incr rank
+  }
+  return $positions
+}
+
 proc gather_verdict_region {} {
   set block [ord::get_db_block]
   set box [lindex [[$block findRegion verdict] getBoundaries] 0]
   set members [[$block findGroup verdict] getInsts]
-  set xs [lmap inst $members {lindex [$inst getLocation] 0}]
-  set ys [lmap inst $members {lindex [$inst getLocation] 1}]
-  set low_x [tcl::mathfunc::min {*}$xs]
-  set span_x [expr {max(1, [tcl::mathfunc::max {*}$xs] - $low_x)}]
-  set low_y [tcl::mathfunc::min {*}$ys]
-  set span_y [expr {max(1, [tcl::mathfunc::max {*}$ys] - $low_y)}]
+  set width [tcl::mathfunc::max {*}[lmap inst $members {[$inst getMaster] getWidth}]]
+  set height [[[lindex $members 0] getMaster] getHeight]
+  set xs [rank_positions [lmap inst $members {lindex [$inst getLocation] 0}] [$box xMin] [expr {[$box getDX] - $width}]]
+  set ys [rank_positions [lmap inst $members {lindex [$inst getLocation] 1}] [$box yMin] [expr {[$box getDY] - $height}]]
   foreach inst $members x $xs y $ys {
-    set master [$inst getMaster]
-    set x [expr {[$box xMin] + int(double($x - $low_x) / $span_x * ([$box getDX] - [$master getWidth]))}]
-    set y [expr {[$box yMin] + int(double($y - $low_y) / $span_y * ([$box getDY] - [$master getHeight]))}]
     $inst setLocation $x $y
   }
-  # Other cells that the placer put there stand just east of the region, so that the legalizer
-  # finds rows for them within its reach.
+
+  # Other cells that the placer put there move east of the region. The band's cells from the
+  # region's west edge to 100 um east of it are drawn into the part east of the region, their order
+  # kept, so that the legalizer finds rows for them nearby. Moved to the region's east edge alone,
+  # 497 cells piled up there and the band's rows beside it filled to 86%, and the global route
+  # overflowed 161 gcells there (closure run 2, first top layout).
+  set reach [expr {[$box xMax] + 100 * [$block getDbUnitsPerMicron]}]
   set moved 0
+  set drawn 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
       continue
     }
     lassign [$inst getLocation] x y
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      $inst setLocation [$box xMax] $y
+    if {$x < [$box xMin] || $x >= $reach || $y < [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    if {$x < [$box xMax]} {
       incr moved
     }
+    set x [expr {[$box xMax] + int(double($x - [$box xMin]) / ($reach - [$box xMin]) * ($reach - [$box xMax]))}]
+    $inst setLocation $x $y
+    incr drawn
   }
-  puts "verdict region: $moved other cells moved east of it"
+  puts "verdict region: $moved other cells moved east of it, $drawn band cells drawn east"
 }
 
 # Cells added by the tree and by repair join no group, and the legalizer would move those placed
