@@ -103,6 +103,10 @@ set middle_x [mean_x $partition_pins]
 # default spacing. Their first wide width (0.12 um) as well matched the halves within 7 ps, but its
 # capacitance made the partition pins 15 to 35 ps later (closure run 2, trunk trials).
 create_ndr -name clock_trunk -spacing {M4 0.072 M5 0.072 M6 0.16 M7 0.16} -width {M6 0.16 M7 0.16}
+# The verdict registers' trunk along the band keeps the rule on M6 and M7 alone. With the spacing on
+# M4 too, the band's west half could not route it: the global route went 50 rounds without clearing
+# its overflow and then took the rule off that trunk (GRT-0273, closure run 2's second top layout).
+create_ndr -name clock_band_trunk -spacing {M6 0.16 M7 0.16} -width {M6 0.16 M7 0.16}
 set input [place_clock_buffer $trunk_buffer clkbuf_trunk_root $spine_x $strip_y $clock_net]
 set trunk_nets [list $input]
 set index 0
@@ -199,7 +203,7 @@ set input $band_feed
 set index 0
 foreach x [lrange [stage_points $middle_x $verdict_x $step] 0 end-1] {
   set input [place_clock_buffer $trunk_buffer clkbuf_trunk_west_$index $x $band_y $input]
-  assign_ndr -ndr clock_trunk -net [$input getName]
+  assign_ndr -ndr clock_band_trunk -net [$input getName]
   incr index
 }
 set verdict_root [place_clock_buffer $tree_buffer clkbuf_verdict_root $verdict_x $band_y $input]

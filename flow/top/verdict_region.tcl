@@ -130,11 +130,12 @@ proc gather_verdict_region {} {
   }
 
   # Other cells that the placer put there move east of the region. The band's cells from the
-  # region's west edge to 100 um east of it are drawn into the part east of the region, their order
+  # region's west edge to 250 um east of it are drawn into the part east of the region, their order
   # kept, so that the legalizer finds rows for them nearby. Moved to the region's east edge alone,
   # 497 cells piled up there and the band's rows beside it filled to 86%, and the global route
-  # overflowed 161 gcells there (closure run 2, first top layout).
-  set reach [expr {[$box xMax] + 100 * [$block getDbUnitsPerMicron]}]
+  # overflowed 161 gcells there (closure run 2, first top layout). Drawn from 100 um, the band's
+  # rows from 60 to 140 um filled to 59 to 63%.
+  set reach [expr {[$box xMax] + 250 * [$block getDbUnitsPerMicron]}]
   set moved 0
   set drawn 0
   foreach inst [$block getInsts] {
