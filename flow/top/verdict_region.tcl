@@ -129,31 +129,25 @@ proc gather_verdict_region {} {
     $inst setLocation $x $y
   }
 
-  # Other cells that the placer put there move east of the region. The band's cells from the
-  # region's west edge to 250 um east of it are drawn into the part east of the region, their order
-  # kept, so that the legalizer finds rows for them nearby. Moved to the region's east edge alone,
-  # 497 cells piled up there and the band's rows beside it filled to 86%, and the global route
-  # overflowed 161 gcells there (closure run 2, first top layout). Drawn from 100 um, the band's
-  # rows from 60 to 140 um filled to 59 to 63%.
-  set reach [expr {[$box xMax] + 250 * [$block getDbUnitsPerMicron]}]
+  # Other cells that the placer put there move east of the region, spread over the 100 um east of
+  # it in their order. Moved to the region's east edge, 497 cells piled up there and the band's rows
+  # beside it filled to 86%, and the global route overflowed 161 gcells there (closure run 2, first
+  # top layout). Drawing every band cell from 250 um east of the region into the part east of it
+  # instead moved the register port's cells away from its west pins, and the global route kept 16
+  # gcells over capacity by a track, at 38 um and in the first channel (third top layout).
+  set spread [expr {100 * [$block getDbUnitsPerMicron]}]
   set moved 0
-  set drawn 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
       continue
     }
     lassign [$inst getLocation] x y
-    if {$x < [$box xMin] || $x >= $reach || $y < [$box yMin] || $y >= [$box yMax]} {
-      continue
-    }
-    if {$x < [$box xMax]} {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $inst setLocation [expr {[$box xMax] + int(double($x - [$box xMin]) / [$box getDX] * $spread)}] $y
       incr moved
     }
-    set x [expr {[$box xMax] + int(double($x - [$box xMin]) / ($reach - [$box xMin]) * ($reach - [$box xMax]))}]
-    $inst setLocation $x $y
-    incr drawn
   }
-  puts "verdict region: $moved other cells moved east of it, $drawn band cells drawn east"
+  puts "verdict region: $moved other cells spread over the $spread units east of it"
 }
 
 # Cells added by the tree and by repair join no group, and the legalizer would move those placed
