@@ -38,16 +38,13 @@ pdngen
 # covered along its whole length by a bar 120 nm tall, so that pin, bar and the grid's via pads
 # merge into one rectangle five widths tall. Bars over the via pads alone crossed the pins and left
 # a bend at each corner (M4.AUX.3, 42 markers in partition routing 8).
-# The bar stops 96 nm short of the macro's pin edge. The SRAMs' supply pins start 48 nm from that
-# edge, on the same M4 track as a signal pin 24 nm from it, and the router's wire to the signal pin
-# ends at the pin's centre, 12 nm from the edge: a bar drawn from 48 nm stood 36 nm from that wire's
-# end, against the deck's 40 nm (M4.S.2, 230 markers in release 1.0's top). From 96 nm the gap is
-# at least 72 nm, the register files' own (their supply pins start at 96 nm, with no marker). A grid
-# via under the part left uncovered would leave its pad apart from the bar, so that is refused.
-set pin_edge_clearance 96
+# The SRAMs' supply pins end 48 nm from their pin edge, on the same M4 track as a signal pin, and
+# the router's wire to that pin ends 36 nm from the bar, against the deck's 40 nm (M4.S.2, 200
+# markers at the top in closure run 1). Bars stopped 96 nm from the edge left a 48 nm stub of the
+# pin outside the bar, which bent (M4.AUX.3 in closure run 2's partition), so the bars cover the
+# whole pin again.
 set block [ord::get_db_block]
 set covered 0
-set shortened 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -63,19 +60,12 @@ foreach inst [$block getInsts] {
         if {$layer eq "NULL" || [$layer getName] ne "M4" || [$shape yMax] - [$shape yMin] != 96} {
           continue
         }
-        set start [$shape xMin]
-        if {$start < $pin_edge_clearance} {
-          set start $pin_edge_clearance
-          incr shortened
-        }
         if {$orient in {R0 MX}} {
-          set x1 [expr {[$box xMin] + $start}]
+          set x1 [expr {[$box xMin] + [$shape xMin]}]
           set x2 [expr {[$box xMin] + [$shape xMax]}]
-          set gap [list [expr {[$box xMin] + [$shape xMin]}] $x1]
         } else {
           set x1 [expr {[$box xMax] - [$shape xMax]}]
-          set x2 [expr {[$box xMax] - $start}]
-          set gap [list $x2 [expr {[$box xMax] - [$shape xMin]}]]
+          set x2 [expr {[$box xMax] - [$shape xMin]}]
         }
         if {$orient in {R0 MY}} {
           set y1 [expr {[$box yMin] + [$shape yMin]}]
@@ -84,22 +74,12 @@ foreach inst [$block getInsts] {
           set y1 [expr {[$box yMax] - [$shape yMax]}]
           set y2 [expr {[$box yMax] - [$shape yMin]}]
         }
-        if {[lindex $gap 0] < [lindex $gap 1]} {
-          foreach net_swire [[$block findNet $net] getSWires] {
-            foreach via [$net_swire getWires] {
-              if {[$via isVia] && [$via yMin] < $y2 && [$via yMax] > $y1 \
-                  && [$via xMin] < [lindex $gap 1] && [$via xMax] > [lindex $gap 0]} {
-                error "a grid via stands over the uncovered end of [$inst getName]'s $net pin"
-              }
-            }
-          }
-        }
         odb::dbSBox_create $swire $layer $x1 [expr {$y1 - 12}] $x2 [expr {$y2 + 12}] STRIPE
         incr covered
       }
     }
   }
 }
-puts "macro supply pins covered by 120 nm bars: $covered, $shortened of them from $pin_edge_clearance nm off the pin edge"
+puts "macro supply pins covered by 120 nm bars: $covered"
 
 write_db $::env(PARTITION_DIR)/pdn.odb
