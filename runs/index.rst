@@ -61,6 +61,9 @@ closure_run_1 (ce95693)   partition routed    -8.6      -17.3      +4.4     0   
 closure_run_1 (ce95693)   top       global    -10.2     -133.0     +5.6     0     n/a     n/a           n/a
 closure_run_1 (ce95693)   top       routed    +29.6     0.0        +2.1     0     0       n/a           36,114
 closure_run_1 ECO trial   partition routed    -0.7      -0.7       +4.7     0     0       n/a           n/a
+closure_run_2 (9eb8440)   partition routed    -0.7      -0.7       +4.6     0     1       n/a           32,436
+closure_run_2 (9decc91)   top       global    n/a       n/a        n/a      2,704 n/a     n/a           n/a
+closure_run_2 (f603d0c)   top       global    n/a       n/a        n/a      23    n/a     n/a           n/a
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -78,7 +81,9 @@ route, the top's routed row after its ECO stage's repair round on extracted wire
 modes). The routed rows of closure run 1 give ``signoff run``'s worst setup at SS (the partition's TNS over its two
 failing endpoints, hop and register) and worst hold, and its global-route rows the flow's figures at the stage's
 end. Its ECO trial row is ``signoff run`` on a copy of the run's routed partition after the ECO stage's round with
-the split-cell edit (commit afb0482).
+the split-cell edit (commit afb0482). The partition row of closure run 2 gives ``signoff run``'s worst setup at SS and
+hold at FF and its drc count on the sampled windows; its top rows count the overflowed tracks that the global route
+left (161 gcells at 9decc91, 16 at f603d0c).
 
 Records
 -------
@@ -134,3 +139,7 @@ Records
   with those changes (top setup +29.6 ps and hold +2.1 ps in sign-off, no router marker at the top; partition setup
   -8.6 ps on one hop and one register), the causes of the M4.S.2 markers and of the clock-pin slew, the static drop
   read at the partitions' centres, and trials of the ECO stage at both levels
+* closure_run_2.rst: ``make signoff`` from an empty build folder at 9eb8440, whose partition (with the ECO round)
+  reads setup -0.7 ps on one hop and one bend at a shortened SRAM bar; four top layouts in the same folder after
+  changes to the top alone, none past its global route; trials of the top's M8/M9 mesh (VSS 1.81%), of the trunk's
+  rule (partition pins within 9.9 ps), of a verdict region in the band alone, and of the partition's clock balance

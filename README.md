@@ -10,14 +10,16 @@ for replay, 96 macros in all.
 
 ![Routed top with its eight partitions, M1 to M7 (closure run 1)](runs/closure_run_1.png)
 
-The design is **not signed off**. The latest full run is closure run 1 (runs/closure_run_1.rst): `SIGNOFF_RELEASE=1
-make signoff` at commit ce95693 from a clean checkout, with `build/` linked to an empty folder, to its end in 3 h 20
-min, the first with the flow changes of runs/timing_agreement_1.rst. 8 of its 19 steps fail: the partition's sign-off only on a row of
-`signoff/pending` for a check that the run closed, and the top's sign-off also on such a row and on its record of
-figures, which the run moved (rows removed and record renewed since). Release 1.0 (commit 2f7f018, runs/release_1_0.rst) stays the last release and the hand-off of record.
-Every miss stands in `signoff/pending` with its figure and cause. The commits after ce95693 change the flow for the
-M4.S.2 markers, the top's clock-pin slew, the timing views' derates and the partition's ECO stage
-(runs/closure_run_1.rst); no full layout has been built with them yet.
+The design is **not signed off**. The latest run to its end at both levels is closure run 1 (runs/closure_run_1.rst):
+`SIGNOFF_RELEASE=1 make signoff` at commit ce95693 from a clean checkout, with `build/` linked to an empty folder, in
+3 h 20 min; 8 of its 19 steps fail. Closure run 2 (runs/closure_run_2.rst) started the same way at 9eb8440 and built
+the partition with its ECO round: its sign-off reads setup -0.7 ps on one hop (open) and failed drc on one bend at a
+shortened SRAM bar (df4cf7d, reverted since). The top was then built four times in that folder, after changes to the
+top's scripts alone, and none of those layouts cleared its global route, so closure run 2 has no top layout and the
+top's figures below are still closure run 1's. Release 1.0 (commit 2f7f018, runs/release_1_0.rst) stays the last
+release and the hand-off of record. Every miss stands in `signoff/pending` with its figure and cause. The top's M8/M9
+mesh (381e53f) and trunk spacing (9decc91) are shown on copies of closure run 1's top (runs/closure_run_2.rst) and
+wait for a full layout.
 
 What is closed:
 
@@ -33,19 +35,22 @@ What is closed:
 
 What is open, with its best figure:
 
-* Clock skew through both levels: 123.8 ps at SS against 100 ps; the west half of the partition trunk arrives 25 ps
-  after the east half on sign-off's wires, and the partition's own spread is about 97 ps.
-* Partition setup -8.6 ps at SS on one feedthrough hop whose net the router detoured (`verdict_out_fail[20]`), and
-  -4.5 ps on one tracker register behind its split cell (runs/partition_hop_1.rst, runs/closure_run_1.rst). The ECO
-  stage now takes out such split cells (afb0482): on the run's routed partition that left one hop at -0.7 ps as
-  sign-off's only miss there (a trial, not yet in a full run).
-* Flat timing: setup -103.2 ps at SS on that same detoured lane of the verdict bus into partitions 7 and 6 (89 ps a
-  hop in every partition); hold -10.9 ps at FF on crossbar data into partitions 1 to 3, which the partition's views
-  leave 13 ps optimistic since they carry no derate (`make handoff-abstract-check` fails by up to 35.1 ps).
+* The top's global route at the band's west end: on closure run 2's partition views, which carry the derates, four
+  placements left up to 383 gcells over capacity; the same scripts on closure run 1's views cleared it in one extra
+  round (a trial).
+* Clock skew through both levels: 123.8 ps at SS against 100 ps (closure run 1). The west half of the partition trunk
+  came 25 ps late through its coupling to the trunk's other nets on neighbouring M4 tracks; with the trunk's M4
+  spacing the routed trunk on the same placement puts the partition pins within 9.9 ps (a trial). The partition's
+  own spread is about 97 ps (90.5 ps by sign-off's figure, against its 70 ps share).
+* Partition setup -0.7 ps at SS on one feedthrough hop (closure run 2), after three attempts on it
+  (runs/partition_hop_1.rst, runs/closure_run_1.rst).
+* Flat timing: setup -103.2 ps at SS on one detoured lane of the verdict bus into partitions 7 and 6; hold -10.9 ps at
+  FF on crossbar data into partitions 1 to 3 (closure run 1, before the views carried derates).
 * Top clock-pin slew 68.8 ps at TT on 4 pins of one band leaf spanning 137 um (leaves of 10 sinks since 93637d9).
 * DRC: 200 M4 spacing markers on the top's sampled windows, between the router's wires to the SRAMs' signal pins and
-  the partition's M4 bars over their supply pins (bars start 96 nm from the pin edge since df4cf7d).
-* Static drop at the top: 2.526% on VSS at partition 7 against its 2.4% share, read at the partition's centre.
+  the partition's M4 bars over their supply pins.
+* Static drop at the top: 2.526% on VSS at partition 7 against its 2.4% share, read at the partition's centre
+  (closure run 1); 1.81% with the wider M8/M9 mesh on the same layout (a trial).
 * 217 logic cells of the verdict region stand in the spine below the band.
 
 ## Targets and results
@@ -53,7 +58,8 @@ What is open, with its best figure:
 Each figure names the run behind it (runs/index.rst) and the commit of the scripts that built it. Bench figures are
 from the RTL and from the routed netlists of both levels together. Timing of each level is `signoff run`'s, on its
 extracted wires with the partition's views at the top. Flat timing and the clock through both levels are the
-project's own scripts, on both levels' netlists and sign-off's parasitics. Closure run 1 is commit ce95693.
+project's own scripts, on both levels' netlists and sign-off's parasitics. Closure run 1 is commit ce95693; closure
+run 2's partition is commit 9eb8440.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
@@ -63,16 +69,16 @@ project's own scripts, on both levels' netlists and sign-off's parasitics. Closu
 | sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench`, closure run 1 |
 | coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI); closure run 1 |
 | no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, closure run 1 |
-| setup slack, partition | >= 0 at SS | -8.6 ps (one feedthrough hop), -4.5 ps (one tracker register) | closure run 1, sign-off |
-| hold slack, partition | >= 0 at SS and FF | passes (+4.4 ps at FF) | closure run 1, sign-off |
+| setup slack, partition | >= 0 at SS | -0.7 ps (one feedthrough hop) | closure run 2, 9eb8440, sign-off |
+| hold slack, partition | >= 0 at SS and FF | passes (+4.6 ps at FF) | closure run 2, sign-off |
 | setup and hold, top | >= 0 | passes: setup +29.6 ps at SS, hold +2.1 ps at FF, both modes | closure run 1, ce95693, sign-off |
 | setup and hold through both levels | >= 0 | func SS setup -103.2 ps (one verdict lane into partitions 7 and 6); hold -10.9 ps at FF (555 endpoints, crossbar data into partitions 1 to 3), shift passes at SS and misses by 10.9 ps at FF | closure run 1, `make flat-timing` |
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
 | channels between partitions | at most 12 um | 6.43 um | closure run 1, `make check-top-floorplan` |
 | clock skew, insertion delay | 100 ps, 600 ps through both levels | 123.8 ps, 567.6 ps at SS (95.0 ps, 412.2 ps at FF) | closure run 1, `make clock-report-hierarchy` |
 | SLVT share of cells | at most 35% | partition 22.07%, top 28.60%, block 22.87% of 295,618 cells (final layouts) | closure run 1, `make check-slvt` |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.494% (passes); top 2.526% on VSS at partition 7 | closure run 1, sign-off |
-| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,438 a partition, 36,114 top | closure run 1 |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.494% (passes, closure run 2); top 2.526% on VSS at partition 7 (closure run 1), 1.81% with the wider M8/M9 mesh on that layout (trial) | sign-off |
+| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,436 a partition (closure run 2), 36,114 top (closure run 1) | sign-off |
 
 What is open is listed in `signoff/pending`, one row a miss with its figure.
 
