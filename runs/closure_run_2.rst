@@ -144,7 +144,9 @@ On copies of closure run 1's databases, at 2 to 4 threads, each with the OOM kil
     earliest sink         213.6           230.1 ps
     skew at SS             97.3            79.4 ps   (share 70 ps; every sink, macros too)
 
-  But the global-route stage ended at setup -11.8 ps with 617 endpoints failing on the way (closure run 2: -5.4 ps),
-  and the ECO round at -35.1 ps on its extracted wires (closure run 2: -0.7 ps), hold +5.2 ps. The balance delays
-  whole groups of registers, and the port budgets count from the registers' mean arrival. Not kept; the skew of the
-  clock row in ``signoff/pending`` stands.
+  ``signoff run --only slack,clocks`` on the trial's partition: clock skew 74.0 ps by sign-off's figure (closure run
+  2: 90.5 ps), port-register skew 29.7 ps (36.6 ps), but setup -35.0 ps at SS on 24 endpoints
+  (``u_aligner/read_pointer[1]`` to ``u_flit_assembler/assembled_data[104]``), hold +5.3 ps. The global-route stage
+  had ended at -11.8 ps with 617 endpoints failing on the way (closure run 2: -5.4 ps). Not kept; the balance moves
+  whole groups of registers against the paths between them, which the repairs after it did not recover. The skew of
+  the clock row in ``signoff/pending`` stands.
