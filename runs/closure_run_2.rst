@@ -89,7 +89,8 @@ placement itself differs from closure run 1's: the top's placement is timing-dri
 carry the derates (0be0ad2). The last layout's scripts with closure run 1's partition views put 337 other cells in the
 region's place, as closure run 1 did, and the global route cleared in one extra round, with no overflow and 337,495
 um of wire. The derated views, or the partition's changes under them, move the band's west end past what its tracks
-carry; which of the two is not yet shown.
+carry; which of the two is not yet shown. Keeping other cells out of the region's place with a hard blockage during
+global placement (members gathered in afterwards) made the placer diverge (GPL-0305) on the derated views.
 
 Trials beside the run
 ---------------------
