@@ -28,8 +28,9 @@ What is closed:
 * The requirement-4 latencies and the sustained rate, on RTL and on the routed netlists.
 * At the top: setup (+29.6 ps at SS) and hold (+2.1 ps at FF) in both modes at every corner, routing with no marker
   (none left by the detailed route itself), LVS, the grid, electrical checks and port-register skew. In the
-  partition: hold, slew and the other electrical checks, routing with no marker, drc on the judged rules, LVS, the
-  grid and static drop (0.494%), clock-pin slew and port-register skew.
+  partition: hold, slew and the other electrical checks, routing with no marker, drc on the judged rules (closure run
+  1; closure run 2's one bend came from bars since reverted), LVS, the grid and static drop (0.494%), clock-pin slew
+  and port-register skew.
 * Insertion delay through both levels (567.6 ps at SS against 600 ps), skew through both levels at FF, scan shift at
   both levels, the reset simulation, SLVT share, channel width, outline goals and no 128x64 1R1W in any netlist.
 
