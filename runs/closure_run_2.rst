@@ -88,8 +88,11 @@ rule off ``clknet_trunk_west_1``. The
 placement itself differs from closure run 1's: the top's placement is timing-driven, and the partition's views now
 carry the derates (0be0ad2). The last layout's scripts with closure run 1's partition views put 337 other cells in the
 region's place, as closure run 1 did, and the global route cleared in one extra round, with no overflow and 337,495
-um of wire. The derated views, or the partition's changes under them, move the band's west end past what its tracks
-carry; which of the two is not yet shown. Keeping other cells out of the region's place with a hard blockage during
+um of wire. The
+same scripts with closure run 2's own partition views written without the derate additions put 332 there, and the
+global route cleared in one extra round, with no overflow and 353,420 um of wire: the additions (up to 16 ps on the
+data inputs' setup and hold arcs) move the timing-driven placement of the band's west end past what its tracks
+carry. Keeping other cells out of the region's place with a hard blockage during
 global placement (members gathered in afterwards) made the placer diverge (GPL-0305) on the derated views.
 
 Trials beside the run

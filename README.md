@@ -37,8 +37,8 @@ What is closed:
 What is open, with its best figure:
 
 * The top's global route at the band's west end: on closure run 2's partition views, which carry the derates, four
-  placements left up to 383 gcells over capacity; the same scripts on closure run 1's views cleared it in one extra
-  round (a trial).
+  placements left up to 383 gcells over capacity; the same scripts on the same views without the derate additions
+  cleared it in one extra round (a trial).
 * Clock skew through both levels: 123.8 ps at SS against 100 ps (closure run 1). The west half of the partition trunk
   came 25 ps late through its coupling to the trunk's other nets on neighbouring M4 tracks; with the trunk's M4
   spacing the routed trunk on the same placement puts the partition pins within 9.9 ps (a trial). The partition's
