@@ -62,7 +62,14 @@ set_placement_padding -left 2 -right 2 -instances $padded
 # At the placer's default overflow of 10%, the cells still overlapping were those at the band's
 # west end, pulled there by the verdict and register port pins, and the legalizer found no rows
 # for eight of them (DPL-0036).
-global_placement -timing_driven -density 0.60 -overflow 0.04
+# The timing-driven passes weight the nets but keep none of their own repair_design changes; the
+# repair after global placement buffers the placed netlist. With those changes kept (the placer's
+# default), the partition's views with the derates added to their input arcs put 497 other cells in
+# the verdict region's place, and four top layouts of closure run 2 left their global route over
+# capacity at the band's west end. Not kept, on the same views, 338 cells stood there and the global
+# route cleared in one extra round with no overflow (341,073 um of wire), as it did with the
+# timing-driven passes left out (336 cells, 340,834 um).
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60 -overflow 0.04
 set_placement_padding -left 0 -right 0 -instances $padded
 
 # The verdict region reaches into the spine's top, so the spine's hard blockage stops below it
