@@ -64,6 +64,10 @@ closure_run_1 ECO trial   partition routed    -0.7      -0.7       +4.7     0   
 closure_run_2 (9eb8440)   partition routed    -0.7      -0.7       +4.6     0     1       n/a           32,436
 closure_run_2 (9decc91)   top       global    n/a       n/a        n/a      2,704 n/a     n/a           n/a
 closure_run_2 (f603d0c)   top       global    n/a       n/a        n/a      23    n/a     n/a           n/a
+closure_run_3 GRT trial   top       global    -31.1     -886.4     +5.0     0     n/a     n/a           n/a
+closure_run_3 (152c7c7)   partition routed    -0.7      -0.7       +4.7     0     0       n/a           32,436
+closure_run_3 (1ce05e5)   top       global    -31.6     -941.0     +5.3     0     n/a     n/a           n/a
+closure_run_3 (1ce05e5)   top       routed    +0.2      0.0        +2.9     0     0       n/a           37,149
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -83,7 +87,10 @@ failing endpoints, hop and register) and worst hold, and its global-route rows t
 end. Its ECO trial row is ``signoff run`` on a copy of the run's routed partition after the ECO stage's round with
 the split-cell edit (commit afb0482). The partition row of closure run 2 gives ``signoff run``'s worst setup at SS and
 hold at FF and its drc count on the sampled windows; its top rows count the overflowed tracks that the global route
-left (161 gcells at 9decc91, 16 at f603d0c).
+left (161 gcells at 9decc91, 16 at f603d0c). The routed rows of closure run 3 give ``signoff run``'s worst setup at SS and
+hold at FF and the router's marker count after the ECO stage (the top's drc reads 200 M4.S.2 on its sampled windows);
+its global-route rows and its trial row (closure run 2's databases with the placement of 1ce05e5, 3 threads) the
+flow's figures at the stage's end.
 
 Records
 -------
@@ -143,3 +150,7 @@ Records
   reads setup -0.7 ps on one hop and one bend at a shortened SRAM bar; four top layouts in the same folder after
   changes to the top alone, none past its global route; trials of the top's M8/M9 mesh (VSS 1.81%), of the trunk's
   rule (partition pins within 9.9 ps), of a verdict region in the band alone, and of the partition's clock balance
+* closure_run_3.rst: the partition built by the layout targets at 152c7c7 and ``make signoff`` at 1ce05e5 in the same
+  empty folder; the placer's timing-driven passes without their own repairs clear the top's global route, the top's
+  sign-off passes setup (+0.2 ps), hold, static drop and clocks, skew through both levels 105.1 ps with the partitions
+  within 8 ps of each other, flat setup passes and flat hold misses by 10.3 ps at FF

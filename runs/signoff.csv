@@ -7,26 +7,26 @@ egress_partition,core_area_um2,12737.4
 egress_partition,die_area_um2,13043.3
 egress_partition,excepted_endpoints,0
 egress_partition,exceptions,2
-egress_partition,hold_slack_ns,0.004413
+egress_partition,hold_slack_ns,0.004719
 egress_partition,period_ns,0.909
 egress_partition,power_mw,121.137
-egress_partition,setup_slack_ns,-0.008597
+egress_partition,setup_slack_ns,-0.000725
 egress_partition,synth_cells,28593
 egress_partition,timed_endpoints,20698
-egress_partition,wire_length_um,275063
+egress_partition,wire_length_um,275055
 egress_repacker,bench_egress_beats_per_kcycle,1000
 egress_repacker,bench_first_beat_latency_cycles,7
 egress_repacker,bench_marker_placement_errors,0
-egress_repacker,cell_area_um2,4613.84
+egress_repacker,cell_area_um2,4816.15
 egress_repacker,core_area_um2,129991
 egress_repacker,die_area_um2,134251
 egress_repacker,excepted_endpoints,448
 egress_repacker,exceptions,20
-egress_repacker,hold_slack_ns,0.002071
+egress_repacker,hold_slack_ns,0.002851
 egress_repacker,max_delays_ns,0.909
 egress_repacker,period_ns,0.909
 egress_repacker,power_mw,977.933
-egress_repacker,setup_slack_ns,0.029644
+egress_repacker,setup_slack_ns,0.000226
 egress_repacker,synth_cells,28448
 egress_repacker,timed_endpoints,30887
-egress_repacker,wire_length_um,276301
+egress_repacker,wire_length_um,285684
