@@ -510,7 +510,8 @@ Power
 * Strap widths and pitches are set by the grid script from the IR runs. The partition has 0.216 um M5 straps at
   2.7 um pitch and 0.288 um M6 straps at 5.4 um (0.12 um M5 straps dropped 0.906% at the register files in partition
   routing 4). The top has 0.544 um M7 straps at 5.12 um and M8/M9 straps at their 2 um maximum width and 6 um
-  pitch (1.6 um at 8 um dropped 2.526% at partition 7's centre in closure run 1).
+  pitch (1.6 um at 8 um dropped 2.526% at partition 7's centre in closure run 1; 2 um at 6 um dropped 1.81% on VSS
+  and 1.85% on VDD in closure run 3).
 
 Partition port budgets
 ----------------------

@@ -8,51 +8,45 @@ Marker and a rollback of the egress credits. It is built on ASAP7 at 1.1 GHz as 
 register port. Each partition uses eight 64x64 1R1W register files for staging and four 256x64 single-port SRAMs
 for replay, 96 macros in all.
 
-![Routed top with its eight partitions, M1 to M7 (closure run 1)](runs/closure_run_1.png)
+![Routed top with its eight partitions, M1 to M7 (closure run 3)](runs/closure_run_3.png)
 
-The design is **not signed off**. The latest run to its end at both levels is closure run 1 (runs/closure_run_1.rst):
-`SIGNOFF_RELEASE=1 make signoff` at commit ce95693 from a clean checkout, with `build/` linked to an empty folder, in
-3 h 20 min; 8 of its 19 steps fail. Closure run 2 (runs/closure_run_2.rst) started the same way at 9eb8440 and built
-the partition with its ECO round: its sign-off reads setup -0.7 ps on one hop (open) and failed drc on one bend at a
-shortened SRAM bar (df4cf7d, reverted since). The top was then built four times in that folder, after changes to the
-top's scripts alone, and none of those layouts cleared its global route, so closure run 2 has no top layout and the
-top's figures below are still closure run 1's. Release 1.0 (commit 2f7f018, runs/release_1_0.rst) stays the last
-release and the hand-off of record. Every miss stands in `signoff/pending` with its figure and cause. The top's M8/M9
-mesh (381e53f) and trunk spacing (9decc91) are shown on copies of closure run 1's top (runs/closure_run_2.rst) and
-wait for a full layout.
+The design is **not signed off**. The latest run to its end at both levels is closure run 3 (runs/closure_run_3.rst):
+a full build from an empty build folder in a clean checkout, whose partition layout was built by `make platform` and
+`make partition-gds abstract` at 152c7c7 and whose rest ran as `SIGNOFF_RELEASE=1 make signoff` at 1ce05e5 in the
+same folder (the two commits differ in the top's placement script and `signoff/pending` alone); 7 of its 19 steps
+fail. The partition's sign-off is OPEN on one hop's setup (-0.7 ps). The top's sign-off passes setup, hold, static
+drop and clocks, and is OPEN on drc (200 M4.S.2 markers) and on the partition inside it; it read FAIL because two
+pending rows had nothing under them (removed since) and its record of figures was older (written since). Release 1.0
+(commit 2f7f018, runs/release_1_0.rst) stays the last release and the hand-off of record. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 What is closed:
 
 * Function at both levels: the bench on RTL, on each level's netlist beside the other's RTL (`signoff run`'s
   gatesim) and on both routed netlists together (`make routed-bench`), equivalence, crossings, coverage, mutants.
 * The requirement-4 latencies and the sustained rate, on RTL and on the routed netlists.
-* At the top: setup (+29.6 ps at SS) and hold (+2.1 ps at FF) in both modes at every corner, routing with no marker
-  (none left by the detailed route itself), LVS, the grid, electrical checks and port-register skew. In the
-  partition: hold, slew and the other electrical checks, routing with no marker, drc on the judged rules (closure run
-  1; closure run 2's one bend came from bars since reverted), LVS, the grid and static drop (0.494%), clock-pin slew
-  and port-register skew.
-* Insertion delay through both levels (567.6 ps at SS against 600 ps), skew through both levels at FF, scan shift at
-  both levels, the reset simulation, SLVT share, channel width, outline goals and no 128x64 1R1W in any netlist.
+* At the top (closure run 3): setup (+0.2 ps at SS) and hold (+2.9 ps at FF) in both modes at every corner on the
+  partition's views with the derates, static drop (VSS 1.81%, VDD 1.85% against 2.4%), clock skew, clock-pin slew and
+  port-register skew, routing with no marker, LVS, the grid and the electrical checks. In the partition: hold, slew
+  and the other electrical checks, drc on the judged rules, routing with no marker, LVS, the grid and static drop
+  (0.49%), clock-pin slew and port-register skew.
+* Through both levels: setup at SS in both modes (+1.2 ps), insertion delay (539.8 ps at SS against 600 ps), skew at
+  FF; scan shift at both levels, the reset simulation, SLVT share, channel width, outline goals and no 128x64 1R1W in
+  any netlist.
 
 What is open, with its best figure:
 
-* The top's global route at the band's west end: on closure run 2's partition views, which carry the derates, four
-  placements left up to 383 gcells over capacity; the same scripts on the same views without the derate additions
-  cleared it in one extra round (a trial).
-* Clock skew through both levels: 123.8 ps at SS against 100 ps (closure run 1). The west half of the partition trunk
-  came 25 ps late through its coupling to the trunk's other nets on neighbouring M4 tracks; with the trunk's M4
-  spacing the routed trunk on the same placement puts the partition pins within 9.9 ps (a trial). The partition's
-  own spread is about 97 ps (90.5 ps by sign-off's figure, against its 70 ps share).
-* Partition setup -0.7 ps at SS on one feedthrough hop (closure run 2), after three attempts on it
+* Clock skew through both levels: 105.1 ps at SS against 100 ps (closure run 3; 123.8 ps in closure run 1). The
+  eight partitions' clock pins now lie within 8 ps of each other; what is left is each partition's own spread of
+  about 97 ps (90.5 ps by sign-off's figure, against its 70 ps share).
+* Partition setup -0.7 ps at SS on one feedthrough hop (closure runs 2 and 3), after three attempts on it
   (runs/partition_hop_1.rst, runs/closure_run_1.rst).
-* Flat timing: setup -103.2 ps at SS on one detoured lane of the verdict bus into partitions 7 and 6; hold -10.9 ps at
-  FF on crossbar data into partitions 1 to 3 (closure run 1, before the views carried derates).
-* Top clock-pin slew 68.8 ps at TT on 4 pins of one band leaf spanning 137 um (leaves of 10 sinks since 93637d9).
+* Flat timing: hold -10.3 ps at FF on 212 endpoints, the worst on the top's verdict registers from their input ports,
+  and crossbar data into partitions 2 and 3 up to -1.8 ps; the top's own run passes hold by 2.9 ps.
 * DRC: 200 M4 spacing markers on the top's sampled windows, between the router's wires to the SRAMs' signal pins and
   the partition's M4 bars over their supply pins.
-* Static drop at the top: 2.526% on VSS at partition 7 against its 2.4% share, read at the partition's centre
-  (closure run 1); 1.81% with the wider M8/M9 mesh on the same layout (a trial).
-* 217 logic cells of the verdict region stand in the spine below the band.
+* 243 logic cells of the verdict region stand in the spine below the band.
+* The top's view against flat timing: 18 output figures more than 5 ps optimistic, up to 20.7 ps.
 
 ## Targets and results
 
@@ -60,26 +54,26 @@ Each figure names the run behind it (runs/index.rst) and the commit of the scrip
 from the RTL and from the routed netlists of both levels together. Timing of each level is `signoff run`'s, on its
 extracted wires with the partition's views at the top. Flat timing and the clock through both levels are the
 project's own scripts, on both levels' netlists and sign-off's parasitics. Closure run 1 is commit ce95693; closure
-run 2's partition is commit 9eb8440.
+run 3's partition is commit 152c7c7 and its top 1ce05e5.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` in closure run 1, ce95693 |
-| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors (RTL and routed netlists) | bench runs `markers`, `marker_ends`; `make routed-bench`, closure run 1 |
+| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` in closure run 3, 1ce05e5 |
+| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors (RTL and routed netlists) | bench runs `markers`, `marker_ends`; `make routed-bench`, closure run 3 |
 | credit rollback | counted in the next credit check | held | bench run `markers` |
-| sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench`, closure run 1 |
-| coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI); closure run 1 |
-| no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, closure run 1 |
-| setup slack, partition | >= 0 at SS | -0.7 ps (one feedthrough hop) | closure run 2, 9eb8440, sign-off |
-| hold slack, partition | >= 0 at SS and FF | passes (+4.6 ps at FF) | closure run 2, sign-off |
-| setup and hold, top | >= 0 | passes: setup +29.6 ps at SS, hold +2.1 ps at FF, both modes | closure run 1, ce95693, sign-off |
-| setup and hold through both levels | >= 0 | func SS setup -103.2 ps (one verdict lane into partitions 7 and 6); hold -10.9 ps at FF (555 endpoints, crossbar data into partitions 1 to 3), shift passes at SS and misses by 10.9 ps at FF | closure run 1, `make flat-timing` |
+| sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench`, closure run 3 |
+| coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI); closure run 3 |
+| no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, closure run 3 |
+| setup slack, partition | >= 0 at SS | -0.7 ps (one feedthrough hop) | closure run 3, 152c7c7, sign-off |
+| hold slack, partition | >= 0 at SS and FF | passes (+4.7 ps at FF) | closure run 3, sign-off |
+| setup and hold, top | >= 0 | passes: setup +0.2 ps at SS, hold +2.9 ps at FF, both modes | closure run 3, 1ce05e5, sign-off |
+| setup and hold through both levels | >= 0 | setup passes at SS in both modes (+1.2 ps); hold -10.3 ps at FF in both modes (212 endpoints, the worst at the top's verdict registers) | closure run 3, `make flat-timing` |
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
-| channels between partitions | at most 12 um | 6.43 um | closure run 1, `make check-top-floorplan` |
-| clock skew, insertion delay | 100 ps, 600 ps through both levels | 123.8 ps, 567.6 ps at SS (95.0 ps, 412.2 ps at FF) | closure run 1, `make clock-report-hierarchy` |
-| SLVT share of cells | at most 35% | partition 22.07%, top 28.60%, block 22.87% of 295,618 cells (final layouts) | closure run 1, `make check-slvt` |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.494% (passes, closure run 2); top 2.526% on VSS at partition 7 (closure run 1), 1.81% with the wider M8/M9 mesh on that layout (trial) | sign-off |
-| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,436 a partition (closure run 2), 36,114 top (closure run 1) | sign-off |
+| channels between partitions | at most 12 um | 6.43 um | closure run 3, `make check-top-floorplan` |
+| clock skew, insertion delay | 100 ps, 600 ps through both levels | 105.1 ps, 539.8 ps at SS (79.8 ps, 389.8 ps at FF) | closure run 3, `make clock-report-hierarchy` |
+| SLVT share of cells | at most 35% | partition 22.07%, top 31.50%, block 23.25% of 296,637 cells (final layouts) | closure run 3, `make check-slvt` |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.49%, top VSS 1.81% and VDD 1.85% (both pass) | closure run 3, sign-off |
+| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,436 a partition, 37,149 top | closure run 3, `make check-slvt` |
 
 What is open is listed in `signoff/pending`, one row a miss with its figure.
 
@@ -89,10 +83,11 @@ What is open is listed in `signoff/pending`, one row a miss with its figure.
 timing views and sign-off's SPEF at SS, TT and FF, a standalone SDC of each mode and corner (every reference arrival
 written as a number, read back against the project's SDC), the pin order of each edge in port order, and a manifest
 of every file with its checksum, commit and run. The hand-off of record is release 1.0's (commit 2f7f018, written
-by its `make signoff`); closure run 1 wrote one of its own in its build folder (hand-off step PASS, manifest naming
-ce95693), which is not a release. Chip integration's notes are in doc/integration.rst. The top's views are estimates wherever they rest on the
-partition's view or the typical-only SRAM models, and they leave out the SDC's derates (`make
-handoff-abstract-check` fails, see `signoff/pending`).
+by its `make signoff`); closure run 3 wrote one of its own in its build folder (hand-off step PASS, 32 files, manifest
+naming 1ce05e5), which is not a release. Chip integration's notes are in doc/integration.rst. The top's views are
+estimates wherever they rest on the partition's view or the typical-only SRAM models; they carry the SDC's derates on
+their setup and hold arcs but not on their clock-to-output arcs (`make handoff-abstract-check` fails on 18 output
+figures, see `signoff/pending`).
 
 ## RTL freeze
 
@@ -119,7 +114,8 @@ not depend on each other run side by side (the top's layout beside the partition
 beside the light checks, the hand-off beside flat timing). Layouts are built on 8 threads, a fixed count because the
 router's result depends on it. With `SIGNOFF_RELEASE=1` each level also gets a run with the release bars
 (`signoff run --release`) in a folder of its own. A whole run takes three to four hours (closure run 1: 3 h 20 min from an
-empty folder, 1 h 9 min of it the partition's layout; release 1.0: 4 h 10 min), so it runs outside CI.
+empty folder, 1 h 9 min of it the partition's layout; closure run 3's partition layout with its ECO round 1 h 31 min
+and the rest 2 h 15 min; release 1.0: 4 h 10 min), so it runs outside CI.
 
 | command | what it does |
 | --- | --- |
