@@ -102,6 +102,10 @@ Through both levels
   of the paths into the partitions, crossbar data into partitions 2 and 3 miss by up to 1.8 ps
   (``xbar_data[767]`` into ``u_input_port/stage_wdata[255]``; 9 of the 10 worst listed). The report lists the worst
   paths only, so how the 212 endpoints divide between the two was not read. Partition-to-top paths pass (+26.0 ps).
+  On ``verdict_fail[4]`` flat timing's input arrives with its reference register's clock at 299.0 ps at FF, and the
+  verdict register's clock is at 373.5 ps: the reference register that the SDC's mean arrival picks over both levels'
+  38,030 sinks is not the one that the top's own run picks from the top's netlist with the partition's views
+  (``u_release_sum/g_column[6].u_column/data_sum[71]``, whose arrival in that run was not read).
 * ``make handoff-abstract-check``: 18 figures of the top's view more than 5 ps more optimistic than flat timing, all on
   outputs, up to 20.7 ps (egress output of partition 0, hold at SS; 16 figures in closure run 1's trial).
 
