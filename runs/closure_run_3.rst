@@ -82,6 +82,14 @@ reads setup +0.9 ps at SS and hold +2.9 ps at FF. Sign-off::
 * ``signoff run --only ir,clocks`` on the same build at eab4f22, with the two rows removed: both PASS. The record of
   figures (``runs/signoff.csv``) was then written from this run by ``--record`` with ``--only slack,routing`` at both
   levels and ``--only size,design,placement`` at the top.
+* ``signoff run`` on the top in full at 51e1da4 (rows removed, record written), on the same build in a folder of its
+  own, 8 threads::
+
+    OPEN  drc          3 of 4 items passed      (the same 200 M4.S.2)
+    OPEN  levels       0 of 1 items passed      (the partition's run is OPEN)
+    PASS  record       18 of 18 items passed
+    SIGNOFF OPEN egress_repacker (not signed off): 27 passed; open: drc, levels
+
 * 37,149 cells of the top's own (31.50% SLVT), 285,684 um of wire, 979 mW. The global-route stage added 89 hold
   buffers, the tree stage 548; the verdict inputs carry 768 delay cells.
 

@@ -16,7 +16,8 @@ a full build from an empty build folder in a clean checkout, whose partition lay
 same folder (the two commits differ in the top's placement script and `signoff/pending` alone); 7 of its 19 steps
 fail. The partition's sign-off is OPEN on one hop's setup (-0.7 ps). The top's sign-off passes setup, hold, static
 drop and clocks, and is OPEN on drc (200 M4.S.2 markers) and on the partition inside it; it read FAIL because two
-pending rows had nothing under them (removed since) and its record of figures was older (written since). Release 1.0
+pending rows had nothing under them and its record of figures was older, and with the rows removed and the record
+written `signoff run` on the same build reads SIGNOFF OPEN egress_repacker (27 passed; open: drc, levels). Release 1.0
 (commit 2f7f018, runs/release_1_0.rst) stays the last release and the hand-off of record. Every miss stands in
 `signoff/pending` with its figure and cause.
 
