@@ -59,6 +59,30 @@ unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name egress_partition_$corner -cell_name egress_partition \
   $views/egress_partition_$corner.lib
 
+# REGISTER CLOCK LATENCY
+# The top matches its own registers' clock to the partitions' registers, so that its ports' budgets
+# count from the same mean arrival as flat timing of both levels, where the partitions' registers are
+# most of the registers. The view's min_clock_tree_path and max_clock_tree_path are the earliest and
+# latest clock pin, and their midpoint stood 12.4 ps (SS) and 11.1 ps (FF) above the registers' mean
+# arrival. Matched to it, the top's registers came 17 ps after the partitions' registers at FF
+# through both levels, and flat hold at the top's input ports read 15 ps worse than the top's own
+# run, which takes its reference register among its own (closure run 3). The mean arrival over
+# the registers, as the SDC's port budgets count it, is written beside the view, with the SDC's
+# derates as read.
+if {$parasitics ne "placement"} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  if {[dict size $means] != 1} {
+    error "the clock's mean register arrival came for [dict size $means] corners, not one"
+  }
+  set mean [expr {[lindex [dict values $means] 0] * 1e12}]
+  set handle [open $views/egress_partition_$corner.latency w]
+  puts $handle "# Mean clock arrival at egress_partition's registers from its clk_core pin at $corner, in ps,"
+  puts $handle "# as the SDC's port budgets count it over [dict size $pins] registers (written by flow/partition/abstract.tcl)"
+  puts $handle [format "clk_core %.2f" $mean]
+  close $handle
+  puts [format "mean register clock arrival at %s: %.2f ps over %d registers" $corner $mean [dict size $pins]]
+}
+
 # DERATES (flow/derated_view.tcl)
 # Measured once the view is written, since the measurement changes the ports' delays, and reading
 # the SDC again changed the view's clock-to-output arcs by 8.4 ps at SS (its reference registers

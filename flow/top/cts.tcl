@@ -256,23 +256,27 @@ repair_clock_nets
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc liberty_value {file type} {
+# The partitions' registers' mean clock arrival from their clock pin at each corner, which the
+# partition's view sessions write beside each view (flow/partition/abstract.tcl). The midpoint of the
+# view's min_clock_tree_path and max_clock_tree_path, used before, stood 12.4 ps (SS) and 11.1 ps
+# (FF) above the mean, and the band's registers came that much late (closure run 3).
+proc partition_latency {view} {
+  set file [file rootname $view].latency
   set handle [open $file]
   set text [read $handle]
   close $handle
-  set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
-  if {![regexp $pattern $text -> value]} {
-    error "no $type in $file"
+  if {![regexp -line {^clk_core ([0-9.]+)$} $text -> value]} {
+    error "no clk_core latency in $file"
   }
   return $value
 }
 set internal [dict create]
 foreach corner {slow fast} view [list $::env(TOP_PARTITION_LIB_SLOW) $::env(TOP_PARTITION_LIB_FAST)] {
-  dict set internal $corner [expr {([liberty_value $view min_clock_tree_path] + [liberty_value $view max_clock_tree_path]) / 2}]
+  dict set internal $corner [partition_latency $view]
 }
 # Both sides are measured as the port budgets count them, at each corner: the band by the mean
 # clock arrival over its registers, and a partition's registers by the midpoint of its pin's early
-# and late arrival, as the SDC's reference pin is, plus the view's internal latency.
+# and late arrival, as the SDC's reference pin is, plus its registers' mean latency.
 report_worst_slack -max -digits 1
 proc partition_arrival {internal} {
   set arrival [dict create slow 0.0 fast 0.0]
