@@ -91,8 +91,8 @@ $(PARTITION_DIR)/routed.odb: $(PARTITION_DIR)/grt.odb flow/route/detail_route.tc
 $(PARTITION_DIR)/eco.odb: $(PARTITION_DIR)/routed.odb flow/route/eco.tcl
 	$(call route_stage,eco,$(PARTITION_SESSION),$<,$@,$(PARTITION_LOGS))
 
-$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/eco.odb flow/route/finish.tcl $(PARTITION_SESSION) flow/partition/sram_pin_ends.tcl
-	$(call route_stage,finish,$(PARTITION_SESSION),$<,$@,$(PARTITION_LOGS))
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/eco.odb flow/route/finish.tcl flow/partition/sram_pin_ends.tcl
+	$(call route_stage,finish,$(PARTITION_SESSION),$<,$@,$(PARTITION_LOGS),ROUTE_EDITS=flow/partition/sram_pin_ends.tcl)
 
 $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb flow/route/route.mk
 	$(call stream_gds,egress_partition,$(PARTITION_DIR)/final.def,$@,$(STD_CELL_LEFS) $(SRAM_LEFS),$(STD_CELL_GDS),$(PARTITION_LOGS))

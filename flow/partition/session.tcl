@@ -80,13 +80,6 @@ foreach flavour {L R SL} {
 # repeater stood 14 um east of it. With the split cells out, the one miss left was the hop
 # verdict_in_seq[194] to verdict_out_seq[194] at -0.7 ps behind a BUFx6f; a BUFx12f there, tried too,
 # gave -0.8 ps, its larger input taking on the input wire what it saved on the output.
-# The router's wires to the SRAMs' signal pins that share a track with a supply pin are drawn back
-# from it (flow/partition/sram_pin_ends.tcl).
-proc level_before_outputs {} {
-  source $::env(PROJECT_ROOT)/flow/partition/sram_pin_ends.tcl
-  trim_sram_pin_ends
-}
-
 proc level_eco_repair {} {
   set released {}
   foreach cell [get_cells -quiet verdict_hold_*] {

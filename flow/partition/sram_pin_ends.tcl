@@ -273,3 +273,8 @@ proc check_sram_pin_ends {gap} {
     error "[llength $left] SRAM pin wire ends stand closer than $gap nm to a supply shape on their track, the first on [[lindex $first 0] getName] at ([lindex $first 2], [lindex $first 3]), [lindex $first 5] nm from it"
   }
 }
+
+# The partition's finish stage calls this before it writes its outputs (flow/route/finish.tcl).
+proc level_before_outputs {} {
+  trim_sram_pin_ends
+}

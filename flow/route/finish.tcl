@@ -1,8 +1,10 @@
 source $::env(ROUTE_SESSION)
 read_db $::env(ROUTE_INPUT)
 
-# A level's own edits of the routed wires come before the outputs.
-if {[info procs ::level_before_outputs] ne ""} {
+# A level's own edits of the routed wires come before the outputs: ROUTE_EDITS names a script that
+# defines level_before_outputs.
+if {[info exists ::env(ROUTE_EDITS)] && $::env(ROUTE_EDITS) ne ""} {
+  source $::env(ROUTE_EDITS)
   level_before_outputs
 }
 
