@@ -444,8 +444,12 @@ The second structure shortens the far paths and shares the trunk between the lev
   band is rooted. The channel holds no rows, so that wire has no repeater and takes double width on M7. The
   verdict registers are fed by a short trunk west along the band from there.
 * The band and the partitions are matched at SS and FF by one chain of buffers ahead of whichever branch is early,
-  the band's root or the partition tree's two halves. The partitions' internal latency is read from their views,
-  which carry sign-off's parasitics.
+  the band's root or the partition tree's two halves. The partitions' internal latency is the mean clock arrival
+  over their registers, as the port budgets count it, which each view session writes beside the view on sign-off's
+  parasitics. The midpoint of the view's earliest and latest clock pin, taken before, stood 12.4 ps (SS) and 11.1 ps
+  (FF) above that mean, and the top's registers then ran about 17 ps after the partitions' at FF through both
+  levels, so that flat timing, whose reference register is among the partitions' registers, read the top's input
+  hold 15 ps worse than the top's own run (closure run 3).
 * The band's clock gates (the release sums' columns, the register port's read data and the top's registers) take
   their clock from the band's feed on a tree of their own, ahead of the band's chain, with a chain of their own
   that matches the gated registers to the same goal. Hung on the band's root with the other registers, the gates

@@ -1,10 +1,11 @@
 # SRAM PIN ENDS
 # The fakeram's signal pins are 24 nm squares at the macro's edge, and 35 of them stand on the same
-# M4 track as a supply pin that starts 48 nm from that edge, under the partition's 120 nm bar. The
-# router's M4 wire to such a pin ends at the pin's centre with no extension, 12 nm from the edge, so
-# its end stands 36 nm from the bar's, against the deck's 40 nm tip-to-tip spacing (M4.S.2, 200
-# markers at the top in closure runs 1 and 3). Each such wire end is drawn back to 44 nm from the
-# supply shape, which leaves it 4 nm over the pin.
+# M4 track as a supply pin that starts 48 nm from that edge, under the partition's 120 nm bar; others
+# stand on the next track, where the bar reaches 12 nm into their height. The router's M4 wire to
+# such a pin ends at the pin's centre with no extension, 12 nm from the edge, so its end stands 36 nm
+# from the bar's, against the deck's 40 nm tip-to-tip spacing (M4.S.2, 200 markers at the top in
+# closure runs 1 and 3). Each such wire end is drawn back to 44 nm from the supply shape, which
+# leaves it 4 nm over the pin.
 
 # The supply pins' M4 boxes of a block instance, in the block's coordinates.
 proc macro_box {inst shape} {
@@ -27,8 +28,37 @@ proc macro_box {inst shape} {
   return [list $x1 $y1 $x2 $y2]
 }
 
-# Each signal pin of a block that shares its M4 track with a supply shape of the same block: a list
-# of {net pin_box supply_box}.
+# The supply net's M4 shapes over each block instance: the macros' supply pins and the grid's bars
+# over them, which stand 12 nm beyond the pins on both sides (flow/partition/pdn.tcl), so that a
+# signal pin on the next track up or down faces a bar over 12 nm of its height.
+proc supply_boxes {inst} {
+  set box [$inst getBBox]
+  set boxes {}
+  foreach name {VDD VSS} {
+    foreach mpin [[[$inst getMaster] findMTerm $name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M4"} {
+          lappend boxes [macro_box $inst $shape]
+        }
+      }
+    }
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox getTechLayer] eq "NULL" || [[$sbox getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        if {[$sbox xMax] > [$box xMin] && [$sbox xMin] < [$box xMax] && [$sbox yMax] > [$box yMin]
+            && [$sbox yMin] < [$box yMax]} {
+          lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# Each signal pin of a block that faces a supply shape of the block along its M4 track, within
+# 100 nm: a list of {net pin_box supply_box}.
 proc shared_track_pins {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -36,16 +66,7 @@ proc shared_track_pins {} {
     if {![$master isBlock]} {
       continue
     }
-    set supplies {}
-    foreach name {VDD VSS} {
-      foreach mpin [[$master findMTerm $name] getMPins] {
-        foreach shape [$mpin getGeometry] {
-          if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M4"} {
-            lappend supplies [macro_box $inst $shape]
-          }
-        }
-      }
-    }
+    set supplies [supply_boxes $inst]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} {
@@ -199,7 +220,7 @@ proc encode_wire {wire elements} {
 # The M4 wire ends of the nets that reach such a pin, closer than GAP to the supply shape: a list of
 # {net element_index x y new_x distance}.
 proc close_pin_ends {gap} {
-  set ends {}
+  set ends [dict create]
   foreach item [shared_track_pins] {
     lassign $item net pin supply
     lassign $pin x1 y1 x2 y2
@@ -227,15 +248,17 @@ proc close_pin_ends {gap} {
             set distance [expr {($x - $ext) - $sx2}]
             set new_x [expr {$sx2 + $gap + $ext}]
           }
-          if {$distance < $gap} {
-            lappend ends [list $net $index $x $y $new_x $distance]
+          # A pin can face a pin shape and a bar at once: the closest sets the end.
+          set key [list [$net getName] $index]
+          if {$distance < $gap && (![dict exists $ends $key] || $distance < [lindex [dict get $ends $key] 5])} {
+            dict set ends $key [list $net $index $x $y $new_x $distance]
           }
         }
         }
       incr index
     }
   }
-  return $ends
+  return [dict values $ends]
 }
 
 proc trim_sram_pin_ends {} {
