@@ -43,6 +43,12 @@ set ::eco_repair 1
 set ::eco_setup_repair 0
 set ::eco_global_route full
 
+# The pins whose hold the functional pass of each repair covers against the functional setup, and
+# which the shift-mode pass then leaves out: the registers' data pins.
+proc functional_data_pins {} {
+  return [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+}
+
 proc read_shift_sdc {} {
   read_sdc $::shift_sdc
 }

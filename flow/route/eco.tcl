@@ -291,7 +291,7 @@ if {$::eco_setup_repair} {
 set_dont_use {HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 repair_timing -hold -hold_margin 2 -max_buffer_percent 5
 read_shift_sdc
-set data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+set data_pins [functional_data_pins]
 set_false_path -hold -to $data_pins
 repair_timing -hold -hold_margin 2 -max_buffer_percent 5
 unset_path_exceptions -hold -to $data_pins

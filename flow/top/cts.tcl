@@ -486,7 +486,7 @@ unset_path_exceptions -hold -from $verdict_inputs
 # Shift mode: the data pins were repaired against the functional setup above, so only the scan
 # inputs and ports are repaired here.
 read_shift_sdc
-set data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+set data_pins [functional_data_pins]
 set_false_path -hold -to $data_pins
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30

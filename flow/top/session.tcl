@@ -50,6 +50,21 @@ set ::eco_repair 1
 set ::eco_setup_repair 1
 set ::eco_global_route incremental
 
+# The pins whose hold the functional pass of each repair covers against the functional setup, and
+# which the shift-mode pass then leaves out: the registers' data pins, and the partitions' inputs
+# other than their scan and clock pins. With the partitions' inputs left in, the ECO stage's
+# shift-mode pass put an HB1xp67 on crossbar class inputs of partitions 4 to 6 that the functional
+# pass had left for their setup, and setup read -9.7 ps at SS there (closure run 4).
+proc functional_data_pins {} {
+  set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == egress_partition" *] -filter "direction == input"] {
+    if {![regexp {^(scan_|clk_core$)} [get_property $pin lib_pin_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # read_sdc adds to the constraints in place, so the functional mode's exceptions on the scan ports
 # (no hold check, a bound of one core period) stayed when the shift constraints were read over them.
 # The flow's shift-mode repairs then never saw the scan inputs' hold, which sign-off read at -39.4 ps
