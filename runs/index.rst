@@ -68,6 +68,9 @@ closure_run_3 GRT trial   top       global    -31.1     -886.4     +5.0     0   
 closure_run_3 (152c7c7)   partition routed    -0.7      -0.7       +4.7     0     0       n/a           32,436
 closure_run_3 (1ce05e5)   top       global    -31.6     -941.0     +5.3     0     n/a     n/a           n/a
 closure_run_3 (1ce05e5)   top       routed    +0.2      0.0        +2.9     0     0       n/a           37,149
+closure_run_4 (ae15027)   partition routed    -0.7      -0.7       +4.7     0     0       n/a           32,436
+closure_run_4 (ae15027)   top       global    -13.4     -66.4      +5.0     0     n/a     n/a           n/a
+closure_run_4 (ae15027)   top       routed    -10.0     -49.3      +2.4     0     0       n/a           38,926
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -154,3 +157,8 @@ Records
   empty folder; the placer's timing-driven passes without their own repairs clear the top's global route, the top's
   sign-off passes setup (+0.2 ps), hold, static drop and clocks, skew through both levels 105.1 ps with the partitions
   within 8 ps of each other, flat setup passes and flat hold misses by 10.3 ps at FF
+* closure_run_4.rst: ``make signoff`` at ae15027 on closure run 3's partition stages up to its ECO round; the top
+  matched to the partitions' mean register latency (flat hold passes), the SRAM pin-end edit (M4.S.2 from 200
+  markers to 2), the top's setup -10.0 ps on crossbar class inputs through the ECO's shift-mode hold cells, flat setup
+  -25.9 ps there, skew through both levels 108.8 ps; the partition's clock groups read on sign-off's wires and a
+  tree-stage trial that left the spread's extremes in place
