@@ -62,7 +62,7 @@ endef
 $(PARTITION_DIR)/floorplan.odb: $(PARTITION_NETLIST) flow/partition/floorplan.tcl $(PARTITION_COMMON)
 	$(call openroad_stage,floorplan)
 
-$(PARTITION_DIR)/pdn.odb: $(PARTITION_DIR)/floorplan.odb flow/partition/pdn.tcl
+$(PARTITION_DIR)/pdn.odb: $(PARTITION_DIR)/floorplan.odb flow/partition/pdn.tcl flow/partition/macro_box.tcl
 	$(call openroad_stage,pdn)
 
 $(PARTITION_DIR)/placed.odb: $(PARTITION_DIR)/pdn.odb flow/partition/place.tcl flow/partition/scan_swap.tcl $(PARTITION_COMMON)
@@ -91,7 +91,7 @@ $(PARTITION_DIR)/routed.odb: $(PARTITION_DIR)/grt.odb flow/route/detail_route.tc
 $(PARTITION_DIR)/eco.odb: $(PARTITION_DIR)/routed.odb flow/route/eco.tcl
 	$(call route_stage,eco,$(PARTITION_SESSION),$<,$@,$(PARTITION_LOGS))
 
-$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/eco.odb flow/route/finish.tcl flow/partition/sram_pin_ends.tcl
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/eco.odb flow/route/finish.tcl flow/partition/sram_pin_ends.tcl flow/partition/macro_box.tcl
 	$(call route_stage,finish,$(PARTITION_SESSION),$<,$@,$(PARTITION_LOGS),ROUTE_EDITS=flow/partition/sram_pin_ends.tcl)
 
 $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb flow/route/route.mk

@@ -43,6 +43,7 @@ pdngen
 # markers at the top in closure run 1). Bars stopped 96 nm from the edge left a 48 nm stub of the
 # pin outside the bar, which bent (M4.AUX.3 in closure run 2's partition), so the bars cover the
 # whole pin again.
+source [file join [file dirname [info script]] macro_box.tcl]
 set block [ord::get_db_block]
 set covered 0
 foreach inst [$block getInsts] {
@@ -50,8 +51,6 @@ foreach inst [$block getInsts] {
   if {![$master isBlock]} {
     continue
   }
-  set box [$inst getBBox]
-  set orient [$inst getOrient]
   foreach net {VDD VSS} {
     set swire [lindex [[$block findNet $net] getSWires] 0]
     foreach mpin [[$master findMTerm $net] getMPins] {
@@ -60,20 +59,7 @@ foreach inst [$block getInsts] {
         if {$layer eq "NULL" || [$layer getName] ne "M4" || [$shape yMax] - [$shape yMin] != 96} {
           continue
         }
-        if {$orient in {R0 MX}} {
-          set x1 [expr {[$box xMin] + [$shape xMin]}]
-          set x2 [expr {[$box xMin] + [$shape xMax]}]
-        } else {
-          set x1 [expr {[$box xMax] - [$shape xMax]}]
-          set x2 [expr {[$box xMax] - [$shape xMin]}]
-        }
-        if {$orient in {R0 MY}} {
-          set y1 [expr {[$box yMin] + [$shape yMin]}]
-          set y2 [expr {[$box yMin] + [$shape yMax]}]
-        } else {
-          set y1 [expr {[$box yMax] - [$shape yMax]}]
-          set y2 [expr {[$box yMax] - [$shape yMin]}]
-        }
+        lassign [macro_box $inst $shape] x1 y1 x2 y2
         odb::dbSBox_create $swire $layer $x1 [expr {$y1 - 12}] $x2 [expr {$y2 + 12}] STRIPE
         incr covered
       }

@@ -5,28 +5,11 @@
 # such a pin ends at the pin's centre with no extension, 12 nm from the edge, so its end stands 36 nm
 # from the bar's, against the deck's 40 nm tip-to-tip spacing (M4.S.2, 200 markers at the top in
 # closure runs 1 and 3). Each such wire end is drawn back to 44 nm from the supply shape, which
-# leaves it 4 nm over the pin.
+# leaves it 4 nm over the pin. A via's M4 pad at the pin is neither moved nor checked: two VIA45 pads
+# a partition, on M5's track 14 nm outside the macro, stand 39 nm from a bar once the wire end beside
+# them is drawn back (2 markers at the top in closure run 4).
 
-# The supply pins' M4 boxes of a block instance, in the block's coordinates.
-proc macro_box {inst shape} {
-  set box [$inst getBBox]
-  set orient [$inst getOrient]
-  if {$orient in {R0 MX}} {
-    set x1 [expr {[$box xMin] + [$shape xMin]}]
-    set x2 [expr {[$box xMin] + [$shape xMax]}]
-  } else {
-    set x1 [expr {[$box xMax] - [$shape xMax]}]
-    set x2 [expr {[$box xMax] - [$shape xMin]}]
-  }
-  if {$orient in {R0 MY}} {
-    set y1 [expr {[$box yMin] + [$shape yMin]}]
-    set y2 [expr {[$box yMin] + [$shape yMax]}]
-  } else {
-    set y1 [expr {[$box yMax] - [$shape yMax]}]
-    set y2 [expr {[$box yMax] - [$shape yMin]}]
-  }
-  return [list $x1 $y1 $x2 $y2]
-}
+source [file join [file dirname [info script]] macro_box.tcl]
 
 # The supply net's M4 shapes over each block instance: the macros' supply pins and the grid's bars
 # over them, which stand 12 nm beyond the pins on both sides (flow/partition/pdn.tcl), so that a
