@@ -72,6 +72,11 @@ instead of 200: the M4 pad of a VIA45 that the router put on M5's track 14 nm ou
 39 nm from the bar once the wire end is drawn back. The partition holds two such via pads; the edit moves wire ends
 only, and its check reads wire ends only.
 
+After the run, 94c02ec moves the transform of a macro's shapes into a file shared by the partition's grid stage and
+this edit (``flow/partition/macro_box.tcl``); the grid stage run with it on closure run 3's floorplan wrote a database
+whose DEF equals closure run 3's grid stage's, and the edit on closure run 3's routed partition drew back the same 204
+ends.
+
 The partition
 -------------
 
