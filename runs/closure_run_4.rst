@@ -124,11 +124,17 @@ Sign-off::
 * The record of figures was written again for the cell area (``--record --only size,design,placement``).
 
 Fix for the crossbar class inputs (0b9d949, not in this run): the shift-mode hold passes leave the partitions' data
-inputs out as well. On a copy of this run's routed top the ECO round with it (4 threads) read setup +2.8 ps at SS and
-hold -12.6 ps at FF on the same inputs (``g_partition[2].u_partition/xbar_class[1]``), which the functional pass
-leaves for their setup (RSZ-0064); with HB1xp67 barred too, the same. The class inputs' window at the partitions does
-not hold both at once with the top's delay cells: a fix has to come from the path (the partition's 126.8 ps setup
-arc, or the port's placement) or from a finer delay step.
+inputs out as well. On a copy of this run's routed top the ECO round with it (4 threads) read setup +2.8 ps at SS
+(elsewhere) and hold -12.6 ps at FF on the class inputs, which its functional pass left unrepaired (RSZ-0064); with
+HB1xp67 barred too, the same. On that copy the class pins read, at SS and FF on the same pin::
+
+  g_partition[2].u_partition/xbar_class[1]   setup +44.7 ps   hold -12.6 ps
+  g_partition[0..3] xbar_class[1]            setup +42.3 to +43.3 ps, hold -10.1 to -12.4 ps
+  g_partition[4..6] xbar_class[1]            setup +34.8 to +36.2 ps, hold -4.0 to -5.0 ps
+  xbar_class[0] of partitions 0 to 3         setup +41.8 to +43.6 ps, hold -2.9 to -4.4 ps
+
+so each window holds a delay of 5 to 15 ps at FF that costs less than the setup slack at SS; the HB1xp67 of this run
+(43.9 ps at SS) overshoots it on partitions 4 to 6. Why the functional pass places nothing there was not read.
 
 The routed top with its eight partitions, M1 to M7, drawn from the run's GDS by ``scripts/gds_png.py``:
 

@@ -10,18 +10,19 @@ for replay, 96 macros in all.
 
 ![Routed top with its eight partitions, M1 to M7 (closure run 4)](runs/closure_run_4.png)
 
-The design is **not signed off**. The latest run to its end at both levels is closure run 4 (runs/closure_run_4.rst):
-`SIGNOFF_RELEASE=1 make signoff` at ae15027 in a clean checkout whose build folder held closure run 3's platform,
-synthesis and partition stages up to its ECO round (no input of those changed); the partition's finish stage, GDS and
-views ran again in it, the views came out byte for byte as closure run 3's, and the top ran from its global route on
-tree-stage results built in the same folder at d751431, whose top inputs equal ae15027's. 7 of its 19 steps fail. The
-partition's sign-off is OPEN on one hop's setup (-0.7 ps). The top's sign-off FAILS on setup (-10.0 ps at SS on 12
-crossbar class inputs, through delay cells that the ECO stage's shift-mode hold pass put there) and on its record of
-figures (the cell area; written again since), and is OPEN on drc (2 M4.S.2 markers, 200 before) and on the partition
-inside it. Commit 0b9d949, after the run, keeps that hold pass off the partitions' data inputs; on a copy of the
-run's routed top the ECO stage then reads setup +2.8 ps and hold -12.6 ps at FF on the same inputs, so it is not a
-fix of the class inputs' window and has not been in a full run. Release 1.0 (commit 2f7f018, runs/release_1_0.rst)
-stays the last release and the hand-off of record. Every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The latest run to its end at both levels is closure run 4
+(runs/closure_run_4.rst): `SIGNOFF_RELEASE=1 make signoff` at ae15027 in a clean checkout whose build folder held
+closure run 3's platform, synthesis and partition stages up to its ECO round (no input of those changed); the
+partition's finish stage, GDS and views ran again in it, the views came out byte for byte as closure run 3's, and
+the top ran from its global route on tree-stage results built in the same folder at d751431, whose top inputs equal
+ae15027's. 7 of its 19 steps fail. The partition's sign-off is OPEN on one hop's setup (-0.7 ps). The top's sign-off
+FAILS on setup (-10.0 ps at SS on 12 crossbar class inputs, through delay cells that the ECO stage's shift-mode hold
+pass put there) and on its record of figures (the cell area; written again since), and is OPEN on drc (2 M4.S.2
+markers, 200 before) and on the partition inside it. Commit 0b9d949, after the run, keeps that hold pass off the
+partitions' data inputs; on a copy of the run's routed top the ECO stage then reads setup +2.8 ps and hold -12.6 ps
+at FF on the same inputs, left by its functional hold pass, so it is not a fix of the class inputs on its own and
+has not been in a full run. Release 1.0 (commit 2f7f018, runs/release_1_0.rst) stays the last release and the
+hand-off of record. Every miss stands in `signoff/pending` with its figure and cause.
 
 What is closed:
 
@@ -44,8 +45,9 @@ What is open, with its best figure:
   in closure run 1). Each partition's own spread is about 97 ps (90.5 ps by sign-off's figure, against its 70 ps
   share), set by single branches of the tracker (runs/closure_run_4.rst); the top's tree match held to about 10 ps
   through routing in closure run 4.
-* Top setup -10.0 ps and flat setup -25.9 ps at SS on the crossbar class inputs of partitions 4 to 6 (closure run 4):
-  the window between their setup at SS and their hold at FF is narrower than the top's smallest delay cell allows.
+* Top setup -10.0 ps and flat setup -25.9 ps at SS on the crossbar class inputs of partitions 4 to 6 (closure run 4),
+  through the delay cells of the ECO stage's shift-mode hold pass; each class input's window between setup at SS and
+  hold at FF holds a smaller delay, which the functional hold pass did not place.
 * Partition setup -0.7 ps at SS on one feedthrough hop (closure runs 2 to 4), after three attempts on it
   (runs/partition_hop_1.rst, runs/closure_run_1.rst).
 * DRC: 2 M4 spacing markers on the top's sampled windows, at a via pad beside an SRAM's pin edge (200 before the
