@@ -134,7 +134,10 @@ HB1xp67 barred too, the same. On that copy the class pins read, at SS and FF on 
   xbar_class[0] of partitions 0 to 3         setup +41.8 to +43.6 ps, hold -2.9 to -4.4 ps
 
 so each window holds a delay of 5 to 15 ps at FF that costs less than the setup slack at SS; the HB1xp67 of this run
-(43.9 ps at SS) overshoots it on partitions 4 to 6. Why the functional pass places nothing there was not read.
+(43.9 ps at SS) overshoots it on partitions 4 to 6. On partition 2's pin the path is the port, the tree stage's
+hold buffer (a BUFx6f, 10.6 ps at FF and 23.3 ps at SS) and the pin, against the view's 131.7 ps hold arc at FF and
+126.8 ps setup arc at SS. ``repair_timing -hold -hold_margin 2`` in a fresh session on the copy, with the ECO's cell
+bars, placed nothing in 10 iterations (WNS -12.6 ps throughout); why was not read.
 
 The routed top with its eight partitions, M1 to M7, drawn from the run's GDS by ``scripts/gds_png.py``:
 
