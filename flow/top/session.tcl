@@ -121,6 +121,100 @@ proc level_before_repair {} {
 proc level_eco_repair {} {
   detailed_placement
   resize_verdict_delays 5 10
+  size_partition_input_holds 2
+}
+
+# PARTITION INPUTS' HOLD
+# With the band matched to the partitions' mean register latency, the crossbar inputs' reference
+# register is earlier, and their hold at the partitions' pins fell short at FF by up to 12.6 ps where
+# setup at SS kept 34.8 to 44.7 ps (closure run 4). The hold repair's smallest delay cell
+# (HB1xp67, 18 ps at FF and 43.9 ps at SS there) overshoots that window on some pins, and the repair
+# placed nothing on any of them. Each partition data input short of MARGIN at FF gets its driving
+# buffer resized over the buffers of every drive and threshold voltage, keeping the size that meets
+# hold by MARGIN with the most setup slack at SS, also by MARGIN; where none does, an HB1xp67 goes
+# ahead of the driver and the driver is sized again. A pin that neither holds is left to the repair.
+proc partition_input_buffer_sizes {} {
+  set sizes {}
+  foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
+    foreach threshold {R L SL} {
+      lappend sizes BUFx${size}_ASAP7_75t_$threshold
+    }
+  }
+  return $sizes
+}
+proc size_for_window {driver pin margin} {
+  set original [get_property $driver ref_name]
+  set best ""
+  set best_setup ""
+  foreach cell [partition_input_buffer_sizes] {
+    replace_cell [get_full_name $driver] $cell
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold >= $margin && $setup >= $margin && ($best eq "" || $setup > $best_setup)} {
+      set best $cell
+      set best_setup $setup
+    }
+  }
+  replace_cell [get_full_name $driver] [expr {$best eq "" ? $original : $best}]
+  return $best
+}
+proc size_partition_input_holds {margin} {
+  set block [ord::get_db_block]
+  set sized 0
+  set delayed 0
+  set left 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == egress_partition" *] -filter "direction == input"] {
+    if {[regexp {^(scan_|clk_core$)} [get_property $pin lib_pin_name]]} {
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $hold] || $hold >= $margin} {
+      continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[llength $driver] != 1 || ![string match BUF* [get_property $driver ref_name]]} {
+      incr left
+      continue
+    }
+    set before [get_property $driver ref_name]
+    if {[size_for_window $driver $pin $margin] ne ""} {
+      incr sized
+      puts [format "partition input %s: hold %.1f ps, %s to %s, hold %.1f ps and setup %.1f ps" [get_full_name $pin] \
+        $hold $before [get_property $driver ref_name] [get_property $pin slack_min] [get_property $pin slack_max]]
+      continue
+    }
+    # A delay cell ahead of the driver, placed at it and legalized with the repair's cells. Between the
+    # driver and the pin it drove the pin's load alone and took 60 ps more at SS.
+    set db_driver [sta::sta_to_db_inst $driver]
+    set input [$db_driver findITerm A]
+    set net [$input getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R] partition_input_hold_$delayed]
+    $delay setLocation {*}[$db_driver getLocation]
+    $delay setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block partition_input_hold_net_$delayed]
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $branch
+    $input disconnect
+    $input connect $branch
+    if {[size_for_window $driver $pin $margin] ne ""} {
+      incr delayed
+      lappend ::eco_changed_nets [$net getName]
+      puts [format "partition input %s: hold %.1f ps, HB1xp67 ahead of its driver and %s to %s, hold %.1f ps and setup %.1f ps" \
+        [get_full_name $pin] $hold $before [get_property $driver ref_name] [get_property $pin slack_min] [get_property $pin slack_max]]
+      continue
+    }
+    # Neither holds: the delay cell comes out again.
+    $input disconnect
+    $input connect $net
+    [$delay findITerm A] disconnect
+    [$delay findITerm Y] disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $branch
+    incr left
+    puts [format "partition input %s: hold %.1f ps, no buffer size holds it, with or without an HB1xp67 ahead; left to the repair" \
+      [get_full_name $pin] $hold]
+  }
+  puts "partition inputs short of hold: $sized sized, $delayed given a delay cell, $left left to the repair"
 }
 
 # CLOCK WIRE RULES
