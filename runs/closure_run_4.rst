@@ -138,6 +138,24 @@ so each window holds a delay of 5 to 15 ps at FF that costs less than the setup 
 hold buffer (a BUFx6f, 10.6 ps at FF and 23.3 ps at SS) and the pin, against the view's 131.7 ps hold arc at FF and
 126.8 ps setup arc at SS. ``repair_timing -hold -hold_margin 2`` in a fresh session on the copy, with the ECO's cell
 bars, placed nothing in 10 iterations (WNS -12.6 ps throughout); why was not read.
+With ``-allow_setup_violations`` it fixed all 19 endpoints and broke setup: with HB1xp67 allowed, -10.0 ps at SS on
+partitions 4 to 6 (hold there +13.3 to +14.8 ps, 18.0 ps of HB1xp67 at FF); with buffers alone, chains of BUFx2 and
+-36.9 ps.
+
+Second fix (a4afc6d, not in this run): the top's own ECO edit, ahead of the repairs, resizes the driving buffer of each
+partition data input short of hold at FF over the buffers of every drive and threshold voltage, keeping the size that
+meets hold by 2 ps with the most setup slack at SS, and where none does, puts an HB1xp67 ahead of the driver and sizes
+it again. On a copy of this run's routed top with 0b9d949 and a4afc6d (4 threads)::
+
+  15 inputs resized (xbar_class, xbar_valid, xbar_sop of partitions 0 to 6), hold +2.0 to +4.6 ps, setup +14.8 to
+     +40.5 ps at the pin
+   4 inputs (xbar_class[1] of partitions 0 to 3) with an HB1xp67 ahead of the driver, hold +2.1 to +4.7 ps, setup
+     +5.4 to +7.8 ps at the pin
+  after the ECO round on its extracted wires: setup +2.8 ps at SS, hold +1.6 ps at FF, both modes; no router marker
+
+The first try put the HB1xp67 between the driver and the pin, where it drove the pin's load and the setup at SS fell
+to -60 ps; the edit takes a delay cell out again when no size holds. Sign-off and flat timing did not run on the copy;
+flat timing read these paths 16 ps worse at SS than the top's run on the partition's view in this run.
 
 The routed top with its eight partitions, M1 to M7, drawn from the run's GDS by ``scripts/gds_png.py``:
 
