@@ -142,10 +142,10 @@ With ``-allow_setup_violations`` it fixed all 19 endpoints and broke setup: with
 partitions 4 to 6 (hold there +13.3 to +14.8 ps, 18.0 ps of HB1xp67 at FF); with buffers alone, chains of BUFx2 and
 -36.9 ps.
 
-Second fix (a4afc6d, not in this run): the top's own ECO edit, ahead of the repairs, resizes the driving buffer of each
-partition data input short of hold at FF over the buffers of every drive and threshold voltage, keeping the size that
-meets hold by 2 ps with the most setup slack at SS, and where none does, puts an HB1xp67 ahead of the driver and sizes
-it again. On a copy of this run's routed top with 0b9d949 and a4afc6d (4 threads)::
+Second fix (a4afc6d, not in this run): the top's own ECO edit, ahead of the repairs, resizes the driving buffer of
+each partition data input short of hold at FF over the buffers of every drive and threshold voltage, keeping the
+size that meets hold by 2 ps with the most setup slack at SS, and where none does, puts an HB1xp67 ahead of the
+driver and sizes it again. On a copy of this run's routed top with 0b9d949 and a4afc6d (4 threads)::
 
   15 inputs resized (xbar_class, xbar_valid, xbar_sop of partitions 0 to 6), hold +2.0 to +4.6 ps, setup +14.8 to
      +40.5 ps at the pin
