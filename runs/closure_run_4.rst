@@ -119,8 +119,8 @@ Sign-off::
 * Hold +2.4 ps at FF, both modes at every corner; the verdict inputs +9.2 ps at FF and +2.5 ps of setup at SS (+37.9
   ps in closure run 3): the verdict registers now run about 31 ps earlier at SS (flat clock report), against their
   inputs' delay cells, which the global-route stage sizes.
-* 38,926 cells of the top's own (30.02% SLVT), 286,266 um of wire, 979.5 mW; static drop VSS and VDD 1.85%; clock
-  skew 76.4 ps by sign-off's figure (61.8 ps), port-register skew 26.3 ps, clock-pin slew 53.9 ps.
+* 38,926 cells of the top's own (30.02% SLVT), 286,266 um of wire, 979.5 mW; static drop VSS 1.81% and VDD 1.85%;
+  clock skew 76.4 ps by sign-off's figure (61.8 ps), port-register skew 26.3 ps, clock-pin slew 53.9 ps.
 * The record of figures was written again for the cell area (``--record --only size,design,placement``).
 
 Fix for the crossbar class inputs (0b9d949, not in this run): the shift-mode hold passes leave the partitions' data

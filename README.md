@@ -30,10 +30,10 @@ What is closed:
   gatesim) and on both routed netlists together (`make routed-bench`), equivalence, crossings, coverage, mutants.
 * The requirement-4 latencies and the sustained rate, on RTL and on the routed netlists.
 * At the top (closure run 4): hold (+2.4 ps at FF) in both modes at every corner on the partition's views with the
-  derates, static drop (VSS and VDD 1.85% against 2.4%), clock skew, clock-pin slew and port-register skew, routing
-  with no marker, LVS, the grid and the electrical checks. In the partition: hold, slew and the other electrical
-  checks, drc on the judged rules, routing with no marker, LVS, the grid and static drop (0.49%), clock-pin slew and
-  port-register skew.
+  derates, static drop (VSS 1.81%, VDD 1.85% against 2.4%), clock skew, clock-pin slew and port-register skew,
+  routing with no marker, LVS, the grid and the electrical checks. In the partition: hold, slew and the other
+  electrical checks, drc on the judged rules, routing with no marker, LVS, the grid and static drop (0.49%),
+  clock-pin slew and port-register skew.
 * Through both levels (closure run 4): hold at FF in both modes (+2.5 ps; -10.3 ps in closure run 3, before the top's
   registers were matched to the partitions' mean register latency), setup in shift mode, insertion delay (563.4 ps
   at SS against 600 ps), skew at FF; scan shift at both levels, the reset simulation, SLVT share, channel width,
@@ -83,7 +83,7 @@ stages up to the ECO round.
 | channels between partitions | at most 12 um | 6.43 um | closure run 4, `make check-top-floorplan` |
 | clock skew, insertion delay | 100 ps, 600 ps through both levels | 108.8 ps, 563.4 ps at SS (83.1 ps, 411.9 ps at FF) | closure run 4, `make clock-report-hierarchy` |
 | SLVT share of cells | at most 35% | partition 22.07%, top 30.02%, block 23.11% of 298,414 cells (final layouts) | closure run 4, `make check-slvt` |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.49%, top 1.85% (passes) | closure run 4, sign-off |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.49%, top VSS 1.81% and VDD 1.85% (both pass) | closure run 4, sign-off |
 | placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,436 a partition, 38,926 top, of which 2,448 are the hold buffers of the top's tree stage and ECO round (638 with the global route's in closure run 3's 37,149) | closure run 4, `make check-slvt` |
 
 What is open is listed in `signoff/pending`, one row a miss with its figure.
