@@ -156,7 +156,11 @@ driver and sizes it again. On a copy of this run's routed top with 0b9d949 and a
 The first try put the HB1xp67 between the driver and the pin, where it drove the pin's load and the setup at SS fell
 to -60 ps; the edit takes a delay cell out again when no size holds. The copy's finish stage and GDS then ran, and
 ``signoff run --only slack`` on it (its own folder, 6 threads) passed 36 of 36 items: setup +2.5 ps, hold +1.7 ps,
-both modes at every corner on the partition's views.
+both modes at every corner on the partition's views. ``make flat-timing`` on the copy (this run's partition, the
+copy's top, sign-off's parasitics of each) read func SS setup -13.0 ps on 47 endpoints, the input port registers
+behind ``xbar_class[1]`` of partitions 0 to 3 (``u_input_port/used[2][5]``), where the top's run on the view reads
++5.4 to +7.8 ps at the pin; func FF hold passes (+2.5 ps) and shift SS passes; shift FF had not ended when the copy
+was left. The partition's view reads the class inputs' setup about 18 ps more optimistically than flat timing.
 
 The routed top with its eight partitions, M1 to M7, drawn from the run's GDS by ``scripts/gds_png.py``:
 

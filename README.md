@@ -50,7 +50,8 @@ What is open, with its best figure:
   hold at FF holds a smaller delay, which the functional hold pass did not place. Commits 0b9d949 and a4afc6d, after
   the run, keep the shift-mode pass off those inputs and size their driving buffers in the ECO stage; on a copy of
   the run's routed top the ECO round then reads setup +2.8 ps at SS and hold +1.6 ps at FF, and `signoff run --only
-  slack` on it passes (+2.5 ps, +1.7 ps); no full run yet.
+  slack` on it passes (+2.5 ps, +1.7 ps), but flat timing on it reads setup -13.0 ps behind partitions 0 to 3's
+  class inputs, where the partition's view is about 18 ps optimistic; no full run yet.
 * Partition setup -0.7 ps at SS on one feedthrough hop (closure runs 2 to 4), after three attempts on it
   (runs/partition_hop_1.rst, runs/closure_run_1.rst).
 * DRC: 2 M4 spacing markers on the top's sampled windows, at a via pad beside an SRAM's pin edge (200 before the
