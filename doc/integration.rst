@@ -416,6 +416,14 @@ databases (runs/closure_run_1.rst) put every input figure of the check within 4.
 clock-to-output arcs are unchanged, one value for the earliest and the latest arrival, and stay up to 7.9 ps (setup)
 and 19.4 ps (hold) more optimistic than flat timing in that comparison.
 
+Each setup and hold arc of the views is a table over the input's own transition (``constrained_pin_transition`` at 0,
+20, 40, 80, 160 and 320 ps), measured in the view's session with the derates at each slew (``flow/derated_view.tcl``).
+Before, every arc was one value timed with a 0 ps edge at the port, and the cells behind an input are slower with a
+slower edge: behind ``xbar_class[1]`` the partition alone reads 313.7 ps to its register at 0 ps and 322.0 ps at
+25 ps, which is what the top drives there, and flat timing on closure run 4's ECO trial read the class inputs' setup
+8.6 ps worse than the partition's view. With the tables, the top's timing of that trial reads -5.8 ps where it read
++2.4 ps (SS). Integration timing the block on its views reads each arc at the slew that it drives.
+
 Paths through the macros inside a partition rest on typical-only views with a 10% derate, so the partition's
 internal timing, both levels' power and the IR drop are estimates. Every partition output except ``verdict_out_``
 comes from a register and every input reaches a register before any macro (*Egress repacker plan*, section
