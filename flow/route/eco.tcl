@@ -278,8 +278,12 @@ if {[info procs ::level_eco_repair] ne ""} {
 }
 # The partition's setup repair stops in its first move in this session (RSZ-0074; eco-partition in
 # the pending list), so a level can leave it out (::eco_setup_repair) and make its own edits above.
+# Buffer removal is left out: its slew estimate crashed the session (signal 11 in
+# Resizer::stitchTrees under UnbufferMove) in its first move on closure run 4's routed top with the
+# clock match above, and on a routed database it would only free cells whose nets are then routed
+# again.
 if {$::eco_setup_repair} {
-  repair_timing -setup -setup_margin 2
+  repair_timing -setup -setup_margin 2 -skip_buffer_removal
 }
 # The hold repair's setup guard takes the delay it adds to be the hold miss it repairs, but the
 # delay cell it places adds its own delay at SS. The shift-mode pass put HB4xp67 on the crossbar

@@ -256,37 +256,10 @@ repair_clock_nets
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# The partitions' registers' mean clock arrival from their clock pin at each corner, which the
-# partition's view sessions write beside each view (flow/partition/abstract.tcl). The midpoint of the
-# view's min_clock_tree_path and max_clock_tree_path, used before, stood 12.4 ps (SS) and 11.1 ps
-# (FF) above the mean, and the band's registers came that much late (closure run 3).
-proc partition_latency {view} {
-  set file [file rootname $view].latency
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  if {![regexp -line {^clk_core ([0-9.]+)$} $text -> value]} {
-    error "no clk_core latency in $file"
-  }
-  return $value
-}
+report_worst_slack -max -digits 1
 set internal [dict create]
 foreach corner {slow fast} view [list $::env(TOP_PARTITION_LIB_SLOW) $::env(TOP_PARTITION_LIB_FAST)] {
   dict set internal $corner [partition_latency $view]
-}
-# Both sides are measured as the port budgets count them, at each corner: the band by the mean
-# clock arrival over its registers, and a partition's registers by the midpoint of its pin's early
-# and late arrival, as the SDC's reference pin is, plus its registers' mean latency.
-report_worst_slack -max -digits 1
-proc partition_arrival {internal} {
-  set arrival [dict create slow 0.0 fast 0.0]
-  set pins [get_pins g_partition*/clk_core]
-  foreach pin $pins {
-    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core] {
-      dict set arrival $corner [expr {[dict get $arrival $corner] + ($time * 1e12 + [dict get $internal $corner]) / [llength $pins]}]
-    }
-  }
-  return $arrival
 }
 proc partition_spread {} {
   set spread {}
@@ -384,13 +357,6 @@ proc grow_chain {root_buffers prefix x y measure until} {
   }
   return $chain
 }
-proc root_buffer_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-}
 proc goal_margins {goal arrival_command} {
   set arrival [{*}$arrival_command]
   return [lmap corner {slow fast} {expr {[dict get $goal $corner] - [dict get $arrival $corner]}}]
@@ -449,6 +415,95 @@ proc verdict_arrival {} {
 set verdict_chain_y [expr {[[lindex [[$block findRegion verdict] getBoundaries] 0] yMin] - 4 * $dbu}]
 set verdict_chain [grow_chain [list [root_buffer_of $verdict_root]] clkbuf_verdict_delay $spine_x $verdict_chain_y \
   [list verdict_margins $verdict_lead] mean]
+# FINE MATCHING
+# A chain buffer moves its branch by 13 to 24 ps at SS (BUFx2 to BUFx16f ahead of the band's root on
+# closure run 4's tree, placement estimates), so a chain stops up to half a buffer from its goal, and
+# the verdict registers' lead pulls the top's mean forward: closure run 4's top registers, as the
+# SDC's reference register counts them, stood 5.4 ps (SS) and 6.6 ps (FF) ahead of the partitions'
+# registers at this stage and 8.9 ps and 6.9 ps on sign-off's wires, where flat timing of both levels
+# takes its reference register among the partitions' registers and read the crossbar class inputs'
+# setup that much worse than the top's own run. A branch's root buffer sets the rest: sized from
+# BUFx2 to BUFx16f ahead of the band's tree it moved the band's registers by 0 to 11 ps; the seven
+# sizes below step through that range by at most 3 ps (BUFx12f, BUFx4f, BUFx16f, BUFx3, BUFx10,
+# BUFx8 and BUFx4 at +0, 2.1, 3.2, 3.7, 5.2, 8.1 and 11.0 ps in that trial). The gated registers'
+# root is sized to the partitions' registers first, then the band's delay so that the mean over all
+# the top's registers meets them: its root alone, or, where that leaves the top's registers more
+# than 2 ps early, one more chain buffer of one of the sizes ahead of it, whichever comes nearer,
+# with the root sized again behind a chain buffer. On closure run 4's tree the root alone left them
+# 3.2 ps early, and a BUFx16f ahead of it 0.7 ps late. The verdict registers keep their coarse
+# chain, which their 15 ps lead left without a buffer, and only their root is sized, before the
+# band: sized to the lead with a chain buffer as well, their inputs' hold misses at this stage grew
+# from 27.6 to 37.7 ps, which the delay cells in the verdict region pay for, and with the band's
+# delay alone their lead grew from 36.8 to 50.0 ps at SS, beyond the 45.5 ps window of the
+# port-register check. If the top's registers are late in the end, the two halves of the
+# partitions' trunk are sized instead.
+# The partitions' registers' lead over the measured group, in ps, mean of SS and FF.
+# The group is measured first, because its measurement brings the timing up to date, which the
+# partitions' pins are read from.
+proc group_margin {internal group} {
+  if {$group eq "top"} {
+    return [top_margin $internal]
+  }
+  set arrival [band_arrival $group]
+  set partition [partition_arrival $internal]
+  return [expr {([dict get $partition slow] - [dict get $arrival slow] + [dict get $partition fast] \
+    - [dict get $arrival fast]) / 2.0}]
+}
+# The band's delay: its root sized alone, or one more chain buffer ahead of it with the root at the
+# tree's buffer, each chain size in turn, and the root sized again behind the chain buffer kept.
+proc fine_chain {root prefix x y masters measure} {
+  set result [fine_size [list $root] $masters $measure]
+  lassign $result kept before after
+  fine_report "band's root, the top's registers against the partitions' registers" $result
+  if {$after <= 2.0} {
+    return
+  }
+  set feed [[$root findITerm A] getNet]
+  set input [$root findITerm A]
+  $root swapMaster [[ord::get_db] findMaster $::tree_buffer]
+  set best_master ""
+  set best $after
+  foreach master $masters {
+    set net [place_clock_buffer $master ${prefix}_fine {*}[list $x $y] $feed]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set margin [{*}$measure]
+    if {abs($margin) < abs($best) - 0.05} {
+      set best $margin
+      set best_master $master
+    }
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy [[ord::get_db_block] findInst ${prefix}_fine]
+    odb::dbNet_destroy $net
+  }
+  if {$best_master eq ""} {
+    $root swapMaster [[ord::get_db] findMaster $kept]
+    estimate_parasitics -placement
+    puts "fine matching: no chain buffer ahead of the band's root comes nearer"
+    return
+  }
+  set net [place_clock_buffer $best_master ${prefix}_fine $x $y $feed]
+  $input disconnect
+  $input connect $net
+  estimate_parasitics -placement
+  puts [format "fine matching: chain buffer %s ahead of the band's root (margin %.1f ps)" $best_master $best]
+  fine_report "band's root behind it" [fine_size [list $root] $masters $measure]
+}
+fine_report "gated registers' root against the partitions' registers" \
+  [fine_size [list [root_buffer_of $gate_root]] $fine_masters [list group_margin $internal gated]]
+proc verdict_margin {lead} {
+  return [pick_margin [verdict_margins $lead] mean]
+}
+fine_report "verdict registers' root against their lead" \
+  [fine_size [list [root_buffer_of $verdict_root]] $fine_masters [list verdict_margin $verdict_lead]]
+fine_chain [root_buffer_of $band_root] clkbuf_band_delay $middle_x $band_y $fine_masters [list group_margin $internal top]
+set top_margin [group_margin $internal top]
+if {$top_margin < -2.0} {
+  fine_report "partitions' trunk halves, the top's registers against the partitions' registers" \
+    [fine_size $partition_halves $fine_masters [list group_margin $internal top]]
+}
 puts [format "gate delay: %d buffers, gated registers at %s ps at SS and FF" \
   $gate_chain [lmap corner {slow fast} {format %.1f [dict get [band_arrival gated] $corner]}]]
 puts [format "band delay: %d buffers, band registers at %s ps at SS and FF, internal latency of the partitions %s ps" \

@@ -120,8 +120,144 @@ proc level_before_repair {} {
 }
 proc level_eco_repair {} {
   detailed_placement
+  match_clock_on_wires
   resize_verdict_delays 5 10
   size_partition_input_holds 2
+}
+
+# CLOCK MATCHING BETWEEN THE LEVELS
+# The tree stage (cts.tcl) and the ECO round match the top's registers to the partitions' registers.
+# The partitions' registers' mean clock arrival from their clock pin at each corner, which the
+# partition's view sessions write beside each view (flow/partition/abstract.tcl). The midpoint of the
+# view's min_clock_tree_path and max_clock_tree_path, used before, stood 12.4 ps (SS) and 11.1 ps
+# (FF) above the mean, and the band's registers came that much late (closure run 3).
+proc partition_latency {view} {
+  set file [file rootname $view].latency
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^clk_core ([0-9.]+)$} $text -> value]} {
+    error "no clk_core latency in $file"
+  }
+  return $value
+}
+# Both sides are measured as the port budgets count them, at each corner: the band by the mean
+# clock arrival over its registers, and a partition's registers by the midpoint of its pin's early
+# and late arrival, as the SDC's reference pin is, plus its registers' mean latency.
+proc partition_arrival {internal} {
+  set arrival [dict create slow 0.0 fast 0.0]
+  set pins [get_pins g_partition*/clk_core]
+  foreach pin $pins {
+    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core] {
+      dict set arrival $corner [expr {[dict get $arrival $corner] + ($time * 1e12 + [dict get $internal $corner]) / [llength $pins]}]
+    }
+  }
+  return $arrival
+}
+# The partitions' registers' lead over the top's registers as the SDC's reference register counts
+# them (every register of the top, the verdict registers included), in ps, mean of SS and FF. The
+# top's registers are measured first, because their measurement brings the timing up to date, which
+# the partitions' pins are read from.
+proc top_margin {internal} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set partition [partition_arrival $internal]
+  return [expr {([dict get $partition slow] + [dict get $partition fast]) / 2.0
+    - ([dict get $means slow] + [dict get $means fast]) / 2.0 * 1e12}]
+}
+# Clock buffer sizes for the matching's last step: at the band's root on closure run 4's tree they
+# moved the band's registers by +0, 2.1, 3.2, 3.7, 5.2, 8.1 and 11.0 ps at SS, in this order.
+set fine_masters {BUFx12f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
+  BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+# Sizes the instances together to each master in turn and keeps the one that brings the margin
+# nearest zero, timing each on the wires that the update command gives. Returns the master kept and
+# the margins before and after.
+proc fine_size {instances masters measure {update {estimate_parasitics -placement}}} {
+  set kept [[[lindex $instances 0] getMaster] getName]
+  set before [{*}$measure]
+  set best $before
+  foreach master $masters {
+    foreach inst $instances {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    {*}$update
+    set margin [{*}$measure]
+    if {abs($margin) < abs($best) - 0.05} {
+      set best $margin
+      set kept $master
+    }
+  }
+  foreach inst $instances {
+    $inst swapMaster [[ord::get_db] findMaster $kept]
+  }
+  {*}$update
+  return [list $kept $before [{*}$measure]]
+}
+proc fine_report {label result} {
+  puts [format "fine matching: %s %s (margin %.1f to %.1f ps)" $label {*}$result]
+}
+
+# CLOCK MATCH ON EXTRACTED WIRES
+# The tree stage matches on placement estimates, which read closure run 4's band tree 13.6 ps and the
+# partitions' pins 6.2 ps slower at SS than sign-off's wires, so the top's registers stood 8.9 ps
+# (SS) ahead of the partitions' registers on sign-off's wires where the tree stage had left them
+# 5.4 ps ahead. The ECO round measures again on its extracted wires and, where the top's registers
+# are more than 2 ps early, sizes the buffer that feeds all of the band's branches (ungated, gated
+# and verdict registers), found by walking up from the band's root to the first net with more than
+# one sink, or, where they are more than 2 ps late, the two halves of the partitions' trunk; the SDC
+# is then read again, so that the ports' reference registers follow. The resized buffers' nets are
+# routed again with the round's other changes. Sizing the band's root alone moved its registers
+# against the gated ones, and a release sum register's setup then read -14.7 ps at SS (closure
+# run 4's routed top).
+# The instance that drives the net, or an empty string.
+proc root_buffer_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
+proc band_feed_buffer {} {
+  set block [ord::get_db_block]
+  set inst [$block findInst clkbuf_band_root]
+  for {set depth 0} {$depth < 10} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    set inst [root_buffer_of $net]
+    if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+      error "no buffer drives the band's clock feed at [$net getName]"
+    }
+    if {$sinks > 1} {
+      return $inst
+    }
+  }
+  error "no net with more than one sink within 10 buffers above the band's root"
+}
+proc match_clock_on_wires {} {
+  set internal [dict create]
+  foreach corner {slow fast} view [list $::env(TOP_PARTITION_LIB_SLOW) $::env(TOP_PARTITION_LIB_FAST)] {
+    dict set internal $corner [partition_latency $view]
+  }
+  set block [ord::get_db_block]
+  set margin [top_margin $internal]
+  if {$margin > 2.0} {
+    set feed [band_feed_buffer]
+    fine_report "on extracted wires, the band's feed [$feed getName]" \
+      [fine_size [list $feed] $::fine_masters [list top_margin $internal] {}]
+  } elseif {$margin < -2.0} {
+    fine_report "on extracted wires, partitions' trunk halves" \
+      [fine_size [list [$block findInst clkbuf_trunk_partition_0] [$block findInst clkbuf_trunk_partition_1]] \
+        $::fine_masters [list top_margin $internal] {}]
+  } else {
+    puts [format "clock match on extracted wires: the top's registers %.1f ps from the partitions' registers, left" \
+      [expr {-$margin}]]
+    return
+  }
+  read_func_sdc
 }
 
 # PARTITION INPUTS' HOLD
