@@ -71,14 +71,16 @@ proc derate_additions {clocks_and_ports} {
   dict for {port plain} $underated {
     set added {}
     foreach underated_time $plain index {0 1 2 3} {
+      # A port is measured where it has a path at every slew and without the derates. The top's
+      # reg_addr[0], which reaches no register, read a slack of 0 ps at a 0 ps slew and none at the
+      # others (closure run 5); such a port gets no addition, and add_derates_to_view stops if
+      # the view holds an arc for it.
       set column {}
       foreach times $derated {
         set derated_time [lindex [dict get $times $port] $index]
         if {$derated_time eq "" || $underated_time eq ""} {
-          if {$derated_time ne $underated_time} {
-            error "input $port has a path with derates or slew and none without, or the reverse"
-          }
-          continue
+          set column {}
+          break
         }
         # With every input at 0 ps, a setup slack is the latest arrival that meets setup, and a hold
         # slack the negative of the earliest that meets hold, so the derates' and the slew's
