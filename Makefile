@@ -1,5 +1,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
+# A recipe that fails takes its target with it. The top's SS view session stopped after
+# write_timing_model had written the view, and a later make call took that view, without its
+# derates and input-slew tables, as up to date for the hand-off (closure run 5).
+.DELETE_ON_ERROR:
 .DEFAULT_GOAL := partition
 
 PROJECT_ROOT := $(CURDIR)
