@@ -71,6 +71,9 @@ closure_run_3 (1ce05e5)   top       routed    +0.2      0.0        +2.9     0   
 closure_run_4 (ae15027)   partition routed    -0.7      -0.7       +4.7     0     0       n/a           32,436
 closure_run_4 (ae15027)   top       global    -13.4     -66.4      +5.0     0     n/a     n/a           n/a
 closure_run_4 (ae15027)   top       routed    -10.0     -49.3      +2.4     0     0       n/a           38,926
+closure_run_5 (9003da5)   partition routed    -0.7      -0.7       +4.7     0     0       n/a           32,436
+closure_run_5 (24766bd)   top       global    -21.5     -419.6     +5.5     0     n/a     n/a           n/a
+closure_run_5 (24766bd)   top       routed    +9.7      0.0        +3.0     0     0       n/a           37,696
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -162,3 +165,9 @@ Records
   markers to 2), the top's setup -10.0 ps on crossbar class inputs through the ECO's shift-mode hold cells, flat setup
   -25.9 ps there, skew through both levels 108.8 ps; the partition's clock groups read on sign-off's wires and a
   tree-stage trial that left the spread's extremes in place
+* closure_run_5.rst: ``make signoff`` from an empty folder, started at 9003da5, with the views' input-slew tables and
+  the clock match between the levels taken in before the stages that read them; the partition repeats closure run
+  4's; the top's sign-off passes setup (+9.7 ps) and hold (+3.0 ps), flat timing passes setup and hold in both modes,
+  skew through both levels 117.6 ps with the verdict registers earliest; why the view read the class inputs' setup
+  optimistically (reference register, input slew), a fourth hop attempt that congested the global route, and the
+  top's SS view session that stopped on a port with no path

@@ -17,7 +17,7 @@ egress_partition,wire_length_um,275055
 egress_repacker,bench_egress_beats_per_kcycle,1000
 egress_repacker,bench_first_beat_latency_cycles,7
 egress_repacker,bench_marker_placement_errors,0
-egress_repacker,cell_area_um2,4989.77
+egress_repacker,cell_area_um2,4873.04
 egress_repacker,core_area_um2,129991
 egress_repacker,die_area_um2,134251
 egress_repacker,excepted_endpoints,448

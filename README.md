@@ -8,56 +8,45 @@ Marker and a rollback of the egress credits. It is built on ASAP7 at 1.1 GHz as 
 register port. Each partition uses eight 64x64 1R1W register files for staging and four 256x64 single-port SRAMs
 for replay, 96 macros in all.
 
-![Routed top with its eight partitions, M1 to M7 (closure run 4)](runs/closure_run_4.png)
+![Routed top with its eight partitions, M1 to M7 (closure run 5)](runs/closure_run_5.png)
 
-The design is **not signed off**. The latest run to its end at both levels is closure run 4
-(runs/closure_run_4.rst): `SIGNOFF_RELEASE=1 make signoff` at ae15027 in a clean checkout whose build folder held
-closure run 3's platform, synthesis and partition stages up to its ECO round (no input of those changed); the
-partition's finish stage, GDS and views ran again in it, the views came out byte for byte as closure run 3's, and
-the top ran from its global route on tree-stage results built in the same folder at d751431, whose top inputs equal
-ae15027's. 7 of its 19 steps fail. The partition's sign-off is OPEN on one hop's setup (-0.7 ps). The top's sign-off
-FAILS on setup (-10.0 ps at SS on 12 crossbar class inputs, through delay cells that the ECO stage's shift-mode hold
-pass put there) and on its record of figures (the cell area; written again since), and is OPEN on drc (2 M4.S.2
-markers, 200 before) and on the partition inside it. Commit 0b9d949, after the run, keeps that hold pass off the
-partitions' data inputs; on a copy of the run's routed top the ECO stage then reads setup +2.8 ps and hold -12.6 ps
-at FF on the same inputs, left by its functional hold pass, so it is not a fix of the class inputs on its own and
-has not been in a full run. Release 1.0 (commit 2f7f018, runs/release_1_0.rst) stays the last release and the
-hand-off of record. Every miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The latest run to its end at both levels is closure run 5
+(runs/closure_run_5.rst): `SIGNOFF_RELEASE=1 make signoff` in a clean checkout with an empty build folder, started at
+9003da5; the checkout took in 2048d05 (the views' slew tables), 24766bd (the clock match between the levels) and
+a1aeac9 (a fix to the view session) each before the stages that read them. 7 of its 19 steps fail. The partition's
+layout is closure run 4's (same inputs, same DEF), and its sign-off is OPEN on one hop's setup (-0.7 ps). The top's
+sign-off passes setup (+9.7 ps at SS) and hold (+3.0 ps at FF) and FAILS only on a pending row that no longer has a
+miss under it (removed since) and on its record of figures (the cell area, written again since); it is OPEN on drc
+(2 M4.S.2 markers) and on the partition inside it. Flat timing through both levels passes setup and hold in both
+modes. Release 1.0 (commit 2f7f018, runs/release_1_0.rst) stays the last release and the hand-off of record. Every
+miss stands in `signoff/pending` with its figure and cause.
 
 What is closed:
 
 * Function at both levels: the bench on RTL, on each level's netlist beside the other's RTL (`signoff run`'s
   gatesim) and on both routed netlists together (`make routed-bench`), equivalence, crossings, coverage, mutants.
 * The requirement-4 latencies and the sustained rate, on RTL and on the routed netlists.
-* At the top (closure run 4): hold (+2.4 ps at FF) in both modes at every corner on the partition's views with the
-  derates, static drop (VSS 1.81%, VDD 1.85% against 2.4%), clock skew, clock-pin slew and port-register skew,
-  routing with no marker, LVS, the grid and the electrical checks. In the partition: hold, slew and the other
-  electrical checks, drc on the judged rules, routing with no marker, LVS, the grid and static drop (0.49%),
-  clock-pin slew and port-register skew.
-* Through both levels (closure run 4): hold at FF in both modes (+2.5 ps; -10.3 ps in closure run 3, before the top's
-  registers were matched to the partitions' mean register latency), setup in shift mode, insertion delay (563.4 ps
-  at SS against 600 ps), skew at FF; scan shift at both levels, the reset simulation, SLVT share, channel width,
-  outline goals and no 128x64 1R1W in any netlist.
+* At the top (closure run 5): setup (+9.7 ps at SS) and hold (+3.0 ps at FF) in both modes at every corner on the
+  partition's views with their derates and input-slew tables, static drop (VDD 1.85%, VSS 1.81% against 2.4%),
+  clock skew, clock-pin slew and port-register skew (45.16 ps in a 45.5 ps window), routing with no marker, LVS, the
+  grid and the electrical checks. In the partition: hold, slew and the other electrical checks, drc on the judged
+  rules, routing with no marker, LVS, the grid and static drop (0.49%), clock-pin slew and port-register skew.
+* Through both levels (closure run 5): setup (+1.2 ps at SS) and hold (+1.3 ps at FF) in both modes, insertion delay
+  (549.4 ps at SS against 600 ps), skew at FF; scan shift at both levels, the reset simulation, SLVT share, channel
+  width, outline goals and no 128x64 1R1W in any netlist.
 
 What is open, with its best figure:
 
-* Clock skew through both levels: 108.8 ps at SS against 100 ps (closure run 4; 105.1 ps in closure run 3, 123.8 ps
-  in closure run 1). Each partition's own spread is about 97 ps (90.5 ps by sign-off's figure, against its 70 ps
-  share), set by single branches of the tracker (runs/closure_run_4.rst); the top's tree match held to about 10 ps
-  through routing in closure run 4.
-* Top setup -10.0 ps and flat setup -25.9 ps at SS on the crossbar class inputs of partitions 4 to 6 (closure run 4),
-  through the delay cells of the ECO stage's shift-mode hold pass; each class input's window between setup at SS and
-  hold at FF holds a smaller delay, which the functional hold pass did not place. Commits 0b9d949 and a4afc6d, after
-  the run, keep the shift-mode pass off those inputs and size their driving buffers in the ECO stage; on a copy of
-  the run's routed top the ECO round then reads setup +2.8 ps at SS and hold +1.6 ps at FF, and `signoff run --only
-  slack` on it passes (+2.5 ps, +1.7 ps), but flat timing on it reads setup -13.0 ps behind partitions 0 to 3's
-  class inputs, where the partition's view is about 18 ps optimistic; no full run yet.
-* Partition setup -0.7 ps at SS on one feedthrough hop (closure runs 2 to 4), after three attempts on it
-  (runs/partition_hop_1.rst, runs/closure_run_1.rst).
+* Clock skew through both levels: 117.6 ps at SS against 100 ps (closure run 5; 108.8 ps in closure run 4, 105.1 ps
+  in closure run 3). The earliest sinks are the top's verdict registers, 54 ps ahead of the mean where the plan
+  gives them 15 ps; the partitions' own spread, about 101 ps (90.5 ps by sign-off's figure, against its 70 ps
+  share), is set by single branches of the tracker (runs/closure_run_4.rst) and would miss alone.
+* Partition setup -0.7 ps at SS on one feedthrough hop (closure runs 2 to 5), after four attempts on it
+  (runs/partition_hop_1.rst, runs/closure_run_1.rst, runs/closure_run_5.rst).
 * DRC: 2 M4 spacing markers on the top's sampled windows, at a via pad beside an SRAM's pin edge (200 before the
   partition's pin-end edit).
-* 243 logic cells of the verdict region stand in the spine below the band.
-* The top's view against flat timing: 17 output figures more than 5 ps optimistic, up to 21.8 ps.
+* 248 logic cells of the verdict region stand in the spine below the band.
+* The top's view against flat timing (see Hand-off).
 
 ## Targets and results
 
@@ -66,26 +55,27 @@ from the RTL and from the routed netlists of both levels together. Timing of eac
 extracted wires with the partition's views at the top. Flat timing and the clock through both levels are the
 project's own scripts, on both levels' netlists and sign-off's parasitics. Closure run 1 is commit ce95693; closure
 run 3's partition is commit 152c7c7 and its top 1ce05e5; closure run 4 is commit ae15027 on closure run 3's partition
-stages up to the ECO round.
+stages up to the ECO round; closure run 5 started at 9003da5 in an empty folder and ran its top at a1aeac9 (the
+changes in between reach no partition stage).
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` in closure run 4, ae15027 |
-| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors (RTL and routed netlists) | bench runs `markers`, `marker_ends`; `make routed-bench`, closure run 4 |
+| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` in closure run 5 |
+| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors (RTL and routed netlists) | bench runs `markers`, `marker_ends`; `make routed-bench`, closure run 5 |
 | credit rollback | counted in the next credit check | held | bench run `markers` |
-| sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench`, closure run 4 |
-| coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI); closure run 4 |
-| no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, closure run 4 |
-| setup slack, partition | >= 0 at SS | -0.7 ps (one feedthrough hop) | closure runs 3 and 4 (partition stages of 152c7c7), sign-off |
-| hold slack, partition | >= 0 at SS and FF | passes (+4.7 ps at FF) | closure run 4, sign-off |
-| setup and hold, top | >= 0 | setup -10.0 ps at SS (12 crossbar class inputs); hold passes (+2.4 ps at FF), both modes | closure run 4, ae15027, sign-off |
-| setup and hold through both levels | >= 0 | setup -25.9 ps at SS in func mode (89 endpoints behind the crossbar class inputs of partitions 4 to 6), passes in shift mode; hold passes at FF in both modes (+2.5 ps) | closure run 4, `make flat-timing` |
+| sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench`, closure run 5 |
+| coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI); closure run 5 |
+| no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, closure run 5 |
+| setup slack, partition | >= 0 at SS | -0.7 ps (one feedthrough hop) | closure runs 3 to 5 (the same layout), sign-off |
+| hold slack, partition | >= 0 at SS and FF | passes (+4.7 ps at FF) | closure runs 4 and 5, sign-off |
+| setup and hold, top | >= 0 | setup passes (+9.7 ps at SS), hold passes (+3.0 ps at FF), both modes | closure run 5, sign-off |
+| setup and hold through both levels | >= 0 | setup passes (+1.2 ps at SS), hold passes (+1.3 ps at FF), both modes | closure run 5, `make flat-timing` |
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
-| channels between partitions | at most 12 um | 6.43 um | closure run 4, `make check-top-floorplan` |
-| clock skew, insertion delay | 100 ps, 600 ps through both levels | 108.8 ps, 563.4 ps at SS (83.1 ps, 411.9 ps at FF) | closure run 4, `make clock-report-hierarchy` |
-| SLVT share of cells | at most 35% | partition 22.07%, top 30.02%, block 23.11% of 298,414 cells (final layouts) | closure run 4, `make check-slvt` |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.49%, top VSS 1.81% and VDD 1.85% (both pass) | closure run 4, sign-off |
-| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,436 a partition, 38,926 top, of which 2,448 are the hold buffers of the top's tree stage and ECO round (638 with the global route's in closure run 3's 37,149) | closure run 4, `make check-slvt` |
+| channels between partitions | at most 12 um | 6.43 um | closure run 5, `make check-top-floorplan` |
+| clock skew, insertion delay | 100 ps, 600 ps through both levels | 117.6 ps, 549.4 ps at SS (76.8 ps, 389.5 ps at FF) | closure run 5, `make clock-report-hierarchy` |
+| SLVT share of cells | at most 35% | partition 22.07%, top 30.98%, block 23.20% of 297,184 cells (final layouts) | closure run 5, `make check-slvt` |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.49%, top VSS 1.81% and VDD 1.85% (both pass) | closure run 5, sign-off |
+| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,436 a partition, 37,696 top, of which 1,291 are the hold buffers of the top's tree stage, global route and ECO round (2,448 in closure run 4's 38,926) | closure run 5, `make check-slvt` |
 
 What is open is listed in `signoff/pending`, one row a miss with its figure.
 
@@ -127,7 +117,8 @@ beside the light checks, the hand-off beside flat timing). Layouts are built on 
 router's result depends on it. With `SIGNOFF_RELEASE=1` each level also gets a run with the release bars
 (`signoff run --release`) in a folder of its own. A whole run takes three to four hours (closure run 1: 3 h 20 min from an
 empty folder, 1 h 9 min of it the partition's layout; closure run 3's partition layout with its ECO round 1 h 31 min
-and the rest 2 h 15 min; closure run 4 from the top's global route 2 h 21 min; release 1.0: 4 h 10 min), so it runs
+and the rest 2 h 15 min; closure run 4 from the top's global route 2 h 21 min; closure run 5 from an empty folder
+4 h 26 min, 1 h 37 min of it the partition's layout; release 1.0: 4 h 10 min), so it runs
 outside CI.
 
 | command | what it does |
