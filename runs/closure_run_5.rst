@@ -100,6 +100,24 @@ date. a1aeac9 gives such a port no addition (a port whose view holds an arc stil
 set back so that no built stage was taken as stale; after the run the SS view was written again in the same folder
 (``make top-abstract``), and the hand-off and the view check ran again on it (below).
 
+After the run, ``make top-abstract`` wrote the SS view again (12,188 setup and hold arcs with their slew tables),
+``make handoff`` wrote the hand-off again (32 files in its manifest, which names the checkout's commit a1aeac9) and
+``make handoff-abstract-check`` ran on it: 25 of 54 figures more than 5 ps more optimistic than flat timing (30 with
+the failed SS view in the run; 17 in closure run 4). 19 are outputs, whose clock-to-output arcs are one value for the
+earliest and the latest arrival, up to 20.3 ps (egress output of partition 0, hold at SS). Six are input hold
+figures, which closure run 4's scalar views read within 4.4 ps of flat timing in either direction::
+
+  path                          corner check   view     flat     difference (ps)
+  crossbar input, partition 0   SS     setup    81.4     86.8     -5.3
+  crossbar input, partition 0   SS     hold    156.1    146.4     +9.7
+  link input, partition 0       SS     hold     89.6     80.5     +9.2
+  register port input           SS     hold     95.4     88.0     +7.4
+  verdict input, lane 0         SS     hold    118.9    113.4     +5.5
+
+At the view's input pins the check's BUFx4 driver sees 1.56 fF (``xbar_data[0]``), and the hold table falls 6.6 ps
+from 0 to 20 ps, so the slew tables explain part of the move, and the clock match between the levels, which moved
+the top's registers against flat timing's reference, may explain the rest; the run did not separate them.
+
 Why the partition's view read the crossbar class inputs' setup optimistically
 -----------------------------------------------------------------------------
 

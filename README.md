@@ -85,11 +85,12 @@ What is open is listed in `signoff/pending`, one row a miss with its figure.
 timing views and sign-off's SPEF at SS, TT and FF, a standalone SDC of each mode and corner (every reference arrival
 written as a number, read back against the project's SDC), the pin order of each edge in port order, and a manifest
 of every file with its checksum, commit and run. The hand-off of record is release 1.0's (commit 2f7f018, written
-by its `make signoff`); closure run 4 wrote one of its own in its build folder (hand-off step PASS), which is not a
-release. Chip integration's notes are in doc/integration.rst. The top's views are
-estimates wherever they rest on the partition's view or the typical-only SRAM models; they carry the SDC's derates on
-their setup and hold arcs but not on their clock-to-output arcs (`make handoff-abstract-check` fails on 17 output
-figures, see `signoff/pending`).
+by its `make signoff`); closure run 5 wrote one of its own in its build folder, which is not a release, and wrote it
+again once its top SS view had been written again (runs/closure_run_5.rst). Chip integration's notes are in
+doc/integration.rst. The top's views are estimates wherever they rest on the partition's view or the typical-only
+SRAM models; their setup and hold arcs carry the SDC's derates and are tables over the input's slew, and their
+clock-to-output arcs carry neither (`make handoff-abstract-check` fails on 25 figures, 19 of them outputs, see
+`signoff/pending`).
 
 ## RTL freeze
 
