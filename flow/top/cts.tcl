@@ -430,13 +430,15 @@ set verdict_chain [grow_chain [list [root_buffer_of $verdict_root]] clkbuf_verdi
 # the top's registers meets them: its root alone, or, where that leaves the top's registers more
 # than 2 ps early, one more chain buffer of one of the sizes ahead of it, whichever comes nearer,
 # with the root sized again behind a chain buffer. On closure run 4's tree the root alone left them
-# 3.2 ps early, and a BUFx16f ahead of it 0.7 ps late. The verdict registers keep their coarse
-# chain, which their 15 ps lead left without a buffer, and only their root is sized, before the
-# band: sized to the lead with a chain buffer as well, their inputs' hold misses at this stage grew
-# from 27.6 to 37.7 ps, which the delay cells in the verdict region pay for, and with the band's
-# delay alone their lead grew from 36.8 to 50.0 ps at SS, beyond the 45.5 ps window of the
-# port-register check. If the top's registers are late in the end, the two halves of the
-# partitions' trunk are sized instead.
+# 3.2 ps early, and a BUFx16f ahead of it 0.7 ps late. The band's delay moves the top's mean later,
+# so the verdict registers' chain grows again against their lead after it, and their root is sized,
+# and the band's root once more for the mean that they leave. Sized before the band's delay, their
+# root went to its slowest size and they still stood 41.2 ps ahead of the band's mean at SS at this
+# stage, and 54 ps ahead of the mean through both levels on sign-off's wires, where they were the
+# earliest sinks and the skew through both levels read 117.6 ps (closure run 5). With the chain
+# buffer their inputs' hold misses at this stage grew from 27.6 to 37.7 ps, which the global route
+# stage's delay cells in the verdict region take (trial on closure run 4's tree). If the top's
+# registers are late in the end, the two halves of the partitions' trunk are sized instead.
 # The partitions' registers' lead over the measured group, in ps, mean of SS and FF.
 # The group is measured first, because its measurement brings the timing up to date, which the
 # partitions' pins are read from.
@@ -493,12 +495,16 @@ proc fine_chain {root prefix x y masters measure} {
 }
 fine_report "gated registers' root against the partitions' registers" \
   [fine_size [list [root_buffer_of $gate_root]] $fine_masters [list group_margin $internal gated]]
+fine_chain [root_buffer_of $band_root] clkbuf_band_delay $middle_x $band_y $fine_masters [list group_margin $internal top]
 proc verdict_margin {lead} {
   return [pick_margin [verdict_margins $lead] mean]
 }
+incr verdict_chain [grow_chain [list [root_buffer_of $verdict_root]] clkbuf_verdict_delay_fine $spine_x $verdict_chain_y \
+  [list verdict_margins $verdict_lead] mean]
 fine_report "verdict registers' root against their lead" \
   [fine_size [list [root_buffer_of $verdict_root]] $fine_masters [list verdict_margin $verdict_lead]]
-fine_chain [root_buffer_of $band_root] clkbuf_band_delay $middle_x $band_y $fine_masters [list group_margin $internal top]
+fine_report "band's root again, the top's registers against the partitions' registers" \
+  [fine_size [list [root_buffer_of $band_root]] $fine_masters [list group_margin $internal top]]
 set top_margin [group_margin $internal top]
 if {$top_margin < -2.0} {
   fine_report "partitions' trunk halves, the top's registers against the partitions' registers" \
