@@ -454,11 +454,12 @@ The second structure shortens the far paths and shares the trunk between the lev
   goal, and the verdict registers' lead pulls the top's mean forward: closure run 4's top registers, as the SDC's
   reference register counts them, stood 5.4 ps ahead of the partitions' at the tree stage and 8.9 ps ahead on
   sign-off's wires. The tree stage then sizes the roots, whose seven sizes step from 0 to 11 ps by at most 3 ps: the
-  gated registers' root to the partitions' registers, the verdict registers' root toward their lead, and the band's
-  root, or one more chain buffer ahead of it, so that the mean over all of the top's registers meets the
-  partitions' registers (0.0 ps on closure run 4's tree). The ECO round measures again on its extracted wires and
-  sizes the buffer that feeds all of the band's branches, or the partition tree's two halves, when the top's
-  registers stand more than 2 ps from the partitions'.
+  gated registers' root to the partitions' registers; the band's root, or one more chain buffer ahead of it, so that
+  the mean over all of the top's registers meets the partitions' registers; then the verdict registers' chain and
+  root toward their lead, and the band's root once more. Sized before the band's delay, the verdict registers stood
+  41.2 ps ahead of the band's mean at SS and were the earliest sinks through both levels (closure run 5). The ECO
+  round measures again on its extracted wires and sizes the buffer that feeds all of the band's branches, or the
+  partition tree's two halves, when the top's registers stand more than 2 ps from the partitions'.
 * The band's clock gates (the release sums' columns, the register port's read data and the top's registers) take
   their clock from the band's feed on a tree of their own, ahead of the band's chain, with a chain of their own
   that matches the gated registers to the same goal. Hung on the band's root with the other registers, the gates

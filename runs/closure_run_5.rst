@@ -220,6 +220,13 @@ What the run leaves
   moves the mean later; sizing it after the band, with a chain buffer where the root falls short, costs hold delay
   on the 384 verdict inputs (37.7 ps misses at the tree stage in the trial, 27.6 ps before), and the ECO round does
   not yet measure the verdict registers on extracted wires.
+  After the run, 3941a02 sizes the verdict registers' chain and root after the band's delay, then the band's root
+  again. On this run's scanned top (tree stage and global route, trial): verdict registers 22.1 ps (SS) and 6.6 ps
+  (FF) ahead of the band's mean with one chain buffer, the top's registers 2.1 ps late against the partitions'
+  (trunk halves left at BUFx16f), 954 hold buffers at the tree stage (1,209 in the run), and at global route 80 hold
+  buffers, 768 verdict delay cells (384 HB4xp67, 235 HB3xp67, 132 HB2xp67, 17 HB1xp67; 670 in the run), none short
+  of their margins, no overflow, setup -25.7 ps at SS (TNS -638.4 ps; -21.5 and -419.6 ps in the run) and hold
+  +5.0 ps at FF. The partitions' own spread would still leave about 101 ps.
 * The partition's hop (-0.7 ps) and its clock spread are closure run 4's, since the partition's layout did not
   change.
 * The crossbar class inputs' hold at FF (+1.3 ps flat) and setup at SS leave no room on the shared input at the top;
