@@ -39,8 +39,10 @@ What is open, with its best figure:
 
 * Clock skew through both levels: 117.6 ps at SS against 100 ps (closure run 5; 108.8 ps in closure run 4, 105.1 ps
   in closure run 3). The earliest sinks are the top's verdict registers, 54 ps ahead of the mean where the plan
-  gives them 15 ps; the partitions' own spread, about 101 ps (90.5 ps by sign-off's figure, against its 70 ps
-  share), is set by single branches of the tracker (runs/closure_run_4.rst) and would miss alone.
+  gives them 15 ps (since 3941a02 the tree stage sizes them after the band's delay, 22.1 ps ahead of the band at SS
+  on the run's scanned top, not yet in a run); the partitions' own spread, about 101 ps (90.5 ps by sign-off's
+  figure, against its 70 ps share), is set by single branches of the tracker (runs/closure_run_4.rst) and would miss
+  alone.
 * Partition setup -0.7 ps at SS on one feedthrough hop (closure runs 2 to 5), after four attempts on it
   (runs/partition_hop_1.rst, runs/closure_run_1.rst, runs/closure_run_5.rst).
 * DRC: 2 M4 spacing markers on the top's sampled windows, at a via pad beside an SRAM's pin edge (200 before the
