@@ -81,7 +81,7 @@ module egr_tracker
   logic [DEPTH-1:0]             pass_hit;
   logic [DEPTH-1:0]             fail_hit;
   logic [DEPTH-1:0]             admit_hit;
-  logic [DEPTH-1:0]             drop_hit;
+  logic [DEPTH-1:0]             dropped_early;
   logic [DEPTH-1:0]             ended_if_held;
   logic [DEPTH-1:0]             ended_if_taken;
   logic                         beat_taken;
@@ -91,6 +91,7 @@ module egr_tracker
   logic [DEPTH-1:0]             after_head;
 
   // HEAD VERDICTS
+  logic [DESCRIPTOR_DEPTH-1:0]  drop_flag [CLASSES];
   logic [SLOT_WIDTH-1:0]        head_slot_of [CLASSES];
   logic [CLASSES-1:0]           current_failed;
   logic [CLASSES-1:0]           next_failed;
@@ -212,10 +213,14 @@ module egr_tracker
     assign pass_hit[e] = hit & ~lane_fail;
     assign fail_hit[e] = hit & lane_fail;
 
-    // Admission or drop of the descriptor that owns the entry
+    // Admission of the descriptor that owns the entry
     assign owner = event_valid & entry_valid[e] & ~entry_admitted[e] & (entry_class[e] == event_class) & (entry_slot[e] == event_slot);
     assign admit_hit[e] = owner & ~event_drop;
-    assign drop_hit[e] = owner & event_drop;
+
+    // A TLP that fails before admission only waits to be dropped, which its class queue's drop flag
+    // records, so its entry is freed. The cycle after the verdict shows whether the credit gate
+    // admitted it in the verdict's cycle, which counts as after admission.
+    assign dropped_early[e] = entry_valid[e] & entry_failed[e] & ~entry_admitted[e] & ~admit_hit[e];
 
     // End of the TLP in the assembler, by number order. Only the low byte is compared: an
     // admitted TLP that has not ended trails the last ended one by the few beats between the
@@ -266,7 +271,7 @@ module egr_tracker
         entry_marked[e] <= 1'b0;
         entry_age[e] <= 2'd0;
       end else begin
-        if (pass_hit[e] | drop_hit[e] | (phase_free & entry_marked[e])) begin
+        if (pass_hit[e] | dropped_early[e] | (phase_free & entry_marked[e])) begin
           entry_valid[e] <= 1'b0;
         end
         if (fail_hit[e]) begin
@@ -330,13 +335,40 @@ module egr_tracker
   // FAILED QUEUE HEADS
   // Prepared a cycle ahead for the head and the slot after it, including verdicts matched
   // now, so the credit gate reads a register. The event of a pop picks the second one.
+  // A descriptor failed before admission is flagged by its slot from the cycle its entry is
+  // freed until its drop event.
   for (genvar c = 0; c < CLASSES; c++) begin : g_head
     logic [DEPTH-1:0] in_class;
+    logic [DESCRIPTOR_DEPTH-1:0] flag_set;
+    logic [DESCRIPTOR_DEPTH-1:0] flag_clear;
+    logic [SLOT_WIDTH-1:0] after_head_slot;
 
     assign head_slot_of[c] = head_slot[c*SLOT_WIDTH +: SLOT_WIDTH];
+    assign after_head_slot = head_slot_of[c] + SLOT_WIDTH'(1);
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_class_entry
       assign in_class[e] = entry_class[e] == 2'(c);
+    end
+
+    always_comb begin
+      flag_set = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (dropped_early[e] & in_class[e]) begin
+          flag_set[entry_slot[e]] = 1'b1;
+        end
+      end
+    end
+
+    for (genvar s = 0; s < DESCRIPTOR_DEPTH; s++) begin : g_flag
+      assign flag_clear[s] = event_valid & event_drop & (event_class == 2'(c)) & (event_slot == SLOT_WIDTH'(s));
+
+      always_ff @(posedge clk) begin
+        if (rst | flag_clear[s]) begin
+          drop_flag[c][s] <= 1'b0;
+        end else if (flag_set[s]) begin
+          drop_flag[c][s] <= 1'b1;
+        end
+      end
     end
 
     assign current_failed_by_class[c] = in_class & at_head & failed_next;
@@ -347,8 +379,8 @@ module egr_tracker
         current_failed[c] <= 1'b0;
         next_failed[c] <= 1'b0;
       end else begin
-        current_failed[c] <= current_failed_by_class[c] != '0;
-        next_failed[c] <= next_failed_by_class[c] != '0;
+        current_failed[c] <= (current_failed_by_class[c] != '0) | drop_flag[c][head_slot_of[c]];
+        next_failed[c] <= (next_failed_by_class[c] != '0) | drop_flag[c][after_head_slot];
       end
     end
 
