@@ -620,24 +620,28 @@ A core reset alone:
 * drops every staged TLP, every tracker entry, the credit counters (to zero), the TLP number (to zero), the sequence
   number (to zero) and the replay window. A TLP whose first beat was accepted is lost and its ingress credits are not
   released. The crossbar and the link partner must restart the egress port with the block.
-* leaves a register access in flight to complete after the reset. An access is in flight when ``reg_req`` is high
-  and ``reg_ack`` has not risen at the moment ``rst_core_n`` falls. Its ``reg_ack`` rises no earlier than the third
-  ``clk_reg`` edge after ``rst_core_n`` rises. A write takes effect after the reset, and a read returns the
-  register's value after the reset (its reset value, unless traffic has been counted since).
-* leaves a high ``reg_ack`` high until the master drops ``reg_req``. If the master still holds ``reg_req`` when the
-  core leaves reset, the core performs the access again, with the same outcome as above. ``reg_rdata`` keeps the
-  value it had when ``reg_ack`` rose. The repeat raises no new acknowledge, since ``reg_ack``
-  is already high. The master may drop ``reg_req`` while the core repeats the access and start the next access at
-  once. A drop that reaches the core before the repeat cancels it, so a held write then reads back either its value
-  or the reset value. The next access is performed in full before its ``reg_ack`` rises.
+* leaves a register access in flight to complete after the reset. The register port sees the core reset from the
+  second ``clk_reg`` edge after ``rst_core_n`` falls. An access is in flight when ``reg_req`` is high and
+  ``reg_ack`` has not risen by that edge. Its ``reg_ack`` rises no earlier than the third ``clk_reg`` edge after
+  ``rst_core_n`` rises. A write takes effect after the reset, and a read returns the register's value after the
+  reset (its reset value, unless traffic has been counted since).
+* leaves a ``reg_ack`` that has risen by that edge high until the master drops ``reg_req``. Such an access was
+  performed before the reset, and ``reg_rdata`` keeps the value it had when ``reg_ack`` rose. If the master still
+  holds ``reg_req`` when the core leaves reset, the core performs the access again, with the same outcome as above.
+  The repeat raises no new acknowledge, since ``reg_ack`` is already high. The master may drop ``reg_req`` while
+  the core repeats the access and start the next access at once. A drop that reaches the core before the repeat
+  cancels it, so a held write then reads back either its value or the reset value. The next access is performed in
+  full before its ``reg_ack`` rises.
 
-The register port takes the core's acknowledge only while its own copy of the core reset is low. That copy is
-synchronized to ``clk_reg``, so it is asserted as soon as ``rst_core_n`` falls and released on the second
-``clk_reg`` edge after ``rst_core_n`` rises. No ``reg_ack`` can therefore rise during the reset. The core holds its
-acknowledge low from the third ``clk_core`` cycle of the reset until it has performed the access again, at the
-earliest 14 cycles after ``rst_core_n`` rises, because it waits 8 cycles before it takes a request. The reset lasts
-at least 16 ``clk_core`` cycles and the acknowledge passes two ``clk_reg`` stages, so an acknowledge taken once the
-copy is released was sampled after ``rst_core_n`` rose and comes from the access performed after the reset.
+The register port takes the core's acknowledge only while its own copy of the core reset is deasserted. That copy
+passes a two-flop synchronizer on ``clk_reg``, so it is asserted on the second ``clk_reg`` edge after
+``rst_core_n`` falls and released on the second edge after ``rst_core_n`` rises, and a single flop decides for
+``reg_ack``, ``reg_rdata`` and the repeat. An acknowledge that the port has synchronized before the copy is
+asserted completes its access. The core holds its acknowledge low from the third ``clk_core`` cycle of the reset
+until it has performed the access again, at the earliest 14 cycles after ``rst_core_n`` rises, because it waits 8
+cycles before it takes a request. The reset lasts at least 16 ``clk_core`` cycles and the acknowledge passes two
+``clk_reg`` stages, so an acknowledge taken once the copy is released was sampled after ``rst_core_n`` rose and
+comes from the access performed after the reset.
 
 A register port reset alone:
 

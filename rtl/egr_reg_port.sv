@@ -3,7 +3,7 @@ module egr_reg_port (
   // REGISTER CLOCK SIDE
   input  logic        clk_reg,
   input  logic        rst_reg,
-  input  logic        rst_core_n,               // core reset pin, synchronized again on clk_reg
+  input  logic        rst_core_n,               // core reset pin, synchronized on clk_reg
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [15:0] reg_addr,
@@ -21,8 +21,7 @@ module egr_reg_port (
   input  logic        access_done,
   input  logic [31:0] access_rdata,             // held from access_done until the next access_start
 
-  input  logic        scan_en,
-  input  logic        scan_mode
+  input  logic        scan_en
 );
 
   logic        request_level;
@@ -118,16 +117,18 @@ module egr_reg_port (
     .q   (ack_seen)
   );
 
-  // The acknowledge is taken only while this copy of the core reset is low. It rises as soon
-  // as rst_core_n falls and falls on the second clk_reg edge after rst_core_n rises. By then
-  // the core has held its acknowledge low since the third clk_core cycle of the reset, so the
-  // acknowledge synchronizer holds only what the core sends once it has repeated the access.
-  // An access cut by the reset is then acknowledged after that repeat, never before.
-  egr_reset_sync u_core_reset_sync (
-    .clk       (clk_reg),
-    .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst       (core_reset_seen)
+  // The acknowledge is taken only while this copy of the core reset is deasserted. The copy is
+  // asserted and released on the second clk_reg edge after rst_core_n falls or rises, so that
+  // one flop decides for reg_ack, request_answered and reg_rdata. An acknowledge already
+  // synchronized before the copy asserts completes its access with the held read data. By the
+  // copy's release the core has held its acknowledge low since the third clk_core cycle of the
+  // reset, so the acknowledge synchronizer holds only what the core sends once it has repeated
+  // the access. An access cut by the reset is then acknowledged after that repeat, never before.
+  egr_sync u_core_reset_sync (
+    .clk (clk_reg),
+    .rst (rst_reg),
+    .d   (~rst_core_n),
+    .q   (core_reset_seen)
   );
 
   // CORE SIDE HANDSHAKE

@@ -235,8 +235,7 @@ module egress_repacker
     .access_wdata (access_wdata),
     .access_done  (access_done),
     .access_rdata (access_rdata),
-    .scan_en      (scan_en),
-    .scan_mode    (scan_mode)
+    .scan_en      (scan_en)
   );
 
   egr_cfg_master u_cfg_master (

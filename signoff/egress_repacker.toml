@@ -49,6 +49,11 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # PARTITION
 # The top is timed with the partition's Liberty views, written from its final database, one corner a
 # session. CI's early run names the early views, written from the placed database (-D views=early_views).
@@ -107,10 +112,18 @@ from = ["u_cfg_master/access_rdata*"]
 reason = "read data held from the end of the access until the next one, taken into clk_reg under the synchronized acknowledge"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_reg_port/u_core_reset_sync*"]
+modes = ["func"]
+reason = "the core reset as a level, taken into clk_reg by u_reg_port/u_core_reset_sync, which asserts and releases on clk_reg so that one flop qualifies the capture of the acknowledge and the read data"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
+to = ["u_core_reset_sync*", "u_reg_reset_sync*"]
 modes = ["func"]
-reason = "asynchronous resets, each released through its own synchronizer"
+reason = "asynchronous assertion of each reset synchronizer, released on its own clock"
 
 [[crossing]]
 scheme = "other"
