@@ -77,7 +77,7 @@ output_ns = [0.0, 0.4545]
 [[timing.port]]
 name = "verdict_out_*"
 modes = ["shift"]
-output_ns = [0.0, 5.895]
+output_ns = [0.0, 5.900]
 
 # The verdict bus keeps its functional earliest arrival while shifting, because the path from the
 # top's verdict register is the same in both modes.
@@ -91,6 +91,22 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# The band keeps 4 ns of the shift cycle between two partitions' scan pins.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
 
 # MACROS
 [[macro]]

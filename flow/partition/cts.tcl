@@ -346,10 +346,12 @@ set start [clock seconds]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
 # SHIFT MODE HOLD
-# The shift SDC sets the same clock and every port again, so it is read over the functional one.
-# The data pins' hold is the same in both modes and was repaired above against the functional setup,
-# so this session leaves them out, and repair reaches the scan inputs only.
+# The shift SDC sets the same clock and every port again, so it is read over the functional one,
+# whose case analysis on scan_en is lifted. The data pins' hold is the same in both modes and was
+# repaired above against the functional setup, so this session leaves them out, and repair reaches
+# the scan inputs and the scan enable only.
 read_sdc $::env(PROJECT_ROOT)/constraints/egress_partition.shift.sdc
+unset_case_analysis [get_ports scan_en]
 set data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 set_false_path -hold -to $data_pins
 estimate_parasitics -placement

@@ -49,8 +49,11 @@ proc functional_data_pins {} {
   return [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 }
 
+# read_sdc adds to the constraints in place, and the shift SDC leaves scan_en free, so the
+# functional mode's case analysis on it is lifted here.
 proc read_shift_sdc {} {
   read_sdc $::shift_sdc
+  unset_case_analysis [get_ports scan_en]
 }
 
 # The functional constraints set every port's delays again over the shift mode's.

@@ -68,9 +68,11 @@ proc functional_data_pins {} {
 # read_sdc adds to the constraints in place, so the functional mode's exceptions on the scan ports
 # (no hold check, a bound of one core period) stayed when the shift constraints were read over them.
 # The flow's shift-mode repairs then never saw the scan inputs' hold, which sign-off read at -39.4 ps
-# at FF on scan_in[0] (top routing 7's trial).
+# at FF on scan_in[0] (top routing 7's trial). The functional case analysis on scan_en is lifted
+# too, since the shift SDC leaves it free.
 proc read_shift_sdc {} {
   read_sdc $::shift_sdc
+  unset_case_analysis [get_ports scan_en]
   unset_path_exceptions -from [get_ports scan_in*]
   unset_path_exceptions -to [get_ports scan_out*]
 }
