@@ -159,6 +159,41 @@ check-slvt-bad:
 	echo "the SLVT check failed as expected on the partition's share"
 include flow/routed_bench.mk
 
+# RESET QUALIFIERS
+# A flop of the top that takes a signal which a reset pin asserts at once must settle while that
+# pin is held, or the flops that take it can decide apart and stay so. The partition is read as a
+# black box, and the kit's Liberty declares the clock gate and the macros inside the partition.
+CHECK_RESET_QUALIFIERS_DIR := $(PROJECT_ROOT)/build/check_reset_qualifiers
+CHECK_RESET_QUALIFIERS_LIBERTY := $(foreach file,asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib fakeregfile_64x64.lib \
+	fakeram_256x64.lib,--liberty $(PLATFORM_DIR)/lib/NLDM/$(file))
+
+.PHONY: check-reset-qualifiers check-reset-qualifiers-bad
+check-reset-qualifiers: $(PLATFORM_CONFIG)
+	mkdir -p $(CHECK_RESET_QUALIFIERS_DIR)
+	python3 scripts/check_reset_qualifiers.py --design designs/egress_repacker.json $(CHECK_RESET_QUALIFIERS_LIBERTY) \
+		--blackbox egress_partition:rst --work $(CHECK_RESET_QUALIFIERS_DIR)/design 2>&1 \
+		| tee $(CHECK_RESET_QUALIFIERS_DIR)/design.log
+
+# The bad case is a clk_reg port whose acknowledge and read-data clock gate are qualified by a copy
+# of the core reset that rst_core_n asserts at once. The target passes only when the check fails
+# on that case and names the acknowledge and the read data.
+CHECK_RESET_QUALIFIERS_BAD := tests/cases/reset_qualifier_async_copy.sv
+
+check-reset-qualifiers-bad: $(PLATFORM_CONFIG)
+	mkdir -p $(CHECK_RESET_QUALIFIERS_DIR)
+	if python3 scripts/check_reset_qualifiers.py --top reset_qualifier_async_copy --files $(CHECK_RESET_QUALIFIERS_BAD) \
+		$(CHECK_RESET_QUALIFIERS_LIBERTY) --work $(CHECK_RESET_QUALIFIERS_DIR)/bad > $(CHECK_RESET_QUALIFIERS_DIR)/bad.log 2>&1; then \
+		cat $(CHECK_RESET_QUALIFIERS_DIR)/bad.log; \
+		echo "the reset qualifier check passed on $(CHECK_RESET_QUALIFIERS_BAD)"; \
+		exit 1; \
+	fi
+	cat $(CHECK_RESET_QUALIFIERS_DIR)/bad.log
+	grep -q '^FINDING: reg_ack (clk_reg) takes core_sync_n at D and enable,' $(CHECK_RESET_QUALIFIERS_DIR)/bad.log
+	grep -q '^FINDING: reg_rdata\[3\] (clk_reg) takes core_sync_n at enable of clock gate u_rdata_gate,' \
+		$(CHECK_RESET_QUALIFIERS_DIR)/bad.log
+	grep -q '^RESET-QUALIFIERS FAIL: 5 capture points ' $(CHECK_RESET_QUALIFIERS_DIR)/bad.log
+	echo "the reset qualifier check failed as expected on $(CHECK_RESET_QUALIFIERS_BAD)"
+
 # VERDICT HOP
 # What one feedthrough hop of the routed partition is made of: each feedthrough net's length by
 # layer, per-layer resistance and capacitance fitted on sign-off's SPEF at SS, the global route's

@@ -13,7 +13,7 @@ make ci-bench NUM_CORES=4 > build/ci-bench.log 2>&1 &
 bench=$!
 make ci-mutants NUM_CORES=4 > build/ci-mutants.log 2>&1 &
 mutants=$!
-make ci-partition ci-top NUM_CORES=6 TOP_PARTITION_VIEWS="$PWD/build/partition/early_views" > build/ci-flow.log 2>&1
+make check-reset-qualifiers check-reset-qualifiers-bad ci-partition ci-top NUM_CORES=6 TOP_PARTITION_VIEWS="$PWD/build/partition/early_views" > build/ci-flow.log 2>&1
 flow=$?
 wait $bench
 bench=$?

@@ -75,7 +75,7 @@ phase "top sign-off:signoff-top NUM_CORES=$side_threads" \
   "top floorplan:check-top-floorplan TOP_CHECK_DB=build/top/3_place.odb|top scan shift:top-scan-sim|reset simulation:reset-sim|bench on routed netlists:routed-bench" \
   ${top_release:+"$top_release"}
 
-phase "hand-off views:handoff NUM_CORES=$side_threads HANDOFF_RUN='$run'|no 128x64 in any netlist:check-128x64|view against flat timing:handoff-abstract-check NUM_CORES=$side_threads" \
+phase "hand-off views:handoff NUM_CORES=$side_threads HANDOFF_RUN='$run'|no 128x64 in any netlist:check-128x64|reset qualifiers:check-reset-qualifiers|view against flat timing:handoff-abstract-check NUM_CORES=$side_threads" \
   "flat timing:flat-timing NUM_CORES=$side_threads|clock through both levels:clock-report-hierarchy NUM_CORES=$side_threads|SLVT share:check-slvt"
 
 # RESULTS
