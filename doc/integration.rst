@@ -306,7 +306,9 @@ reset          kind                      minimum low time     after release
 Each reset is asserted at once and released through a synchronizer of its own domain. ``rst_core_n`` then passes
 two registered stages in the band to each partition's synchronous ``rst``. Either reset may be applied alone, and
 what that does to traffic and to a register access in flight is in *Egress repacker interface*, section Resets.
-The crossbar and the link partner must send nothing before the 8th cycle after ``rst_core_n`` rises.
+Verdicts and ``link_`` inputs are ignored until the cycle before ``xbar_ready`` first rises and are acted on from
+that cycle, so the link partner must send nothing before then. The crossbar may transfer in the first cycle that
+``xbar_ready`` is high.
 
 The reset pins carry no clock in the SDC. They are bounded by a 909 ps maximum delay with no hold check, and the
 worst recovery check, at a reset synchronizer, passes with +879.4 ps at SS. In scan mode (``scan_mode`` high) the

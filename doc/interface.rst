@@ -302,8 +302,8 @@ Verdicts
 * A passing verdict frees the entry. A failing verdict is kept by the entry, which then ignores every later verdict
   until its marker has been sent (an ingress replay reuses sequence numbers).
 * A failing verdict matched in t+2 counts as before admission if the credit gate admitted the TLP after t+2, and as
-  after admission if the TLP was admitted in t+2 or earlier. Uncontended, a TLP is admitted in h+2, so any failing
-  verdict at the block pins in h or later counts as after admission.
+  after admission if the TLP was admitted in t+2 or earlier. With no contention (see First beat), a TLP is admitted
+  in h+2, so any failing verdict at the block pins in h or later counts as after admission.
 * Before admission, the TLP is removed from staging when it reaches the head of its queue. It is never sent, never
   charged and takes no TLP number. DROP_COUNT counts it.
 * After admission, the TLP is sent in full and cancelled by a marker (see Cycle rules).
@@ -326,6 +326,10 @@ flit DW        bytes            contents
 ============== ================ ======================================================================
 
 DLP bytes 2 to 5 and the CRC and FEC bytes are zero. The link layer fills the CRC and FEC bytes.
+
+The DLP header fields and the sequence numbering from 0 are the block's own, not those that PCIe 6.0 defines for the
+DLP bytes. The link layer maps them to the standard DLP, sequence number included, and maps the sequence number of
+each Ack and Nak back to the block's numbering.
 
 * In beat 7 the DLP header is ``egress_data[111:96]``, with the sequence number in bits 105:96 and k in bits 110:106.
 * A Flit Marker DW is {16'h8100, N[15:0]} (the code in bits 31:16), where N is the egress TLP number of the
@@ -350,11 +354,12 @@ Flit start
   ``link_ready`` in x commits the link layer to accept all eight beats of a flit whose first beat is at the pins in
   x+3. If no flit starts then, the permission lapses.
 * A new flit starts only when it has TLP data or a due marker to carry. A replayed flit needs ``link_ready`` in s-3
-  as well.
+  as well. Replayed flits follow one another back to back while ``link_ready`` allows.
 * New flits wait while a replay runs and while 32 flits are unacknowledged.
-* Sustained rate: while data is offered and ``link_ready`` stays high, the egress carries eight beats every eight
-  cycles. With full input beats the crossbar side then runs at about 59/64 of a beat per cycle, since a flit holds 59
-  TLP DWs.
+* Sustained rate: while data to be sent is offered and ``link_ready`` stays high, the egress carries eight beats
+  every eight cycles. With full input beats the crossbar side then runs at about 59/64 of a beat per cycle, since a
+  flit holds 59 TLP DWs. Beats of TLPs discarded or dropped before admission take crossbar cycles and give the
+  egress no DWs, so they are not data to be sent.
 
 Downstream credits
 ~~~~~~~~~~~~~~~~~~
@@ -366,6 +371,10 @@ Downstream credits
 * Admitting a TLP subtracts one header credit and its data credits, and the next cycle's check sees the subtraction.
 * The link partner returns no credits for a cancelled TLP, since its credits are rolled back inside the block. The
   link layer never makes a counter exceed 255 or 4095, counting the rollbacks.
+* A TLP can be cancelled until the first new flit that starts 1,025 or more cycles after the beat that carries its
+  DW 0, and the link partner returns its credits only after that flit. The figure is the 1,024 cycles from the
+  handshake to the verdict, less the 7 from the handshake to DW 0 at the earliest, plus the 8 from the verdict to
+  the marker flit.
 * There is no infinite-credit setting.
 
 Ack and Nak
@@ -401,11 +410,14 @@ First beat
 * The first beat of a TLP is the egress beat that carries its DW 0.
 * No contention means that, at the handshake of the TLP's first beat in cycle h, the partition holds no other TLP
   that still has DWs to send, no marker is due and ``egress_valid`` is low from h to h+6, no replay runs or is due,
-  fewer than 32 flits are unacknowledged, the TLP's class has the credits at the check of h+2, and ``link_ready`` is
-  high in h+4.
+  fewer than 32 flits are unacknowledged, the TLP's class has the credits at the check of h+2, ``link_ready`` is
+  high in h+4, and no TLP waits to be dropped.
 * Then the TLP's DW 0 is flit DW 0 of a new flit whose first beat is at the pins in h+7, one cycle inside the
   specification's limit of 8 cycles.
-* A credit update at the pins in x lets an uncontended TLP of that class reach the pins in x+7 at the earliest.
+* A drop takes the credit gate's cycle ahead of an admission, so each drop in the cycle of the TLP's check makes the
+  TLP one cycle later.
+* A credit update at the pins in x lets a TLP of that class that waits for it reach the pins in exactly x+7, under
+  the conditions above with x in place of h.
 
 Marker placement
 ~~~~~~~~~~~~~~~~
@@ -417,6 +429,8 @@ For an admitted TLP with number N and a failing verdict at the block pins in cyc
 * It is never in an earlier flit, never in a replayed flit as a new marker, and never in a second new flit.
 * A marker that falls due during a replay, or while 32 flits are unacknowledged, goes in the first new flit after
   that, under the same rule.
+* A due marker needs no TLP data. With none waiting, its flit starts in the first cycle that the rules of Flit
+  start allow.
 * At the partition pins the rule reads s >= u+7 for a verdict at ``verdict_in_`` in cycle u.
 
 Credit rollback
@@ -425,7 +439,8 @@ Credit rollback
 * The cancelled TLP's credits (one header credit and its data credits, of its class) are returned to the counters in
   s+2, where s is the cycle of the marker flit's first beat at the pins. The credit check of s+3 counts them.
 * A TLP admitted on the returned credits therefore reaches the pins in s+8 at the earliest, in a later flit than the
-  marker. Uncontended, with ``link_ready`` high in s+5, it is at the pins in exactly s+8.
+  marker. A TLP that waits for them is at the pins in exactly s+8 under the conditions of First beat with s+1 in
+  place of h, except that the marker flit is at the pins until s+7.
 * The tracker entry is freed in s+2 as well.
 
 Ordering
@@ -434,8 +449,9 @@ Ordering
 The credit gate admits at most one TLP per cycle and follows the PCIe ordering rules across the three classes.
 
 * Within a class, TLPs leave in arrival order.
-* A Posted TLP may pass a Non-Posted or Completion TLP that waits for credits, and a Completion may pass a waiting
-  Non-Posted TLP. Nothing passes a waiting Posted TLP, and a Non-Posted TLP passes nothing.
+* A Posted TLP may pass a Non-Posted or Completion TLP that waits for credits or behind an older TLP that it may
+  not pass, and a Completion may pass a waiting Non-Posted TLP. Nothing passes a waiting Posted TLP, and a
+  Non-Posted TLP passes nothing.
 * Among the queue heads that may go, the oldest goes.
 * Which of two permitted orders occurs depends on the cycle at which credits arrive. The testbench checks that every
   pair of TLPs seen out of arrival order is of a permitted pair of classes.
@@ -575,8 +591,13 @@ wraps at 2^32 and can be written. Every register is zero after reset except the 
      - RW
      - failing verdicts at the block pins, adds the number of lanes with valid and fail high in each cycle
 
-Other offsets read zero. The counters report events with a latency of a few cycles, so the testbench reads them
-after traffic has paused for 32 cycles.
+Other offsets read zero. A counter shows a new or replayed flit from the cycle of its first beat at the pins, the
+flit's markers from the cycle after, a failing verdict from the 4th cycle after the verdict pins, a known failing TLP
+from the 3rd cycle after its handshake and a drop from the 2nd cycle after its removal from staging. DROP_COUNT takes
+one event per cycle, so an event that meets others waits one cycle for each event ahead of it. While events wait,
+each cycle brings at most one first beat, and every drop beyond that empties a descriptor slot that was in use when
+the wait began. The three classes have 24 slots (8 each), so at most 24 events are ahead and every counter shows an
+event at most 27 cycles after it.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~
@@ -608,10 +629,11 @@ A partition's ``rst`` is high for at least 16 cycles when ``rst_core_n`` is held
 No port accepts a transfer while the logic behind it is in reset.
 
 * While the core is in reset, ``xbar_ready`` is low, ``egress_valid`` is low with ``egress_data`` zero, the credit
-  release outputs are zero, and verdicts and ``link_`` inputs are ignored. ``reg_ack`` does not rise for a new
-  request.
-* ``xbar_ready`` rises within 8 cycles after ``rst_core_n`` rises. Verdicts and ``link_`` inputs are acted on from
-  the 8th cycle after ``rst_core_n`` rises, and the crossbar and link partner send nothing before then.
+  release outputs are zero, and verdicts and ``link_`` inputs are ignored. These outputs are quiet from the 4th
+  ``clk_core`` cycle after the one in which ``rst_core_n`` falls. ``reg_ack`` does not rise for a new request.
+* ``xbar_ready`` rises within 8 cycles after ``rst_core_n`` rises. Verdicts and ``link_`` inputs are ignored until
+  the cycle before ``xbar_ready`` first rises and are acted on from that cycle, so the link partner must send nothing
+  before then.
 * An access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` rises, and a crossbar transfer in the first
   cycle that ``xbar_ready`` is high.
 
@@ -637,16 +659,17 @@ The register port takes the core's acknowledge only while its own copy of the co
 passes a two-flop synchronizer on ``clk_reg``, so it is asserted on the second ``clk_reg`` edge after
 ``rst_core_n`` falls and released on the second edge after ``rst_core_n`` rises, and a single flop decides for
 ``reg_ack``, ``reg_rdata`` and the repeat. An acknowledge that the port has synchronized before the copy is
-asserted completes its access. The core holds its acknowledge low from the third ``clk_core`` cycle of the reset
-until it has performed the access again, at the earliest 14 cycles after ``rst_core_n`` rises, because it waits 8
-cycles before it takes a request. The reset lasts at least 16 ``clk_core`` cycles and the acknowledge passes two
-``clk_reg`` stages, so an acknowledge taken once the copy is released was sampled after ``rst_core_n`` rose and
-comes from the access performed after the reset.
+asserted completes its access. The core holds its acknowledge low from the 3rd ``clk_core`` cycle after the one in
+which ``rst_core_n`` falls until it has performed the access again, at the earliest 14 cycles after ``rst_core_n``
+rises, because it waits 8 cycles before it takes a request. The reset lasts at least 16 ``clk_core`` cycles and the
+acknowledge passes two ``clk_reg`` stages, so an acknowledge taken once the copy is released was sampled after
+``rst_core_n`` rose and comes from the access performed after the reset.
 
 A register port reset alone:
 
-* drops ``reg_ack`` and the request. A write in flight may or may not take effect, so a later read returns either
-  the old or the new value.
+* drops ``reg_ack`` and the request. ``reg_ack`` and ``reg_rdata`` are low from the first ``clk_reg`` edge after
+  ``rst_reg_n`` falls. A write in flight may or may not take effect, so a later read returns either the old or the
+  new value.
 * does not disturb traffic, which runs on in the core.
 
 Scan
