@@ -251,6 +251,28 @@ foreach side {max min} check {setup hold} {
   }
 }
 
+# SCAN ENABLE
+# The scan enable settles within the shift cycle less its input delay and the worst slack from the
+# pin, which counts the tree, the clock arrival and the setup of the flop or clock gate at the end.
+if {$mode eq "shift"} {
+  puts ""
+  puts "SCAN ENABLE"
+  set scan_enable [get_ports scan_en]
+  set scan_paths [sta::find_timing_paths -from $scan_enable -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $scan_paths]} {
+    lappend failures "scan_en starts no timed path in shift mode"
+  } else {
+    set scan_path [lindex $scan_paths 0]
+    set scan_slack [sta::time_sta_ui [$scan_path slack]]
+    set scan_arrival [sta::time_sta_ui [$scan_path data_arrival_time]]
+    set scan_required [sta::time_sta_ui [$scan_path data_required_time]]
+    puts [format "worst setup slack from scan_en %.1f ps (arrival %.1f ps, required %.1f ps), at %s" \
+      $scan_slack $scan_arrival $scan_required [get_full_name [$scan_path pin]]]
+    report_checks -from $scan_enable -path_delay max -fields {slew cap fanout} -digits 1 > $report_dir/scan_enable.rpt
+    report_checks -from $scan_enable -path_delay min -format end -group_path_count $path_count
+  }
+}
+
 # VERDICT
 set elapsed [expr {[clock seconds] - $session_start}]
 puts ""
