@@ -63,7 +63,8 @@
       "+test=resets",
       "+test=reset_transfer",
       "+test=registers",
-      "+test=marker_ends"
+      "+test=marker_ends",
+      "+test=early_drops"
     ],
     "timescale": "1ns/1ps"
   },

@@ -44,6 +44,23 @@
     plan.cls = cls;
     plan.hdr = hdr;
     plan.data = data;
+    plan.returned = 0;
+    grant_plan.push_back(plan);
+  endfunction
+
+  // Credits of TLPs that the receiver has processed while the class's returns are held
+  function automatic void return_at(int port, int cls, int hdr, int data, longint at);
+    grant_plan_t plan;
+    expect_true(models[port].return_hdr[cls] >= hdr && models[port].return_data[cls] >= data,
+                $sformatf("port %0d: %0d %s header credits held back, %0d to return", port, models[port].return_hdr[cls], class_name(cls), hdr));
+    models[port].return_hdr[cls] -= hdr;
+    models[port].return_data[cls] -= data;
+    plan.cycle = at;
+    plan.port = port;
+    plan.cls = cls;
+    plan.hdr = hdr;
+    plan.data = data;
+    plan.returned = 1;
     grant_plan.push_back(plan);
   endfunction
 
@@ -106,6 +123,12 @@
         for (int p = 0; p < PARTITIONS; p++) begin
           capacity_hdr[p][CLASS_CPL] = 0;
           capacity_data[p][CLASS_CPL] = 0;
+        end
+      end
+      "early_drops": begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          capacity_hdr[p] = '{255, 0, 0};
+          capacity_data[p] = '{4095, 0, 0};
         end
       end
       default: begin
@@ -879,61 +902,151 @@
   endtask
 
   // CORE RESET ACROSS A REGISTER TRANSFER
-  // The outcome follows the pins when the reset starts and when the core leaves it.
-  task automatic transfer_case(bit write, int offset, logic [15:0] address);
+  // The register port sees the core reset from the second clk_reg edge after rst_core_n falls. An
+  // access whose reg_ack has not risen by that edge is in flight and completes after the reset,
+  // and one whose reg_ack has risen was performed before it. With `hold` the master keeps reg_req
+  // high until four clk_reg cycles after the reset, so the core repeats an access performed before it.
+  int transfer_outcomes[3];                 // in flight, acknowledged during the reset's first edges, before the reset
+
+  task automatic transfer_case(bit write, int offset, logic [15:0] address, bit hold);
     logic [31:0] value;
     logic [31:0] old_value;
     logic [31:0] data;
     bit ok;
     bit req_at_reset;
-    bit ack_at_reset;
     bit req_at_release;
     bit req_settled;
+    bit performed;
+    bit edge_met;
+    bit released;
+    string kind;
     longint reset_at;
-    longint ack_rise;
+    realtime request_time;
+    realtime reset_time;
+    realtime release_time;
+    realtime seen_time;
+    realtime allowed_time;
     string timing;
     old_value = 32'h5a00_0000 | 32'(offset);
     data = 32'hc300_0000 | 32'(offset);
+    kind = write ? "write" : "read";
     if (!write)
       reg_set(address, old_value);
-    ack_rise = -1;
+    released = 0;
     fork
-      reg_access(write, address, data, value, ok);
+      if (hold)
+        transfer_hold(write, address, data, released, value);
+      else
+        reg_access(write, address, data, value, ok);
       begin
         @(posedge reg_req);
+        request_time = $realtime;
         repeat (offset) @(negedge clk_core);
         req_at_reset = reg_req;
-        ack_at_reset = reg_ack;
         reset_at = cycle;
+        reset_time = $realtime;
+        edge_met = reg_edge_time == reset_time;
         rst_core_n = 1'b0;
-        repeat (CORE_RESET_CYCLES) @(negedge clk_core);
-        rst_core_n = 1'b1;
-        req_at_release = reg_req;
-        repeat (10) @(negedge clk_core);
-        req_settled = (reg_req == req_at_release);
+        fork
+          begin
+            @(posedge clk_reg);
+            edge_met = edge_met || $realtime == reset_time;
+            @(posedge clk_reg);
+            seen_time = $realtime;
+          end
+          begin
+            repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+            rst_core_n = 1'b1;
+            released = 1;
+            release_time = $realtime;
+            edge_met = edge_met || reg_edge_time == release_time;
+            req_at_release = reg_req;
+            fork
+              begin
+                repeat (10) @(negedge clk_core);
+                req_settled = (reg_req == req_at_release);
+              end
+              begin
+                @(posedge clk_reg);
+                edge_met = edge_met || $realtime == release_time;
+                repeat (2) @(posedge clk_reg);
+                allowed_time = $realtime;
+              end
+            join
+          end
+        join
       end
     join
-    ack_rise = last_ack_rise;
-    timing = $sformatf("(core reset from %0d to %0d, reg_ack rose in %0d)", reset_at, reset_at + CORE_RESET_CYCLES, ack_rise);
+    // reg_ack rises on a clk_reg edge, so a rise on the second edge itself counts as before it.
+    performed = ack_rise_time >= request_time && ack_rise_time <= seen_time;
+    expect_true(!edge_met, $sformatf("core reset %0d cycles into an access: rst_core_n moved on a clk_reg edge, so the case has no defined outcome", offset));
+    timing = $sformatf("(core reset from %0d to %0d, reg_ack rose in %0d)", reset_at, reset_at + CORE_RESET_CYCLES, ack_rise_cycle);
+    transfer_outcomes[!performed ? 0 : ((ack_rise_time > reset_time) ? 1 : 2)]++;
+    if (req_at_reset && !performed)
+      expect_true(ack_rise_time >= allowed_time,
+                  $sformatf("%0s of %h in flight at a core reset %0d cycles into it: reg_ack rose at %.3f ns, before the third clk_reg edge after the reset at %.3f ns %s",
+                            kind, address, offset, ack_rise_time, allowed_time, timing));
     if (write) begin
       reg_access(0, address, '0, value, ok);
-      if (ack_at_reset)
+      if (!req_at_reset)
+        expect_true(value == 32'h0, $sformatf("write of %h closed before a core reset %0d cycles into it read back %h", address, offset, value));
+      else if (performed)
         expect_true(!req_settled || value == (req_at_release ? data : 32'h0),
-                    $sformatf("write of %h with a core reset %0d cycles into it read back %h", address, offset, value));
-      else if (req_at_reset)
-        expect_true(value == data, $sformatf("write of %h in flight at a core reset %0d cycles into it read back %h %s", address, offset, value, timing));
+                    $sformatf("write of %h acknowledged by the second clk_reg edge of a core reset %0d cycles into it read back %h %s", address, offset, value, timing));
       else
-        expect_true(value == 32'h0, $sformatf("write of %h done before a core reset %0d cycles into it read back %h", address, offset, value));
+        expect_true(value == data, $sformatf("write of %h in flight at a core reset %0d cycles into it read back %h %s", address, offset, value, timing));
     end
     else begin
-      if (ack_at_reset)
-        expect_true(value == old_value, $sformatf("read of %h acknowledged at a core reset %0d cycles into it gave %h", address, offset, value));
-      else if (req_at_reset)
-        expect_true(value == 32'h0, $sformatf("read of %h in flight at a core reset %0d cycles into it gave %h, the reset value expected %s", address, offset, value, timing));
+      if (!req_at_reset || performed)
+        expect_true(value == old_value, $sformatf("read of %h acknowledged by the second clk_reg edge of a core reset %0d cycles into it gave %h %s", address, offset, value, timing));
       else
-        expect_true(value == old_value, $sformatf("read of %h done before a core reset %0d cycles into it gave %h", address, offset, value));
+        expect_true(value == 32'h0, $sformatf("read of %h in flight at a core reset %0d cycles into it gave %h, the reset value expected %s", address, offset, value, timing));
     end
     registers.reset();
+  endtask
+
+  // A master that keeps reg_req high after reg_ack until the core reset is over, while reg_ack
+  // must stay high with reg_rdata as it rose.
+  task automatic transfer_hold(input bit write, input logic [15:0] address, input logic [31:0] data,
+                               ref bit released, output logic [31:0] rdata);
+    int waited;
+    bit reported;
+    string kind;
+    kind = write ? "write" : "read";
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 3 * REG_TIMEOUT);
+    rdata = reg_rdata;
+    expect_true(reg_ack === 1'b1, $sformatf("held %0s of %h: no reg_ack in %0d clk_reg cycles", kind, address, 3 * REG_TIMEOUT));
+    reported = 0;
+    waited = 0;
+    while (waited < 4) begin
+      @(negedge clk_reg);
+      if (released)
+        waited++;
+      if (!reported && (reg_ack !== 1'b1 || reg_rdata !== rdata)) begin
+        egr_log::error($sformatf("held %0s of %h: reg_ack %b, reg_rdata %h while reg_req is high, %h kept expected",
+                                 kind, address, reg_ack, reg_rdata, rdata));
+        reported = 1;
+      end
+    end
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack === 1'b1 && waited < REG_TIMEOUT) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    expect_true(reg_ack !== 1'b1, $sformatf("held %0s of %h: reg_ack stayed high after the drop", kind, address));
+    reg_write = 1'($urandom());
+    reg_addr = 16'($urandom());
+    reg_wdata = $urandom();
   endtask
 
   // The master holds reg_req across a core reset that starts with reg_ack high, drops it while the
@@ -1063,9 +1176,13 @@
     span = int'(cycle - start) + 4;
     $display("NOTE one register write takes %0d core cycles at the pins", span - 4);
     for (int offset = 0; offset < span; offset++)
-      transfer_case(1, offset, (offset % 2) ? top_address(REG_TOP_SCRATCH) : partition_address(offset % PARTITIONS, REG_SCRATCH));
+      transfer_case(1, offset, (offset % 2) ? top_address(REG_TOP_SCRATCH) : partition_address(offset % PARTITIONS, REG_SCRATCH), 0);
     for (int offset = 0; offset < span; offset += 2)
-      transfer_case(0, offset, (offset % 4) ? top_address(REG_TOP_SCRATCH) : partition_address(offset % PARTITIONS, REG_SCRATCH));
+      transfer_case(0, offset, (offset % 4) ? top_address(REG_TOP_SCRATCH) : partition_address(offset % PARTITIONS, REG_SCRATCH), 0);
+    for (int offset = 1; offset < span; offset += 2)
+      transfer_case(offset % 4 == 1, offset, (offset % 4 == 1) ? partition_address(offset % PARTITIONS, REG_SCRATCH) : top_address(REG_TOP_SCRATCH), 1);
+    $display("NOTE core resets across an access: %0d in flight, %0d acknowledged between the fall of rst_core_n and the second clk_reg edge, %0d acknowledged before the fall",
+             transfer_outcomes[0], transfer_outcomes[1], transfer_outcomes[2]);
     for (int delay = 0; delay < 36; delay += 3)
       for (int kind = 0; kind < 4; kind++)
         transfer_repeat_case(kind, delay);
@@ -1455,6 +1572,367 @@
     end
   endtask
 
+  // DROPS BEFORE ADMISSION
+  // Partition p takes lane p for its failing Non-Posted flit, lane 8+p for its failing Completion
+  // flit, lane 16+p for TLPs with known passing verdicts and lane 24+p for the Posted TLPs that
+  // wait for their verdicts.
+  localparam int EARLY_POSTED_BOUND = 32;   // cycles from the offer to the last Posted TLP at the pins
+  localparam int EARLY_ENTRY_BOUND = 32;    // cycles from the verdict that frees an entry to the handshake that takes it
+  localparam int EARLY_VERDICT_DELAY = 900;
+  localparam int EARLY_POSTED_COUNT = 48;
+
+  function automatic int accepted_of(egr_tlp tlps[$]);
+    int count;
+    count = 0;
+    foreach (tlps[i])
+      if (tlps[i].handshake >= 0)
+        count++;
+    return count;
+  endfunction
+
+  // The Non-Posted and Completion heads wait for credits, and eight TLPs that fail before admission
+  // wait behind them to be dropped. Their entries must be free, so Posted TLPs pass the heads.
+  task automatic drops_two_classes();
+    egr_tlp heads[PARTITIONS][$];
+    egr_tlp failed[PARTITIONS][$];
+    egr_tlp posted[PARTITIONS][$];
+    int lengths[6];
+    longint at;
+    longint offers;
+    longint last_pins;
+    int sent;
+    lengths = '{1, 9, 40, 17, 4, 33};
+    at = cycle + 4;
+    offers = at + 1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      egr_ingress_flit np_flit;
+      egr_ingress_flit cpl_flit;
+      egr_tlp tlp;
+      // A 4 DW Non-Posted TLP with one data credit is a configuration or I/O write.
+      tlp = directed_tlp(p, 16 + p, CLASS_NP, 4, 1, 0, at, 0);
+      tlp.data_credits = 1;
+      heads[p].push_back(tlp);
+      heads[p].push_back(directed_tlp(p, 16 + p, CLASS_CPL, 12, 1, 0, at, 0));
+      np_flit = open_directed(p);
+      cpl_flit = open_directed(8 + p);
+      for (int i = 0; i < 10; i++) begin
+        tlp = send_tlp(p, CLASS_NP, 1 + (i + p) % 4, np_flit);
+        tlp.data_credits = i % 2;
+        tlp.not_before = offers;
+        failed[p].push_back(tlp);
+        tlp = send_tlp(p, CLASS_CPL, 4 - (i + p) % 4, cpl_flit);
+        tlp.data_credits = (i + 1) % 2;
+        tlp.not_before = offers;
+        failed[p].push_back(tlp);
+      end
+      verdict_at(np_flit, 1, offers + 200);
+      verdict_at(cpl_flit, 1, offers + 200);
+      for (int i = 0; i < 6; i++)
+        posted[p].push_back(directed_tlp(p, 16 + p, CLASS_P, lengths[(i + p) % 6], 1, 0, offers + 400, 0));
+    end
+
+    // eight accepted, every class stalled until the verdicts
+    for (int check = 0; check < 2; check++) begin
+      wait_until(offers + (check ? 190 : 20));
+      for (int p = 0; p < PARTITIONS; p++)
+        expect_true(accepted_of(failed[p]) == TRACKER_DEPTH && ready_last[p] == 3'b000,
+                    $sformatf("port %0d: %0d of 20 TLPs without verdicts accepted, %0d expected, xbar_ready %b", p,
+                              accepted_of(failed[p]), TRACKER_DEPTH, ready_last[p]));
+      if (!check)
+        reg_check(partition_address(0, REG_TRACKER_USED), "TRACKER_USED with eight verdicts outstanding");
+    end
+
+    // the failing verdicts free the entries
+    wait_until(offers + 210);
+    reg_check(partition_address(2, REG_TRACKER_USED), "TRACKER_USED after verdicts that fail before admission");
+    wait_until(offers + 320);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      expect_true(ready_last[p] == 3'b111,
+                  $sformatf("port %0d: xbar_ready %b with only dropped TLPs behind the waiting heads", p, ready_last[p]));
+      expect_true(accepted_of(failed[p]) == 20, $sformatf("port %0d: %0d of 20 failing TLPs accepted", p, accepted_of(failed[p])));
+    end
+
+    // Posted TLPs pass the waiting heads. The six hold 17 beats, so the last first beat moves 16
+    // cycles after the offer and reaches the pins within the 8-cycle first-beat limit and one
+    // flit more for the older TLPs of the burst.
+    wait_until(offers + 400 + EARLY_POSTED_BOUND + 1);
+    last_pins = -1;
+    sent = 0;
+    for (int p = 0; p < PARTITIONS; p++)
+      foreach (posted[p][i]) begin
+        expect_true(posted[p][i].seen && posted[p][i].first_pins <= offers + 400 + EARLY_POSTED_BOUND,
+                    $sformatf("port %0d: %s offered at %0d, handshake %0d, at the pins %0d, %0d cycles allowed", p, posted[p][i].name(),
+                              offers + 400, posted[p][i].handshake, posted[p][i].first_pins, EARLY_POSTED_BOUND));
+        if (posted[p][i].seen)
+          sent++;
+        if (posted[p][i].first_pins > last_pins)
+          last_pins = posted[p][i].first_pins;
+      end
+    $display("NOTE %0d of %0d Posted TLPs that pass the waiting heads at the pins within %0d cycles of their offer", sent, 6 * PARTITIONS,
+             EARLY_POSTED_BOUND);
+    if (sent > 0)
+      $display("NOTE the last of them at the pins %0d cycles after the offer", last_pins - offers - 400);
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(partition_address(p, REG_TRACKER_USED), "TRACKER_USED after the Posted TLPs");
+
+    // credits for the heads alone
+    for (int p = 0; p < PARTITIONS; p++) begin
+      grant_at(p, CLASS_NP, 1, heads[p][0].data_credits, cycle + 1);
+      grant_at(p, CLASS_CPL, 1, heads[p][1].data_credits, cycle + 1);
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      wait_port_idle(p, 400);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      foreach (heads[p][i])
+        expect_true(heads[p][i].seen, $sformatf("port %0d: %s not sent after its grant", p, heads[p][i].name()));
+      foreach (failed[p][i])
+        expect_true(!failed[p][i].seen && !failed[p][i].marked,
+                    $sformatf("port %0d: %s, which failed before admission, %s", p, failed[p][i].name(), failed[p][i].seen ? "sent" : "marked"));
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_check(partition_address(p, REG_DROP_COUNT), "DROP_COUNT after the drops");
+      reg_check(partition_address(p, REG_CREDIT_NP), "CREDIT_NP after the drops");
+      reg_check(partition_address(p, REG_CREDIT_CPL), "CREDIT_CPL after the drops");
+    end
+    reg_check(partition_address(3, REG_MARKER_COUNT), "MARKER_COUNT after the drops");
+  endtask
+
+  // Seven Non-Posted TLPs fail before admission behind a Non-Posted head without credits. Posted
+  // TLPs whose verdicts come late then take all eight entries in turn.
+  task automatic drops_np_posted();
+    egr_tlp heads[PARTITIONS];
+    egr_tlp failed[PARTITIONS][$];
+    egr_tlp posted[PARTITIONS][$];
+    int next_verdict[PARTITIONS];
+    longint at;
+    longint offer;
+    longint last_handshake;
+    longint last_pins;
+    int accepted;
+    bit scheduling;
+    at = cycle + 4;
+    offer = at + 250;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      egr_ingress_flit flit;
+      credit_hold[p][CLASS_CPL] = 0;
+      grant_at(p, CLASS_CPL, 64, 1024, cycle + 1);
+      heads[p] = directed_tlp(p, 16 + p, CLASS_NP, 4, 1, 0, at, 0);
+      heads[p].data_credits = 1;
+      flit = open_directed(p);
+      for (int i = 0; i < TRACKER_DEPTH - 1; i++) begin
+        egr_tlp tlp;
+        tlp = send_tlp(p, CLASS_NP, 1 + (i + p) % 4, flit);
+        tlp.data_credits = i % 2;
+        tlp.not_before = at + 1;
+        failed[p].push_back(tlp);
+      end
+      verdict_at(flit, 1, at + 60);
+      for (int i = 0; i < EARLY_POSTED_COUNT; i++) begin
+        egr_tlp tlp;
+        tlp = send_tlp(p, CLASS_P, 1 + (5 * i + p) % 24, open_directed(24 + p));
+        tlp.not_before = offer;
+        posted[p].push_back(tlp);
+      end
+      next_verdict[p] = 0;
+    end
+
+    // Each Posted TLP's passing verdict comes a fixed time after its own handshake.
+    scheduling = 1;
+    fork
+      while (scheduling) begin
+        @(negedge clk_core);
+        for (int p = 0; p < PARTITIONS; p++)
+          while (next_verdict[p] < EARLY_POSTED_COUNT && posted[p][next_verdict[p]].handshake >= 0) begin
+            verdict_at(posted[p][next_verdict[p]].flit, 0, posted[p][next_verdict[p]].handshake + EARLY_VERDICT_DELAY);
+            next_verdict[p]++;
+          end
+      end
+      begin
+        wait_until(at + 70);
+        reg_check(partition_address(4, REG_TRACKER_USED), "TRACKER_USED after seven verdicts that fail before admission");
+
+        // eight Posted TLPs at once, before any of their verdicts
+        wait_until(offer + EARLY_VERDICT_DELAY - 10);
+        for (int p = 0; p < PARTITIONS; p++)
+          expect_true(accepted_of(posted[p]) == TRACKER_DEPTH,
+                      $sformatf("port %0d: %0d Posted TLPs accepted before their verdicts, %0d expected with the failed Non-Posted TLPs' entries free",
+                                p, accepted_of(posted[p]), TRACKER_DEPTH));
+        wait_until(offer + 1500);
+        accepted = 0;
+        for (int p = 0; p < PARTITIONS; p++)
+          accepted += accepted_of(posted[p]);
+        $display("NOTE %0d of %0d Posted TLPs wait at the crossbar 1500 cycles after their offer", EARLY_POSTED_COUNT * PARTITIONS - accepted,
+                 EARLY_POSTED_COUNT * PARTITIONS);
+
+        // Every entry is taken again soon after a verdict frees it. The cycle in which a ready rises
+        // is not specified, so the bound only has to tell a free entry from one still held.
+        wait_until(offer + (EARLY_POSTED_COUNT / TRACKER_DEPTH - 1) * (EARLY_VERDICT_DELAY + EARLY_ENTRY_BOUND) + EARLY_ENTRY_BOUND);
+        scheduling = 0;
+      end
+    join
+    last_handshake = -1;
+    last_pins = -1;
+    accepted = 0;
+    for (int p = 0; p < PARTITIONS; p++)
+      foreach (posted[p][i]) begin
+        longint free_at;
+        free_at = (i < TRACKER_DEPTH) ? offer : posted[p][i - TRACKER_DEPTH].flit.presented;
+        expect_true(posted[p][i].handshake >= 0 && free_at >= 0 && posted[p][i].handshake <= free_at + EARLY_ENTRY_BOUND,
+                    $sformatf("port %0d: Posted %s accepted at %0d, an entry was free from the verdict at %0d", p, posted[p][i].name(),
+                              posted[p][i].handshake, free_at));
+        if (posted[p][i].handshake >= 0)
+          accepted++;
+        if (posted[p][i].handshake > last_handshake)
+          last_handshake = posted[p][i].handshake;
+      end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      wait_seen(posted[p][EARLY_POSTED_COUNT - 1], 100);
+      foreach (posted[p][i])
+        if (posted[p][i].first_pins > last_pins)
+          last_pins = posted[p][i].first_pins;
+    end
+    $display("NOTE %0d of %0d Posted TLPs with verdicts %0d cycles after their handshakes accepted, the last %0d cycles after the offer and at the pins %0d cycles after it",
+             accepted, EARLY_POSTED_COUNT * PARTITIONS, EARLY_VERDICT_DELAY, last_handshake - offer, last_pins - offer);
+
+    // credits for the head alone
+    for (int p = 0; p < PARTITIONS; p++)
+      grant_at(p, CLASS_NP, 1, heads[p].data_credits, cycle + 1);
+    for (int p = 0; p < PARTITIONS; p++)
+      wait_port_idle(p, EARLY_VERDICT_DELAY + 200);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      expect_true(heads[p].seen, $sformatf("port %0d: %s not sent after its grant", p, heads[p].name()));
+      foreach (failed[p][i])
+        expect_true(!failed[p][i].seen && !failed[p][i].marked,
+                    $sformatf("port %0d: %s, which failed before admission, %s", p, failed[p][i].name(), failed[p][i].seen ? "sent" : "marked"));
+      foreach (posted[p][i])
+        expect_true(posted[p][i].seen && !posted[p][i].marked, $sformatf("port %0d: passing %s not delivered", p, posted[p][i].name()));
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_check(partition_address(p, REG_DROP_COUNT), "DROP_COUNT after the drops");
+      reg_check(partition_address(p, REG_TRACKER_USED), "TRACKER_USED after the drops");
+      reg_check(partition_address(p, REG_CREDIT_NP), "CREDIT_NP after the drops");
+    end
+  endtask
+
+  // The Posted class's grant at reset fills its counter, so its later credits come from the
+  // returns that the link partner holds back.
+  function automatic void credit_for(int port, int cls, int hdr, int data);
+    if (cls == CLASS_P)
+      return_at(port, cls, hdr, data, cycle + 1);
+    else
+      grant_at(port, cls, hdr, data, cycle + 1);
+  endfunction
+
+  // A known passing head of class `cls` waits for credits, and `count` TLPs of one ingress flit
+  // behind it fail before admission. Credits for the head alone let it go, and the rest drop. With
+  // `holder`, a TLP of another class that passes later takes a tracker entry first, so that the
+  // failing TLPs take the others.
+  task automatic drops_round(int cls, int count, bit holder);
+    egr_tlp heads[PARTITIONS];
+    egr_tlp holders[PARTITIONS];
+    egr_tlp failed[PARTITIONS][$];
+    longint at;
+    at = cycle + 4;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      egr_ingress_flit flit;
+      heads[p] = directed_tlp(p, 16 + p, cls, 4, 1, 0, at, 0);
+      if (holder)
+        holders[p] = directed_tlp(p, 24 + p, (cls == CLASS_P) ? CLASS_CPL : CLASS_P, 2, 0, 0, at, 60);
+      flit = open_directed(p);
+      for (int i = 0; i < count; i++) begin
+        egr_tlp tlp;
+        tlp = send_tlp(p, cls, 1 + (i + p) % 4, flit);
+        tlp.data_credits = i % 2;
+        tlp.not_before = at + 1;
+        failed[p].push_back(tlp);
+      end
+      verdict_at(flit, 1, at + 40);
+    end
+    wait_until(at + 50);
+    for (int p = 0; p < PARTITIONS; p++)
+      credit_for(p, cls, 1, heads[p].data_credits);
+    for (int p = 0; p < PARTITIONS; p++)
+      wait_port_idle(p, 300);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      expect_true(heads[p].seen, $sformatf("port %0d: %s not sent after its grant", p, heads[p].name()));
+      if (holder)
+        expect_true(holders[p].seen, $sformatf("port %0d: %s not sent", p, holders[p].name()));
+      foreach (failed[p][i])
+        expect_true(failed[p][i].handshake >= 0 && !failed[p][i].seen && !failed[p][i].marked,
+                    $sformatf("port %0d: %s, which failed before admission, %s", p, failed[p][i].name(),
+                              failed[p][i].seen ? "sent" : (failed[p][i].marked ? "marked" : "not accepted")));
+    end
+  endtask
+
+  // Known passing TLPs of class `cls` on credits of their own, which move the class queue on.
+  task automatic drops_pass(int cls, int count);
+    egr_tlp tlps[PARTITIONS][$];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      credit_for(p, cls, count, 0);
+      for (int i = 0; i < count; i++)
+        tlps[p].push_back(directed_tlp(p, 16 + p, cls, 1 + (i + p) % 4, 1, 0, cycle + 4, 0));
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      wait_port_idle(p, 300);
+    for (int p = 0; p < PARTITIONS; p++)
+      foreach (tlps[p][i])
+        expect_true(tlps[p][i].seen, $sformatf("port %0d: passing %s not sent", p, tlps[p][i].name()));
+  endtask
+
+  // Posted TLPs of one DW take no data credits, so as many as the port has header credits leave
+  // it none.
+  task automatic spend_posted_credits();
+    egr_tlp last[PARTITIONS];
+    for (int p = 0; p < PARTITIONS; p++)
+      credit_hold[p][CLASS_P] = 1;
+    for (int p = 0; p < PARTITIONS; p++)
+      wait_port_idle(p, 300);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      egr_ingress_flit flit;
+      flit = open_directed(16 + p);
+      verdict_at(flit, 0, cycle + 1);
+      for (longint i = 0; i < models[p].available_hdr(CLASS_P); i++) begin
+        last[p] = send_tlp(p, CLASS_P, 1, flit);
+        last[p].not_before = cycle + 4;
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      wait_port_idle(p, 1000);
+    for (int p = 0; p < PARTITIONS; p++)
+      expect_true(last[p].seen && models[p].available_hdr(CLASS_P) == 0,
+                  $sformatf("port %0d: %0d Posted header credits left", p, models[p].available_hdr(CLASS_P)));
+  endtask
+
+  // The head of each round stands one descriptor slot further on, so that over a class's rounds
+  // every slot holds a waiting head while the TLPs behind it fail, once with each tracker entry
+  // among theirs, and a passing TLP after every slot has held a failed one.
+  task automatic drops_every_slot(int cls);
+    for (int turn = 0; turn < 2 * DESCRIPTOR_DEPTH; turn++) begin
+      drops_round(cls, DESCRIPTOR_DEPTH - 1, turn >= DESCRIPTOR_DEPTH);
+      drops_pass(cls, 1);
+    end
+  endtask
+
+  task automatic test_early_drops();
+    max_cycles = 24000;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      credit_hold[p][CLASS_NP] = 1;
+      credit_hold[p][CLASS_CPL] = 1;
+    end
+    drops_two_classes();
+    drops_every_slot(CLASS_NP);
+    drops_every_slot(CLASS_CPL);
+    drops_np_posted();
+    spend_posted_credits();
+    drops_every_slot(CLASS_P);
+    drops_pass(CLASS_P, DESCRIPTOR_DEPTH + 1);
+    drops_pass(CLASS_NP, DESCRIPTOR_DEPTH + 1);
+    drops_pass(CLASS_CPL, DESCRIPTOR_DEPTH + 1);
+    for (int p = 0; p < PARTITIONS; p++)
+      reg_check(partition_address(p, REG_DROP_COUNT), "DROP_COUNT after every round");
+    drain(2000);
+  endtask
+
   // RUN SELECTION
   task automatic run_test();
     case (test_name)
@@ -1469,6 +1947,7 @@
       "reset_transfer": test_reset_transfer();
       "registers": test_registers();
       "marker_ends": test_marker_ends();
+      "early_drops": test_early_drops();
       default: egr_log::error($sformatf("no run named %s", test_name));
     endcase
   endtask

@@ -155,6 +155,7 @@ module egress_repacker_tb;
     int cls;
     int hdr;
     int data;
+    bit returned;                           // credits of processed TLPs, not new buffer space
   } grant_plan_t;
   grant_plan_t grant_plan[$];
 
@@ -548,7 +549,7 @@ module egress_repacker_tb;
     // CREDITS, ONE UPDATE A CYCLE
     credit_sent = 0;
     if (link_inputs_live(now) && planned_grant(port, now, grant)) begin
-      send_credit(port, now, grant.cls, grant.hdr, grant.data, 1);
+      send_credit(port, now, grant.cls, grant.hdr, grant.data, !grant.returned);
       credit_sent = 1;
     end
     else if (link_inputs_live(now) && credit_init_step[port] >= 0 && credit_init_step[port] < 3) begin
@@ -793,11 +794,27 @@ module egress_repacker_tb;
     engine();
 
   // REGISTER PORT CHECKS
+  // These checks run on the rising edge of clk_reg and see the outputs as the edge before left them.
   logic reg_ack_last = 1'b0;
   logic reg_req_last = 1'b0;
-  longint last_ack_rise = -1;
+  realtime ack_rise_time = -1.0;
+  realtime reg_edge_time = -1.0;
+  longint ack_rise_cycle = -1;
+
+  // The register port's copy of the core reset is asserted on the second clk_reg edge after
+  // rst_core_n falls and released on the second edge after it rises. A reg_ack seen rising now
+  // rose on the edge before, which the copy as it stood two edges ago decided.
+  bit core_copy_first = 1'b0;
+  bit core_copy = 1'b0;
+  bit core_copy_before = 1'b0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    ack_rise_cycle = cycle;
+  end
 
   always @(posedge clk_reg) begin
+    reg_edge_time = $realtime;
     core_low_reg_edges = rst_core_n ? 0 : core_low_reg_edges + 1;
     reg_low_reg_edges = rst_reg_n ? 0 : reg_low_reg_edges + 1;
     if (rst_reg_n && !power_on)
@@ -807,13 +824,14 @@ module egress_repacker_tb;
         egr_log::error($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
       if (reg_ack === 1'b1 && !reg_ack_last && !reg_req_last)
         egr_log::error("reg_ack rose without a request");
-      if (reg_ack === 1'b1 && !reg_ack_last && core_low_reg_edges >= 3)
-        egr_log::error("reg_ack rose while the core is in reset");
+      if (reg_ack === 1'b1 && !reg_ack_last && core_copy_before)
+        egr_log::error("reg_ack rose while the register port sees the core reset");
       if (reg_ack === 1'b1 && reg_low_reg_edges >= 2)
         egr_log::error("reg_ack high during the register port reset");
     end
-    if (reg_ack === 1'b1 && !reg_ack_last)
-      last_ack_rise = cycle;
+    core_copy_before = core_copy;
+    core_copy = core_copy_first;
+    core_copy_first = !rst_core_n;
     reg_ack_last = (reg_ack === 1'b1);
     reg_req_last = reg_req;
   end
