@@ -99,8 +99,11 @@ resets           a core reset, a register port reset with a write in flight, bot
                  states, each followed by an access. SCRATCH registers set before the first reset must read
                  zero after it, and the whole map of every partition is read once traffic has settled.
 reset_transfer   a core reset started in every core cycle of a register write, and in every second cycle of
-                 a register read, to the partitions and to the top. Then 48 cases in which the master holds
-                 ``reg_req`` with ``reg_ack`` high across a core reset, drops it 0 to 33 cycles after
+                 a register read, to the partitions and to the top. Each access counts as in flight when
+                 ``reg_ack`` has not risen by the second ``clk_reg`` edge after ``rst_core_n`` falls, and then
+                 its ``reg_ack`` must rise no earlier than the third edge after the rise. Then 35 cases that
+                 hold ``reg_req`` until 4 ``clk_reg`` cycles after the reset, and 48 cases in which the master
+                 holds ``reg_req`` with ``reg_ack`` high across a core reset, drops it 0 to 33 cycles after
                  ``rst_core_n`` rises and raises the next request as soon as ``reg_ack`` is low.
 registers        every register of the map and of all eight partitions, unmapped addresses and offsets,
                  writes to read-only registers, counters written while they count. Every offset of every
@@ -110,6 +113,11 @@ registers        every register of the map and of all eight partitions, unmapped
 marker_ends      failing TLPs that end in beat 7 of a flit with the next flit back to back, and TLPs of 72 DW
                  that fail soon after their handshake, on every partition and with the TLP in each tracker
                  entry in turn (see below).
+early_drops      on every partition, a Non-Posted and a Completion head without credits with eight unknown
+                 TLPs of their classes behind them that fail before admission. ``TRACKER_USED`` must read 0
+                 and known Posted TLPs must reach the pins within 32 cycles of their offer. Then only
+                 Non-Posted blocked, with 48 unknown Posted TLPs accepted at the tracker's pace, and 16
+                 rounds a class that move the blocked head through every descriptor slot.
 ================ ============================================================================================
 
 Tracker entry rounds
