@@ -32,13 +32,14 @@ set_output_delay {*}$core -max 4000 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$register -max 4000 [get_ports {scan_out[2]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[2]}]
-# The scan enable is not held, so that its tree to every scan multiplexer and clock gate is timed.
-# It is timed against each clock for that clock's own registers. Its delay against the other clock
-# starts no path, because the tester changes scan_en on the edge of the clock it is timed to.
+# The scan enable is not held, so that its tree to every scan multiplexer and clock gate on clk_core
+# is timed, the partitions' too. Its loads on clk_reg are held high instead: against clk_core they
+# would be a crossing, whose bound of one core period cannot hold a 4 ns input delay.
 set_input_delay {*}$core -max 4000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$register -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
+set register_scan_enables [get_pins -of_objects [all_registers -clock clk_reg] -filter "lib_pin_name == SE"]
+set_case_analysis 1 $register_scan_enables
+set_case_analysis 1 [get_pins {u_reg_port/u_hold_gate/u_icg/SE u_reg_port/u_rdata_gate/u_icg/SE}]
 
 # FUNCTIONAL PORTS
 # Functional data does not move while shifting, but the ports keep their functional budgets so that
@@ -89,10 +90,6 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 # Between asynchronous clocks a hold check has no meaning, so only the bound above stays.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
-# The scan enable's delay against one clock does not reach the other clock's registers, which take
-# it against their own clock above.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
-set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # RESETS
 # Both resets come from the tester through the synchronizer bypass, so the pins have no clock.
