@@ -286,8 +286,8 @@ closed the crossbar's and the link layer's outputs must hold about 15 ps past th
 at ``scan_out`` comes from the partition's view, and flat timing gives +272.9 ps there.
 
 In the ``shift`` mode both clocks have a 10 ns period. ``scan_in`` and ``scan_out`` take 4 ns against the clock of
-their chain, the register port keeps its 4 ns, and the functional ports keep their functional budgets. Setup passes
-(+593.6 ps at SS), and hold misses by 38.9 ps at FF at ``scan_in[0]``.
+their chain, ``scan_en`` takes 4 ns against ``clk_core`` (see Scan), the register port keeps its 4 ns, and the
+functional ports keep their functional budgets.
 
 The cycle-level contracts with the neighbours are in *Egress repacker interface*, sections Crossbar contract,
 Verdicts, Ingress credit release and Link contract, and are not repeated here.
@@ -317,21 +317,31 @@ synchronizers are bypassed and the tester drives both resets directly.
 Scan
 ----
 
-The block has full scan with three chains. The ``shift`` mode holds ``scan_en`` and ``scan_mode`` high and runs
-both clocks at 100 MHz, and every clock gate is open while ``scan_en`` is high. Capture with ``scan_mode`` high is
-not timed as a mode of its own.
+The block has full scan with three chains. The ``shift`` mode holds ``scan_mode`` high and runs both clocks at
+100 MHz, ``scan_en`` is high while the chains shift, and every clock gate is open while ``scan_en`` is high. Capture
+with ``scan_mode`` high is not timed as a mode of its own.
+
+``scan_en`` may change up to 4.0 ns after a rising edge of ``clk_core``. The block settles it at every scan flop and
+clock gate on ``clk_core`` by the next rising edge, in the 5.97 ns that the 10 ns cycle leaves after the input delay
+and the 30 ps uncertainty, and the shift mode times that path at both levels (each partition's own ``scan_en`` pin
+with 5.0 ns of input delay). Its loads on ``clk_reg`` (the register port's 86 scan flops and two clock gates) are held
+high in the SDC instead, because a path from a pin timed against ``clk_core`` to ``clk_reg`` registers is a crossing,
+whose bound of one core period cannot hold a 4 ns input delay. The tester must change ``scan_en`` at most 4.0 ns
+after a rising edge of ``clk_reg`` too. The path to those loads is short (the register port stands at the band's
+west end, next to the pin), but it is not timed. Flat timing of both levels prints the layout's
+figure (section SCAN ENABLE of its shift sessions), which no run has reached since ``scan_en`` was timed.
 
 ======= ========== ==================================== ========= ============================================
 chain   clock      pins                                 flops     order
 ======= ========== ==================================== ========= ============================================
-0       clk_core   ``scan_in[0]``, ``scan_out[0]``      18,934    1,550 top flops, then partitions 0 to 7 with
-                                                                  2,173 each
-1       clk_core   ``scan_in[1]``, ``scan_out[1]``      18,934    as chain 0
-2       clk_reg    ``scan_in[2]``, ``scan_out[2]``      84        the register port's ``clk_reg`` flops
+0       clk_core   ``scan_in[0]``, ``scan_out[0]``      19,030    1,550 top flops, then partitions 0 to 7 with
+                                                                  2,185 each
+1       clk_core   ``scan_in[1]``, ``scan_out[1]``      19,030    as chain 0
+2       clk_reg    ``scan_in[2]``, ``scan_out[2]``      86        the register port's ``clk_reg`` flops
 ======= ========== ==================================== ========= ============================================
 
-No chain output is inverted at the block pins. The six flops of the reset synchronizers have an asynchronous reset
-and are on no chain. ``make top-scan-sim`` shifted every chain without error on the stitched databases of top
+No chain output is inverted at the block pins. The four flops of the two reset synchronizers have an asynchronous
+reset and are on no chain. ``make top-scan-sim`` shifted every chain without error on the stitched databases of top
 routing 5 and partition routing 7, before the clock tree and routing. Top routing 6 was built from the same stitched
 database of the top. The routed netlists have not been simulated in shift.
 
