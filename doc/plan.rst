@@ -589,3 +589,13 @@ The RTL is frozen at commit 322e5a4, the last change under ``rtl/``. The first r
 run and the top's placement, scan and clock tree called for no RTL change: their misses are in the physical design.
 From now on an RTL change needs a reason from a report, a review finding or a failing test, and coverage (90% of
 lines and branches) is checked in CI with the bench.
+
+Two repairs have changed the RTL since, each with a failing test or check behind it:
+
+* The tracker frees the entry of a TLP whose failing verdict comes before admission, one cycle after the verdict is
+  matched, and keeps a drop flag per class and descriptor slot until the credit gate drops it (dbbd06d). Such a TLP
+  had held its entry until it reached its queue head, so heads without credits stalled every class, Posted too.
+  The bench run early_drops failed before the repair.
+* The register port's copy of the core reset, which qualifies the capture of ``reg_ack`` and ``reg_rdata``, passes a
+  two-flop synchronizer on ``clk_reg`` instead of a reset synchronizer with asynchronous assertion (7a7d940), so that
+  one flop decides. ``make check-reset-qualifiers`` failed before the repair on 35 flops of the register port.

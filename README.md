@@ -96,9 +96,11 @@ clock-to-output arcs carry neither (`make handoff-abstract-check` fails on 25 fi
 
 ## RTL freeze
 
-The RTL is frozen at commit 322e5a4, the last change under `rtl/`. The routed layouts of both levels and their full
-sign-off runs called for no RTL change: their misses are in the physical design and in the sign-off configuration. A later RTL
-change needs a reason from a report, a review finding or a failing test, and is recorded with it.
+The RTL was frozen at commit 322e5a4. A later RTL change needs a reason from a report, a review finding or a failing
+test, and is recorded with it. Two repairs have changed it since (doc/plan.rst, section RTL freeze): the tracker frees
+the entry of a TLP that fails before admission (dbbd06d, bench run `early_drops`), and the register port takes the
+core reset through a two-flop synchronizer on `clk_reg` (7a7d940, `make check-reset-qualifiers`). Each test or check
+failed before its repair.
 
 ## Building and testing
 
