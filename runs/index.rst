@@ -74,6 +74,8 @@ closure_run_4 (ae15027)   top       routed    -10.0     -49.3      +2.4     0   
 closure_run_5 (9003da5)   partition routed    -0.7      -0.7       +4.7     0     0       n/a           32,436
 closure_run_5 (24766bd)   top       global    -21.5     -419.6     +5.5     0     n/a     n/a           n/a
 closure_run_5 (24766bd)   top       routed    +9.7      0.0        +3.0     0     0       n/a           37,696
+closure_run_6 (ff44f48)   partition global    -17.4     -46.2      -28.1    0     n/a     n/a           32,039
+closure_run_6 (ff44f48)   partition routed    -21.2     -31.3      -19.9    0     85      n/a           n/a
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -96,7 +98,9 @@ hold at FF and its drc count on the sampled windows; its top rows count the over
 left (161 gcells at 9decc91, 16 at f603d0c). The routed rows of closure run 3 give ``signoff run``'s worst setup at SS and
 hold at FF and the router's marker count after the ECO stage (the top's drc reads 200 M4.S.2 on its sampled windows);
 its global-route rows and its trial row (closure run 2's databases with the placement of 1ce05e5, 3 threads) the
-flow's figures at the stage's end.
+flow's figures at the stage's end. Closure run 6's global-route row gives the flow's figures at the stage's end, and
+its routed row ``signoff run``'s worst setup at SS (TNS over the hop's six endpoints) and hold at FF on the detailed
+route's database, with the router's marker count before the ECO stage.
 
 Records
 -------
@@ -171,3 +175,7 @@ Records
   skew through both levels 117.6 ps with the verdict registers earliest; why the view read the class inputs' setup
   optimistically (reference register, input slew), a fourth hop attempt that congested the global route, and the
   top's SS view session that stopped on a port with no path
+* closure_run_6.rst: ``make signoff`` from an empty folder at ff44f48, the first of the RTL with the tracker's drop
+  flags and the register port's synchronized core reset and of the plan's shift budgets; the partition's detailed
+  route left 85 markers in one square of the north zone and the run did not reach the top; a trial sign-off of the
+  routed partition (hop -21.2 ps, hold -25.6 ps, port skew 67.1 ps; scan ports and scan_en within their budgets)

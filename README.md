@@ -10,21 +10,24 @@ for replay, 96 macros in all.
 
 ![Routed top with its eight partitions, M1 to M7 (closure run 5)](runs/closure_run_5.png)
 
-The design is **not signed off**. The latest run to its end at both levels is closure run 5
-(runs/closure_run_5.rst): `SIGNOFF_RELEASE=1 make signoff` in a clean checkout with an empty build folder, started at
-9003da5; the checkout took in 2048d05 (the views' slew tables), 24766bd (the clock match between the levels) and
-a1aeac9 (a fix to the view session) each before the stages that read them. 7 of its 19 steps fail. The partition's
-layout is closure run 4's (same inputs, same DEF), and its sign-off is OPEN on one hop's setup (-0.7 ps). The top's
-sign-off passes setup (+9.7 ps at SS) and hold (+3.0 ps at FF) and FAILS only on a pending row that no longer has a
-miss under it (removed since) and on its record of figures (the cell area, written again since); it is OPEN on drc
-(2 M4.S.2 markers) and on the partition inside it. Flat timing through both levels passes setup and hold in both
-modes. Release 1.0 (commit 2f7f018, runs/release_1_0.rst) stays the last release and the hand-off of record. Every
-miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. Since closure run 5 the RTL has two repairs (see RTL freeze) and the shift mode
+has the partition budgets that the plan gives (scan ports 7.0 ns, `scan_en` 5.0 ns and timed, the hop 70 ps).
+Closure run 6 (runs/closure_run_6.rst), the first `SIGNOFF_RELEASE=1 make signoff` of this RTL, from an empty build
+folder at ff44f48, did not reach the top: the partition's detailed route left 85 markers in one 5 um square of the
+north zone, and its ECO stage was still routing them again when the session ended. A trial sign-off of that routed
+partition reads the hop at -21.2 ps and the verdict registers' hold at -25.6 ps, with their clock 67 ps late, where
+closure run 5's partition, on the RTL before the repairs, read -0.7 ps on one hop and passed the rest. The scan ports
+and `scan_en` pass their shift budgets there. The latest run to its end at both levels is closure run 5
+(runs/closure_run_5.rst), on the RTL before the repairs: partition OPEN on one hop (-0.7 ps), top setup +9.7 ps and
+hold +3.0 ps, flat timing passing in both modes, 7 of its 19 steps failing. Release 1.0 (commit 2f7f018,
+runs/release_1_0.rst) stays the last release and the hand-off of record. Every miss stands in `signoff/pending`
+with its figure and cause.
 
 What is closed:
 
-* Function at both levels: the bench on RTL, on each level's netlist beside the other's RTL (`signoff run`'s
-  gatesim) and on both routed netlists together (`make routed-bench`), equivalence, crossings, coverage, mutants.
+* Function at both levels: the bench on RTL (12 runs with this RTL), on each level's netlist beside the other's RTL
+  (`signoff run`'s gatesim) and on both routed netlists together (`make routed-bench`), equivalence, crossings,
+  coverage, mutants. The netlist figures are closure run 5's, on the RTL before the repairs.
 * The requirement-4 latencies and the sustained rate, on RTL and on the routed netlists.
 * At the top (closure run 5): setup (+9.7 ps at SS) and hold (+3.0 ps at FF) in both modes at every corner on the
   partition's views with their derates and input-slew tables, static drop (VDD 1.85%, VSS 1.81% against 2.4%),
@@ -36,6 +39,10 @@ What is closed:
   width, outline goals and no 128x64 1R1W in any netlist.
 
 What is open, with its best figure:
+
+* The partition of this RTL: 85 router markers, the hop -21.2 ps, the verdict registers' setup -15.6 ps and hold
+  -25.6 ps, port-register skew 67.1 ps and 11 pins of slew up to 326.1 ps (closure run 6, trial sign-off before the
+  ECO stage). The top has not been built with this RTL, so the top's `scan_en` timing has no figure.
 
 * Clock skew through both levels: 117.6 ps at SS against 100 ps (closure run 5; 108.8 ps in closure run 4, 105.1 ps
   in closure run 3). The earliest sinks are the top's verdict registers, 54 ps ahead of the mean where the plan
@@ -52,7 +59,8 @@ What is open, with its best figure:
 
 ## Targets and results
 
-Each figure names the run behind it (runs/index.rst) and the commit of the scripts that built it. Bench figures are
+Each figure names the run behind it (runs/index.rst) and the commit of the scripts that built it. Closure run 5's
+figures are on the RTL before the two repairs, and closure run 6 reached only the partition's ECO stage. Bench figures are
 from the RTL and from the routed netlists of both levels together. Timing of each level is `signoff run`'s, on its
 extracted wires with the partition's views at the top. Flat timing and the clock through both levels are the
 project's own scripts, on both levels' netlists and sign-off's parasitics. Closure run 1 is commit ce95693; closure
@@ -68,8 +76,9 @@ changes in between reach no partition stage).
 | sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench`, closure run 5 |
 | coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI); closure run 5 |
 | no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, closure run 5 |
-| setup slack, partition | >= 0 at SS | -0.7 ps (one feedthrough hop) | closure runs 3 to 5 (the same layout), sign-off |
-| hold slack, partition | >= 0 at SS and FF | passes (+4.7 ps at FF) | closure runs 4 and 5, sign-off |
+| setup slack, partition | >= 0 at SS | -0.7 ps (one feedthrough hop) before the repairs; -21.2 ps (hop) with this RTL | closure runs 3 to 5 (the same layout), sign-off; closure run 6, trial sign-off before its ECO stage |
+| hold slack, partition | >= 0 at SS and FF | passes (+4.7 ps at FF) before the repairs; -25.6 ps at SS, -19.9 ps at FF with this RTL | closure runs 4 and 5, sign-off; closure run 6, trial sign-off before its ECO stage |
+| partition shift budgets | scan ports 7.0 ns, `scan_en` 5.0 ns, hop 70 ps | `scan_en` +1,311.2 ps, `scan_in` +2,681.1 ps, `scan_out` +2,725.4 ps of setup at SS; the hop as in the functional mode | closure run 6, the trial's extracted wires |
 | setup and hold, top | >= 0 | setup passes (+9.7 ps at SS), hold passes (+3.0 ps at FF), both modes | closure run 5, sign-off |
 | setup and hold through both levels | >= 0 | setup passes (+1.2 ps at SS), hold passes (+1.3 ps at FF), both modes | closure run 5, `make flat-timing` |
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
@@ -111,10 +120,10 @@ for `make model` the Debian package `rumur`. `build/` holds every result and is 
 The test command is `make ci`. It runs, side by side: the bench and coverage under
 `signoff run --only lock,design,bench,coverage`, the mutant check, and the flow of the partition through placement
 and of the top through its power grid on the partition's early views, with the project's floorplan checks, the
-128x64 check and `signoff run --early` at both levels.
+128x64 check, the reset qualifier check (and its bad case) and `signoff run --early` at both levels.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` on the partition and then on the top, writes the
-hand-off, and runs the project's own checks (no 128x64 in any netlist, the top's view against flat timing, floorplan
+hand-off, and runs the project's own checks (no 128x64 in any netlist, reset qualifiers, the top's view against flat timing, floorplan
 checks on the final layout, scan shift at both levels, reset simulation, the bench on the routed netlists, flat
 timing, the clock through both levels, SLVT share), each to its end, and prints a table of results. Steps that do
 not depend on each other run side by side (the top's layout beside the partition's sign-off, the top's sign-off
@@ -123,8 +132,8 @@ router's result depends on it. With `SIGNOFF_RELEASE=1` each level also gets a r
 (`signoff run --release`) in a folder of its own. A whole run takes three to four hours (closure run 1: 3 h 20 min from an
 empty folder, 1 h 9 min of it the partition's layout; closure run 3's partition layout with its ECO round 1 h 31 min
 and the rest 2 h 15 min; closure run 4 from the top's global route 2 h 21 min; closure run 5 from an empty folder
-4 h 26 min, 1 h 37 min of it the partition's layout; release 1.0: 4 h 10 min), so it runs
-outside CI.
+4 h 26 min, 1 h 37 min of it the partition's layout; release 1.0: 4 h 10 min; closure run 6's partition spent
+1 h 59 min in its detailed route and over an hour in its ECO stage), so it runs outside CI.
 
 | command | what it does |
 | --- | --- |
@@ -136,11 +145,12 @@ outside CI.
 | `make top-place`, `top-scan`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds`, `top-abstract` | the top's stages (`flow/top/`) |
 | `make handoff HANDOFF_RUN="..."` | GDS, LEF, Liberty and SPEF per corner, netlist, standalone SDC of each mode and corner, pin order and manifest of both levels |
 | `make handoff-abstract-check` | the top's Liberty view against flat timing of both levels on port paths at each corner |
-| `make routed-bench`, `make routed-bench-bad` | the bench's eleven runs on both routed netlists together from random and all-ones starts, and its bad cases |
+| `make routed-bench`, `make routed-bench-bad` | the bench's runs on both routed netlists together from random and all-ones starts, and its bad cases |
 | `make scan-sim`, `make top-scan-sim` | shift simulation through every chain; `SCAN_SIM_CUT` / `TOP_SCAN_SIM_CUT` cut one to see it fail |
 | `make reset-sim`, `make reset-sim-bad` | four-state reset simulation on RTL and netlists, and its bad case |
 | `make flat-timing`, `make clock-report-hierarchy` | timing and clock insertion and skew through both levels on the final netlists and SPEF |
 | `make check-slvt`, `make check-128x64`, `make clock-report` | SLVT share, the withdrawn macro, the partition's own clock |
+| `make check-reset-qualifiers`, `make check-reset-qualifiers-bad` | top flops that take a signal which a reset pin asserts at once must settle while it is held, and the check's bad case |
 | `make hop-report` | what one verdict feedthrough hop of the routed partition is made of, against one repeater over M6 |
 | `make check-partition`, `make check-top-floorplan` | the project's floorplan and scan checks |
 | `make early-partition`, `make early-top` | `signoff run --early` on the placed databases |
