@@ -5,8 +5,8 @@ The first full run of the RTL with its two repairs (the tracker's drop flags, db
 reset copy, 7a7d940) and of the shift-mode budgets that the plan gives the partition (scan ports 7.0 ns,
 ``scan_en`` 5.0 ns and timed, the hop 70 ps, ff44f48). ``SIGNOFF_RELEASE=1 make signoff`` started at ff44f48 in a
 clean checkout with an empty build folder, layouts on 8 threads, on a machine new to the project. The run did not
-reach the top: the partition's detailed route left 85 markers, and the ECO stage's second route of their nets took
-the rest of the session.
+reach the top: the partition's detailed route left 85 markers, and the ECO stage's second route of their nets (45
+left) and its route after the repair round took the rest of the session.
 
 The checkout took in, from later commits, files that no stage built so far had read (none is a prerequisite of a
 layout stage):
@@ -29,8 +29,10 @@ synthesis to placement     about 4 min  8,753 um2 of cells after placement
 tree                       112 s        2,143 hold buffers
 global route               436 s        no overflow, setup -17.4 ps at SS, hold -28.1 ps at FF (verdict registers)
 detailed route             7,131 s      19,604 markers after the first pass, 85 after the 21st
-ECO stage                  over 1 h     the markers' nets and those within 1 um routed again, 91 markers after its
-                                        17th pass (19:50)
+ECO stage                  over 2 h     942 nets (the markers' and those within 1 um) routed again, 45 markers
+                                        left; setup -21.3 ps and hold -27.5 ps on the flow's extracted wires, one
+                                        hold buffer; the route after that repair started from 6,605 markers and was
+                                        still running at the stop
 ========================== ============ ==========================================================================
 
 The global route's hold repair stopped short on the verdict registers::
@@ -83,7 +85,7 @@ hop setup at SS                      -0.7 ps                  -21.2 ps
 verdict register setup at SS         passes                   -15.6 ps
 hold at FF                           +4.6 ps                  -19.9 ps (-25.6 at SS)
 port-register skew at SS             passes                   67.1 ps (45.45 ps)
-router markers                       0                        85 (ECO stage running)
+router markers                       0                        85, 45 after the ECO stage's route
 ==================================== ======================== ========================
 
 What was not run

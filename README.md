@@ -14,7 +14,8 @@ The design is **not signed off**. Since closure run 5 the RTL has two repairs (s
 has the partition budgets that the plan gives (scan ports 7.0 ns, `scan_en` 5.0 ns and timed, the hop 70 ps).
 Closure run 6 (runs/closure_run_6.rst), the first `SIGNOFF_RELEASE=1 make signoff` of this RTL, from an empty build
 folder at ff44f48, did not reach the top: the partition's detailed route left 85 markers in one 5 um square of the
-north zone, and its ECO stage was still routing them again when the session ended. A trial sign-off of that routed
+north zone (45 after the ECO stage routed their nets again), and the ECO stage's route after its repair round had
+not ended when the run stopped. A trial sign-off of that routed
 partition reads the hop at -21.2 ps and the verdict registers' hold at -25.6 ps, with their clock 67 ps late, where
 closure run 5's partition, on the RTL before the repairs, read -0.7 ps on one hop and passed the rest. The scan ports
 and `scan_en` pass their shift budgets there. The latest run to its end at both levels is closure run 5
@@ -40,7 +41,7 @@ What is closed:
 
 What is open, with its best figure:
 
-* The partition of this RTL: 85 router markers, the hop -21.2 ps, the verdict registers' setup -15.6 ps and hold
+* The partition of this RTL: 85 router markers (45 after the ECO stage's route), the hop -21.2 ps, the verdict registers' setup -15.6 ps and hold
   -25.6 ps, port-register skew 67.1 ps and 11 pins of slew up to 326.1 ps (closure run 6, trial sign-off before the
   ECO stage). The top has not been built with this RTL, so the top's `scan_en` timing has no figure.
 
