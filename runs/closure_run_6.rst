@@ -67,6 +67,11 @@ on a copy of the detailed route's database (before the ECO stage), with this tre
   PASS  constrained  19 of 19 items passed
   PASS  sdc          20 of 20 items passed
 
+The hold miss and the port skew come from one clock branch. At SS, ``u_tracker/verdict_seq[1][118]`` takes its clock
+at 332.2 ps (hold path on extracted wires), 46.2 ps of it below its leaf buffer ``clkbuf_leaf_36_clk_core_regs``
+through two long-wire repair buffers (``max_length4230``, ``wire4229``), while the reference register's leaf ends at
+224.2 ps. The leaf's cluster reaches too far for its wire, as in the tracker branches of the clock-partition row.
+
 The shift mode's misses are the functional ones (the hop -21.2 ps and the verdict registers' hold). A query of our
 own on the same extracted wires at SS gives the scan ports and the scan enable their budgets with room:
 
