@@ -5,8 +5,9 @@ The first full run of the RTL with its two repairs (the tracker's drop flags, db
 reset copy, 7a7d940) and of the shift-mode budgets that the plan gives the partition (scan ports 7.0 ns,
 ``scan_en`` 5.0 ns and timed, the hop 70 ps, ff44f48). ``SIGNOFF_RELEASE=1 make signoff`` started at ff44f48 in a
 clean checkout with an empty build folder, layouts on 8 threads, on a machine new to the project. The run did not
-reach the top: the partition's detailed route left 85 markers, and the ECO stage's second route of their nets (45
-left) and its route after the repair round took the rest of the session.
+reach the top: the partition's detailed route left 85 markers, the ECO stage's second route of their nets left 45,
+and the run was stopped in the ECO stage's route after its repair round, since the partition could no longer pass
+and the top could not have been built in the time left.
 
 The checkout took in, from later commits, files that no stage built so far had read (none is a prerequisite of a
 layout stage):
@@ -31,8 +32,8 @@ global route               436 s        no overflow, setup -17.4 ps at SS, hold 
 detailed route             7,131 s      19,604 markers after the first pass, 85 after the 21st
 ECO stage                  over 2 h     942 nets (the markers' and those within 1 um) routed again, 45 markers
                                         left; setup -21.3 ps and hold -27.5 ps on the flow's extracted wires, one
-                                        hold buffer; the route after that repair started from 6,605 markers and was
-                                        still running at the stop
+                                        hold buffer; the route after that repair started from 6,605 markers, and the
+                                        run was stopped there (20:14), 4 h 16 min after its start
 ========================== ============ ==========================================================================
 
 The global route's hold repair stopped short on the verdict registers::
