@@ -94,6 +94,25 @@ port-register skew at SS             passes                   67.1 ps (45.45 ps)
 router markers                       0                        85, 45 after the ECO stage's route
 ==================================== ======================== ========================
 
+Trial after the run
+-------------------
+
+On a copy of the run's scanned partition, 4 threads, the tree stage with clusters held to 30 um instead of 40 um,
+so that no leaf's wire would need a repair buffer, then the global route. Not kept:
+
+=================================== ===================== =====================
+figure at the global route's end    clusters 40 um (run)  clusters 30 um
+=================================== ===================== =====================
+setup at SS                         -17.4 ps              -8.1 ps
+hold at FF                          -28.1 ps              -37.6 ps
+register tree leaves                45                    47
+tree stage setup skew at SS         166.7 ps              177.3 ps
+overflow                            0                     0
+=================================== ===================== =====================
+
+The verdict registers still need about 252 ps of hold at FF, so their clock stays late against the verdict bus's
+earliest arrival, and the smaller clusters moved the miss from setup to hold rather than removing it.
+
 What was not run
 ----------------
 
