@@ -64,6 +64,11 @@ puts "verdict feedthrough buffers: [llength $feedthrough_buffers]"
 # GLOBAL PLACEMENT
 # Routability-driven placement spreads the north zone, whose verdict bus and tracker logic crowd
 # its horizontal tracks. The feedthrough buffers are then moved next to their west pins.
+# The tracker's cells keep a site free on each side. Abutted, its AO and OA cells left the detailed
+# router no legal access to some pins, and 74 of the 126 markers after the 15th pass stood in one
+# 5 um square of its verdict match (closure run 6). There 61% of the tracker's cells touched a
+# neighbour, and with the gaps 9% do, while the zone's cell density stays as it was.
+set_placement_padding -instances [get_cells u_tracker/*] -left 1 -right 1
 global_placement -timing_driven -routability_driven -density 0.62
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $feedthrough_buffers {
