@@ -133,7 +133,7 @@ edge         ports                                                              
 ============ ========================================================================== ==========
 north        ``xbar_`` (293), ``release_`` (13), ``cfg_`` (18), ``rst``, scan (5)       M5
 south        ``egress_`` (258), ``link_`` (36), ``clk_core`` at x 28.716 um             M5
-west         ``verdict_in_`` (384), y 204.75 to 225.74 um                               M4, M6
+west         ``verdict_in_`` (384), y 194.38 to 225.74 um                               M4, M6
 east         ``verdict_out_`` (384), on the rows of ``verdict_in_``                     M4, M6
 supply       ``VDD`` and ``VSS``, 42 horizontal straps each, 0.288 um wide              M6
 ============ ========================================================================== ==========

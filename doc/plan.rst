@@ -367,7 +367,7 @@ Pins (partition routes on M1 to M6):
    * - west
      - ``verdict_in_`` (384) in the north zone
      - M4, M6
-     - 520 + 390 tracks over 25 um, pins on every second track (455 places)
+     - 574 places on every second track over the zone's height, 384 of them taken, spread evenly
    * - east
      - ``verdict_out_`` (384) in the north zone
      - M4, M6

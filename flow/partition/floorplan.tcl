@@ -230,6 +230,10 @@ spread_pins $south_east M5 south [expr {$middle + 0.5}] [expr {$die_width - $cle
 # The verdict bus enters on the west edge and leaves on the east edge at the same height and layer,
 # so that the top joins neighbours with straight wires. Lanes run north to south, each lane's valid,
 # fail and sequence bits together, on every second track of M4 and M6 in the north zone.
+# The pins are spread evenly over the zone's height. Packed into its upper 21 um, their straight
+# wires held half of the M4 and M6 tracks there, and the detailed router left 28 markers on the
+# tracker's verdict match below them after its last pass; spread, it routed the same flow with none
+# after 17 passes (closure run 7).
 set verdict_slots {}
 foreach layer {M4 M6} {
   set tracks [track_positions $layer y]
@@ -244,11 +248,15 @@ set verdict_slots [lsort -real -decreasing -index 0 $verdict_slots]
 if {[llength $verdict_slots] < 384} {
   error "north zone holds [llength $verdict_slots] verdict pin slots, 384 needed"
 }
+set spread {}
+for {set index 0} {$index < 384} {incr index} {
+  lappend spread [lindex $verdict_slots [expr {$index * [llength $verdict_slots] / 384}]]
+}
 set slot 0
 for {set lane 0} {$lane < 32} {incr lane} {
   set fields [concat valid\[$lane\] fail\[$lane\] [lrange [bits seq 320] [expr {10 * $lane}] [expr {10 * $lane + 9}]]]
   foreach field $fields {
-    lassign [lindex $verdict_slots $slot] y layer
+    lassign [lindex $spread $slot] y layer
     set width [um [[[ord::get_db_tech] findLayer $layer] getWidth]]
     place_pin -pin_name verdict_in_$field -layer $layer -location [list [expr {$pin_length / 2}] $y] \
       -pin_size [list $pin_length $width]
@@ -257,6 +265,7 @@ for {set lane 0} {$lane < 32} {incr lane} {
     incr slot
   }
 }
-puts [format "verdict pins from %.2f to %.2f um" [lindex $verdict_slots 0 0] [lindex $verdict_slots [expr {$slot - 1}] 0]]
+puts [format "verdict pins from %.2f to %.2f um on %d of %d places" [lindex $spread 0 0] [lindex $spread end 0] \
+  $slot [llength $verdict_slots]]
 
 write_db $::env(PARTITION_DIR)/floorplan.odb
