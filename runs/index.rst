@@ -76,6 +76,10 @@ closure_run_5 (24766bd)   top       global    -21.5     -419.6     +5.5     0   
 closure_run_5 (24766bd)   top       routed    +9.7      0.0        +3.0     0     0       n/a           37,696
 closure_run_6 (ff44f48)   partition global    -17.4     -46.2      -28.1    0     n/a     n/a           32,039
 closure_run_6 (ff44f48)   partition routed    -21.2     -31.3      -19.9    0     85      n/a           n/a
+closure_run_7 (46c398e)   partition global    -6.1      -14.4      -24.3    0     n/a     n/a           32,031
+closure_run_7 (46c398e)   partition routed    -15.1     -56.4      -22.1    0     28      n/a           n/a
+closure_run_7 (6f4e8d0)   partition global    -15.9     -24.7      -5.2     0     n/a     n/a           32,325
+closure_run_7 (6f4e8d0)   partition routed    -19.6     -20.5      -6.0     0     0       n/a           n/a
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -179,3 +183,8 @@ Records
   flags and the register port's synchronized core reset and of the plan's shift budgets; the partition's detailed
   route left 85 markers in one square of the north zone and the run did not reach the top; a trial sign-off of the
   routed partition (hop -21.2 ps, hold -25.6 ps, port skew 67.1 ps; scan ports and scan_en within their budgets)
+* closure_run_7.rst: ``make signoff`` from an empty folder at 46c398e with a free site beside every tracker cell; the
+  partition's detailed route left 28 markers where closure run 6 left 85, and the run was stopped in the ECO stage;
+  trials of the global route's capacity over the markers, of late registers moved at the tree stage, and of the
+  verdict pins spread over the north zone (6f4e8d0), which routed with no marker; trial sign-offs of both routed
+  partitions

@@ -12,15 +12,15 @@ for replay, 96 macros in all.
 
 The design is **not signed off**. Since closure run 5 the RTL has two repairs (see RTL freeze) and the shift mode
 has the partition budgets that the plan gives (scan ports 7.0 ns, `scan_en` 5.0 ns and timed, the hop 70 ps).
-Closure run 6 (runs/closure_run_6.rst), the first `SIGNOFF_RELEASE=1 make signoff` of this RTL, from an empty build
-folder at ff44f48, did not reach the top: the partition's detailed route left 85 markers in one 5 um square of the
-north zone (45 after the ECO stage routed their nets again), and the ECO stage's route after its repair round had
-not ended when the run stopped. A trial sign-off of that routed
-partition reads the hop at -21.2 ps and the verdict registers' hold at -25.6 ps, with their clock 67 ps late, where
-closure run 5's partition, on the RTL before the repairs, read -0.7 ps on one hop and passed the rest. The scan ports
-and `scan_en` pass their shift budgets there. The latest run to its end at both levels is closure run 5
-(runs/closure_run_5.rst), on the RTL before the repairs: partition OPEN on one hop (-0.7 ps), top setup +9.7 ps and
-hold +3.0 ps, flat timing passing in both modes, 7 of its 19 steps failing. Release 1.0 (commit 2f7f018,
+No run of this RTL has reached the top. Closure runs 6 and 7 (runs/closure_run_6.rst, runs/closure_run_7.rst), both
+`SIGNOFF_RELEASE=1 make signoff` from an empty build folder, stopped in the partition's ECO stage: the detailed route
+left markers on the tracker's verdict match under the verdict feedthrough (85, then 28 once the tracker's cells got
+a free site on each side). With the verdict pins spread over the north zone (6f4e8d0) a trial of the same flow routed
+the partition with no marker, and sign-off on that routed partition passes routing and the electrical checks and
+reads setup -19.6 ps on two verdict registers, the hop -5.0 ps, hold -6.0 ps at FF and port-register skew 91.9 ps,
+where the clock tree feeds single leaves from far branches. The latest run to its end at both levels is closure run
+5 (runs/closure_run_5.rst), on the RTL before the repairs: partition OPEN on one hop (-0.7 ps), top setup +9.7 ps
+and hold +3.0 ps, flat timing passing in both modes, 7 of its 19 steps failing. Release 1.0 (commit 2f7f018,
 runs/release_1_0.rst) stays the last release and the hand-off of record. Every miss stands in `signoff/pending`
 with its figure and cause.
 
@@ -41,9 +41,9 @@ What is closed:
 
 What is open, with its best figure:
 
-* The partition of this RTL: 85 router markers (45 after the ECO stage's route), the hop -21.2 ps, the verdict registers' setup -15.6 ps and hold
-  -25.6 ps, port-register skew 67.1 ps and 11 pins of slew up to 326.1 ps (closure run 6, trial sign-off before the
-  ECO stage). The top has not been built with this RTL, so the top's `scan_en` timing has no figure.
+* The partition of this RTL, with the verdict pins spread (closure run 7's trial, before the ECO stage): setup
+  -19.6 ps on two verdict registers, the hop -5.0 ps, hold -6.0 ps at FF, port-register skew 91.9 ps and clock-pin
+  slew 98.9 ps. The top has not been built with this RTL, so the top's `scan_en` timing has no figure.
 
 * Clock skew through both levels: 117.6 ps at SS against 100 ps (closure run 5; 108.8 ps in closure run 4, 105.1 ps
   in closure run 3). The earliest sinks are the top's verdict registers, 54 ps ahead of the mean where the plan
@@ -61,7 +61,7 @@ What is open, with its best figure:
 ## Targets and results
 
 Each figure names the run behind it (runs/index.rst) and the commit of the scripts that built it. Closure run 5's
-figures are on the RTL before the two repairs, and closure run 6 reached only the partition's ECO stage. Bench figures are
+figures are on the RTL before the two repairs, and closure runs 6 and 7 reached only the partition's ECO stage. Bench figures are
 from the RTL and from the routed netlists of both levels together. Timing of each level is `signoff run`'s, on its
 extracted wires with the partition's views at the top. Flat timing and the clock through both levels are the
 project's own scripts, on both levels' netlists and sign-off's parasitics. Closure run 1 is commit ce95693; closure
@@ -77,8 +77,8 @@ changes in between reach no partition stage).
 | sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench`, closure run 5 |
 | coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI); closure run 5 |
 | no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, closure run 5 |
-| setup slack, partition | >= 0 at SS | -0.7 ps (one feedthrough hop) before the repairs; -21.2 ps (hop) with this RTL | closure runs 3 to 5 (the same layout), sign-off; closure run 6, trial sign-off before its ECO stage |
-| hold slack, partition | >= 0 at SS and FF | passes (+4.7 ps at FF) before the repairs; -25.6 ps at SS, -19.9 ps at FF with this RTL | closure runs 4 and 5, sign-off; closure run 6, trial sign-off before its ECO stage |
+| setup slack, partition | >= 0 at SS | -0.7 ps (one feedthrough hop) before the repairs; -19.6 ps (verdict register) and -5.0 ps (hop) with this RTL | closure runs 3 to 5 (the same layout), sign-off; closure run 7's trial at 6f4e8d0, sign-off before the ECO stage |
+| hold slack, partition | >= 0 at SS and FF | passes (+4.7 ps at FF) before the repairs; passes at SS (+10.3 ps), -6.0 ps at FF with this RTL | closure runs 4 and 5, sign-off; closure run 7's trial at 6f4e8d0, sign-off before the ECO stage |
 | partition shift budgets | scan ports 7.0 ns, `scan_en` 5.0 ns, hop 70 ps | `scan_en` +1,311.2 ps, `scan_in` +2,681.1 ps, `scan_out` +2,725.4 ps of setup at SS; the hop as in the functional mode | closure run 6, the trial's extracted wires |
 | setup and hold, top | >= 0 | setup passes (+9.7 ps at SS), hold passes (+3.0 ps at FF), both modes | closure run 5, sign-off |
 | setup and hold through both levels | >= 0 | setup passes (+1.2 ps at SS), hold passes (+1.3 ps at FF), both modes | closure run 5, `make flat-timing` |
