@@ -172,11 +172,30 @@ clock-pin slew at TT                      77.8 ps                  98.9 ps
 slew over 320 ps                          28 pins, 378.8 ps        none
 ========================================= ======================== ========================
 
+Top on the spread-pin partition (trial)
+---------------------------------------
+
+The top's layout ran on the trial's detailed route (its database taken as the ECO stage's, then the finish stage
+and the views on sign-off's parasitics), with ``make partition-gds abstract top-gds top-abstract`` on 8 threads at
+6f4e8d0. It is the first top of this RTL. Its global route had no overflow; on its routes at SS (functional setup
+-11.0 ps, hold +5.4 ps at FF) the shift mode reads::
+
+  g_partition[7].u_partition/scan_en (egress_partition) 7203.3 7931.3 -728.0 (VIOLATED)
+  g_partition[6].u_partition/scan_en (egress_partition) 7179.0 7415.9 -236.9 (VIOLATED)
+  g_partition[5].u_partition/scan_en (egress_partition) 7187.9 6981.5  206.4 (MET)
+
+The top's ``scan_en`` reaches partition 7 through a chain of 33 BUFx16f that the electrical repair put along the
+band (3.3 ns from the pin at SS), and the partition's view takes 3,042 ps for its own tree. With the pin's 4.0 ns
+input delay that leaves no room in the 10 ns shift cycle. The plan leaves the top 1.0 ns from its pin to the
+partitions' pins (10 ns less the pin's 4.0 ns and the partition's 5.0 ns), so the top needs a fast trunk for
+``scan_en`` rather than the repair's chain. Scan hold passes (+1.6 ps at FF at ``u_reg_port/access_wdata[23]``).
+The top's detailed route had not ended when this record was written.
+
 What was not run
 ----------------
 
-The top was not built in this run, so its sign-off, flat timing, the clock through both levels, the hand-off and
-the top's ``scan_en`` timing have no figure from it. The partition's own sign-off ran only as the two trials above,
+The top was not built in this run, and the top trial above was judged at its global route, so the top's sign-off,
+flat timing, the clock through both levels and the hand-off have no figure with this RTL. The partition's own sign-off ran only as the two trials above,
 on databases before the ECO stage. The bench, the mutants, the reset qualifier check and CI's flow are unchanged by
 these commits and were not run again here, except CI's flow through the partition's placement with the spread pins
 (below). The ECO stage's repair round and the finish stage did not run on either database.

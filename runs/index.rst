@@ -80,6 +80,7 @@ closure_run_7 (46c398e)   partition global    -6.1      -14.4      -24.3    0   
 closure_run_7 (46c398e)   partition routed    -15.1     -56.4      -22.1    0     28      n/a           n/a
 closure_run_7 (6f4e8d0)   partition global    -15.9     -24.7      -5.2     0     n/a     n/a           32,325
 closure_run_7 (6f4e8d0)   partition routed    -19.6     -20.5      -6.0     0     0       n/a           n/a
+closure_run_7 (6f4e8d0)   top       global    -11.0     -175.5     +5.4     0     n/a     n/a           35,059
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -187,4 +188,5 @@ Records
   partition's detailed route left 28 markers where closure run 6 left 85, and the run was stopped in the ECO stage;
   trials of the global route's capacity over the markers, of late registers moved at the tree stage, and of the
   verdict pins spread over the north zone (6f4e8d0), which routed with no marker; trial sign-offs of both routed
-  partitions
+  partitions; the first top of this RTL on the spread-pin partition, to its global route (``scan_en`` -728.0 ps in
+  shift mode)

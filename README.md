@@ -43,7 +43,9 @@ What is open, with its best figure:
 
 * The partition of this RTL, with the verdict pins spread (closure run 7's trial, before the ECO stage): setup
   -19.6 ps on two verdict registers, the hop -5.0 ps, hold -6.0 ps at FF, port-register skew 91.9 ps and clock-pin
-  slew 98.9 ps. The top has not been built with this RTL, so the top's `scan_en` timing has no figure.
+  slew 98.9 ps.
+* The top's `scan_en` in shift mode: -728.0 ps at partition 7's pin at SS on the global routes of the first top of
+  this RTL (closure run 7's trial), through a chain of 33 buffers along the band where the plan leaves the top 1.0 ns.
 
 * Clock skew through both levels: 117.6 ps at SS against 100 ps (closure run 5; 108.8 ps in closure run 4, 105.1 ps
   in closure run 3). The earliest sinks are the top's verdict registers, 54 ps ahead of the mean where the plan
