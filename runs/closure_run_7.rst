@@ -189,6 +189,9 @@ band (3.3 ns from the pin at SS), and the partition's view takes 3,042 ps for it
 input delay that leaves no room in the 10 ns shift cycle. The plan leaves the top 1.0 ns from its pin to the
 partitions' pins (10 ns less the pin's 4.0 ns and the partition's 5.0 ns), so the top needs a fast trunk for
 ``scan_en`` rather than the repair's chain. Scan hold passes (+1.6 ps at FF at ``u_reg_port/access_wdata[23]``).
+On the placed top, with ideal clocks, the same paths read +1.8 ps at partition 7, so the placement's timing
+repair had nothing to act on: the propagated clock puts the input's reference 615.2 ps after the edge, against
+275.3 ps at partition 7's clock pin, and the band's wires add the rest.
 The top's detailed route had not ended when this record was written.
 
 What was not run
