@@ -192,6 +192,11 @@ partitions' pins (10 ns less the pin's 4.0 ns and the partition's 5.0 ns), so th
 On the placed top, with ideal clocks, the same paths read +1.8 ps at partition 7, so the placement's timing
 repair had nothing to act on: the propagated clock puts the input's reference 615.2 ps after the edge, against
 275.3 ps at partition 7's clock pin, and the band's wires add the rest.
+
+A setup repair in shift mode at the top's tree stage, on propagated clocks and placement estimates, took the miss
+from -130.6 ps to +17.4 ps there with four threshold swaps, and the global route after it read -566.3 ps: the chain's
+wires on global routes cost about 580 ps more than their placement estimates. Not kept; a trunk that reaches the
+partitions' pins within the plan's 1.0 ns is still to be built.
 The top's detailed route had not ended when this record was written.
 
 What was not run
