@@ -80,6 +80,46 @@ odb::dbBlockage_destroy $spine_hold
 set spine_hold [odb::dbBlockage_create $block [$spine xMin] [$spine yMin] [$spine xMax] [$region_box yMin]]
 gather_verdict_region
 
+# SCAN ENABLE TRUNK
+# The partitions' scan enable pins get a trunk of their own: one buffer above each partition's pin,
+# west to east, the first driven from the port. On the port buffer's net with the top's 3,199 scan
+# enables, repair_design hung partition 7's pin 33 buffers deep along the band (3.3 ns), and the
+# shift mode missed setup there by 728.0 ps at global route, where the plan leaves the top 1.0 ns of
+# the scan enable's cycle (closure run 7's trial). The trunk's stages are 64 um apart and drive one
+# pin and the next stage each.
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set port_net [[$block findBTerm scan_en] getNet]
+set trunk_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend trunk_pins [list [[$inst getBBox] xMin] [$inst findITerm scan_en]]
+  }
+}
+if {[llength $trunk_pins] != 8} {
+  error "the scan enable trunk found [llength $trunk_pins] partitions, not 8"
+}
+set trunk_in $port_net
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set trunk_stage 0
+foreach entry [lsort -integer -index 0 $trunk_pins] {
+  set pin [lindex $entry 1]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "[[$pin getInst] getName]/scan_en has no placed pin shape"
+  }
+  set stage [odb::dbInst_create $block $trunk_master scan_en_trunk_$trunk_stage]
+  set trunk_out [odb::dbNet_create $block scan_en_trunk_$trunk_stage]
+  [$stage findITerm A] connect $trunk_in
+  [$stage findITerm Y] connect $trunk_out
+  $pin disconnect
+  $pin connect $trunk_out
+  $stage setLocation $pin_x [expr {$pin_y + 2 * $row_height}]
+  $stage setPlacementStatus PLACED
+  set trunk_in $trunk_out
+  incr trunk_stage
+}
+global_connect
+
 # REPAIR
 # The scan enable and scan mode are constants under the functional case analysis, which
 # repair_design passes over, so the case is lifted until their buffer trees are built.
