@@ -92,7 +92,7 @@ $(PARTITION_DIR)/grt.odb: $(PARTITION_DIR)/cts.odb flow/route/global_route.tcl $
 $(PARTITION_DIR)/routed.odb: $(PARTITION_DIR)/grt.odb flow/route/detail_route.tcl
 	$(call route_stage,detail_route,$(PARTITION_SESSION),$<,$@,$(PARTITION_LOGS))
 
-$(PARTITION_DIR)/eco.odb: $(PARTITION_DIR)/routed.odb flow/route/eco.tcl
+$(PARTITION_DIR)/eco.odb: $(PARTITION_DIR)/routed.odb flow/route/eco.tcl $(PARTITION_SESSION)
 	$(call route_stage,eco,$(PARTITION_SESSION),$<,$@,$(PARTITION_LOGS))
 
 $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/eco.odb flow/route/finish.tcl flow/partition/sram_pin_ends.tcl flow/partition/macro_box.tcl

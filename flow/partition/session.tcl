@@ -37,9 +37,13 @@ set ::repair_hold_margin 10
 # Last iteration of the detailed route. Partition routing 7 kept 3 markers at its 20th.
 set ::droute_end_iter 20
 # The ECO stage's repair round (eco.tcl). Its setup repair stops in its first move on the
-# partition (RSZ-0074), so the round makes only the partition's own edits (level_eco_repair) and
-# repairs hold.
-set ::eco_repair 1
+# partition (RSZ-0074), so the round would make only the partition's own edits (level_eco_repair)
+# and repair hold. It is not run: on the spread-pin partition its edits were one split cell out and
+# one hold buffer in (hold -6.5 ps at FF on the extracted wires), and the detailed route of the 135
+# nets they touched, on the full global route that gives them guides, left 6,929, 1,450 and 1,035
+# markers after its first three passes of about 9 minutes each (closure run 8). The routed database
+# goes on with its misses.
+set ::eco_repair 0
 set ::eco_setup_repair 0
 set ::eco_global_route full
 
