@@ -233,8 +233,14 @@ read_sdc $sdc
 # Three quarters of the registers sit behind clock gates, and the ungated leaves next to the clock
 # pin came out 65 ps ahead of the mean (partition routing 4). An ungated leaf more than half a
 # buffer ahead of the registers' median arrival at SS gets a buffer ahead of its driver, and the
-# leaves are measured again, for at most six rounds.
-# The long-wire repair above splits some leaves, so the leaves are found again.
+# leaves are measured again, for at most ten rounds.
+# The long-wire repair above splits some leaves, so the leaves are found again. A leaf split that
+# way hangs below another leaf, and a buffer ahead of the upper one delays the lower one too. So a
+# round gives a buffer only to early leaves with no early leaf above them, and the lower ones are
+# measured again in the next round. Buffered in the same round as the leaves above them, such
+# leaves ended up to 100 ps after the median on extracted wires (u_flit_assembler/marker_shift[3],
+# eight buffers on its way from three nested leaves, 368.6 ps against 267.5 ps at SS), and the
+# registers after them failed the port-register skew (closure run 7's trial on the spread pins).
 set leaves [register_leaves $clock_net]
 proc leaf_arrival {net} {
   set sum 0.0
@@ -257,17 +263,43 @@ set goal [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 set balance_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set balance_step 12.0
 set balance_buffers 0
-for {set round 0} {$round < 6} {incr round} {
+proc early_above {net early_names clock_net} {
+  set above [[[driver $net] findITerm A] getNet]
+  while {$above ne "NULL" && $above ne $clock_net} {
+    if {[dict exists $early_names [$above getName]]} {
+      return 1
+    }
+    set feed ""
+    foreach iterm [$above getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set feed [[$iterm getInst] findITerm A]
+      }
+    }
+    if {$feed eq "" || $feed eq "NULL"} {
+      return 0
+    }
+    set above [$feed getNet]
+  }
+  return 0
+}
+for {set round 0} {$round < 10} {incr round} {
   set early {}
+  set early_names [dict create]
   foreach net $leaves {
     if {[leaf_arrival $net] < $goal - $balance_step / 2} {
       lappend early $net
+      dict set early_names [$net getName] 1
     }
   }
   if {![llength $early]} {
     break
   }
+  set nested 0
   foreach net $early {
+    if {[early_above $net $early_names $clock_net]} {
+      incr nested
+      continue
+    }
     set leaf_buffer [driver $net]
     set input [$leaf_buffer findITerm A]
     set feed [$input getNet]
@@ -283,8 +315,8 @@ for {set round 0} {$round < 6} {incr round} {
     incr balance_buffers
   }
   estimate_parasitics -placement
-  puts [format "leaf balance round %d: %d leaves more than %.1f ps ahead of the median %.1f ps" $round \
-    [llength $early] [expr {$balance_step / 2}] $goal]
+  puts [format "leaf balance round %d: %d leaves more than %.1f ps ahead of the median %.1f ps, %d of them below another" \
+    $round [llength $early] [expr {$balance_step / 2}] $goal $nested]
 }
 puts "leaf balance: $balance_buffers buffers"
 set cells_clock [llength [$block getInsts]]
