@@ -40,9 +40,9 @@ set ::droute_end_iter 20
 # partition (RSZ-0074), so the round would make only the partition's own edits (level_eco_repair)
 # and repair hold. It is not run: on the spread-pin partition its edits were one split cell out and
 # one hold buffer in (hold -6.5 ps at FF on the extracted wires), and the detailed route of the 135
-# nets they touched, on the full global route that gives them guides, left 6,929, 1,450 and 1,035
-# markers after its first three passes of about 9 minutes each (closure run 8). The routed database
-# goes on with its misses.
+# nets they touched, on the full global route that gives them guides, left 7,873, 1,450 and 1,035
+# markers after its first three passes (9, 8 and 4 minutes on 8 threads; closure run 8). The routed
+# database goes on with its misses.
 set ::eco_repair 0
 set ::eco_setup_repair 0
 set ::eco_global_route full
