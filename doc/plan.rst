@@ -392,6 +392,10 @@ Top
   top's M7 straps. The spine holds only clock buffers and the verdict repeaters.
 * The band has 187 tracks on M4 and 140 on M6. Its long east-west wiring is budgeted at about 160 wires: the release
   broadcast (about 136), the configuration bus, the scan chains concatenated along the band and the reset.
+* ``scan_en`` reaches the partitions' pins on a trunk of its own: one buffer in the band above each partition's pin,
+  west to east from the port, each driving its partition's pin and the next buffer. The band's own scan enables
+  (about 3,200) hang on a separate tree from the port buffer, whose chain of repair buffers along the band is too
+  slow for the partitions' share of the shift cycle.
 * The register port and the verdict pin register sit at the west end of the band, next to their pins. The verdict
   registers, their port buffers and the inverters that drive the bus stand in a region as wide as the spine, over
   the spine's top and the band above it, so that the bus drops straight into the spine (top clock trees 4 and 5).
