@@ -86,7 +86,8 @@ gather_verdict_region
 # enables, repair_design hung partition 7's pin 33 buffers deep along the band (3.3 ns), and the
 # shift mode missed setup there by 728.0 ps at global route, where the plan leaves the top 1.0 ns of
 # the scan enable's cycle (closure run 7's trial). The trunk's stages are 64 um apart and drive one
-# pin and the next stage each.
+# pin and the next stage each. Its nets are named apart from its cells (scan_en_trunk_net_N for the
+# output of scan_en_trunk_N), since a Verilog netlist cannot hold a cell and a net of one name.
 set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set port_net [[$block findBTerm scan_en] getNet]
 set trunk_pins {}
@@ -108,7 +109,7 @@ foreach entry [lsort -integer -index 0 $trunk_pins] {
     error "[[$pin getInst] getName]/scan_en has no placed pin shape"
   }
   set stage [odb::dbInst_create $block $trunk_master scan_en_trunk_$trunk_stage]
-  set trunk_out [odb::dbNet_create $block scan_en_trunk_$trunk_stage]
+  set trunk_out [odb::dbNet_create $block scan_en_trunk_net_$trunk_stage]
   [$stage findITerm A] connect $trunk_in
   [$stage findITerm Y] connect $trunk_out
   $pin disconnect
