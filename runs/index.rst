@@ -81,6 +81,10 @@ closure_run_7 (46c398e)   partition routed    -15.1     -56.4      -22.1    0   
 closure_run_7 (6f4e8d0)   partition global    -15.9     -24.7      -5.2     0     n/a     n/a           32,325
 closure_run_7 (6f4e8d0)   partition routed    -19.6     -20.5      -6.0     0     0       n/a           n/a
 closure_run_7 (6f4e8d0)   top       global    -11.0     -175.5     +5.4     0     n/a     n/a           35,059
+closure_run_8 (eed5507)   partition routed    -19.6     -20.5      -6.0     0     0       n/a           n/a
+closure_run_8 (98123b4)   partition global    -10.0     -14.3      -5.3     0     n/a     n/a           n/a
+closure_run_8 (eed5507)   top       global    -10.1     -153.5     +5.0     0     n/a     n/a           n/a
+closure_run_8 (eed5507)   top       routed    +27.6     0.0        -3.2     0     0       n/a           37,200
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -190,3 +194,9 @@ Records
   verdict pins spread over the north zone (6f4e8d0), which routed with no marker; trial sign-offs of both routed
   partitions; the first top of this RTL on the spread-pin partition, to its global route (``scan_en`` -728.0 ps in
   shift mode)
+* closure_run_8.rst: ``make signoff`` at eed5507 on closure run 7's spread-pin partition stages up to the detailed
+  route, the first run of this RTL at both levels; ``scan_en`` on a trunk of its own to the partitions' pins (+2,094.5
+  ps in shift mode), the partition's ECO repair round left out, the trunk's net names mended by an ECO script after
+  the top's finish stage; partition OPEN on slack and clocks, top setup +27.6 ps and hold -3.2 ps, flat timing -0.98
+  ps setup and -3.18 ps hold, clock through both levels 192.9 ps; a global-route trial of the leaf balance by levels
+  (98123b4)
