@@ -6,14 +6,14 @@ egress_partition,cell_area_um2,4417.05
 egress_partition,core_area_um2,12737.4
 egress_partition,die_area_um2,13043.3
 egress_partition,excepted_endpoints,0
-egress_partition,exceptions,2
-egress_partition,hold_slack_ns,0.004719
+egress_partition,exceptions,1
+egress_partition,hold_slack_ns,-0.006036
 egress_partition,period_ns,0.909
 egress_partition,power_mw,121.137
-egress_partition,setup_slack_ns,-0.000725
+egress_partition,setup_slack_ns,-0.019587
 egress_partition,synth_cells,28593
-egress_partition,timed_endpoints,20698
-egress_partition,wire_length_um,275055
+egress_partition,timed_endpoints,25234
+egress_partition,wire_length_um,282175
 egress_repacker,bench_egress_beats_per_kcycle,1000
 egress_repacker,bench_first_beat_latency_cycles,7
 egress_repacker,bench_marker_placement_errors,0
