@@ -329,7 +329,10 @@ high in the SDC instead, because a path from a pin timed against ``clk_core`` to
 whose bound of one core period cannot hold a 4 ns input delay. The tester must change ``scan_en`` at most 4.0 ns
 after a rising edge of ``clk_reg`` too. The path to those loads is short (the register port stands at the band's
 west end, next to the pin), but it is not timed. Flat timing of both levels prints the layout's
-figure (section SCAN ENABLE of its shift sessions), which no run has reached since ``scan_en`` was timed.
+figure (section SCAN ENABLE of its shift sessions). On closure run 8's layout at SS, ``scan_en`` settles at every
+scan flop and clock gate on ``clk_core`` 3.74 ns after it reaches the pin, latest at the release sums' column 7 in
+the band, with 2.08 ns of setup slack at the 4.0 ns input delay. The partitions' pins are reached through a
+trunk of their own, and the latest partition scan enable (partition 7) keeps 2.23 ns of setup slack.
 
 ======= ========== ==================================== ========= ============================================
 chain   clock      pins                                 flops     order

@@ -8,88 +8,83 @@ Marker and a rollback of the egress credits. It is built on ASAP7 at 1.1 GHz as 
 register port. Each partition uses eight 64x64 1R1W register files for staging and four 256x64 single-port SRAMs
 for replay, 96 macros in all.
 
-![Routed top with its eight partitions, M1 to M7 (closure run 5)](runs/closure_run_5.png)
+![Routed top with its eight partitions, M1 to M7 (closure run 8)](runs/closure_run_8.png)
 
-The design is **not signed off**. Since closure run 5 the RTL has two repairs (see RTL freeze) and the shift mode
-has the partition budgets that the plan gives (scan ports 7.0 ns, `scan_en` 5.0 ns and timed, the hop 70 ps).
-No run of this RTL has reached the top. Closure runs 6 and 7 (runs/closure_run_6.rst, runs/closure_run_7.rst), both
-`SIGNOFF_RELEASE=1 make signoff` from an empty build folder, stopped in the partition's ECO stage: the detailed route
-left markers on the tracker's verdict match under the verdict feedthrough (85, then 28 once the tracker's cells got
-a free site on each side). With the verdict pins spread over the north zone (6f4e8d0) a trial of the same flow routed
-the partition with no marker, and sign-off on that routed partition passes routing and the electrical checks and
-reads setup -19.6 ps on two verdict registers, the hop -5.0 ps, hold -6.0 ps at FF and port-register skew 91.9 ps,
-where the clock tree feeds single leaves from far branches. The latest run to its end at both levels is closure run
-5 (runs/closure_run_5.rst), on the RTL before the repairs: partition OPEN on one hop (-0.7 ps), top setup +9.7 ps
-and hold +3.0 ps, flat timing passing in both modes, 7 of its 19 steps failing. Release 1.0 (commit 2f7f018,
-runs/release_1_0.rst) stays the last release and the hand-off of record. Every miss stands in `signoff/pending`
-with its figure and cause.
+The design is **not signed off**. Closure run 8 (runs/closure_run_8.rst) is the first run of the RTL with its two
+repairs (see RTL freeze) and the plan's shift budgets (scan ports 7.0 ns, `scan_en` 5.0 ns and timed, the hop 70 ps)
+to reach sign-off at both levels, by `SIGNOFF_RELEASE=1 make signoff` at eed5507 on the partition's stages up to
+the detailed route of closure run 7's spread-pin trial. The partition is OPEN on slack (setup -19.6 ps on two verdict
+registers, the hop -5.0 ps, hold -6.0 ps at FF) and on its clock tree (port-register skew 91.9 ps, clock-pin slew
+98.9 ps), and FAILs only on two pending rows that it no longer needs (routing and electrical now pass, and the rows
+went) and on the record, whose figures were then recorded again. The top passes setup (+27.6 ps at SS) in both modes,
+with `scan_en` on a trunk of its own to the partitions' pins (+2,094.5 ps of shift setup at its worst endpoint), and
+its clocks, routing, LVS, static drop and electrical checks; it FAILs on hold (-3.2 ps at FF on 10 endpoints) and on
+the record (recorded again too), and is OPEN on drc (2 M4 spacing markers) and levels. Flat timing of both levels
+misses setup by 0.98 ps (one tracker register in each partition) and hold by 3.18 ps, and the clock through both
+levels has 192.9 ps of skew and 616.1 ps of insertion at SS; 9 of the run's 20 steps fail. Release 1.0 (commit 2f7f018,
+runs/release_1_0.rst) stays the last release and the hand-off of record. Every miss stands in `signoff/pending` with
+its figure and cause.
 
 What is closed:
 
-* Function at both levels: the bench on RTL (12 runs with this RTL), on each level's netlist beside the other's RTL
-  (`signoff run`'s gatesim) and on both routed netlists together (`make routed-bench`), equivalence, crossings,
-  coverage, mutants. The netlist figures are closure run 5's, on the RTL before the repairs.
-* The requirement-4 latencies and the sustained rate, on RTL and on the routed netlists.
-* At the top (closure run 5): setup (+9.7 ps at SS) and hold (+3.0 ps at FF) in both modes at every corner on the
-  partition's views with their derates and input-slew tables, static drop (VDD 1.85%, VSS 1.81% against 2.4%),
-  clock skew, clock-pin slew and port-register skew (45.16 ps in a 45.5 ps window), routing with no marker, LVS, the
-  grid and the electrical checks. In the partition: hold, slew and the other electrical checks, drc on the judged
-  rules, routing with no marker, LVS, the grid and static drop (0.49%), clock-pin slew and port-register skew.
-* Through both levels (closure run 5): setup (+1.2 ps at SS) and hold (+1.3 ps at FF) in both modes, insertion delay
-  (549.4 ps at SS against 600 ps), skew at FF; scan shift at both levels, the reset simulation, SLVT share, channel
-  width, outline goals and no 128x64 1R1W in any netlist.
+* Function at both levels: the bench on RTL (16 items with this RTL), on each level's netlist beside the other's RTL
+  (`signoff run`'s gatesim) and on both routed netlists together (`make routed-bench`, 48 runs from four start
+  states), equivalence, crossings, coverage, mutants (closure run 8).
+* The requirement-4 latencies and the sustained rate, on RTL and on the routed netlists (closure run 8).
+* At the top (closure run 8): setup (+27.6 ps at SS) in both modes at every corner on the partition's views with
+  their derates and input-slew tables, `scan_en` in shift mode, static drop (VDD 1.86%, VSS 1.82% against 2.4%),
+  clock-pin slew and port-register skew (19.9 ps in a 45.45 ps window), routing with no marker, LVS, the grid and the
+  electrical checks. In the partition: routing with no marker, slew and the other electrical checks, drc on the
+  judged rules, LVS, the grid and static drop, the shift budgets of its scan ports and `scan_en`.
+* Scan shift at both levels, the reset simulation, the reset qualifier check, SLVT share, channel width, outline goals
+  and no 128x64 1R1W in any netlist (closure run 8).
 
 What is open, with its best figure:
 
-* The partition of this RTL, with the verdict pins spread (closure run 7's trial, before the ECO stage): setup
-  -19.6 ps on two verdict registers, the hop -5.0 ps, hold -6.0 ps at FF, port-register skew 91.9 ps and clock-pin
-  slew 98.9 ps.
-* The top's `scan_en` in shift mode: -728.0 ps at partition 7's pin at SS on the global routes of the first top of
-  this RTL (closure run 7's trial), through a chain of 33 buffers along the band where the plan leaves the top 1.0 ns.
-
-* Clock skew through both levels: 117.6 ps at SS against 100 ps (closure run 5; 108.8 ps in closure run 4, 105.1 ps
-  in closure run 3). The earliest sinks are the top's verdict registers, 54 ps ahead of the mean where the plan
-  gives them 15 ps (since 3941a02 the tree stage sizes them after the band's delay, 22.1 ps ahead of the band at SS
-  on the run's scanned top, not yet in a run); the partitions' own spread, about 101 ps (90.5 ps by sign-off's
-  figure, against its 70 ps share), is set by single branches of the tracker (runs/closure_run_4.rst) and would miss
-  alone.
-* Partition setup -0.7 ps at SS on one feedthrough hop (closure runs 2 to 5), after four attempts on it
-  (runs/partition_hop_1.rst, runs/closure_run_1.rst, runs/closure_run_5.rst).
-* DRC: 2 M4 spacing markers on the top's sampled windows, at a via pad beside an SRAM's pin edge (200 before the
-  partition's pin-end edit).
-* 248 logic cells of the verdict region stand in the spine below the band.
+* Partition timing and clock tree (closure run 8): setup -19.6 ps on two verdict registers, the hop -5.0 ps, hold
+  -6.0 ps at FF on 40 first-stage verdict registers, port-register skew 91.9 ps on 7 port registers and clock-pin
+  slew 98.9 ps on 14 pins of one leaf. The late port registers hang on leaves split off by the long-wire repair,
+  which the leaf balance buffered together with the leaves above them; since 98123b4 it buffers only leaves with no
+  early leaf above them (global route trial: 8 registers more than 45 ps after the mean against 15, setup -10.0 ps
+  against -15.9 ps), not yet in a run.
+* Top hold: -3.2 ps at FF in both modes on 10 endpoints (a scan input in the release sums' column 7, and crossbar
+  class and link credit inputs of partitions 4 and 5), which the ECO round's repair did not see on its own
+  extraction.
+* Through both levels (closure run 8): setup -0.98 ps at SS on `u_tracker/next_failed[0]` of each partition, hold
+  -3.18 ps at FF; clock skew 192.9 ps at SS against 100 ps and insertion 616.1 ps against 600 ps, the latest sinks
+  being the partitions' late port registers above and the earliest their SRAM clock pins.
+* DRC: 2 M4 spacing markers on the top's sampled windows, at a via pad beside an SRAM's pin edge.
+* 232 logic cells of the verdict region stand in the spine below the band.
 * The top's view against flat timing (see Hand-off).
 
 ## Targets and results
 
-Each figure names the run behind it (runs/index.rst) and the commit of the scripts that built it. Closure run 5's
-figures are on the RTL before the two repairs, and closure runs 6 and 7 reached only the partition's ECO stage. Bench figures are
+Each figure names the run behind it (runs/index.rst) and the commit of the scripts that built it. Bench figures are
 from the RTL and from the routed netlists of both levels together. Timing of each level is `signoff run`'s, on its
 extracted wires with the partition's views at the top. Flat timing and the clock through both levels are the
-project's own scripts, on both levels' netlists and sign-off's parasitics. Closure run 1 is commit ce95693; closure
-run 3's partition is commit 152c7c7 and its top 1ce05e5; closure run 4 is commit ae15027 on closure run 3's partition
-stages up to the ECO round; closure run 5 started at 9003da5 in an empty folder and ran its top at a1aeac9 (the
-changes in between reach no partition stage).
+project's own scripts, on both levels' netlists and sign-off's parasitics. Closure run 8 ran at eed5507 on closure
+run 7's spread-pin partition stages up to the detailed route (scripts of 6f4e8d0, the same for those stages), with the
+top's final database given its trunk net names by the ECO script of 9d5e94b (runs/closure_run_8.rst).
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` in closure run 5 |
-| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors (RTL and routed netlists) | bench runs `markers`, `marker_ends`; `make routed-bench`, closure run 5 |
+| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` in closure run 8 |
+| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors (RTL and routed netlists) | bench runs `markers`, `marker_ends`; `make routed-bench`, closure run 8 |
 | credit rollback | counted in the next credit check | held | bench run `markers` |
-| sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench`, closure run 5 |
-| coverage of the RTL | 90% of lines and branches | 100%, 100% | `signoff run --only coverage` (CI); closure run 5 |
-| no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, closure run 5 |
-| setup slack, partition | >= 0 at SS | -0.7 ps (one feedthrough hop) before the repairs; -19.6 ps (verdict register) and -5.0 ps (hop) with this RTL | closure runs 3 to 5 (the same layout), sign-off; closure run 7's trial at 6f4e8d0, sign-off before the ECO stage |
-| hold slack, partition | >= 0 at SS and FF | passes (+4.7 ps at FF) before the repairs; passes at SS (+10.3 ps), -6.0 ps at FF with this RTL | closure runs 4 and 5, sign-off; closure run 7's trial at 6f4e8d0, sign-off before the ECO stage |
-| partition shift budgets | scan ports 7.0 ns, `scan_en` 5.0 ns, hop 70 ps | `scan_en` +1,311.2 ps, `scan_in` +2,681.1 ps, `scan_out` +2,725.4 ps of setup at SS; the hop as in the functional mode | closure run 6, the trial's extracted wires |
-| setup and hold, top | >= 0 | setup passes (+9.7 ps at SS), hold passes (+3.0 ps at FF), both modes | closure run 5, sign-off |
-| setup and hold through both levels | >= 0 | setup passes (+1.2 ps at SS), hold passes (+1.3 ps at FF), both modes | closure run 5, `make flat-timing` |
+| sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench`, closure run 8 |
+| coverage of the RTL | 90% of lines and branches | 100% (640 lines), 100% (325 branches) | `signoff run --only coverage` (CI); closure run 8 |
+| no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, closure run 8 |
+| setup slack, partition | >= 0 at SS | -19.6 ps (verdict register, 2 endpoints) and -5.0 ps (hop, 2 endpoints) | closure run 8, sign-off |
+| hold slack, partition | >= 0 at SS and FF | passes at SS (+10.3 ps), -6.0 ps at FF (40 endpoints) | closure run 8, sign-off |
+| partition shift budgets | scan ports 7.0 ns, `scan_en` 5.0 ns, hop 70 ps | setup in shift mode passes, worst `scan_en` +1,689.7 ps at SS; the hop -5.0 ps as in the functional mode | closure run 8, sign-off |
+| setup and hold, top | >= 0 | setup passes (+27.6 ps at SS), hold -3.2 ps at FF (10 endpoints), both modes; `scan_en` +2,094.5 ps in shift mode | closure run 8, sign-off |
+| setup and hold through both levels | >= 0 | functional setup -0.98 ps at SS (8 endpoints), hold -3.18 ps at FF in both modes (3 endpoints); shift setup passes | closure run 8, `make flat-timing` |
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
-| channels between partitions | at most 12 um | 6.43 um | closure run 5, `make check-top-floorplan` |
-| clock skew, insertion delay | 100 ps, 600 ps through both levels | 117.6 ps, 549.4 ps at SS (76.8 ps, 389.5 ps at FF) | closure run 5, `make clock-report-hierarchy` |
-| SLVT share of cells | at most 35% | partition 22.07%, top 30.98%, block 23.20% of 297,184 cells (final layouts) | closure run 5, `make check-slvt` |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.49%, top VSS 1.81% and VDD 1.85% (both pass) | closure run 5, sign-off |
-| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,436 a partition, 37,696 top, of which 1,291 are the hold buffers of the top's tree stage, global route and ECO round (2,448 in closure run 4's 38,926) | closure run 5, `make check-slvt` |
+| channels between partitions | at most 12 um | 6.43 um | closure run 8, `make check-top-floorplan` |
+| clock skew, insertion delay | 100 ps, 600 ps through both levels | 192.9 ps, 616.1 ps at SS (128.9 ps, 425.1 ps at FF) | closure run 8, `make clock-report-hierarchy` |
+| SLVT share of cells | at most 35% | partition 20.98%, top 31.43%, block 22.29% of 298,008 cells (final layouts) | closure run 8, `make check-slvt` |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition VSS 0.49% and VDD 0.49%, top VDD 1.86% and VSS 1.82% (all pass) | closure run 8, sign-off |
+| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,601 a partition, 37,200 top | closure run 8, `make check-slvt` |
 
 What is open is listed in `signoff/pending`, one row a miss with its figure.
 
@@ -99,12 +94,12 @@ What is open is listed in `signoff/pending`, one row a miss with its figure.
 timing views and sign-off's SPEF at SS, TT and FF, a standalone SDC of each mode and corner (every reference arrival
 written as a number, read back against the project's SDC), the pin order of each edge in port order, and a manifest
 of every file with its checksum, commit and run. The hand-off of record is release 1.0's (commit 2f7f018, written
-by its `make signoff`); closure run 5 wrote one of its own in its build folder, which is not a release, and wrote it
-again once its top SS view had been written again (runs/closure_run_5.rst). Chip integration's notes are in
+by its `make signoff`); closure run 8 wrote one of its own in its build folder (label "make signoff at commit
+eed5507"), which is not a release, since neither level signs off (runs/closure_run_8.rst). Chip integration's notes are in
 doc/integration.rst. The top's views are estimates wherever they rest on the partition's view or the typical-only
 SRAM models; their setup and hold arcs carry the SDC's derates and are tables over the input's slew, and their
-clock-to-output arcs carry neither (`make handoff-abstract-check` fails on 25 figures, 19 of them outputs, see
-`signoff/pending`).
+clock-to-output arcs carry neither (`make handoff-abstract-check` fails on 26 figures of closure run 8, 18 of them
+outputs, see `signoff/pending`).
 
 ## RTL freeze
 
@@ -136,7 +131,8 @@ router's result depends on it. With `SIGNOFF_RELEASE=1` each level also gets a r
 empty folder, 1 h 9 min of it the partition's layout; closure run 3's partition layout with its ECO round 1 h 31 min
 and the rest 2 h 15 min; closure run 4 from the top's global route 2 h 21 min; closure run 5 from an empty folder
 4 h 26 min, 1 h 37 min of it the partition's layout; release 1.0: 4 h 10 min; closure run 6's partition spent
-1 h 59 min in its detailed route and over an hour in its ECO stage), so it runs outside CI.
+1 h 59 min in its detailed route and over an hour in its ECO stage; closure run 8 from the partition's ECO stage
+3 h 57 min with its stop and resumption, the top's layout 1 h 39 min of it), so it runs outside CI.
 
 | command | what it does |
 | --- | --- |
@@ -174,4 +170,4 @@ Each check of the project's own has a `-bad` target or a variable that makes it 
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | the plan, the interface specification, the design review, the verification notes and the integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and layout pictures |
-| `scripts/` | the project's own checks and the CI driver |
+| `scripts/` | the project's own checks and the CI driver; `scripts/eco/` ECO scripts of past runs, outside the build and CI, each naming the commit at which it runs |
