@@ -426,7 +426,9 @@ Until the views are corrected, chip timing on the view must allow these amounts,
 netlists and SPEF.
 
 Since commit 0be0ad2 the views of both levels carry the SDC's derates on their setup and hold arcs
-(``flow/derated_view.tcl``); no hand-off has yet been written with them. Views rebuilt so on closure run 1's
+(``flow/derated_view.tcl``); no released hand-off has yet been written with them. Closure run 8's views, written in
+its build folder and not released, fail the check on 26 of the 54 figures, up to 19.9 ps (``egress_`` outputs' hold
+at SS) and up to 9.7 ps on input hold, and none of its setup figures is more than 8.0 ps optimistic. Views rebuilt so on closure run 1's
 databases (runs/closure_run_1.rst) put every input figure of the check within 4.2 ps of flat timing. The outputs'
 clock-to-output arcs are unchanged, one value for the earliest and the latest arrival, and stay up to 7.9 ps (setup)
 and 19.4 ps (hold) more optimistic than flat timing in that comparison.
