@@ -20,13 +20,13 @@ egress_repacker,bench_marker_placement_errors,0
 egress_repacker,cell_area_um2,4873.04
 egress_repacker,core_area_um2,129991
 egress_repacker,die_area_um2,134251
-egress_repacker,excepted_endpoints,448
-egress_repacker,exceptions,20
-egress_repacker,hold_slack_ns,0.002851
+egress_repacker,excepted_endpoints,444
+egress_repacker,exceptions,21
+egress_repacker,hold_slack_ns,-0.003176
 egress_repacker,max_delays_ns,0.909
 egress_repacker,period_ns,0.909
 egress_repacker,power_mw,977.933
-egress_repacker,setup_slack_ns,0.000226
+egress_repacker,setup_slack_ns,0.027579
 egress_repacker,synth_cells,28448
-egress_repacker,timed_endpoints,30887
+egress_repacker,timed_endpoints,34007
 egress_repacker,wire_length_um,285684
