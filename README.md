@@ -64,7 +64,8 @@ from the RTL and from the routed netlists of both levels together. Timing of eac
 extracted wires with the partition's views at the top. Flat timing and the clock through both levels are the
 project's own scripts, on both levels' netlists and sign-off's parasitics. Closure run 8 ran at eed5507 on closure
 run 7's spread-pin partition stages up to the detailed route (scripts of 6f4e8d0, the same for those stages), with the
-top's final database given its trunk net names by the ECO script of 9d5e94b (runs/closure_run_8.rst).
+top's final database given its trunk net names by `scripts/eco/rename_scan_trunk_nets.tcl` (added in 9d5e94b),
+which runs on a top placed at eed5507 and is outside the build and CI (runs/closure_run_8.rst).
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
