@@ -85,6 +85,10 @@ closure_run_8 (eed5507)   partition routed    -19.6     -20.5      -6.0     0   
 closure_run_8 (98123b4)   partition global    -10.0     -14.3      -5.3     0     n/a     n/a           n/a
 closure_run_8 (eed5507)   top       global    -10.1     -153.5     +5.0     0     n/a     n/a           n/a
 closure_run_8 (eed5507)   top       routed    +27.6     0.0        -3.2     0     0       n/a           37,200
+partition_cts_3 (aced619) partition global    -10.0     -14.3      -5.3     0     n/a     n/a           n/a
+partition_cts_3 (aced619) partition routed    -9.7      -17.7      -2.7     0     0       n/a           32,610
+partition_cts_3 (H)       partition global    -7.0      -14.1      -13.0    0     n/a     n/a           n/a
+partition_cts_3 (I)       partition global    -15.6     -44.5      -12.0    0     n/a     n/a           n/a
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -200,3 +204,8 @@ Records
   the top's finish stage; partition OPEN on slack and clocks, top setup +27.6 ps and hold -3.2 ps, flat timing -0.98
   ps setup and -3.18 ps hold, clock through both levels 192.9 ps; a global-route trial of the leaf balance by levels
   (98123b4)
+* partition_cts_3.rst: the partition alone from an empty folder at aced619 (the leaf balance by levels, 98123b4),
+  routed with no marker and signed off: setup -9.7 ps, the hop -6.0 ps, hold -2.7 ps at FF, port-register skew
+  64.8 ps at SS, clock-pin slew 101.7 ps at TT, and a new data slew miss (329.1 ps at SS); FAIL on electrical, OPEN on
+  slack and clocks; two trials with smaller leaves to the global route (clock-pin slew 62.9 ps at SS, hold -12.0 ps),
+  not taken into the flow
