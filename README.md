@@ -25,6 +25,12 @@ levels has 192.9 ps of skew and 616.1 ps of insertion at SS; 9 of the run's 20 s
 runs/release_1_0.rst) stays the last release and the hand-off of record. Every miss stands in `signoff/pending` with
 its figure and cause.
 
+The partition of the current flow (aced619, closure run 8's flow with the leaf balance by levels of 98123b4) was
+rebuilt alone from an empty folder and run through `make signoff-partition` (runs/partition_cts_3.rst): setup
+-9.7 ps, the hop -6.0 ps and hold -2.7 ps at FF, port-register skew 64.8 ps at SS, clock-pin slew still 101.7 ps at
+TT, all OPEN under their pending rows, and a data slew miss on five tracker pins (329.1 ps against 320 ps at SS),
+which has no pending row, so that run FAILs on electrical. No top was built on it.
+
 What is closed:
 
 * Function at both levels: the bench on RTL (16 items with this RTL), on each level's netlist beside the other's RTL
@@ -34,8 +40,9 @@ What is closed:
 * At the top (closure run 8): setup (+27.6 ps at SS) in both modes at every corner on the partition's views with
   their derates and input-slew tables, `scan_en` in shift mode, static drop (VDD 1.86%, VSS 1.82% against 2.4%),
   clock-pin slew and port-register skew (19.9 ps in a 45.45 ps window), routing with no marker, LVS, the grid and the
-  electrical checks. In the partition: routing with no marker, slew and the other electrical checks, drc on the
-  judged rules, LVS, the grid and static drop, the shift budgets of its scan ports and `scan_en`.
+  electrical checks. In closure run 8's partition: routing with no marker, slew and the other electrical checks, drc
+  on the judged rules, LVS, the grid and static drop, the shift budgets of its scan ports and `scan_en` (the current
+  flow's partition misses data slew, above).
 * Scan shift at both levels, the reset simulation, the reset qualifier check, SLVT share, channel width, outline goals
   and no 128x64 1R1W in any netlist (closure run 8).
 
