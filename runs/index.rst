@@ -89,6 +89,14 @@ partition_cts_3 (aced619) partition global    -10.0     -14.3      -5.3     0   
 partition_cts_3 (aced619) partition routed    -9.7      -17.7      -2.7     0     0       n/a           32,610
 partition_cts_3 (H)       partition global    -7.0      -14.1      -13.0    0     n/a     n/a           n/a
 partition_cts_3 (I)       partition global    -15.6     -44.5      -12.0    0     n/a     n/a           n/a
+closure_run_9 (e932d8c)   partition global    -10.0     -14.3      -5.3     0     n/a     n/a           n/a
+closure_run_9 (e932d8c)   partition routed    -9.7      -17.7      -2.7     0     0       n/a           32,610
+closure_run_9 (e932d8c)   top       global    -16.7     -318.6     +0.7     0     n/a     n/a           n/a
+closure_run_9 (e932d8c)   top       routed    +3.5      0.0        +2.7     0     0       n/a           37,278
+closure_run_9 (R)         partition global    -29.1     -89.4      -8.0     0     n/a     n/a           n/a
+closure_run_9 (F)         partition global    -10.5     -20.1      +5.9     0     n/a     n/a           n/a
+closure_run_9 (M)         partition global    -6.5      -10.2      -7.1     0     n/a     n/a           n/a
+closure_run_9 (S)         partition global    -17.6     -25.7      -11.5    0     n/a     n/a           n/a
 ========================= ========= ========= ========= ========== ======== ===== ======= ============= ========
 
 n/a: the stage was not reached or the figure was not taken in that run. The overflow of top placement 1 comes from a
@@ -209,3 +217,8 @@ Records
   64.8 ps at SS, clock-pin slew 101.7 ps at TT, and a new data slew miss (329.1 ps at SS); FAIL on electrical, OPEN on
   slack and clocks; two trials with smaller leaves to the global route (clock-pin slew 62.9 ps at SS, hold -12.0 ps),
   not taken into the flow
+* closure_run_9.rst: ``make signoff`` at e932d8c from an empty folder, both levels (the partition as partition clock
+  tree 3's); partition FAIL on data slew and OPEN on slack and clocks, top setup +3.5 ps and hold +2.7 ps (pass) but
+  FAIL on one clock pin's slew (60.5 ps), flat timing setup -6.83 ps and hold +2.75 ps, clock through both levels
+  151.3 ps and 572.6 ps; the hold repair's refusal on the split verdict nets, and trials of the global route (R:
+  resistance-aware; F, S, G: a second delay cell behind the split cells; M: a 30% slew margin), not routed

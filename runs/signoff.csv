@@ -22,11 +22,11 @@ egress_repacker,core_area_um2,129991
 egress_repacker,die_area_um2,134251
 egress_repacker,excepted_endpoints,444
 egress_repacker,exceptions,21
-egress_repacker,hold_slack_ns,-0.003176
+egress_repacker,hold_slack_ns,0.002747
 egress_repacker,max_delays_ns,0.909
 egress_repacker,period_ns,0.909
 egress_repacker,power_mw,977.933
-egress_repacker,setup_slack_ns,0.027579
+egress_repacker,setup_slack_ns,0.003468
 egress_repacker,synth_cells,28448
 egress_repacker,timed_endpoints,34007
 egress_repacker,wire_length_um,285684
