@@ -64,7 +64,8 @@ Setup and hold pass at every corner in both modes: setup +3.5 ps at SS, hold +2.
 at TT); the shift mode's setup +634.3 ps at SS. So the ``egress_repacker:slack`` row, written for closure run 8's hold
 miss, no longer has a miss under it, and the slack check fails on that row alone. Port-register skew passes (36.7
 ps), clock skew 60.8 ps. The clock-pin slew misses by 0.5 ps on one register of the release sums' column 5, a miss
-with no pending row. The two M4.S.2 pairs lie at the same place in partitions 1 and 5, 40.28 um from the
+with no pending row when the run started: its leaf ``clkbuf_leaf_138_clknet_band_root`` has 10 sinks along the band
+from x 397.4 to 520.0 um, and its driver stands at x 492.6 um, 95 um from that register. The two M4.S.2 pairs lie at the same place in partitions 1 and 5, 40.28 um from the
 partition's west edge at y 43.54 and 12.40 um, on the west edge of the replay SRAMs of lanes 2 and 3 (placed at x
 40.25 um): the kind of pair that the ``egress_repacker:drc`` row describes, in other windows of the sample. The
 mutants check passes (2 of 2 items) and notes two survivors: 9 (``record_class[4]`` of column 0 stuck at 0 in the

@@ -8,60 +8,53 @@ Marker and a rollback of the egress credits. It is built on ASAP7 at 1.1 GHz as 
 register port. Each partition uses eight 64x64 1R1W register files for staging and four 256x64 single-port SRAMs
 for replay, 96 macros in all.
 
-![Routed top with its eight partitions, M1 to M7 (closure run 8)](runs/closure_run_8.png)
+![Routed top with its eight partitions, M1 to M7 (closure run 9)](runs/closure_run_9.png)
 
-The design is **not signed off**. Closure run 8 (runs/closure_run_8.rst) is the first run of the RTL with its two
-repairs (see RTL freeze) and the plan's shift budgets (scan ports 7.0 ns, `scan_en` 5.0 ns and timed, the hop 70 ps)
-to reach sign-off at both levels, by `SIGNOFF_RELEASE=1 make signoff` at eed5507 on the partition's stages up to
-the detailed route of closure run 7's spread-pin trial. The partition is OPEN on slack (setup -19.6 ps on two verdict
-registers, the hop -5.0 ps, hold -6.0 ps at FF) and on its clock tree (port-register skew 91.9 ps, clock-pin slew
-98.9 ps), and FAILs only on two pending rows that it no longer needs (routing and electrical now pass, and the rows
-went) and on the record, whose figures were then recorded again. The top passes setup (+27.6 ps at SS) in both modes,
-with `scan_en` on a trunk of its own to the partitions' pins (+2,094.5 ps of shift setup at its worst endpoint), and
-its clocks, routing, LVS, static drop and electrical checks; it FAILs on hold (-3.2 ps at FF on 10 endpoints) and on
-the record (recorded again too), and is OPEN on drc (2 M4 spacing markers) and levels. Flat timing of both levels
-misses setup by 0.98 ps (one tracker register in each partition) and hold by 3.18 ps, and the clock through both
-levels has 192.9 ps of skew and 616.1 ps of insertion at SS; 9 of the run's 20 steps fail. Release 1.0 (commit 2f7f018,
-runs/release_1_0.rst) stays the last release and the hand-off of record. Every miss stands in `signoff/pending` with
-its figure and cause.
+The design is **not signed off**, and the hand-off of record is still release 1.0 (commit 2f7f018,
+runs/release_1_0.rst), whose RTL carries both serious faults that were repaired after it (see RTL freeze): posted
+traffic hangs behind TLPs that wait to be dropped, and the register port's capture of `reg_ack` and `reg_rdata` is
+qualified by an asynchronously asserted core reset. No layout of the repaired RTL signs off yet, so no hand-off
+carries the repairs.
 
-The partition of the current flow (aced619, closure run 8's flow with the leaf balance by levels of 98123b4) was
-rebuilt alone from an empty folder and run through `make signoff-partition` (runs/partition_cts_3.rst): setup
--9.7 ps, the hop -6.0 ps and hold -2.7 ps at FF, port-register skew 64.8 ps at SS, clock-pin slew still 101.7 ps at
-TT, all OPEN under their pending rows, and a data slew miss on five tracker pins (329.1 ps against 320 ps at SS),
-which has no pending row, so that run FAILs on electrical. No top was built on it.
+The last layout that finished is closure run 9 (runs/closure_run_9.rst): `make signoff` at commit e932d8c from an
+empty build folder, both levels, every step to its end; 6 of its 18 steps fail. Its hand-off views were written in
+its build folder (label "make signoff at commit e932d8c") and are not a release. The partition FAILs on data slew
+(329.1 ps against 320 ps at SS on five tracker pins) and is OPEN on slack (setup -9.7 ps into a verdict register,
+the hop -6.0 ps, hold -2.7 ps at FF) and on its clock tree (port-register skew 64.8 ps, clock-pin slew 101.7 ps). The
+top passes setup (+3.5 ps at SS) and hold (+2.7 ps at FF) in both modes; its sign-off FAILs on clock-pin slew (60.5
+ps against 60 ps on one register), on the pending row of its former hold miss (removed after the run) and on its
+record (recorded again after the run), and is OPEN on drc (4 M4 spacing markers) and levels. Through both levels,
+setup misses by 6.83 ps, hold passes, and the clock has 151.3 ps of skew (insertion 572.6 ps within 600 ps). Every
+miss stands in `signoff/pending` with its figure and cause.
 
 What is closed:
 
 * Function at both levels: the bench on RTL (16 items with this RTL), on each level's netlist beside the other's RTL
   (`signoff run`'s gatesim) and on both routed netlists together (`make routed-bench`, 48 runs from four start
-  states), equivalence, crossings, coverage, mutants (closure run 8).
-* The requirement-4 latencies and the sustained rate, on RTL and on the routed netlists (closure run 8).
-* At the top (closure run 8): setup (+27.6 ps at SS) in both modes at every corner on the partition's views with
-  their derates and input-slew tables, `scan_en` in shift mode, static drop (VDD 1.86%, VSS 1.82% against 2.4%),
-  clock-pin slew and port-register skew (19.9 ps in a 45.45 ps window), routing with no marker, LVS, the grid and the
-  electrical checks. In closure run 8's partition: routing with no marker, slew and the other electrical checks, drc
-  on the judged rules, LVS, the grid and static drop, the shift budgets of its scan ports and `scan_en` (the current
-  flow's partition misses data slew, above).
+  states, `early_drops` among them), equivalence, crossings, coverage, mutants (closure run 9).
+* The requirement-4 latencies and the sustained rate, on RTL and on the routed netlists (closure run 9).
+* At the top (closure run 9): setup (+3.5 ps at SS) and hold (+2.7 ps at FF) in both modes at every corner on the
+  partition's views with their derates and input-slew tables, port-register skew (36.7 ps in a 45.45 ps window),
+  static drop (1.86%), routing with no marker, LVS, the grid and the electrical checks. In the partition: routing with
+  no marker, the other electrical checks, drc on the judged rules, LVS, the grid and static drop, the shift budgets of
+  its scan ports and `scan_en` (+1,652.1 ps at SS).
+* Through both levels (closure run 9): hold in both modes (+2.75 ps at FF), the shift mode's setup, and clock
+  insertion (572.6 ps).
 * Scan shift at both levels, the reset simulation, the reset qualifier check, SLVT share, channel width, outline goals
-  and no 128x64 1R1W in any netlist (closure run 8).
+  and no 128x64 1R1W in any netlist (closure run 9).
 
-What is open, with its best figure:
+What is open, with its figure (closure run 9):
 
-* Partition timing and clock tree (closure run 8): setup -19.6 ps on two verdict registers, the hop -5.0 ps, hold
-  -6.0 ps at FF on 40 first-stage verdict registers, port-register skew 91.9 ps on 7 port registers and clock-pin
-  slew 98.9 ps on 14 pins of one leaf. The late port registers hang on leaves split off by the long-wire repair,
-  which the leaf balance buffered together with the leaves above them; since 98123b4 it buffers only leaves with no
-  early leaf above them (global route trial: 8 registers more than 45 ps after the mean against 15, setup -10.0 ps
-  against -15.9 ps), not yet in a run.
-* Top hold: -3.2 ps at FF in both modes on 10 endpoints (a scan input in the release sums' column 7, and crossbar
-  class and link credit inputs of partitions 4 and 5), which the ECO round's repair did not see on its own
-  extraction.
-* Through both levels (closure run 8): setup -0.98 ps at SS on `u_tracker/next_failed[0]` of each partition, hold
-  -3.18 ps at FF; clock skew 192.9 ps at SS against 100 ps and insertion 616.1 ps against 600 ps, the latest sinks
-  being the partitions' late port registers above and the earliest their SRAM clock pins.
-* DRC: 2 M4 spacing markers on the top's sampled windows, at a via pad beside an SRAM's pin edge.
-* 232 logic cells of the verdict region stand in the spine below the band.
+* Partition timing and clock tree: setup -9.7 ps into `u_tracker/verdict_fail[18]`, the hop -6.0 ps, hold -2.7 ps
+  at FF on first-stage verdict registers, whose clocks come late and for which the hold repair puts in no buffer;
+  port-register skew 64.8 ps on 3 port registers behind the long-wire repair's buffers; clock-pin slew 101.7 ps at TT
+  on 17 pins of one leaf; data slew 329.1 ps on the loads of one x1 scan flop's output.
+* Top: clock-pin slew 60.5 ps at TT on one register of the release sums.
+* Through both levels: setup -6.83 ps at SS (the partition's verdict register above, and `u_tracker/current_failed[0]`
+  of each partition at -4.48 ps); clock skew 151.3 ps at SS against 100 ps, the latest sinks the partitions' late
+  port registers and the earliest their replay SRAM clock pins.
+* DRC: 4 M4 spacing markers on the top's sampled windows, at the west edge of two replay SRAMs inside partitions.
+* 231 logic cells of the verdict region stand in the spine below the band.
 * The top's view against flat timing (see Hand-off).
 
 ## Targets and results
@@ -69,30 +62,30 @@ What is open, with its best figure:
 Each figure names the run behind it (runs/index.rst) and the commit of the scripts that built it. Bench figures are
 from the RTL and from the routed netlists of both levels together. Timing of each level is `signoff run`'s, on its
 extracted wires with the partition's views at the top. Flat timing and the clock through both levels are the
-project's own scripts, on both levels' netlists and sign-off's parasitics. Closure run 8 ran at eed5507 on closure
-run 7's spread-pin partition stages up to the detailed route (scripts of 6f4e8d0, the same for those stages), with the
-top's final database given its trunk net names by `scripts/eco/rename_scan_trunk_nets.tcl` (added in 9d5e94b),
-which runs on a top placed at eed5507 and is outside the build and CI (runs/closure_run_8.rst).
+project's own scripts, on both levels' netlists and sign-off's parasitics. Closure run 9 ran at e932d8c from an
+empty folder (runs/closure_run_9.rst). `scripts/eco/rename_scan_trunk_nets.tcl` (added in 9d5e94b) gave closure run
+8's final top its trunk net names; it runs on a top placed at eed5507, the flow names those nets itself since
+76429c7, and it is outside the build and CI.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` in closure run 8 |
-| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors (RTL and routed netlists) | bench runs `markers`, `marker_ends`; `make routed-bench`, closure run 8 |
+| first beat at the egress pins | within 8 cycles | 7 cycles (RTL and routed netlists) | bench run `latency`; `make routed-bench` in closure run 9 |
+| Flit Marker placement | first new flit 8 cycles after the verdict and after the TLP | 0 errors (RTL and routed netlists) | bench runs `markers`, `marker_ends`; `make routed-bench`, closure run 9 |
 | credit rollback | counted in the next credit check | held | bench run `markers` |
-| sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench`, closure run 8 |
-| coverage of the RTL | 90% of lines and branches | 100% (640 lines), 100% (325 branches) | `signoff run --only coverage` (CI); closure run 8 |
-| no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, closure run 8 |
-| setup slack, partition | >= 0 at SS | -19.6 ps (verdict register, 2 endpoints) and -5.0 ps (hop, 2 endpoints) | closure run 8, sign-off |
-| hold slack, partition | >= 0 at SS and FF | passes at SS (+10.3 ps), -6.0 ps at FF (40 endpoints) | closure run 8, sign-off |
-| partition shift budgets | scan ports 7.0 ns, `scan_en` 5.0 ns, hop 70 ps | setup in shift mode passes, worst `scan_en` +1,689.7 ps at SS; the hop -5.0 ps as in the functional mode | closure run 8, sign-off |
-| setup and hold, top | >= 0 | setup passes (+27.6 ps at SS), hold -3.2 ps at FF (10 endpoints), both modes; `scan_en` +2,094.5 ps in shift mode | closure run 8, sign-off |
-| setup and hold through both levels | >= 0 | functional setup -0.98 ps at SS (8 endpoints), hold -3.18 ps at FF in both modes (3 endpoints); shift setup passes | closure run 8, `make flat-timing` |
+| sustained egress rate | 1000 beats per 1000 cycles | 1000 (RTL and routed netlists, four start states) | bench run `workload`; `make routed-bench`, closure run 9 |
+| coverage of the RTL | 90% of lines and branches | 100% (640 lines), 100% (325 branches) | `signoff run --only coverage` (CI); closure run 9 |
+| no 128x64 1R1W in any netlist | none | none in the synthesized, routed and hand-off netlists of both levels, and not in the platform copy | `make check-128x64`, closure run 9 |
+| setup slack, partition | >= 0 at SS | -9.7 ps (verdict register, 4 endpoints) and -6.0 ps (hop, 2 endpoints) | closure run 9, sign-off |
+| hold slack, partition | >= 0 at SS and FF | passes at SS (+9.5 ps), -2.7 ps at FF (7 endpoints) | closure run 9, sign-off |
+| partition shift budgets | scan ports 7.0 ns, `scan_en` 5.0 ns, hop 70 ps | setup in shift mode passes, worst `scan_en` +1,652.1 ps at SS; the hop -6.0 ps as in the functional mode | closure run 9, sign-off |
+| setup and hold, top | >= 0 | setup +3.5 ps at SS, hold +2.7 ps at FF, both modes (pass) | closure run 9, sign-off |
+| setup and hold through both levels | >= 0 | functional setup -6.83 ps at SS (25 endpoints); hold +2.75 ps at FF in both modes and shift setup pass | closure run 9, `make flat-timing` |
 | starting utilization | partition 54%, band 52% | 55.2%, 50.9% | partition routing 3, top placement 2 |
-| channels between partitions | at most 12 um | 6.43 um | closure run 8, `make check-top-floorplan` |
-| clock skew, insertion delay | 100 ps, 600 ps through both levels | 192.9 ps, 616.1 ps at SS (128.9 ps, 425.1 ps at FF) | closure run 8, `make clock-report-hierarchy` |
-| SLVT share of cells | at most 35% | partition 20.98%, top 31.43%, block 22.29% of 298,008 cells (final layouts) | closure run 8, `make check-slvt` |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition VSS 0.49% and VDD 0.49%, top VDD 1.86% and VSS 1.82% (all pass) | closure run 8, sign-off |
-| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,601 a partition, 37,200 top | closure run 8, `make check-slvt` |
+| channels between partitions | at most 12 um | 6.43 um | closure run 9, `make check-top-floorplan` |
+| clock skew, insertion delay | 100 ps, 600 ps through both levels | 151.3 ps, 572.6 ps at SS (103.1 ps, 401.6 ps at FF) | closure run 9, `make clock-report-hierarchy` |
+| SLVT share of cells | at most 35% | partition 20.95%, top 31.32%, block 22.25% of 298,158 cells (final layouts) | closure run 9, `make check-slvt` |
+| static IR drop | 3% per rail (0.6% partition, 2.4% top) | partition 0.49% on each rail, top 1.86% and 1.82% (all pass) | closure run 9, sign-off |
+| placed cells | about 32,000 a partition, 37,000 top (plan, Size) | 32,610 a partition, 37,278 top | closure run 9, `make check-slvt` |
 
 What is open is listed in `signoff/pending`, one row a miss with its figure.
 
@@ -102,11 +95,12 @@ What is open is listed in `signoff/pending`, one row a miss with its figure.
 timing views and sign-off's SPEF at SS, TT and FF, a standalone SDC of each mode and corner (every reference arrival
 written as a number, read back against the project's SDC), the pin order of each edge in port order, and a manifest
 of every file with its checksum, commit and run. The hand-off of record is release 1.0's (commit 2f7f018, written
-by its `make signoff`); closure run 8 wrote one of its own in its build folder (label "make signoff at commit
-eed5507"), which is not a release, since neither level signs off (runs/closure_run_8.rst). Chip integration's notes are in
+by its `make signoff`), and it carries both faults that the later repairs remove (see the top of this file); closure
+run 9 wrote one of its own in its build folder (label "make signoff at commit e932d8c"), which is not a release,
+since neither level signs off (runs/closure_run_9.rst). Chip integration's notes are in
 doc/integration.rst. The top's views are estimates wherever they rest on the partition's view or the typical-only
 SRAM models; their setup and hold arcs carry the SDC's derates and are tables over the input's slew, and their
-clock-to-output arcs carry neither (`make handoff-abstract-check` fails on 26 figures of closure run 8, 18 of them
+clock-to-output arcs carry neither (`make handoff-abstract-check` fails on 25 figures of closure run 9, 17 of them
 outputs, see `signoff/pending`).
 
 ## RTL freeze
@@ -135,12 +129,8 @@ timing, the clock through both levels, SLVT share), each to its end, and prints 
 not depend on each other run side by side (the top's layout beside the partition's sign-off, the top's sign-off
 beside the light checks, the hand-off beside flat timing). Layouts are built on 8 threads, a fixed count because the
 router's result depends on it. With `SIGNOFF_RELEASE=1` each level also gets a run with the release bars
-(`signoff run --release`) in a folder of its own. A whole run takes three to four hours (closure run 1: 3 h 20 min from an
-empty folder, 1 h 9 min of it the partition's layout; closure run 3's partition layout with its ECO round 1 h 31 min
-and the rest 2 h 15 min; closure run 4 from the top's global route 2 h 21 min; closure run 5 from an empty folder
-4 h 26 min, 1 h 37 min of it the partition's layout; release 1.0: 4 h 10 min; closure run 6's partition spent
-1 h 59 min in its detailed route and over an hour in its ECO stage; closure run 8 from the partition's ECO stage
-3 h 57 min with its stop and resumption, the top's layout 1 h 39 min of it), so it runs outside CI.
+(`signoff run --release`) in a folder of its own. A whole run from an empty folder takes about four and a quarter hours (closure run 9:
+4 h 16 min, 1 h 25 min of it the partition's layout and 1 h 16 min the top's), so it runs outside CI.
 
 | command | what it does |
 | --- | --- |
