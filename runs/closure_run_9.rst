@@ -127,6 +127,10 @@ SLVT share                      PASS   partition 20.95%, top 31.32%, block 22.25
 changed against e932d8c, ``signoff/pending``, whose rows were edited while the run went on; no step reads it but the
 sign-off command, and each level's sign-off had read the rows of its own level before they were edited.
 
+After the run, on its databases: ``signoff run --only slack --record`` at the top (slack PASS, 36 of 36 items,
+with the ``egress_repacker:slack`` row removed; setup and hold recorded again in ``runs/signoff.csv``), ``--only
+electrical`` at the partition and ``--only clocks`` at the top (both OPEN under the rows added for their misses).
+
 Against closure run 5, the layout of the RTL before the repairs: the top's setup and hold (+3.5 ps, +2.7 ps), hold
 and insertion through both levels, and the view against flat timing (25 figures, up to 19.6 ps against 20.3 ps) are
 met again or no worse. Partition setup into registers (-9.7 ps), partition hold (-2.7 ps), port-register skew (64.8
