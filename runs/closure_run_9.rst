@@ -11,8 +11,8 @@ Partition
 ---------
 
 The partition's stages repeat exactly at a fixed thread count, and this partition is partition clock tree 3's (its
-run record): the same cell count (32,610), wire length (282,939.7 um), markers (0 after 17 passes) and sign-off
-figures. Stage times on 8 threads, with trials running beside it: placement 167 s, tree 136 s, global route 947 s,
+run record): the same cell count (32,610), markers (0 after 17 passes) and sign-off figures; its wire length is
+282,939.7 um. Stage times on 8 threads, with trials running beside it: placement 167 s, tree 136 s, global route 947 s,
 detailed route 3,480 s, ECO stage 78 s (no repair round), finish 19 s; the layout step with synthesis, GDS and views
 5,094 s.
 
@@ -65,10 +65,10 @@ at TT); the shift mode's setup +634.3 ps at SS. So the ``egress_repacker:slack``
 miss, no longer has a miss under it, and the slack check fails on that row alone. Port-register skew passes (36.7
 ps), clock skew 60.8 ps. The clock-pin slew misses by 0.5 ps on one register of the release sums' column 5, a miss
 with no pending row when the run started: its leaf ``clkbuf_leaf_138_clknet_band_root`` has 10 sinks along the band
-from x 397.4 to 520.0 um, and its driver stands at x 492.6 um, 95 um from that register. The two M4.S.2 pairs lie at the same place in partitions 1 and 5, 40.28 um from the
-partition's west edge at y 43.54 and 12.40 um, on the west edge of the replay SRAMs of lanes 2 and 3 (placed at x
-40.25 um): the kind of pair that the ``egress_repacker:drc`` row describes, in other windows of the sample. The
-mutants check passes (2 of 2 items) and notes two survivors: 9 (``record_class[4]`` of column 0 stuck at 0 in the
+from x 397.4 to 520.0 um, and its driver stands at x 492.6 um, 95 um from that register. The two M4.S.2 pairs lie
+in partitions 1 and 5, 40.28 um from the partition's west edge at y 43.54 and 12.40 um, on the west edge of the
+replay SRAMs of lanes 2 and 3 (placed at x 40.25 um), the kind of site of closure run 8's pair (an SRAM's pin edge);
+these pairs were not opened in the layout. The mutants check passes (2 of 2 items) and notes two survivors: 9 (``record_class[4]`` of column 0 stuck at 0 in the
 logic of column 4's match) and 17 (``answer_count[0]`` of the configuration master inverted).
 
 Through both levels
@@ -172,8 +172,8 @@ the mean (353.2 ps at most).
   incremental route that G opened for them).
 
 F is the only trial that meets hold and the clock-pin slew at the global route, but M and S show that neither of its
-two changes does that alone, so the leaf's shorter wire in F is a side effect of a different placement around it, and
-not yet a fix that can be named.
+two changes does that alone: F's result comes from the two together or from the placement that changed around the
+leaf, which these trials do not separate, so it is not yet a fix that can be named.
 
 Layout
 ------
@@ -186,6 +186,5 @@ What was not run
 ----------------
 
 * The release bars (``SIGNOFF_RELEASE=1``).
-* No ECO was made on either routed database; the top's clock-pin slew miss and its record were left as the run read
-  them.
+* No ECO was made on either routed database; the top's clock-pin slew miss was left as the run read it.
 * None of the trials was routed.
